@@ -1,0 +1,47 @@
+{
+  "top": "skipjack_kle",
+  "files": [
+    "rtl/skj_sync.v",
+    "rtl/skj_reset_sync.v",
+    "rtl/skj_clock_gate.v",
+    "rtl/skj_sram_64x256.v",
+    "rtl/skj_sram_256x128.v",
+    "rtl/skj_sram_256x32.v",
+    "rtl/skipjack_kle.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_fab", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "clk_se", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_fab_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_se_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "skipjack_kle_tb",
+    "files": ["model/skj_reference_model.sv", "tb/skipjack_kle_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=tag_fill",
+      "+test=completion",
+      "+test=chase",
+      "+test=flagged",
+      "+test=nested",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=registers",
+      "+test=reset_fab",
+      "+test=reset_se",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/skj_reference_model.sv",
+  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/skipjack_kle_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
