@@ -1,0 +1,610 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst -- Skipjack-KLE ports, protocols and registers
+.. ----------------------------------------------------------------------------
+
+####################################
+Skipjack-KLE Interface Specification
+####################################
+
+============
+1. Overview
+============
+
+Skipjack-KLE takes launch packets on a 256-bit stream, reads kernel-object,
+descriptor and grid-size lines through an AXI4 read port, sends dispatch state
+to the workgroup dispatcher and takes completion events back from it.
+Registers sit behind an AHB-Lite port. The packet stream, the AXI port and the
+AHB port run on ``clk_fab``, and the dispatch and completion ports on
+``clk_se``. The formats of packets, lines, dispatch state and completion
+events are given in the Specification, section 3.
+
+Every input is sampled and every output changes at the rising edge of its
+port's clock. The only exception is the asynchronous fall of the valid and
+ready outputs when a reset pin is asserted (section 9). A transfer on a
+valid/ready port takes place at an edge where both are 1.
+
+=========
+2. Ports
+=========
+
+All ports sit on the south edge in the order of the following table, west to
+east.
+
+=================  ===  =====  =======  ============================================================
+Port               Dir  Width  Clock    Meaning
+=================  ===  =====  =======  ============================================================
+``pkt_valid``      in   1      clk_fab  Packet beat valid
+``pkt_ready``      out  1      clk_fab  Packet beat taken at an edge where both are 1
+``pkt_data``       in   256    clk_fab  Packet beat (Specification, section 3.1)
+``pkt_last``       in   1      clk_fab  0 on beat 0, 1 on beat 1
+``axi_arvalid``    out  1      clk_fab  Read address valid
+``axi_arready``    in   1      clk_fab  Read address taken
+``axi_araddr``     out  48     clk_fab  Line address
+``axi_arid``       out  6      clk_fab  Read tag
+``axi_arlen``      out  8      clk_fab  Burst length, always 0
+``axi_arsize``     out  3      clk_fab  Beat size, always 6
+``axi_arburst``    out  2      clk_fab  Burst type, always 1
+``axi_arcache``    out  4      clk_fab  Cache attributes from CONTROL
+``axi_arprot``     out  3      clk_fab  Protection attributes from CONTROL
+``axi_rvalid``     in   1      clk_fab  Read data valid
+``axi_rready``     out  1      clk_fab  Read data taken, 1 whenever the fabric side is out of reset
+``axi_rdata``      in   512    clk_fab  Read line
+``axi_rid``        in   6      clk_fab  Tag of the read
+``axi_rresp``      in   2      clk_fab  Response, any value other than 0 fails the launch
+``axi_rlast``      in   1      clk_fab  Ignored
+``disp_valid``     out  1      clk_se   Dispatch beat valid
+``disp_ready``     in   1      clk_se   Dispatch beat taken
+``disp_data``      out  256    clk_se   Half of the dispatch state (Specification, section 3.5)
+``disp_last``      out  1      clk_se   0 on beat 0, 1 on beat 1
+``cmpl_valid``     in   1      clk_se   Completion event valid
+``cmpl_ready``     out  1      clk_se   Completion event taken
+``cmpl_data``      in   32     clk_se   Completion event (Specification, section 3.6)
+``ahb_hsel``       in   1      clk_fab  Slave select
+``ahb_haddr``      in   32     clk_fab  Byte address, bits 11:2 decoded
+``ahb_htrans``     in   2      clk_fab  Transfer type
+``ahb_hwrite``     in   1      clk_fab  1 for a write
+``ahb_hsize``      in   3      clk_fab  Ignored
+``ahb_hburst``     in   3      clk_fab  Ignored
+``ahb_hprot``      in   4      clk_fab  Ignored
+``ahb_hmastlock``  in   1      clk_fab  Ignored
+``ahb_hready``     in   1      clk_fab  Previous transfer on the bus has ended
+``ahb_hwdata``     in   32     clk_fab  Write data
+``ahb_hrdata``     out  32     clk_fab  Read data
+``ahb_hreadyout``  out  1      clk_fab  Data phase ends
+``ahb_hresp``      out  1      clk_fab  Always 0 (OKAY)
+``clk_fab``        in   1      none     Fabric clock, 1.25 ns
+``clk_se``         in   1      none     Dispatch clock, 1.00 ns, asynchronous to ``clk_fab``
+``rst_fab_n``      in   1      async    Fabric reset, active low, also the AXI and AHB interface reset
+``rst_se_n``       in   1      async    Dispatch-side reset, active low
+``scan_en``        in   1      none     Scan enable, also the test enable of every clock gate
+``test_mode``      in   1      none     1 in scan test, makes both internal resets follow their pins
+``scan_in``        in   16     chain    Chain inputs, bit k for chain k
+``scan_out``       out  16     chain    Chain outputs, bit k for chain k, 0 in the RTL until the chains are stitched
+=================  ===  =====  =======  ============================================================
+
+==================
+3. Packet stream
+==================
+
+3.1 Framing
+===========
+
+A packet is two beats. Beat 0 carries ``pkt_last`` = 0 and beat 1 carries
+``pkt_last`` = 1. The source may leave any number of idle cycles before or
+between the beats. ``pkt_ready`` is 0 in the following cases, and the source
+then keeps its beat until it is taken.
+
+* ``rst_fab_n`` is low, or a launch clear of either reset is in progress
+  (section 9).
+* The enable bit of CONTROL is 0.
+* The ring holds 64 packets.
+* The ingress is waiting for a ring macro port (section 10).
+
+Good packets are written into the ring, and their launches are dispatched in
+the order in which the packets were accepted.
+
+3.2 Bad packets
+===============
+
+A bad packet is discarded, counted once in BAD_PACKETS and logged as kind 1,
+and it never registers a child. The cases are given in the following table.
+
++------------------------------------+------------------------------+--------------------------------+
+| Case                               | Beats discarded              | Next beat                      |
++====================================+==============================+================================+
+| A beat with ``pkt_last`` = 1       | That beat alone              | Taken as beat 0                |
+| arrives where beat 0 is expected   |                              |                                |
++------------------------------------+------------------------------+--------------------------------+
+| Beat 0 has a packet type other     | Beat 0, and the next beat    | A next beat with ``pkt_last``  |
+| than 0x02                          | when it has ``pkt_last`` = 1 | = 0 is taken as a new beat 0   |
++------------------------------------+------------------------------+--------------------------------+
+| The beat after beat 0 has          | The earlier beat 0           | This beat is taken as a new    |
+| ``pkt_last`` = 0                   |                              | beat 0                         |
++------------------------------------+------------------------------+--------------------------------+
+
+A packet cut by a reset of either domain therefore costs at most one count,
+and the packets after it are framed correctly.
+
+3.3 Child registration
+======================
+
+A good packet with the has-parent flag registers its child with the tracker
+when beat 1 is accepted. The rule by which the registration is accepted or
+dropped is given in the Specification, section 2.3. A dropped registration is
+counted in REG_DROPS and logged as kind 5, and the child is dispatched as a
+root with bit 13 of its dispatch state at 0.
+
+==================
+4. AXI read port
+==================
+
+4.1 Read address
+================
+
+Every read is a single 64-byte beat. The read address channel carries the
+values in the following table whenever ``axi_arvalid`` is 1.
+
+=================  ===========================================================
+Port               Value
+=================  ===========================================================
+``axi_araddr``     Line address, bits 5:0 always 0
+``axi_arid``       Tag, from 0 to ``READ_TAGS`` - 1
+``axi_arlen``      0 (one beat)
+``axi_arsize``     6 (64 bytes)
+``axi_arburst``    1 (INCR)
+``axi_arcache``    CONTROL bits 7:4
+``axi_arprot``     CONTROL bits 10:8
+=================  ===========================================================
+
+Once ``axi_arvalid`` is 1 it stays 1 with the same address and ID until
+``axi_arready`` takes it. Only an asserted ``rst_fab_n`` drops it earlier. At
+most ``READ_TAGS`` reads are outstanding, and no ID is issued again before the
+R beat of its previous read has been accepted.
+
+A launch makes three kinds of read. Read 1 fetches the kernel-object line at
+the packet's kernel-object pointer. Read 2 fetches the descriptor line at the
+address computed from it. Read 3 is made only for a flagged packet and fetches
+the grid-size line at the grid-size pointer right after the launch's read 1.
+The issue order of reads is given in section 10.
+
+4.2 Read data
+=============
+
+``axi_rready`` is 1 whenever the fabric side is out of reset, including during
+a launch clear. Reads may return in any order. ``axi_rlast`` is ignored. The
+handling of an R beat depends on its ID, as given in the following table.
+
++----------------------------------------------+------------------------------------------------+
+| R beat                                       | Outcome                                        |
++==============================================+================================================+
+| ID of a busy tag, ``axi_rresp`` = 0          | The line is used as the read kind requires     |
+|                                              | (Specification, sections 3.2 to 3.4), and the  |
+|                                              | tag is freed                                   |
++----------------------------------------------+------------------------------------------------+
+| ID of a busy tag, ``axi_rresp`` other than 0 | The data is not used, the launch fails with a  |
+|                                              | read error, and the tag is freed. No read 2    |
+|                                              | follows a failed read 1                        |
++----------------------------------------------+------------------------------------------------+
+| ID of an orphan tag (section 9)              | Dropped without a count or log entry, and the  |
+|                                              | tag is freed                                   |
++----------------------------------------------+------------------------------------------------+
+| ID of a tag that is not busy                 | Dropped, counted in FAILED and logged as kind  |
+|                                              | 6 with the ID as index                         |
++----------------------------------------------+------------------------------------------------+
+
+The interconnect must not return a beat of a read issued before an assertion
+of ``rst_fab_n``. The tag table is reset by it, and a new read may already
+hold the same ID and would take the old data.
+
+4.3 Chase latency
+=================
+
+With ``axi_arready`` high and a free tag, read 2 is loaded into the AR
+register at the third ``clk_fab`` edge after the R handshake of its read 1.
+When the AR register is busy or no tag is free, read 2 waits in the read-2
+queue, and R beats are still accepted in every cycle.
+
+4.4 Failed launches
+===================
+
+A launch fails for the reasons in the following table. A failed launch is not
+dispatched. It is counted in FAILED and logged when it reaches the head of the
+ring, so failures are reported in packet order. If its child registration was
+accepted, its parent is decremented as if the child had retired.
+
++--------------------------------+----------------+----------------------+-------+--------------------+
+| Cause                          | Detected       | Reads made           | Kind  | ERROR_ADDR         |
++================================+================+======================+=======+====================+
+| Kernel-object pointer not      | At pickup      | None                 | 2     | Kernel-object      |
+| 64-byte aligned                |                |                      |       | pointer            |
++--------------------------------+----------------+----------------------+-------+--------------------+
+| Flagged packet with the        | At pickup      | None                 | 2     | Grid-size pointer  |
+| grid-size pointer not 64-byte  |                |                      |       |                    |
+| aligned                        |                |                      |       |                    |
++--------------------------------+----------------+----------------------+-------+--------------------+
+| Descriptor address not 64-byte | After read 1   | Read 1, and read 3   | 2     | Descriptor address |
+| aligned                        |                | when flagged         |       |                    |
++--------------------------------+----------------+----------------------+-------+--------------------+
+| ``axi_rresp`` other than 0 on  | At the R beat  | Those issued before  | 3     | Address of the     |
+| read 1, 2 or 3                 |                | the fault            |       | failing read       |
++--------------------------------+----------------+----------------------+-------+--------------------+
+
+A launch with more than one fault is counted once and logged with the lowest
+kind, and ERROR_ADDR then holds the address of a fault of that kind. Whether
+read 2 is still issued after a failed read 3 is free.
+
+================
+5. Dispatch port
+================
+
+Each dispatch is two beats on ``clk_se``. Beat 0 carries bits 255:0 of the
+dispatch state with ``disp_last`` = 0, and beat 1 carries bits 511:256 with
+``disp_last`` = 1. Dispatches follow the order of the good packets. Once
+``disp_valid`` is 1 it stays 1 with the same ``disp_data`` and ``disp_last``
+until ``disp_ready`` takes the beat. Only an asserted ``rst_se_n`` drops it
+earlier, even between the two beats. A fabric reset never cuts a dispatch
+(section 9). Beat 1 can follow beat 0, and the next dispatch can follow
+beat 1, without an idle cycle.
+
+==================
+6. Completion port
+==================
+
+A completion event is one 32-bit transfer on ``cmpl_data`` (Specification,
+section 3.6). ``cmpl_ready`` is 0 while ``rst_se_n`` is low, during a launch
+clear of either reset and while the completion FIFO is full. The block takes
+one event every 2 ``clk_se`` cycles sustained, in bursts of 128 events of
+childless launches, of siblings under one parent and of siblings under 16 or
+more parents. The outcome of an event is given in the following table.
+
++------------------------------------+--------------------------------+------------------+-------+
+| Event                              | Outcome                        | Counted in       | Kind  |
++====================================+================================+==================+=======+
+| Slot allocated, generation         | Slot marked completed, retired | COMPLETIONS      | None  |
+| matches, not yet completed, status | at once when it has no live    |                  |       |
+| 0                                  | children                       |                  |       |
++------------------------------------+--------------------------------+------------------+-------+
+| As above with a status other than  | As above                       | COMPLETIONS and  | None  |
+| 0                                  |                                | KERNEL_ERRORS    |       |
++------------------------------------+--------------------------------+------------------+-------+
+| Slot free, generation different,   | Dropped                        | STALE            | 4     |
+| or slot already completed          |                                |                  |       |
++------------------------------------+--------------------------------+------------------+-------+
+
+==================
+7. Software rules
+==================
+
+The block relies on the following rules, which the software and the
+dispatcher must keep.
+
+1. The launches in the block must stay below 256. They are the launches that
+   hold a slot (waiting for dispatch, running, or completed and waiting for
+   children, as counted in LIVE_SLOTS) and the launches whose packets have
+   been written but not yet given a slot. A set of 256 waiting parents whose
+   children still wait for a slot can never be freed by the block.
+2. A kernel's completion event is sent only after the packet stream has
+   accepted beat 1 of every packet that the kernel wrote. A registration that
+   arrives after its parent's completion is dropped, and the child then runs
+   as a root.
+3. Every dispatched launch gets exactly one completion event, with the slot and
+   generation of its dispatch state (bits 11:0). Further events for it are
+   dropped as stale.
+4. Kernel-object pointers, and grid-size pointers of flagged packets, are
+   64-byte aligned, and so is the descriptor address.
+5. The arcache and arprot fields of CONTROL are changed only while STATUS
+   reports launch idle, so that the read address stays stable while
+   ``axi_arvalid`` is 1.
+6. After ``rst_fab_n`` alone, every kernel dispatched before the reset sends
+   its completion before any slot has been reused 15 times. The generation is
+   4 bits, so an older completion or child registration would then match a
+   new launch in that slot. Slot 0 can be reused that often within about
+   60 ``clk_fab`` cycles, so software normally holds new packets, with the
+   enable bit of CONTROL, until the dispatcher reports those kernels done.
+7. When both resets are asserted together, the dispatcher and every running
+   kernel are reset as well. A completion from before the generations were
+   cleared would match a new launch of generation 0.
+
+=============
+8. Registers
+=============
+
+8.1 Access
+==========
+
+The registers are 32-bit words on the AHB-Lite port, at byte offsets decoded
+from ``ahb_haddr[11:2]``. ``ahb_haddr[31:12]`` is ignored. A transfer starts
+at a ``clk_fab`` edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+at 1 (NONSEQ or SEQ). Every transfer is treated as a word access, because
+``ahb_hsize`` is not checked, and ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_hmastlock`` are ignored. The port has no wait states outside reset
+(section 8.7), and ``ahb_hresp`` is always 0 (OKAY).
+
+A write takes effect at the edge that ends its data phase, and a read returns
+the value held during its data phase. Unmapped offsets read as 0 and ignore
+writes. Bits that no table lists read as 0 and ignore writes, and writes to
+read-only registers are ignored.
+
+8.2 Register map
+================
+
+The registers are listed in the following table. A register marked RC is
+cleared by any write to it, whatever the write data.
+
++--------+---------------+----------+---------------+----------------------------------------------+
+| Offset | Name          | Access   | Reset         | Content                                      |
++========+===============+==========+===============+==============================================+
+| 0x00   | ID            | RO       | 0x534B0001    | Block identifier                             |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x04   | CONTROL       | RW       | 0x00000001    | Enable and read attributes (section 8.3)     |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x08   | STATUS        | RW1C, RO | See 8.4       | Reset seen, clear active, launch idle        |
+|        |               |          |               | (section 8.4)                                |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x0C   | LAUNCHES      | RC       | 0             | Good launches written to a slot              |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x10   | FAILED        | RC       | 0             | Failed launches, and R beats dropped for an  |
+|        |               |          |               | unexpected ID                                |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x14   | BAD_PACKETS   | RC       | 0             | Bad packets discarded at the ingress         |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x18   | COMPLETIONS   | RC       | 0             | Completion events accepted by the tracker    |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x1C   | STALE         | RC       | 0             | Completion events dropped (stale, free slot, |
+|        |               |          |               | duplicate)                                   |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x20   | REG_DROPS     | RC       | 0             | Child registrations dropped                  |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x24   | KERNEL_ERRORS | RC       | 0             | Accepted completion events with a status     |
+|        |               |          |               | other than 0                                 |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x28   | ERROR_LOG     | RC       | 0             | Most recent error (section 8.6)              |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x2C   | LIVE_SLOTS    | RO       | 0             | Allocated slots, 0 to 256, in bits 8:0       |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x30   | READ_TAGS     | RO       | ``READ_TAGS`` | Number of read tags of the build             |
++--------+---------------+----------+---------------+----------------------------------------------+
+| 0x34   | ERROR_ADDR    | RC       | 0             | Bits 31:0 of the address of the most recent  |
+|        |               |          |               | failed launch of kind 2 or 3                 |
++--------+---------------+----------+---------------+----------------------------------------------+
+
+8.3 CONTROL
+===========
+
+The fields of CONTROL are given in the following table.
+
+=======  ==========  ======  =======  ==================================================================
+Bits     Field       Access  Reset    Meaning
+=======  ==========  ======  =======  ==================================================================
+0        enable      RW      1        1 accepts packets, 0 holds ``pkt_ready`` at 0 and keeps a started packet waiting
+7:4      arcache     RW      0        Driven on ``axi_arcache``
+10:8     arprot      RW      0        Driven on ``axi_arprot``
+=======  ==========  ======  =======  ==================================================================
+
+8.4 STATUS
+==========
+
+The fields of STATUS are given in the following table.
+
+=======  ================  ======  ============  ==================================================================
+Bits     Field             Access  Reset         Meaning
+=======  ================  ======  ============  ==================================================================
+0        se_reset_seen     RW1C    0             Set when a dispatch-side reset clears the launch state, cleared by writing 1
+1        clear_active      RO      live          1 while the fabric launch state is being cleared by either reset
+2        launch_idle       RO      live          1 when the ring is empty and no read is outstanding, orphan reads included
+=======  ================  ======  ============  ==================================================================
+
+The bits marked live show the present state. Right after ``rst_fab_n`` bit 1
+reads 1 until the clear handshake ends, and bit 2 reads 1.
+
+8.5 Counters
+============
+
+The seven counters (LAUNCHES to KERNEL_ERRORS) are 32 bits wide and wrap to 0
+after 0xFFFFFFFF. Any write to a counter clears it. An event in the last cycle
+of the clearing write's data phase is counted after the clear, so the counter
+then reads 1. FAILED can count two events in one cycle (a failed
+launch and an R beat with an unexpected ID), and every other counter at most
+one. LIVE_SLOTS is not a counter of events and cannot be cleared.
+
+8.6 Error log
+=============
+
+ERROR_LOG holds the most recent error, and every new error overwrites it. Its
+fields are given in the following table.
+
+=======  ==========  ============================================================
+Bits     Field       Meaning
+=======  ==========  ============================================================
+31       valid       1 once an error has been logged since the last clear
+18:16    kind        Error kind, from the table below
+11:8     generation  Generation of the event, 0 where the kind has none
+7:0      index       Slot, ring index or read ID, as the kind gives
+=======  ==========  ============================================================
+
+The error kinds are given in the following table. When several errors occur
+in one cycle the lowest kind is logged, and all of them are counted.
+
++------+----------------------+----------------------------+------------------------+-------------+
+| Kind | Error                | Index (bits 7:0)           | Generation (bits 11:8) | Counted in  |
++======+======================+============================+========================+=============+
+| 1    | Bad packet           | Ring tail index            | 0                      | BAD_PACKETS |
++------+----------------------+----------------------------+------------------------+-------------+
+| 2    | Bad pointer          | Ring index of the launch   | 0                      | FAILED      |
++------+----------------------+----------------------------+------------------------+-------------+
+| 3    | Read error           | Ring index of the launch   | 0                      | FAILED      |
++------+----------------------+----------------------------+------------------------+-------------+
+| 4    | Stale completion     | Slot of the event          | Generation of the      | STALE       |
+|      |                      |                            | event                  |             |
++------+----------------------+----------------------------+------------------------+-------------+
+| 5    | Registration dropped | Parent slot of the packet  | Parent generation of   | REG_DROPS   |
+|      |                      |                            | the packet             |             |
++------+----------------------+----------------------------+------------------------+-------------+
+| 6    | Unexpected read ID   | ``axi_rid``                | 0                      | FAILED      |
++------+----------------------+----------------------------+------------------------+-------------+
+
+ERROR_ADDR is loaded together with ERROR_LOG whenever the logged kind is 2 or
+3. A write to ERROR_LOG or ERROR_ADDR clears it, and an error in the last cycle
+of the clearing write's data phase is logged after the clear.
+
+8.7 AHB port in and after reset
+===============================
+
+The address phase of every transfer is captured in flip-flops without reset,
+so a transfer can start in any cycle. While the internal fabric reset is
+asserted, ``ahb_hreadyout`` is 0 in a data phase. A transfer whose address
+phase falls in the first cycles after ``rst_fab_n`` rises is therefore held
+until the reset synchronizer releases the internal reset, at most three
+``clk_fab`` edges after the pin rises, and it is then completed normally. It
+is never lost and never completed against registers in reset.
+``ahb_hreadyout`` is 1 outside a data phase.
+
+``rst_se_n`` has no effect on the AHB port or on the register contents. It
+sets the se_reset_seen bit of STATUS.
+
+==========================
+9. Resets at the ports
+==========================
+
+The behaviour of every port under each reset alone is given in the following
+table. When both resets are asserted together both columns apply, and the
+slot generations are also cleared. The minimum reset lengths and the recovery
+times are given in the Specification, section 7.5.
+
++--------------------+--------------------------------------+--------------------------------------+
+| Port               | ``rst_fab_n`` alone                  | ``rst_se_n`` alone                   |
++====================+======================================+======================================+
+| ``pkt_ready``      | Falls with the pin. Rises when the   | Falls at the start of the clear and  |
+|                    | clear has ended                      | rises when it ends                   |
++--------------------+--------------------------------------+--------------------------------------+
+| Packet in progress | A beat 0 taken before the reset is   | The same as for ``rst_fab_n``        |
+|                    | discarded. A beat 1 offered after it |                                      |
+|                    | is discarded as a stray beat and     |                                      |
+|                    | counted once                         |                                      |
++--------------------+--------------------------------------+--------------------------------------+
+| ``axi_arvalid``    | Falls with the pin. The pending read | A pending read stays valid until     |
+|                    | is withdrawn                         | ``axi_arready`` takes it. No new     |
+|                    |                                      | read starts until the clear ends     |
++--------------------+--------------------------------------+--------------------------------------+
+| ``axi_rready``     | Falls with the pin. Rises when the   | Stays 1                              |
+|                    | internal reset ends                  |                                      |
++--------------------+--------------------------------------+--------------------------------------+
+| Outstanding reads  | Forgotten with the tag table         | Their tags become orphans, and their |
+|                    |                                      | beats are taken and dropped          |
++--------------------+--------------------------------------+--------------------------------------+
+| ``disp_valid``     | A dispatch in the formatter stays    | Falls with the pin, also between     |
+|                    | presented until both beats are       | beats. The dispatch in the formatter |
+|                    | taken. Dispatches not yet in the     | is dropped                           |
+|                    | formatter are dropped. No new        |                                      |
+|                    | dispatch starts until the clear ends |                                      |
++--------------------+--------------------------------------+--------------------------------------+
+| ``cmpl_ready``     | Falls during the clear. Events       | Falls with the pin and stays 0 until |
+|                    | accepted before it and not yet       | the clear ends                       |
+|                    | applied are dropped                  |                                      |
++--------------------+--------------------------------------+--------------------------------------+
+| AHB port           | Data phases wait while the internal  | No effect. STATUS se_reset_seen is   |
+|                    | reset is asserted (section 8.7).     | set                                  |
+|                    | Registers reset                      |                                      |
++--------------------+--------------------------------------+--------------------------------------+
+
+A launch that was in flight at either reset is abandoned and never
+dispatched, and completion events of launches dispatched before the reset are
+dropped as stale.
+
+============================
+10. Collisions and ordering
+============================
+
+The outcome wherever requests can meet on one resource in one cycle is given
+in the following table. Where the table gives priorities, a request that
+loses waits for a later cycle and is never dropped.
+
++----------------------+--------------------------------+------------------------------------------+
+| Resource             | Requests that can meet         | Outcome                                  |
++======================+================================+==========================================+
+| Ring macro A         | Materializer read, resolver    | Served in that order, one per cycle. A   |
+|                      | pickup read, ingress write     | waiting ingress write shows only as      |
+|                      |                                | ``pkt_ready`` at 0                       |
++----------------------+--------------------------------+------------------------------------------+
+| Ring macro B         | Materializer read, ingress     | Materializer first                       |
+|                      | write                          |                                          |
++----------------------+--------------------------------+------------------------------------------+
+| Staging macros, low  | R-path write, materializer     | R-path write first, so the R path never  |
+| and high             | read                           | stalls                                   |
++----------------------+--------------------------------+------------------------------------------+
+| Slot macros          | Materializer write, dispatch   | Materializer write first                 |
+|                      | reader read                    |                                          |
++----------------------+--------------------------------+------------------------------------------+
+| Tracker macro        | Retire read, allocation write  | Retire read first                        |
++----------------------+--------------------------------+------------------------------------------+
+| Tags and the AR      | Read 2 from the queue or its   | Read 2 first. The read 3 of a flagged    |
+| register             | bypass, read 1 of the launch   | launch follows its read 1 with only      |
+|                      | being picked up, read 3 of     | read-2 requests between them, ahead of   |
+|                      | that launch                    | the next launch's read 1. The lowest     |
+|                      |                                | free tag is picked, and a tag freed by   |
+|                      |                                | an R beat can be picked two edges after  |
+|                      |                                | the R handshake                          |
++----------------------+--------------------------------+------------------------------------------+
+| Read-2 queue         | Stage 2 result, queue head     | Requests leave in the order in which     |
+|                      |                                | they entered, and the bypass is used     |
+|                      |                                | only when the queue is empty. The queue  |
+|                      |                                | never overflows (Specification, section  |
+|                      |                                | 4.4)                                     |
++----------------------+--------------------------------+------------------------------------------+
+| Tracker state of one | Registration, completion,      | Applied as if the registration came      |
+| slot                 | decrement from a retiring or   | first, then the completion, then the     |
+|                      | failed child                   | decrement. Each event is applied exactly |
+|                      |                                | once                                     |
++----------------------+--------------------------------+------------------------------------------+
+| Tracker state of one | Allocation of the slot, with a | Order free. The event names a launch     |
+| slot                 | completion or registration     | that has not been dispatched yet, which  |
+|                      | that names it                  | only a stale or corrupt event can do. It |
+|                      |                                | is either dropped or applied             |
++----------------------+--------------------------------+------------------------------------------+
+| Free slots           | Retire, allocation             | The lowest free slot seen by the free    |
+|                      |                                | pick is offered. Which slot a launch     |
+|                      |                                | gets when a retire and an allocation     |
+|                      |                                | meet is free                             |
++----------------------+--------------------------------+------------------------------------------+
+| Staging index pool   | Pickup, materializer free      | Pickup takes the lowest free index. An   |
+|                      |                                | index freed in a cycle can be taken from |
+|                      |                                | the next cycle                           |
++----------------------+--------------------------------+------------------------------------------+
+| Counter              | Clearing write, event          | The event is counted after the clear,    |
+|                      |                                | and the counter reads 1                  |
++----------------------+--------------------------------+------------------------------------------+
+| STATUS se_reset_seen | Write of 1, setting event      | The bit is set                           |
++----------------------+--------------------------------+------------------------------------------+
+| ERROR_LOG,           | Clearing write, new error      | The error is logged after the clear      |
+| ERROR_ADDR           |                                |                                          |
++----------------------+--------------------------------+------------------------------------------+
+| ERROR_LOG            | Several errors in one cycle    | The lowest kind is logged, and all are   |
+|                      |                                | counted                                  |
++----------------------+--------------------------------+------------------------------------------+
+| CONTROL              | Write, packet beat in the same | The beat is taken under the old value,   |
+|                      | cycle                          | and the new value acts from the next     |
+|                      |                                | cycle                                    |
++----------------------+--------------------------------+------------------------------------------+
+
+========================
+11. Integration notes
+========================
+
+The chip places eight copies of the block. Every copy sits in orientation N or
+mirrored about its vertical axis (FN), with its pins on the south edge. A
+mirrored copy has the port order reversed, east to west, and its buses in
+descending bit order from west to east.
+
+The chip grid feeds each copy on M7 at points of a 30 µm lattice. The origin
+of every copy must sit on the chip's 30 µm grid. The copy then expects VDD
+feed points at x = a + 30i and VSS feed points at x = a + 15 + 30i, both at
+y = 30j + 15, measured from the chip grid's origin, with the offset a of the
+Specification, section 9.4. The width, the height and the offset a are given
+by the layout run. The block's IR-drop limit (Specification, section 10.1)
+does not include the chip's own drop up to the feed points.
+
+Nothing of the block is drawn on M8, M9, V7 or V8. The port budgets, drivers
+and loads of the Specification, section 10.1, are the block's share of each
+path at the boundary. The hand-off consists of the GDS, a LEF abstract, a
+timing model, the netlist, the pin order and the stack script. Their file
+names and the scan chain lengths are given by the layout run.

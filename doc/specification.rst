@@ -1,0 +1,1053 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst -- Skipjack-KLE block specification
+.. ----------------------------------------------------------------------------
+
+##########################
+Skipjack-KLE Specification
+##########################
+
+==================
+1. Design overview
+==================
+
+Skipjack-KLE is the kernel launch engine of a compute GPU. Shaders write 64-byte
+launch packets into it. For each packet the block reads the kernel-object line
+and the kernel descriptor through an AXI4 read port (and, for a flagged packet,
+an indirect grid-size line), merges packet and memory fields into 512 bits of
+dispatch state and sends that state to the workgroup dispatcher as two 256-bit
+beats. Completion events come back from the dispatcher, and the block tracks
+nested launches until every child of a parent has finished. The chip carries
+eight copies, one per compute die partition.
+
+The block is one flat level, ``skipjack_kle``, on ASAP7 with M8, M9, V7 and V8
+removed from the stack. Signals and the power grid use M1 to M7.
+
+1.1 Main sizes
+==============
+
+The main sizes of the block are given in the following table.
+
+==============================  ==========================================================
+Item                            Value
+==============================  ==========================================================
+Fabric clock (``clk_fab``)      1.25 ns (800 MHz), all logic except the dispatch side
+Dispatch clock (``clk_se``)     1.00 ns (1.0 GHz), asynchronous to ``clk_fab``
+Scan shift clock                10 ns on both clock ports
+Outstanding read tags           ``READ_TAGS``, 32 at trial synthesis, final 36 to 48
+Packet ring                     64 packets
+Line staging                    64 indices of 512 bits
+Launch slots                    256 slots of 512 bits
+Dispatch FIFO                   4 entries of 512 bits
+Completion FIFO                 8 entries of 32 bits
+SRAM macros                     9 (section 6)
+Placed cells                    about 50,000
+Scan chains                     16
+Launch interval                 max(4, 134 / ``READ_TAGS``) ``clk_fab`` cycles
+Completion rate                 one event every 2 ``clk_se`` cycles (2.0 ns)
+Top routing and supply layer    M7
+==============================  ==========================================================
+
+=========================
+2. Units and data flow
+=========================
+
+2.1 Units
+=========
+
+Each unit is one module file. Every unit runs on ``clk_fab`` except the
+formatter and the clock-domain crossings. The units are listed in the
+following table.
+
+=====================  ===========================  ===========  ==================================================
+Unit                   Module                       Clock        Function
+=====================  ===========================  ===========  ==================================================
+Ingress                ``skj_ingress``              clk_fab      Accepts packet beats, checks framing and type, registers children with the tracker
+Packet ring            ``skj_packet_ring``          clk_fab      64 packets in two 64x256 macros, head and tail pointers, macro port arbitration
+Resolver               ``skj_resolver``             clk_fab      Pickup, launch contexts, tag table, AR register, read-2 queue, R intake and chase path
+Line staging           ``skj_line_staging``         clk_fab      64 staging indices in two 64x256 macros, free pool of indices
+Materializer           ``skj_materializer``         clk_fab      In-order merge of packet and line fields, slot allocation, slot write
+Launch slots           ``skj_slot_store``           clk_fab      256 slots of 512 bits in four 256x128 macros, dispatch queue, dispatch reader
+Completion tracker     ``skj_tracker``              clk_fab      Per-slot state in flip-flops, parent links in a 256x32 macro, free pick, retire cascade
+Dispatch crossing      ``skj_dispatch_fifo``        both         Asynchronous FIFO of 512-bit dispatch entries, ``clk_fab`` to ``clk_se``
+Completion crossing    ``skj_completion_fifo``      both         Asynchronous FIFO of 32-bit events, ``clk_se`` to ``clk_fab``
+Formatter              ``skj_formatter``            clk_se       Hold register and two-beat dispatch output, completion intake
+Registers              ``skj_registers``            clk_fab      AHB-Lite slave, control, status, counters, error log
+Reset control          ``skj_reset_control``        both         Reset synchronizers, internal resets and the clear handshakes
+Wrappers               ``skj_sram_*`` and others    any          Macros, ICG cells (``skj_clock_gate``) and synchronizers (``skj_sync``, ``skj_reset_sync``)
+=====================  ===========================  ===========  ==================================================
+
+2.2 Normal flow
+===============
+
+A launch passes through the block in the following steps.
+
+1. The ingress unit accepts beat 0 and then beat 1 of a packet. Beat 0 is
+   written into ring A and beat 1 into ring B at the tail entry, and the entry
+   becomes valid when beat 1 is written.
+2. The resolver picks up valid entries in ring order. It reads beat 0 from
+   ring A, takes one staging index (two for a flagged packet) and issues read 1
+   at the kernel-object pointer. A flagged packet issues read 3 at the
+   grid-size pointer right after read 1.
+3. When read 1 returns, the low half of the kernel-object line is written into
+   the low staging macro, and the chase path computes the descriptor address
+   and issues read 2. Read 2 writes the high half of the descriptor line into
+   the high staging macro. Read 3 writes the low half of the grid-size line
+   into the low staging macro at the second index.
+4. The materializer works strictly in ring order. Once the launch at the ring
+   head has no read outstanding and no registration pending, it takes a slot
+   from the tracker, builds the dispatch state from rings A and B and the
+   staging macros, writes it into the slot store, frees the staging indices
+   and the ring entry, and queues the slot for dispatch.
+5. The dispatch reader copies the slot into the dispatch FIFO as one 512-bit
+   entry. The formatter loads a whole entry into its hold register and
+   presents it on the dispatch port as beat 0 and then beat 1.
+6. Completion events are accepted on ``clk_se`` into the completion FIFO and
+   applied by the tracker on ``clk_fab``. A completed launch without live
+   children retires. Its slot becomes free, its generation advances, and its
+   parent's child count falls, which can retire the parent in turn.
+
+Reads return in any order, and their AXI IDs are the resolver's tags. Launches
+are materialized and dispatched in packet order. Bad packets are discarded at
+the ingress and failed launches are skipped (Interface Specification,
+sections 3.2 and 4.4).
+
+A failed launch is not dispatched. When it reaches the ring head the
+materializer frees its staging indices and ring entry, and the tracker
+decrements its parent if the child was linked. The launch is counted and
+logged at that point, so failures are reported in packet order.
+
+2.3 Nested launches
+===================
+
+A packet may name a parent launch by slot and 4-bit generation. The child is
+registered with the tracker when beat 1 of a good packet is accepted. The
+tracker accepts the registration when the parent slot is allocated, its
+generation matches and it has not completed, and then raises the parent's
+child count. Otherwise the registration is dropped, counted and logged, and
+the child launches as a root.
+
+Registration takes place at beat 1 rather than beat 0, because a packet can
+still be discarded after its beat 0 and would then leave a count that no child
+ever lowers. Every ring entry carries a parent-valid bit, which is cleared when
+the registration is dropped, so that a child never decrements a parent that
+did not accept it (Design Review, case S6). Every ring entry also carries a
+registration-pending bit, and the materializer waits until it is clear.
+
+The registration must reach the tracker within 3 ``clk_fab`` cycles of the
+beat-1 handshake. A completion event sent after that handshake needs longer
+through the completion FIFO, so the tracker always sees a child's registration
+before its parent's completion when the ordering rule of the Interface
+Specification, section 7, is kept.
+
+A parent that completes while children are live is held as a waiting parent.
+Software keeps the launches in the block below 256 (Interface Specification,
+section 7), because a full set of waiting parents whose children still wait
+for a slot can never be freed.
+
+==========
+3. Formats
+==========
+
+Bit 0 is the least significant bit of every format, and byte k holds bits
+8k+7 to 8k.
+
+3.1 Launch packet
+=================
+
+A packet is 64 bytes, sent as two 256-bit beats on ``pkt_data``. Beat 0 carries
+``pkt_last`` = 0 and holds the fields in the following table.
+
+==========  ===========================================================================
+Bits        Field
+==========  ===========================================================================
+7:0         Packet type. 0x02 is a kernel dispatch, and any other value makes the packet bad
+8           Indirect grid flag. The grid size is read from memory at the grid-size pointer
+9           Has-parent flag
+12:10       Entry index, selects one of the eight 64-bit words of the kernel-object line
+15:13       Reserved, ignored
+23:16       Parent slot
+27:24       Parent generation
+31:28       Reserved, ignored
+79:32       Kernel-object pointer, 48 bits, 64-byte aligned
+127:80      Grid-size pointer, 48 bits, 64-byte aligned when the flag is set, ignored otherwise
+159:128     Grid size x
+191:160     Grid size y
+223:192     Grid size z
+239:224     Workgroup size x
+255:240     Workgroup size y
+==========  ===========================================================================
+
+Beat 1 carries ``pkt_last`` = 1 and holds the fields in the following table.
+
+==========  ===========================================================================
+Bits        Field
+==========  ===========================================================================
+15:0        Workgroup size z
+47:16       Private segment size
+79:48       Group segment size
+143:80      Kernel argument address, 64 bits
+255:144     Reserved, ignored
+==========  ===========================================================================
+
+3.2 Kernel-object line
+======================
+
+Read 1 fetches the 64-byte line at the kernel-object pointer as one 512-bit
+beat, which holds eight 64-bit words (word k is ``rdata[64k+63:64k]``). The
+fields used are given in the following table.
+
+===================  ===============  =============================================
+Field                Bits of rdata    Use
+===================  ===============  =============================================
+Kernel code entry    63:0             Word 0, copied to the dispatch state
+Kernel resource      127:64           Word 1, copied to the dispatch state
+Kernel properties    159:128          Bytes 16 to 19, copied to the dispatch state
+Selected word        64k+47:64k       Word k chosen by the entry index, low 48 bits
+===================  ===============  =============================================
+
+The descriptor address is the kernel-object pointer plus the low 48 bits of
+the selected word, modulo 2^48.
+
+3.3 Descriptor line
+===================
+
+Read 2 fetches the 64-byte line at the descriptor address. Only the descriptor
+word (bytes 32 to 39, ``rdata[319:256]``) is used.
+
+3.4 Grid-size line
+==================
+
+Read 3 fetches the 64-byte line at the grid-size pointer of a flagged packet.
+The grid size is taken from ``rdata[31:0]`` (x), ``rdata[63:32]`` (y) and
+``rdata[95:64]`` (z).
+
+3.5 Dispatch state
+==================
+
+The dispatch state is 512 bits. It is sent as beat 0 (bits 255:0,
+``disp_last`` = 0) and beat 1 (bits 511:256, ``disp_last`` = 1). The fields and
+their sources are given in the following table.
+
+==========  ========================================  ============================================
+Bits        Field                                     Source
+==========  ========================================  ============================================
+7:0         Slot                                      Tracker allocation
+11:8        Slot generation                           Tracker
+12          Grid from memory (indirect grid flag)     Packet beat 0, bit 8
+13          Parent linked (registration accepted)     Tracker, through the ring entry
+15:14       Zero
+31:16       Workgroup size x                          Packet beat 0, bits 239:224
+47:32       Workgroup size y                          Packet beat 0, bits 255:240
+63:48       Workgroup size z                          Packet beat 1, bits 15:0
+95:64       Grid size x                               Packet beat 0, bits 159:128, or grid-size line bits 31:0 when flagged
+127:96      Grid size y                               Packet beat 0, bits 191:160, or grid-size line bits 63:32 when flagged
+159:128     Grid size z                               Packet beat 0, bits 223:192, or grid-size line bits 95:64 when flagged
+191:160     Private segment size                      Packet beat 1, bits 47:16
+223:192     Group segment size                        Packet beat 1, bits 79:48
+255:224     Kernel properties                         Kernel-object line, bits 159:128
+319:256     Kernel argument address                   Packet beat 1, bits 143:80
+383:320     Kernel code entry                         Kernel-object line, bits 63:0
+447:384     Kernel resource word                      Kernel-object line, bits 127:64
+511:448     Descriptor word                           Descriptor line, bits 319:256
+==========  ========================================  ============================================
+
+3.6 Completion event
+====================
+
+A completion event is 32 bits on ``cmpl_data``, with the fields in the
+following table.
+
+==========  ===========================================================================
+Bits        Field
+==========  ===========================================================================
+7:0         Slot
+11:8        Generation
+15:12       Status. 0 is success, and any other value means that the kernel ended with an error
+31:16       Reserved, ignored
+==========  ===========================================================================
+
+===========
+4. Pipeline
+===========
+
+4.1 Ingress and packet ring
+===========================
+
+The ring holds 64 packets. Beat 0 of every entry is kept in macro
+``u_ring_a`` and beat 1 in ``u_ring_b``, at the same index. Flip-flops beside
+the macros hold the head and tail pointers and, per entry, a valid bit, a
+parent-valid bit and a registration-pending bit. The ring module owns both
+macros and arbitrates their ports between the ingress writes, the resolver
+pickup and the materializer. The ingress unit checks framing and packet type
+before an entry is made valid, so a bad packet never reaches the resolver.
+
+4.2 Resolver stages
+===================
+
+The R path runs in four registered stages from the input register to the AR
+register. Edge e is the ``clk_fab`` edge at which the R handshake takes place,
+and the stages are given in the following table.
+
+=======  ==========  ===========================================================================
+Stage    Loaded at   Work
+=======  ==========  ===========================================================================
+R0       e           Input register of ``axi_rvalid``, ``axi_rid``, ``axi_rresp`` and ``axi_rdata``
+1        e+1         Tag table lookup by ``axi_rid`` (context, read kind, staging index, base pointer, entry index). The tag is freed
+2        e+2         8:1 select of the 48-bit word, 48-bit add, alignment check, staging write, result into the read-2 queue or its bypass
+3        e+3         Tag pick and AR register load
+=======  ==========  ===========================================================================
+
+The chase latency is therefore 3 edges from the R handshake of read 1 to the
+edge that loads read 2 into the AR register, when ``axi_arready`` is high and a
+tag is free. Stage 2 is the hardest path of the design.
+
+Pickup reads beat 0 of the next entry from ring A, checks the alignment of the
+kernel-object pointer (and of the grid-size pointer when flagged), takes the
+staging indices and waits for them when the pool is short. A launch context is
+kept from pickup to materialization. It holds the ring index, the staging
+indices, the reads still outstanding and the first fault seen.
+
+4.3 Tags and the AR register
+============================
+
+Each of the ``READ_TAGS`` tags is one AXI read ID, so ``READ_TAGS`` cannot
+exceed 64. A tag is picked (the lowest free one) when the AR register is
+loaded, and it is freed at the end of stage 1 of its R beat. A freed tag can be
+picked again two edges after the R handshake. The tag table entry holds the
+launch context, the read kind, the staging index and, for read 1, the base
+pointer and the entry index. The AR register holds one request until
+``axi_arready`` takes it. The requesters of tags and of the AR register are
+ordered as in the Interface Specification, section 10.
+
+The AR register and the tag table are reset by ``rst_fab_n`` only. A clear
+caused by ``rst_se_n`` marks every busy tag as an orphan instead, and the R
+beat of an orphan tag is accepted, dropped and frees the tag. A pending read
+address is kept until the interconnect takes it, because withdrawing it would
+break the AXI handshake and lose a tag whose beat still comes back (Design
+Review, case S5).
+
+4.4 Read-2 queue
+================
+
+Read-2 requests from stage 2 enter a queue, which is bypassed when it is empty.
+Queued requests take freed tags and the AR register ahead of reads 1 and 3, so
+a chase that meets a busy AR register or no free tag waits in the queue and the
+R path never stalls.
+
+The queue has ``READ_TAGS`` entries. A queue entry is created only by a
+returned read 1, which frees one tag, and a read 1 or read 3 is issued only
+when the queue is empty. Queue entries plus busy tags can therefore never
+exceed ``READ_TAGS``. The Architecture Plan, section 2, gave one entry per
+launch context. The staging pool allows up to 64 launches in flight, more
+than there are tags, so the tag bound is the tighter one and sets the depth.
+
+4.5 Line staging
+================
+
+Each of the 64 staging indices holds 512 bits, split over two macros. Read 1
+writes ``rdata[255:0]`` into ``u_stage_lo`` at the launch's first index, and
+read 2 writes ``rdata[511:256]`` into ``u_stage_hi`` at the same index. A
+flagged launch takes a second index, and read 3 writes ``rdata[255:0]`` into
+``u_stage_lo`` at it. Indices are taken at pickup and held until the
+materializer has read them, so every R beat has a place and ``axi_rready``
+never falls for lack of room. The free pool is a 64-bit map in flip-flops, and
+pickup takes the lowest free index.
+
+4.6 Materializer
+================
+
+The materializer serves the ring head only. For a good launch it takes the slot
+offered by the tracker (and waits when none is free), reads both ring macros,
+reads the staging macros at the launch's indices, builds the dispatch state of
+section 3.5 and writes it into the slot store. It then frees the staging
+indices and the ring entry and queues the slot for dispatch. A failed launch
+is retired as described in section 2.2.
+
+4.7 Slot store and dispatch reader
+==================================
+
+The slot store holds 256 slots of 512 bits in four 256x128 macros. Macro
+``u_slot_k`` holds bits 128k+127 to 128k of every slot, so one access reaches a
+whole slot. Slot numbers wait in a dispatch queue in the order in which they
+were written. The dispatch reader reads the slot at the queue head and writes
+the whole 512-bit entry into the dispatch FIFO in one cycle.
+
+4.8 Completion tracker
+======================
+
+The tracker keeps the per-slot state in flip-flops, as listed in the following
+table (3,584 flip-flops in all).
+
+====================  ======  ================================================================
+State                 Bits    Meaning
+====================  ======  ================================================================
+Allocated             1       The slot holds a launch that has not retired
+Completed             1       The completion of the slot's launch has been accepted
+Child count           8       Linked children that have not retired
+Generation            4       Advances by one (modulo 16) at every retire
+====================  ======  ================================================================
+
+The child counts are held in flip-flops instead of in the macro behind a
+cache of eight counts, because no such cache can hold the 4-cycle launch rate
+and the 2.0 ns completion rate when children are spread over more than eight
+parents (Design Review, case S1). The 256x32 macro ``u_tracker_mem`` keeps only
+each slot's parent link. It is written at allocation and read at retire, in the
+format of the following table.
+
+==========  ===========================================================================
+Bits        Field
+==========  ===========================================================================
+7:0         Parent slot
+11:8        Parent generation
+12          Parent valid (the registration was accepted)
+31:13       Zero
+==========  ===========================================================================
+
+The tracker applies the following events.
+
+Allocation
+   The lowest-numbered free slot is offered to the materializer. When it is
+   taken the slot becomes allocated with a child count of 0, and its parent
+   link is written into the macro.
+
+Registration
+   A registration is accepted when the named parent is allocated, its
+   generation matches and it has not completed. The parent's child count rises
+   by one. Otherwise the registration is dropped.
+
+Completion
+   A completion event is dropped as stale when its slot is free, its generation
+   differs from the slot's, or the slot has already completed. Otherwise the
+   slot is marked completed, and a nonzero status counts a kernel error. A slot
+   with a child count of 0 then retires, and any other slot waits as a parent.
+
+Retire
+   The slot's parent link is read from the macro. The slot becomes free, its
+   generation advances and its completed bit is cleared. When the link is valid
+   and the parent's generation still matches, the parent's count falls by one.
+   A parent whose count reaches 0 after it has completed retires in turn.
+
+Failed launch
+   A failed launch with an accepted parent link decrements the parent in the
+   same way as a retire, without a slot of its own.
+
+Events on one slot in one cycle take effect as if the registration came first,
+then the completion, then the decrement. Every event is applied exactly once.
+Retires pass through the single macro port one at a time, so a cascade up a
+chain of parents costs one macro read per level.
+
+A generation is cleared only when both resets are asserted together. When
+either reset alone clears the launch state, the generation of every allocated
+slot advances by one, once, and then every slot is free. Without this step a
+kernel that was running at the reset would complete with the generation of a
+new launch in the same slot and retire it (Design Review, case S2). The 4-bit
+generation repeats after 16 retires of a slot, so a completion that arrives
+after its slot has been reused 15 times is taken as current. Because the pick
+takes the lowest free slot, short launches can reuse slot 0 that often in
+about 60 ``clk_fab`` cycles. The interface rule that bounds this case is given
+in the Interface Specification, section 7.
+
+4.9 Clock-domain crossings
+==========================
+
+Only the following signals cross between ``clk_fab`` and ``clk_se``.
+
+* The dispatch FIFO holds 4 entries of 512 bits. It is written on ``clk_fab``
+  and read on ``clk_se``, and the read side sees an entry only when all 512
+  bits are in it.
+* The completion FIFO holds 8 entries of 32 bits. It is written on ``clk_se``
+  and read on ``clk_fab``.
+* The two clear handshakes of section 7 carry one request and one acknowledge
+  in each direction.
+* ``rst_se_n`` is sampled in ``clk_fab`` to detect that both resets are
+  asserted together.
+
+Both FIFOs use Gray-coded pointers, and every pointer and handshake bit
+passes a 2-flop ``skj_sync``. The register fields are used on ``clk_fab`` only. The dispatch
+FIFO holds whole dispatches instead of 256-bit beats, so that a fabric reset
+between the two beats cannot leave half a dispatch on either side (Design
+Review, case S3).
+
+=====================
+5. Throughput budget
+=====================
+
+5.1 Tag hold and launch interval
+================================
+
+A tag is busy from the edge that loads the AR register (cycle 0) until the
+pick two edges after its R handshake. The AR handshake is at cycle 1, the R
+handshake 64 cycles later at cycle 65, and the tag is free for the pick at
+cycle 67. A read therefore holds its tag for 67 cycles, and a launch with two
+reads holds 134 tag-cycles. With ``READ_TAGS`` tags the launch interval is
+max(4, 134 / ``READ_TAGS``) ``clk_fab`` cycles. A flagged launch makes three
+reads and holds 201 tag-cycles, which gives max(4, 201 / ``READ_TAGS``).
+
+5.2 Choice of READ_TAGS
+=======================
+
+The launch goal (section 10.2) is an interval of max(4, 128 / ``READ_TAGS``).
+Up to 32 tags the design gives 134 / ``READ_TAGS``, which is 4.7% above the goal
+(4.19 cycles at the trial value of 32), and at 33 tags it gives 4.06 cycles.
+At 34 tags the interval meets 4 cycles with 1.5% of the tag budget to spare. At 36 tags the
+budget is 144 tag-cycles per 4-cycle interval, of which a launch uses 134, so
+about 7% is left for the cycles lost to arbitration of the AR register and the
+read-2 priority. The lower bound is therefore 36. The accepted range of
+``READ_TAGS`` ends at 48, and tags above 34 do not shorten the unflagged
+interval. The final value is the one in 36 to 48 whose synthesized
+cell count lies nearest to 50,000.
+
+Flagged launches run at 5.58 cycles with 36 tags and 4.19 cycles with 48. The
+staging pool also bounds them. A flagged launch holds two indices for about
+140 cycles, so 64 indices allow one flagged launch every 4.4 cycles or more.
+Above about 45 tags the staging pool, not the tags, sets the flagged rate. The
+140-cycle figure is an estimate from the stage counts of section 4 and the
+64-cycle round trip.
+
+5.3 Port occupancy
+==================
+
+The occupancy of each single-port macro, and of the other resources that
+several requests use, at one unflagged launch every 4 ``clk_fab`` cycles is
+given in the following table. No macro port may exceed 75%, to leave room for arbitration.
+
+=============================  ======================================================  ===============
+Resource                       Work per launch                                         Busy
+=============================  ======================================================  ===============
+Ring macro A                   Beat 0 write, pickup read, materializer read            3 of 4 (75%)
+Ring macro B                   Beat 1 write, materializer read                         2 of 4 (50%)
+Staging macro, low             Read 1 write, materializer read                         2 of 4 (50%)
+Staging macro, high            Read 2 write, materializer read                         2 of 4 (50%)
+Slot macros (each of four)     Materializer write, dispatch reader read                2 of 4 (50%)
+Tracker macro                  Allocation write, retire read                           2 of 4 (50%)
+AR register                    Two loads                                               2 of 4 (50%)
+R intake                       Two beats                                               2 of 4 (50%)
+Tags, 36 of them               134 tag-cycles                                          134 of 144 (93%)
+Tags, 48 of them               134 tag-cycles                                          134 of 192 (70%)
+Dispatch port (``clk_se``)     Two beats in 5 ns                                       2 of 5 (40%)
+=============================  ======================================================  ===============
+
+A child launch costs the tracker macro the same two accesses as a root,
+because registrations and decrements act on the flip-flop counts. Ring macro A
+bounds the interval at 3 cycles, below the tag bound for every allowed
+``READ_TAGS``. A flagged launch adds a write and a read to the low staging
+macro, so a stream of flagged launches keeps it 4 of 5.58 cycles busy (72%)
+at 36 tags and 4 of about 4.4 cycles (91%) at 48. The flagged rate is not a
+sign-off goal, and this port is the first to limit it.
+
+5.4 Completion rate
+===================
+
+The tracker must take one completion every 2 ``clk_se`` cycles (2.0 ns),
+sustained in bursts of 128 events of childless launches, of siblings under one
+parent and of siblings under 16 or more parents. In ``clk_fab`` terms this is
+one event every 1.6 cycles, which also meets one event every 2 ``clk_fab``
+cycles (2.5 ns). Each such completion retires its slot and
+costs one tracker macro read, and the last sibling under a parent adds one
+more read for the parent. The macro port is then busy 1 of every 1.6 cycles
+(62.5%). With launches continuing at one every 4 cycles the allocation writes
+add 0.4 accesses, and the port is 87.5% busy for the length of the burst. This
+exceeds the 75% rule for up to 128 events (about 256 ns). Retire reads win the
+port, so allocation waits and the launch rate dips during such a burst. No
+bench figure measures this combined case.
+
+5.5 Chains of nested launches
+=============================
+
+A child packet can only be written after its parent kernel runs, so a chain of
+nested launches advances by one level per packet-to-dispatch latency of the
+block plus the kernel's own time. The latency is about 150 ``clk_fab`` cycles
+(about 190 ns) with the 64-cycle round trip. Its main parts are two AXI round
+trips of 65 cycles, the 3-cycle chase, pickup and materialization, and the
+dispatch crossing. Read 3 of a flagged child is issued together with read 1
+and adds no time. The 150-cycle figure is an estimate from the stage counts and
+is not a bench figure. Retiring a finished chain costs one tracker macro read
+per level (section 4.8).
+
+===========
+6. Memories
+===========
+
+Every memory is an SRAM macro of the kit, behind a wrapper, clocked by
+``clk_fab``. The nine instances are given in the following table. The macro
+inside every wrapper is named ``u_macro``.
+
+=================================  ====================  ===================  ===============  ==================================
+Instance                           Wrapper               Macro                Size (µm)        Contents
+=================================  ====================  ===================  ===============  ==================================
+``u_ring_a``                       ``skj_sram_64x256``   fakeram7_64x256      33.25 x 46.80    Packet beat 0
+``u_ring_b``                       ``skj_sram_64x256``   fakeram7_64x256      33.25 x 46.80    Packet beat 1
+``u_stage_lo``                     ``skj_sram_64x256``   fakeram7_64x256      33.25 x 46.80    Low halves of read 1 and read 3
+``u_stage_hi``                     ``skj_sram_64x256``   fakeram7_64x256      33.25 x 46.80    High half of read 2
+``u_slot_0``                       ``skj_sram_256x128``  fakeram_256x128      16.72 x 84.00    Dispatch state, bits 127:0
+``u_slot_1``                       ``skj_sram_256x128``  fakeram_256x128      16.72 x 84.00    Dispatch state, bits 255:128
+``u_slot_2``                       ``skj_sram_256x128``  fakeram_256x128      16.72 x 84.00    Dispatch state, bits 383:256
+``u_slot_3``                       ``skj_sram_256x128``  fakeram_256x128      16.72 x 84.00    Dispatch state, bits 511:384
+``u_tracker_mem``                  ``skj_sram_256x32``   fakeram7_256x32      8.36 x 42.00     Parent links
+=================================  ====================  ===================  ===============  ==================================
+
+The macros take 12,193 µm² in all. They are single-port. A write at a clock
+edge with ``ce_in`` and ``we_in`` high stores ``wd_in``, and a read returns
+``rd_out`` in the next cycle only. Read data is not used in any other cycle,
+and the simulation models drive X there. The project keeps its own simulation
+model of every macro, because the kit's view of fakeram7_64x256 is an empty
+stub.
+
+The kit gives these macros typical timing only. Sign-off derates them by 10%,
+and every figure that rests on their timing is an estimate. This covers the
+slack of every macro path, the hold fixing at the macro inputs (about 50 ps
+each) and the static IR drop, which assumes 3 mW per macro. Registers sit
+beside every macro pin group to keep the macro paths short.
+
+======================
+7. Clocks and resets
+======================
+
+7.1 Clocks
+==========
+
+``clk_fab`` (1.25 ns) drives every unit except the formatter and the
+``clk_se`` halves of the crossings. ``clk_se`` (1.00 ns) is asynchronous to it.
+In scan shift both clock ports run at 10 ns. Every register bank of 32 bits or
+more that loads only on an enable is clocked through ``skj_clock_gate``.
+
+7.2 Internal resets
+===================
+
+``rst_fab_n`` is the fabric reset and also the reset of the AXI and AHB
+interfaces. ``rst_se_n`` is the dispatch-side reset of the dispatch and
+completion interfaces. Each is asserted asynchronously and released through a
+2-stage ``skj_reset_sync`` in its own domain. Every other flip-flop has a
+synchronous reset or none. The internal resets of ``skj_reset_control`` are
+given in the following table.
+
+================  ========  ================================================================
+Signal            Clock     Asserted while
+================  ========  ================================================================
+``fab_rst``       clk_fab   ``rst_fab_n`` is low, and for the synchronizer release after it
+``fab_clear``     clk_fab   ``fab_rst``, or a fabric-initiated handshake is open, or a dispatch-initiated clear is served
+``fab_xclear``    clk_fab   The fabric side clears its FIFO pointers, after the ``clk_se`` side has acknowledged
+``se_rst``        clk_se    ``rst_se_n`` is low, and for the synchronizer release after it
+``se_clear``      clk_se    ``se_rst``, or a dispatch-initiated handshake is open
+``se_freeze``     clk_se    A fabric-initiated clear is served
+``se_xclear``     clk_se    The ``clk_se`` side clears its FIFO pointers, in either handshake
+``gen_clear``     clk_fab   ``fab_rst`` while ``rst_se_n`` is seen low through a synchronizer
+================  ========  ================================================================
+
+The resets act on the units as follows.
+
+* ``fab_rst`` resets the registers, the AHB logic, the AR register, the tag
+  table and the R input stage.
+* ``fab_clear`` resets the ingress, the ring pointers, the resolver contexts
+  and read-2 queue, the staging pool, the materializer, the dispatch queue and
+  the tracker, with the generation rule of section 4.8.
+* ``fab_xclear`` resets the dispatch FIFO write pointer and the completion FIFO
+  read pointer. It is not driven by ``fab_rst`` directly, so that the FIFO is
+  never cleared while the ``clk_se`` side may still read it (Design Review,
+  case S3).
+* ``se_clear`` resets the formatter with its hold register and the completion
+  intake.
+* ``se_xclear`` resets the dispatch FIFO read pointer and the completion FIFO
+  write pointer.
+* ``se_freeze`` stops the formatter from taking new entries and holds
+  ``cmpl_ready`` low. The dispatch in the hold register is kept and still
+  presented.
+* ``gen_clear`` clears every slot generation to 0.
+
+7.3 Fabric-initiated clear
+==========================
+
+A low ``rst_fab_n`` starts the four-phase handshake below. The request and the
+acknowledge each pass a 2-flop ``skj_sync``.
+
+1. ``fab_rst`` forces the fabric state machine to its request state, with
+   ``fab_clear`` and the request asserted.
+2. The ``clk_se`` responder sees the request, asserts ``se_freeze``, clears its
+   FIFO pointers and asserts the acknowledge.
+3. The fabric side sees the acknowledge, clears its FIFO pointers with
+   ``fab_xclear`` and drops the request one cycle later.
+4. The responder sees the request low, drops the acknowledge and leaves
+   ``se_freeze``.
+5. The fabric side sees the acknowledge low and leaves ``fab_clear``.
+
+The acknowledge never waits for ``disp_ready``. The formatter keeps the
+dispatch that it presents in its hold register, which the handshake does not
+clear, so the dispatch port finishes a started dispatch without holding up the
+clear. An acknowledge that waited for ``disp_ready`` could deadlock, because
+the dispatcher may be waiting for packets that the cleared fabric side cannot
+accept (Design Review, case S4).
+
+7.4 Dispatch-initiated clear
+============================
+
+A low ``rst_se_n`` starts the same handshake in the other direction.
+
+1. ``se_rst`` forces the ``clk_se`` state machine to its request state, with
+   ``se_clear`` and the request asserted.
+2. The fabric responder sees the request, asserts ``fab_clear`` and
+   ``fab_xclear``, acknowledges and sets the se-reset bit of STATUS.
+3. The ``clk_se`` side sees the acknowledge and drops the request.
+4. The responder sees the request low, drops the acknowledge and leaves the
+   clear.
+5. The ``clk_se`` side sees the acknowledge low and leaves ``se_clear``.
+
+The AR register is kept during this clear, so a pending ``axi_arvalid`` stays
+until it is accepted, and every busy tag becomes an orphan (section 4.3).
+
+7.5 Reset length and recovery
+=============================
+
+Each reset pin must be held low for at least 8 ``clk_fab`` cycles (10 ns) with
+both clocks running. Both resets count as asserted together only when both
+pins are low at the same time for at least 10 ns, and the generations are
+cleared only then. The 10 ns cover the synchronous resets of both domains (8
+``clk_fab`` and 10 ``clk_se`` edges) and the 2-flop sampling of ``rst_se_n``
+that ``gen_clear`` needs, with margin. The handshakes continue after the pin
+rises and need no longer pulse.
+
+After ``rst_fab_n`` alone rises, the fabric side leaves its clear and
+``pkt_ready`` may rise within 24 ``clk_fab`` cycles. After ``rst_se_n`` alone
+rises, dispatch and completion traffic resumes within 24 ``clk_se`` cycles.
+When both resets were asserted, both handshakes close before traffic resumes.
+
+7.6 State after a reset
+=======================
+
+What each reset clears and what survives it is given in the following table.
+
+=================================  =====================  =====================  =====================
+State                              ``rst_fab_n`` alone    ``rst_se_n`` alone     Both together
+=================================  =====================  =====================  =====================
+Registers, AHB logic               Reset                  Kept                   Reset
+STATUS se-reset bit                Cleared                Set                    Set
+AR register and tag table          Reset                  Kept, tags orphaned    Reset
+Launch state (``fab_clear``)       Cleared                Cleared                Cleared
+Slot generations                   Advanced if allocated  Advanced if allocated  Cleared to 0
+Fabric FIFO pointers               Cleared after ack      Cleared                Cleared
+Formatter hold register            Kept, finished         Cleared                Cleared
+``clk_se`` FIFO pointers           Cleared                Cleared                Cleared
+Macro contents                     Kept, unreachable      Kept, unreachable      Kept, unreachable
+=================================  =====================  =====================  =====================
+
+Every launch in flight is abandoned by either reset. The completions of slots
+that existed before the reset are stale and are dropped, because their
+generations have advanced. The port-level view of each reset is given in the
+Interface Specification, section 9.
+
+================
+8. Scan and test
+================
+
+The block is full scan. Every flip-flop is a scan flip-flop except the two
+stages of each reset synchronizer. The kit's scan flip-flops have no
+asynchronous reset, which is why the design uses synchronous resets
+throughout. In ``test_mode`` each synchronizer output follows its reset pin,
+so both internal resets are controlled from the pins. Every ICG cell has its
+test enable tied to ``scan_en``, so the gated clocks run during shift.
+
+There are 16 chains, and no chain mixes clocks. Chains 0 to 13 are clocked by
+``clk_fab`` and chains 14 and 15 by ``clk_se``. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by location after
+the first global placement. In the RTL ``scan_out`` is tied to 0, so chain
+contents are only seen in the netlist after stitching. The two modes of the
+block are given in the following table.
+
+==========  ===========  =============  ===========================  ==================================
+Mode        scan_en      test_mode      Clocks                       Port budget
+==========  ===========  =============  ===========================  ==================================
+func        0            0              1.25 ns and 1.00 ns          By interface (section 10.1)
+shift       1            1              10 ns on both ports          3.0 ns on every port
+==========  ===========  =============  ===========================  ==================================
+
+Capture runs the functional paths at the shift clock, which the ``func``
+timing at 1.25 ns covers, so capture is not a separate timing mode. The scan
+shift is checked by a simulation through every chain of the stitched netlist.
+
+============================
+9. Floorplan and clocking
+============================
+
+9.1 Outline
+===========
+
+The outline is a rectangle of 1.2 to 1 sized for a starting utilization of 50%,
+counting the macros. Its numbers are fixed after the first synthesis, from the
+synthesized cell area. The derivation below uses the estimate of 8,800 µm² of
+cells (15,000 scan flip-flops) from the Architecture Plan, section 7, so its
+results are estimates.
+
+============================  ==========================================================
+Quantity                      Value
+============================  ==========================================================
+Cell area (estimate)          8,800 µm²
+Macro area                    12,193 µm² (4 x 1,556.1 + 4 x 1,404.5 + 351.1)
+Core area at 50%              (8,800 + 12,193) / 0.5 = 41,987 µm²
+Core width W                  sqrt(1.2 x 41,987) = 224.5 µm (4,157 sites of 0.054 µm)
+Core height                   W / 1.2 = 187.1 µm (693 rows of 0.27 µm)
+Cell share outside macros     8,800 / (41,987 - 12,193) = 30%
+============================  ==========================================================
+
+The floorplan script computes the same quantities from the synthesized area,
+and the floorplan check reports the utilization.
+
+9.2 Macro placement
+===================
+
+The macros sit in two tiers that follow the data flow. Macro signal pins are
+on M4 along the west edge of every macro. Macros stand in facing pairs, the
+left one mirrored about its vertical axis, so that both pin edges face one
+channel and the address and data logic of a pair sits in that channel.
+
+* The south tier holds the ring pair (``u_ring_a``, ``u_ring_b``) above the
+  packet pins and the staging pair (``u_stage_lo``, ``u_stage_hi``) above the
+  AXI read data pins. Ingress and pickup sit around the ring pair. The
+  resolver, the chase path and the AR register sit in the port band between the
+  AR and R pins.
+* The north tier holds the slot pairs (``u_slot_0`` with ``u_slot_1``,
+  ``u_slot_2`` with ``u_slot_3``) on the north edge, and ``u_tracker_mem`` in
+  the north-east corner with the free pick beside it. The materializer sits
+  between the tiers.
+
+The channel widths are given in the following table. A ring or staging
+channel holds about 1,040 macro pins, with their registers and the hold buffers
+of 528 inputs. At 12 µm such a channel would be 95% full, so these channels
+are 24 µm.
+
+=====================  ==========  ===============  ===============  ====================
+Pair                   Channel     Pair width       Signal pins      Channel per pin
+=====================  ==========  ===============  ===============  ====================
+Ring, staging          24 µm       90.5 µm          1,042            1.08 µm²
+Slots                  12 µm       45.4 µm          534              1.89 µm²
+=====================  ==========  ===============  ===============  ====================
+
+Macros sit flush with the core edge or at least 14 µm from it, so that every
+row beside a macro has tap cells. The backs of neighbouring pairs are 14 µm
+apart for the same reason. Paths between the north tier and the south
+band are registered at both ends. Channels that hold a pair's logic carry no
+placement blockage, and channels that carry only wires get soft blockages
+against crowding.
+
+9.3 Pins
+========
+
+All 1,303 pins sit on the south edge on M3 and M5, in the order of the port
+table of the Interface Specification, section 2, from west to east. Every bus
+is in ascending bit order. The groups are the packet stream (259 pins), the
+AXI read address (76), the AXI read data (523), the dispatch port (259), the
+completion port (34), AHB-Lite (114) and clocks, resets and test (38). Spread
+evenly over a 224.5 µm edge this is 0.34 µm per pin on each layer, 9 M3
+tracks or 7 M5 tracks. The pin script spreads the packet pins under the ring
+pair and the AXI pins under the staging pair. The remaining 445 pins then
+share about 43 µm at the east end, about 0.2 µm per pin on each layer (4 M5
+tracks). These spacings rest on the estimated width.
+
+9.4 Power grid
+==============
+
+M1 and M2 carry the follow-pin rails. M5 straps run over the logic and over the
+macros, whose M4 supply pins they join. M6 and M7 straps bring the current in
+from the chip grid, which feeds the block at points on M7 on a 30 µm pitch in
+both directions.
+
+The M7 straps are placed on the feed lattice. With a die width W and the offset
+a = (W mod 30) / 2, the VDD straps lie at x = a + 30i µm and the VSS straps at
+x = a + 15 + 30i µm, and the feed points lie at y = 30j + 15 µm on them. Since
+W = 30k + 2a, mirroring a copy about its vertical axis moves x = a + 30i to
+a + 30(k - i), which is again a VDD position, and the VSS positions map to VSS
+in the same way. Every copy, mirrored or not, therefore meets the chip's feed
+points when its origin sits on the chip's 30 µm grid. For the estimated width
+of 224.5 µm the offset is about 7.2 µm.
+
+Straps take at most 25% of the M6 and M7 tracks. On M7 this allows a strap,
+with its spacing, to block at most 3.75 µm (58 tracks of 0.064 µm) of every
+15 µm. The static drop is held within 3% per rail at the SS corner (18.9 mV at
+0.63 V) with every macro at 3 mW. Nothing is drawn on M8, M9, V7 or V8.
+
+9.5 Clock distribution
+======================
+
+Both clock ports sit in the test group at the east end of the south edge. The
+``clk_fab`` tree spans the whole core. The ``clk_se`` tree is small and stays
+near the dispatch and completion pins, where the formatter and the ``clk_se``
+halves of the FIFOs are placed. Port registers sit in the south band, and the
+skew at port registers is checked at sign-off. Clock gates are placed with the
+register banks that they drive. The clock-pin slew is measured on the final
+layout at every corner and mode by the project's own script.
+
+=============
+10. Sign-off
+=============
+
+10.1 Locked limits
+==================
+
+The sign-off limits are locked in ``signoff/skipjack_kle.limits.toml`` and are
+given in the following table. Timing is checked with extracted parasitics and
+5% OCV at SS (0.63 V, 100 C), and hold also at FF.
+
+==============================  ==========================================================
+Limit                           Value
+==============================  ==========================================================
+Functional clocks               ``clk_fab`` 1.25 ns, ``clk_se`` 1.00 ns
+Shift clocks                    10 ns on both
+Setup uncertainty               38 ps on ``clk_fab`` and in shift, 30 ps on ``clk_se``
+Hold uncertainty                10 ps
+Static IR drop                  3% per rail at SS, 3 mW per macro
+Top routing and supply layer    M7
+Cell count ceiling              100,000
+Bench goals                     Section 10.2
+==============================  ==========================================================
+
+The port budgets of the functional mode are given in the following table.
+Every port has a driver of BUFx4_ASAP7_75t_L and a load of 10 fF. Ports that
+no interface names get 40% of the period, and in shift every port gets
+3.0 ns.
+
+=======================  ============  ========  ========
+Interface                Ports         Input     Output
+=======================  ============  ========  ========
+Packet stream            ``pkt_*``     500 ps    500 ps
+AXI read address         ``axi_ar*``   550 ps    550 ps
+AXI read data            ``axi_r*``    500 ps    500 ps
+Dispatch                 ``disp_*``    450 ps    450 ps
+Completion               ``cmpl_*``    400 ps    400 ps
+AHB-Lite                 ``ahb_*``     680 ps    680 ps
+=======================  ============  ========  ========
+
+The ceiling of 100,000 cells is twice the planned size on purpose, because
+synthesis settings alone move the count by half. The planned size is held by
+the choice of ``READ_TAGS`` (section 5.2).
+
+10.2 Bench figures
+==================
+
+The testbench prints each of the following lines in exactly one run.
+
++------------------------------------------+------------+----------------------------------------------+------------------------+
+| Line                                     | Run        | Conditions                                   | Goal                   |
++==========================================+============+==============================================+========================+
+| ``FIGURE launch_interval_cycles X``      | workload   | Unflagged packets, 64-cycle round trip, no   | X / max(4, 128 / N) at |
+|                                          |            | back-pressure, at least 256 launches         | most 1.0, with N from  |
+|                                          |            | measured in steady state                     | the tag_fill run       |
++------------------------------------------+------------+----------------------------------------------+------------------------+
+| ``FIGURE read_tags N``                   | tag_fill   | Responses withheld. N is the most reads seen | Checked against        |
+|                                          |            | outstanding                                  | ``READ_TAGS``          |
++------------------------------------------+------------+----------------------------------------------+------------------------+
+| ``FIGURE completion_interval_cycles X``  | completion | Bursts of at least 128 back-to-back events,  | At most 2.0            |
+|                                          |            | one of childless launches and one of         |                        |
+|                                          |            | siblings under one parent. X is the larger   |                        |
+|                                          |            | mean interval in ``clk_se`` cycles between   |                        |
+|                                          |            | accepted events                              |                        |
++------------------------------------------+------------+----------------------------------------------+------------------------+
+| ``FIGURE chase_latency_cycles N``        | chase      | One launch in flight, ``axi_arready`` high.  | At most 3              |
+|                                          |            | N is the largest count of ``clk_fab`` edges  |                        |
+|                                          |            | from the R handshake of read 1 to the edge   |                        |
+|                                          |            | that loads read 2 into the AR register       |                        |
++------------------------------------------+------------+----------------------------------------------+------------------------+
+
+The last line of a passing run is ``BENCH PASS``, and of a failing run
+``BENCH FAIL``. The workload run also gives the switching activity for power.
+
+10.3 Project checks
+===================
+
+The following targets are not measured by the sign-off command and are
+checked by the project's own scripts on the final layout.
+
+* Utilization, macro keep-outs, pin sides, macro orientation, scan chains and
+  routing layers against this specification.
+* Strap track shares on M6 and M7, and the absence of shapes on M8, M9, V7 and
+  V8.
+* SLVT share of cells, at most 28%.
+* Clock skew, insertion delay and clock-pin slew at every corner and mode.
+* Scan shift simulation through every chain.
+* Four-state simulation in which no control output is unknown after reset.
+
+============================
+11. Protocol model checking
+============================
+
+11.1 Models
+===========
+
+The slot protocol is model-checked in Murphi at the smallest sizes at which
+requests collide. Two models are kept.
+
+* The launch protocol model follows the messages between the packet stream,
+  the ingress, the tracker, the formatter and the dispatcher (packets, child
+  registrations, dispatches and completion events), with one reset of either
+  domain alone or of both together. A message that a state does not expect is
+  an error.
+* The tracker pipeline model follows the tracker cycle by cycle, with its
+  per-slot state, its parent-link table and only the stalls and bypasses of
+  section 11.3.
+
+Both check slot ownership, the child counts and parent links, dispatch order
+and freedom from deadlock.
+
+11.2 Results
+============
+
+The launch protocol model passes with 3 slots, 3 kernels and 2-bit
+generations, in 27,268 states and under a second. No counterexample was found
+against the rules of sections 2, 4.8 and 7. A kernel held in the formatter
+across a fabric reset still runs with its old slot and generation, and neither
+its completion nor its child packets reach the new launch of that slot. The
+generation check at retire (the parent's generation still matches) is never
+reached with a mismatch. It is kept as a guard, and the testbench should never
+see it act.
+
+The model is seen to fail when the generation advance on a single-domain clear
+is removed. The same slot and generation are then handed out twice, and
+without that check a child registration of the old launch is accepted by the
+new one.
+
+The tracker pipeline model is still being written, and its results are added
+here when it passes.
+
+11.3 Decisions
+==============
+
+The models needed the decisions in the following table, which the RTL
+follows.
+
++----------------------+--------------------------------------------------------------------------+
+| Topic                | Decision                                                                 |
++======================+==========================================================================+
+| Software limit       | Slots held by launches plus launches written but not yet given a slot    |
+|                      | must not exceed the number of slots. With one more the model deadlocks,  |
+|                      | so the rule of keeping them below 256 is sufficient                      |
++----------------------+--------------------------------------------------------------------------+
+| Registration latency | At most 3 ``clk_fab`` cycles from the beat-1 handshake to the tracker    |
+|                      | (section 2.3)                                                            |
++----------------------+--------------------------------------------------------------------------+
+| Free pick            | The offered slot and generation come from a pick register computed from  |
+|                      | the previous cycle's free bits. A slot freed by a retire read in cycle t |
+|                      | can be offered from cycle t+2, and the slot just taken is not offered a  |
+|                      | second time                                                              |
++----------------------+--------------------------------------------------------------------------+
+| Allocation write     | A taken slot loads a one-entry write register with its parent link. The  |
+|                      | macro write goes out in the first later cycle without a retire read      |
++----------------------+--------------------------------------------------------------------------+
+| Retire queue         | A completion and a decrement can make two slots ready in one cycle. A    |
+|                      | 2-entry queue of slot numbers feeds one retire read per cycle, and a     |
+|                      | completion event is taken only when the queue has room for two entries   |
+|                      | after that cycle's read                                                  |
++----------------------+--------------------------------------------------------------------------+
+| Decrement sources    | The parent link returned by a retire read has priority. The              |
+|                      | failed-launch decrement is not accepted in a cycle in which a retire     |
+|                      | read returns                                                             |
++----------------------+--------------------------------------------------------------------------+
+| One slot, one cycle  | Registration, completion and decrement are combined into one next state  |
+|                      | per slot, and the retire check uses the combined result                  |
++----------------------+--------------------------------------------------------------------------+
+
+11.4 Limits of the models
+=========================
+
+The models use 3 slots and 2-bit generations instead of 256 slots and 4-bit
+generations, and one reset per run. Generation aliasing after a single-domain
+reset (section 4.8) needs 5 kernels at this size and is not shown, so it is
+covered by the software rule of the Interface Specification, section 7, and
+not by the models. The models also assume that both resets together reset the
+dispatcher and every running kernel.
