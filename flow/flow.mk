@@ -1,3 +1,125 @@
 # ------------------------------------------------------------------------------
-# flow/flow.mk
+# flow/flow.mk -- stack, floorplan and placement stages
 # ------------------------------------------------------------------------------
+
+FLOW_DIR       := $(BUILD)/flow
+STACK_DIR      := $(BUILD)/stack
+NETLIST        ?= $(BUILD)/synth/$(TOP).v
+SDC_FUNC       ?= constraints/$(TOP)_func.sdc
+FLOW_THREADS   := 8
+OPENROAD       ?= openroad
+
+export FLOW_DIR STACK_DIR NETLIST SDC_FUNC
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs changes. Its key is a
+# hash of the previous stage's key, its script, the shared settings and its
+# own inputs; the stage is skipped while its database exists under that key.
+#   $(call run_stage,NAME,SCRIPT,PREVIOUS_KEY,INPUTS)
+define run_stage
+	@mkdir -p $(FLOW_DIR)
+	@key=$$(cat $(3) $(2) flow/settings.tcl $(4) | sha256sum | cut -c1-32); \
+	if [ -f $(FLOW_DIR)/$(1).odb ] && [ "$$key" = "$$(cat $(FLOW_DIR)/$(1).key 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(FLOW_DIR)/$(1).key; \
+	    echo "$(1): $(2)"; \
+	    start=$$(date +%s); \
+	    if ! THREADS=$(FLOW_THREADS) $(PNR) -exit $(2) > $(FLOW_DIR)/$(1).log 2>&1; then \
+	        tail -20 $(FLOW_DIR)/$(1).log; echo "$(1): failed, see $(FLOW_DIR)/$(1).log"; exit 1; \
+	    fi; \
+	    grep -q "^saved $(1)$$" $(FLOW_DIR)/$(1).log || { echo "$(1): no database saved"; exit 1; }; \
+	    echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	    echo $$key > $(FLOW_DIR)/$(1).key; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: stack floorplan scan_swap pins pdn seed_place scan_stitch place power-sources
+
+STACK_INPUTS := flow/derive_stack.tcl \
+                $(addprefix $(FLOW_HOME)/platforms/asap7/, lef/asap7_tech_1x_201209.lef \
+                    KLayout/asap7.lyt KLayout/asap7.lyp drc/asap7.lydrc setRC.tcl \
+                    openRoad/make_tracks.tcl)
+
+stack:
+	@mkdir -p $(STACK_DIR)
+	@key=$$(cat $(STACK_INPUTS) | sha256sum | cut -c1-32); \
+	if [ -f $(STACK_DIR)/asap7_tech_7layer.lef ] && [ "$$key" = "$$(cat $(STACK_DIR)/stack.key 2>/dev/null)" ]; then \
+	    echo "stack: inputs unchanged"; \
+	else \
+	    rm -f $(STACK_DIR)/stack.key; \
+	    tclsh flow/derive_stack.tcl $(STACK_DIR) && echo $$key > $(STACK_DIR)/stack.key; \
+	fi
+
+floorplan: stack
+	@test -f $(NETLIST) || { echo "floorplan: no netlist $(NETLIST)"; exit 1; }
+	$(call run_stage,1_floorplan,flow/floorplan.tcl,$(STACK_DIR)/stack.key,$(NETLIST))
+
+scan_swap: floorplan
+	$(call run_stage,2_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/1_floorplan.key,)
+
+pins: scan_swap
+	$(call run_stage,3_pins,flow/pins.tcl,$(FLOW_DIR)/2_scan_swap.key,flow/pin_order.txt)
+
+pdn: pins
+	$(call run_stage,4_pdn,flow/pdn.tcl,$(FLOW_DIR)/3_pins.key,)
+
+seed_place: pdn
+	$(call run_stage,5_1_seed_place,flow/seed_place.tcl,$(FLOW_DIR)/4_pdn.key,)
+
+scan_stitch: seed_place
+	$(call run_stage,5_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_1_seed_place.key,)
+
+place: scan_stitch
+	@test -f $(SDC_FUNC) || { echo "place: no constraints $(SDC_FUNC)"; exit 1; }
+	$(call run_stage,6_4_repair_timing,flow/place.tcl,$(FLOW_DIR)/5_2_scan_stitch.key,$(SDC_FUNC))
+
+# The committed feed points follow the grid of the last layout run.
+power-sources: pdn
+	cp $(FLOW_DIR)/power_sources.toml flow/power_sources.toml
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+
+.PHONY: ci-place check-floorplan check-floorplan-selftest stack-selftest picture
+
+ci-place: place
+	CHECK_STAGE=6_1_global_place THREADS=$(FLOW_THREADS) $(PNR) -exit flow/ci_checks.tcl > $(FLOW_DIR)/ci_checks.log 2>&1 \
+	    || { grep -E '^FAULT|ci checks' $(FLOW_DIR)/ci_checks.log; exit 1; }
+	@grep -E 'ci checks' $(FLOW_DIR)/ci_checks.log
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# The checker must fail on a pin order that swaps the AXI read interfaces.
+check-floorplan-selftest:
+	@if PIN_ORDER=tests/cases/pin_order_swapped.txt THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/check_floorplan_selftest.log 2>&1; then \
+	    echo "check_floorplan passed a swapped pin order"; exit 1; \
+	else \
+	    grep -m3 '^MISS' $(FLOW_DIR)/check_floorplan_selftest.log; echo "check_floorplan fails on the bad case, as it must"; \
+	fi
+
+# The stack check must fail on a derived RC file that keeps V7.
+stack-selftest:
+	@if tclsh flow/derive_stack.tcl -check $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	    tests/cases/stack_setRC_keeps_v7.tcl > /dev/null; then \
+	    echo "derive_stack passed a file that keeps V7"; exit 1; \
+	else \
+	    echo "derive_stack fails on the bad case, as it must"; \
+	fi
+
+# The full-size image is cut to a small palette picture for the README.
+picture:
+	QT_QPA_PLATFORM=offscreen THREADS=$(FLOW_THREADS) $(OPENROAD) -exit flow/picture.tcl
+	magick $(FLOW_DIR)/layout_full.png -resize 700x -colors 64 doc/layout.png
+	@ls -l doc/layout.png

@@ -1,0 +1,160 @@
+# ------------------------------------------------------------------------------
+# settings.tcl -- layout settings shared by every stage
+# ------------------------------------------------------------------------------
+
+set design_name   skipjack_kle
+set flow_dir      $::env(FLOW_DIR)
+set stack_dir     $::env(STACK_DIR)
+set netlist       $::env(NETLIST)
+set sdc_func      $::env(SDC_FUNC)
+set threads       $::env(THREADS)
+set script_dir    [file dirname [file normalize [info script]]]
+set platform_dir  [file join $::env(FLOW_HOME) platforms asap7]
+
+# ------------------------------------------------------------------------------
+# Technology and libraries
+# ------------------------------------------------------------------------------
+
+set tech_lef      [file join $stack_dir asap7_tech_7layer.lef]
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
+set threshold_tags {R L SL}
+
+set cell_lefs {}
+foreach tag $threshold_tags {
+    lappend cell_lefs [file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+foreach master $macro_masters {
+    lappend cell_lefs [file join $platform_dir lef $master.lef]
+}
+
+# Slow corner only: placement repairs setup at SS, 0.63 V, 100 C.
+set slow_libs {}
+foreach tag {RVT LVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend slow_libs [file join $platform_dir lib NLDM \
+            asap7sc7p5t_${group}_${tag}_SS_nldm_${stamp}.lib.gz]
+    }
+    lappend slow_libs [file join $platform_dir lib NLDM asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib]
+}
+foreach master $macro_masters {
+    lappend slow_libs [file join $platform_dir lib NLDM $master.lib]
+}
+
+set site_name     asap7sc7p5t
+set tap_master    TAPCELL_ASAP7_75t_R
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_utilization  0.50
+set aspect_ratio      1.2
+set die_margin        2.16
+set core_grid         0.432
+set row_height        0.27
+set macro_grid_y      2.16
+
+# Heights and gaps in um, measured between macro edges or from the core edge
+set port_band         21.6
+set pair_channel      24.0
+set slot_channel      12.0
+set back_channel      14.0
+set tracker_gap       24.0
+set macro_halo        1.08
+set tap_distance      25.0
+
+# Instance pattern, master and tier of each macro
+set macro_plan {
+    ring_a      *u_ring_a*       fakeram7_64x256
+    ring_b      *u_ring_b*       fakeram7_64x256
+    stage_lo    *u_stage_lo*     fakeram7_64x256
+    stage_hi    *u_stage_hi*     fakeram7_64x256
+    slot_0      *u_slot_0*       fakeram_256x128
+    slot_1      *u_slot_1*       fakeram_256x128
+    slot_2      *u_slot_2*       fakeram_256x128
+    slot_3      *u_slot_3*       fakeram_256x128
+    tracker     *u_tracker_mem*  fakeram7_256x32
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_order_file    [file join $script_dir pin_order.txt]
+set pin_layers        {M3 M5}
+set pin_min_pitch     {M3 0.072 M5 0.096}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set min_routing_layer M2
+set max_routing_layer M7
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set feed_pitch        30.0
+set rail_width        0.018
+set m5_strap_width    0.12
+set m5_strap_pitch    5.4
+set m6_strap_width    0.288
+set m6_strap_pitch    5.4
+set m7_strap_width    0.544
+set strap_share_limit 0.25
+set power_sources     [file join $flow_dir power_sources.toml]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains           {clk_fab 14 clk_se 2}
+set reset_sync_pattern    *reset_sync*
+set sync_first_pattern    *.meta*
+set scan_enable_buffer    BUFx4_ASAP7_75t_L
+set scan_enable_fanout    24
+set scan_twin {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFHQx4  SDFHx4
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density     0.60
+set setup_margin      0.0
+
+# ------------------------------------------------------------------------------
+# Stage helpers
+# ------------------------------------------------------------------------------
+
+proc load_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {previous} {
+    load_libraries
+    read_db [file join $::flow_dir $previous.odb]
+    set_thread_count $::threads
+}
+
+proc save_stage {name} {
+    write_db  [file join $::flow_dir $name.odb]
+    write_def [file join $::flow_dir $name.def]
+    puts "saved $name"
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+    return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
