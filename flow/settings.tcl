@@ -145,7 +145,11 @@ proc load_stage {previous} {
     set_thread_count $::threads
 }
 
+# New cells take their supplies from the rules that the grid stage stored.
 proc save_stage {name} {
+    if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+        global_connect
+    }
     write_db  [file join $::flow_dir $name.odb]
     write_def [file join $::flow_dir $name.def]
     puts "saved $name"
