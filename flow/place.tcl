@@ -31,6 +31,16 @@ proc report_stage {name} {
             $clock $best $total [llength $ends]]
     }
     report_design_area
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {_ASAP7_75t_(L|SL)$} $master -> tag]} {
+            incr cells
+            if {$tag eq "SL"} { incr slvt }
+        }
+    }
+    puts [format "SLVT cells %d of %d (%.1f %%)" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}]]
 }
 
 # ------------------------------------------------------------------------------

@@ -17,7 +17,8 @@ set platform_dir  [file join $::env(FLOW_HOME) platforms asap7]
 
 set tech_lef      [file join $stack_dir asap7_tech_7layer.lef]
 set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
-set threshold_tags {R L SL}
+# LVT and SLVT, as in synthesis and in the sign-off platform
+set threshold_tags {L SL}
 
 set cell_lefs {}
 foreach tag $threshold_tags {
@@ -29,7 +30,7 @@ foreach master $macro_masters {
 
 # Slow corner only: placement repairs setup at SS, 0.63 V, 100 C.
 set slow_libs {}
-foreach tag {RVT LVT SLVT} {
+foreach tag {LVT SLVT} {
     foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
         lappend slow_libs [file join $platform_dir lib NLDM \
             asap7sc7p5t_${group}_${tag}_SS_nldm_${stamp}.lib.gz]
@@ -41,7 +42,7 @@ foreach master $macro_masters {
 }
 
 set site_name     asap7sc7p5t
-set tap_master    TAPCELL_ASAP7_75t_R
+set tap_master    TAPCELL_ASAP7_75t_L
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ------------------------------------------------------------------------------
