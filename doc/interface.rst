@@ -394,8 +394,9 @@ Bits     Field             Access  Reset         Meaning
 2        launch_idle       RO      live          1 when the ring is empty and no read is outstanding, orphan reads included
 =======  ================  ======  ============  ==================================================================
 
-The bits marked live show the present state. Right after ``rst_fab_n`` bit 1
-reads 1 until the clear handshake ends, and bit 2 reads 1.
+The bits marked live, and LIVE_SLOTS, return the state sampled at the edge
+that ends the address phase, one cycle before the data phase. Right after
+``rst_fab_n`` bit 1 reads 1 until the clear handshake ends, and bit 2 reads 1.
 
 8.5 Counters
 ============
@@ -457,7 +458,9 @@ phase falls in the first cycles after ``rst_fab_n`` rises is therefore held
 until the reset synchronizer releases the internal reset, at most three
 ``clk_fab`` edges after the pin rises, and it is then completed normally. It
 is never lost and never completed against registers in reset.
-``ahb_hreadyout`` is 1 outside a data phase.
+``ahb_hreadyout`` is 1 outside a data phase. The capture relies on
+``ahb_hready`` being 1 while ``rst_fab_n`` is low, as the AHB interconnect
+drives it in reset.
 
 ``rst_se_n`` has no effect on the AHB port or on the register contents. It
 sets the se_reset_seen bit of STATUS.
