@@ -190,11 +190,6 @@ module skj_reset_control (
     reg fab_xclear_q;
     reg gen_clear_q;
     reg se_reset_event_q;
-    reg joint_reset;
-
-    // A dispatch reset that overlaps a fabric reset raises no STATUS event,
-    // so the register reads its reset value after a reset of both domains.
-    wire joint_reset_next = (fab_rst_seen && se_pin_seen) || (joint_reset && (fab_rst_seen || se_request_fab || fab_resp_state != RESP_IDLE));
 
     always @(posedge clk_fab) begin
         fab_init_state   <= fab_init_next;
@@ -204,8 +199,7 @@ module skj_reset_control (
         fab_clear_q      <= (fab_init_next != INIT_IDLE) || (fab_resp_next != RESP_IDLE);
         fab_xclear_q     <= (fab_init_next == INIT_XCLEAR_1) || (fab_init_next == INIT_XCLEAR_2) || (fab_init_next == INIT_RELEASE) || (fab_resp_next != RESP_IDLE);
         gen_clear_q      <= fab_rst_seen && se_pin_seen;
-        joint_reset      <= joint_reset_next;
-        se_reset_event_q <= (fab_resp_state == RESP_IDLE) && (fab_resp_next == RESP_CLEAR) && !joint_reset_next;
+        se_reset_event_q <= (fab_resp_state == RESP_IDLE) && (fab_resp_next == RESP_CLEAR);
     end
 
     assign fab_clear    = fab_clear_q;
