@@ -1,0 +1,420 @@
+// ------------------------------------------------------------------------------
+// skj_tracker.v -- slot allocation, child counts and retire cascade
+// ------------------------------------------------------------------------------
+
+module skj_tracker (
+    input  wire        clk_fab,
+    input  wire        fab_clear,
+    input  wire        gen_clear,
+    input  wire        scan_en,
+
+    input  wire        reg_valid,
+    input  wire [7:0]  reg_parent_slot,
+    input  wire [3:0]  reg_parent_gen,
+    input  wire [5:0]  reg_ring_index,
+    output wire        reg_done_valid,
+    output wire [5:0]  reg_done_ring_index,
+    output wire        reg_done_accepted,
+
+    input  wire        cmpl_evt_valid,
+    output wire        cmpl_evt_take,
+    input  wire [15:0] cmpl_evt_data,
+
+    output wire        alloc_avail,
+    output wire [7:0]  alloc_slot,
+    output wire [3:0]  alloc_gen,
+    input  wire        alloc_take,
+    input  wire        alloc_parent_valid,
+    input  wire [7:0]  alloc_parent_slot,
+    input  wire [3:0]  alloc_parent_gen,
+
+    input  wire        fail_valid,
+    output wire        fail_ready,
+    input  wire [7:0]  fail_parent_slot,
+    input  wire [3:0]  fail_parent_gen,
+
+    output wire        evt_completion,
+    output wire        evt_kernel_error,
+    output wire        evt_stale,
+    output wire [7:0]  evt_stale_slot,
+    output wire [3:0]  evt_stale_generation,
+    output wire        evt_reg_drop,
+    output wire [7:0]  evt_reg_drop_slot,
+    output wire [3:0]  evt_reg_drop_generation,
+    output wire [8:0]  live_slots
+);
+
+    localparam SLOTS         = 256;
+    localparam GROUPS        = 16;
+    localparam RETIRE_DEPTH  = 4;
+
+    // ==========================================================================
+    // Event input registers
+    // ==========================================================================
+
+    // Registrations, completions and decrements are applied one cycle after
+    // they are registered here, each by its own decoder on every slot.
+    reg        reg_valid_q;
+    reg [7:0]  reg_slot_q;
+    reg [3:0]  reg_gen_q;
+    reg [5:0]  reg_index_q;
+
+    reg        cmpl_valid_q;
+    reg [7:0]  cmpl_slot_q;
+    reg [3:0]  cmpl_gen_q;
+    reg        cmpl_error_q;
+
+    reg        dec_valid_q;
+    reg [7:0]  dec_slot_q;
+    reg [3:0]  dec_gen_q;
+
+    // ==========================================================================
+    // Retire queue and macro port
+    // ==========================================================================
+
+    reg  [7:0]  retire_queue [0:RETIRE_DEPTH-1];
+    reg  [1:0]  retire_head;
+    reg  [1:0]  retire_tail;
+    reg  [2:0]  retire_count;
+
+    reg         write_full;
+    reg         write_fresh;
+    reg  [7:0]  write_slot;
+    reg  [12:0] write_link;
+
+    reg         macro_enable;
+    reg         macro_write;
+    reg  [7:0]  macro_address;
+    reg         read_first;
+    reg         read_second;
+    wire [31:0] macro_read_data;
+
+    wire [7:0]  retire_slot = retire_queue[retire_head];
+
+    // A retire read of the slot whose link still waits in the write register
+    // lets that write go first, so the read never returns a stale link.
+    wire retire = !fab_clear && (retire_count != 3'd0) && !(write_full && write_slot == retire_slot);
+    wire write  = !fab_clear && write_full && !retire;
+
+    // ==========================================================================
+    // Slot state
+    // ==========================================================================
+
+    wire [4*SLOTS-1:0] generation;
+    wire [SLOTS-1:0]   reg_hit;
+    wire [SLOTS-1:0]   cmpl_hit;
+    wire [SLOTS-1:0]   cmpl_trigger;
+    wire [SLOTS-1:0]   dec_trigger;
+    wire [SLOTS-1:0]   free_now;
+
+    wire        alloc_apply = write_fresh && !fab_clear;
+
+    genvar group;
+    genvar member;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : slot_group
+            wire group_clk;
+            wire group_enable = fab_clear || gen_clear
+                             || (reg_valid_q  && reg_slot_q[7:4]    == group)
+                             || (cmpl_valid_q && cmpl_slot_q[7:4]   == group)
+                             || (dec_valid_q  && dec_slot_q[7:4]    == group)
+                             || (alloc_apply  && write_slot[7:4]    == group)
+                             || (retire       && retire_slot[7:4]   == group);
+
+            skj_clock_gate u_gate (
+                .clk         (clk_fab),
+                .enable      (group_enable),
+                .test_enable (scan_en),
+                .gated_clk   (group_clk)
+            );
+
+            for (member = 0; member < 16; member = member + 1) begin : slot
+                localparam [7:0] INDEX = group * 16 + member;
+
+                reg       slot_allocated;
+                reg       slot_completed;
+                reg [7:0] slot_count;
+                reg [3:0] slot_generation;
+
+                // Registration, then completion, then decrement, combined
+                // into one next state.
+                wire live        = slot_allocated && !slot_completed;
+                wire reg_here    = reg_valid_q  && reg_slot_q  == INDEX && live && slot_generation == reg_gen_q;
+                wire cmpl_here   = cmpl_valid_q && cmpl_slot_q == INDEX && live && slot_generation == cmpl_gen_q;
+                wire dec_here    = dec_valid_q  && dec_slot_q  == INDEX && slot_allocated && slot_generation == dec_gen_q;
+                wire alloc_here  = alloc_apply && write_slot == INDEX;
+                wire retire_here = retire && retire_slot == INDEX;
+
+                wire       completed_next = slot_completed || cmpl_here;
+                wire [7:0] count_next     = slot_count + {7'd0, reg_here} - {7'd0, dec_here};
+                wire       idle_next      = completed_next && (count_next == 8'd0);
+
+                always @(posedge group_clk) begin
+                    if (fab_clear) begin
+                        slot_allocated <= 1'b0;
+                        slot_completed <= 1'b0;
+                        slot_count     <= 8'd0;
+                    end else if (retire_here) begin
+                        slot_allocated <= 1'b0;
+                        slot_completed <= 1'b0;
+                        slot_count     <= 8'd0;
+                    end else if (alloc_here) begin
+                        slot_allocated <= 1'b1;
+                        slot_completed <= 1'b0;
+                        slot_count     <= 8'd0;
+                    end else begin
+                        slot_completed <= completed_next;
+                        slot_count     <= count_next;
+                    end
+                end
+
+                // Generations are kept through a clear of one domain, and
+                // every slot still allocated then moves on by one.
+                always @(posedge group_clk) begin
+                    if (gen_clear) begin
+                        slot_generation <= 4'd0;
+                    end else if (fab_clear) begin
+                        if (slot_allocated) begin
+                            slot_generation <= slot_generation + 4'd1;
+                        end
+                    end else if (retire_here) begin
+                        slot_generation <= slot_generation + 4'd1;
+                    end
+                end
+
+                assign generation[4*INDEX +: 4]  = slot_generation;
+                assign reg_hit[INDEX]            = reg_here;
+                assign cmpl_hit[INDEX]           = cmpl_here;
+                assign cmpl_trigger[INDEX]       = cmpl_here && idle_next;
+                assign dec_trigger[INDEX]        = dec_here && idle_next && !cmpl_here;
+                assign free_now[INDEX]           = !slot_allocated && !alloc_here;
+            end
+        end
+    endgenerate
+
+    // ==========================================================================
+    // Event intake
+    // ==========================================================================
+
+    // A completion is taken only while the retire queue can still absorb
+    // it and one decrement in every later cycle.
+    wire [3:0] retire_pending = {1'b0, retire_count} + {3'd0, cmpl_valid_q};
+    wire       cmpl_take      = !fab_clear && cmpl_evt_valid && (retire_pending <= 4'd2);
+
+    // A returning link takes the decrement register, so a failed launch
+    // waits in that cycle.
+    wire       fail_take      = !fab_clear && fail_valid && !read_second;
+
+    always @(posedge clk_fab) begin
+        if (fab_clear) begin
+            reg_valid_q  <= 1'b0;
+            cmpl_valid_q <= 1'b0;
+            dec_valid_q  <= 1'b0;
+        end else begin
+            reg_valid_q  <= reg_valid;
+            cmpl_valid_q <= cmpl_take;
+            dec_valid_q  <= read_second ? macro_read_data[12] : fail_take;
+        end
+    end
+
+    always @(posedge clk_fab) begin
+        reg_slot_q   <= reg_parent_slot;
+        reg_gen_q    <= reg_parent_gen;
+        reg_index_q  <= reg_ring_index;
+        cmpl_slot_q  <= cmpl_evt_data[7:0];
+        cmpl_gen_q   <= cmpl_evt_data[11:8];
+        cmpl_error_q <= (cmpl_evt_data[15:12] != 4'd0);
+        dec_slot_q   <= read_second ? macro_read_data[7:0] : fail_parent_slot;
+        dec_gen_q    <= read_second ? macro_read_data[11:8] : fail_parent_gen;
+    end
+
+    assign cmpl_evt_take = cmpl_take;
+    assign fail_ready    = fail_take;
+
+    // ==========================================================================
+    // Retire queue update
+    // ==========================================================================
+
+    wire push_cmpl = |cmpl_trigger;
+    wire push_dec  = |dec_trigger;
+
+    wire [1:0] second_tail = push_cmpl ? retire_tail + 2'd1 : retire_tail;
+
+    always @(posedge clk_fab) begin
+        if (push_cmpl) begin
+            retire_queue[retire_tail] <= cmpl_slot_q;
+        end
+        if (push_dec) begin
+            retire_queue[second_tail] <= dec_slot_q;
+        end
+    end
+
+    always @(posedge clk_fab) begin
+        if (fab_clear) begin
+            retire_head  <= 2'd0;
+            retire_tail  <= 2'd0;
+            retire_count <= 3'd0;
+        end else begin
+            retire_tail  <= retire_tail + {1'b0, push_cmpl} + {1'b0, push_dec};
+            retire_count <= retire_count + {2'd0, push_cmpl} + {2'd0, push_dec} - {2'd0, retire};
+            if (retire) begin
+                retire_head <= retire_head + 2'd1;
+            end
+        end
+    end
+
+    // ==========================================================================
+    // Allocation
+    // ==========================================================================
+
+    reg        pick_valid;
+    reg [7:0]  pick_slot;
+    reg [3:0]  pick_gen;
+    reg        lowest_found;
+    reg [7:0]  lowest_slot;
+    reg [3:0]  lowest_gen;
+
+    integer scan;
+
+    always @(*) begin
+        lowest_found = 1'b0;
+        lowest_slot  = 8'd0;
+        lowest_gen   = 4'd0;
+        for (scan = SLOTS - 1; scan >= 0; scan = scan - 1) begin
+            if (free_now[scan]) begin
+                lowest_found = 1'b1;
+                lowest_slot  = scan[7:0];
+                lowest_gen   = generation[4*scan +: 4];
+            end
+        end
+    end
+
+    // The pick is taken from this cycle's state with the slot being allocated
+    // masked out, and offered from the next cycle.
+    always @(posedge clk_fab) begin
+        if (fab_clear) begin
+            pick_valid <= 1'b0;
+        end else begin
+            pick_valid <= lowest_found;
+        end
+        pick_slot <= lowest_slot;
+        pick_gen  <= lowest_gen;
+    end
+
+    wire take = alloc_take && alloc_avail;
+
+    always @(posedge clk_fab) begin
+        if (fab_clear) begin
+            write_full  <= 1'b0;
+            write_fresh <= 1'b0;
+        end else begin
+            write_fresh <= take;
+            if (take) begin
+                write_full <= 1'b1;
+            end else if (write) begin
+                write_full <= 1'b0;
+            end
+        end
+        if (take) begin
+            write_slot <= pick_slot;
+            write_link <= {alloc_parent_valid, alloc_parent_gen, alloc_parent_slot};
+        end
+    end
+
+    assign alloc_avail = pick_valid && !write_full && !fab_clear;
+    assign alloc_slot  = pick_slot;
+    assign alloc_gen   = pick_gen;
+
+    // ==========================================================================
+    // Parent link macro
+    // ==========================================================================
+
+    always @(posedge clk_fab) begin
+        if (fab_clear) begin
+            macro_enable <= 1'b0;
+            macro_write  <= 1'b0;
+            read_first   <= 1'b0;
+            read_second  <= 1'b0;
+        end else begin
+            macro_enable <= retire || write;
+            macro_write  <= write;
+            read_first   <= retire;
+            read_second  <= read_first;
+        end
+        if (retire) begin
+            macro_address <= retire_slot;
+        end else if (write) begin
+            macro_address <= write_slot;
+        end
+    end
+
+    // The link bits are driven by the write register, which holds them until
+    // the write has gone out.
+    skj_sram_256x32 u_tracker_mem (
+        .clk   (clk_fab),
+        .ce    (macro_enable),
+        .we    (macro_write),
+        .addr  (macro_address),
+        .wdata ({19'd0, write_link}),
+        .rdata (macro_read_data)
+    );
+
+    // ==========================================================================
+    // Live slot count and events
+    // ==========================================================================
+
+    reg  [8:0] live_count;
+    reg        reg_done_valid_q;
+    reg        reg_done_accepted_q;
+    reg [5:0]  reg_done_index_q;
+    reg        completion_q;
+    reg        kernel_error_q;
+    reg        stale_q;
+    reg        reg_drop_q;
+    reg [7:0]  stale_slot_q;
+    reg [3:0]  stale_gen_q;
+    reg [7:0]  drop_slot_q;
+    reg [3:0]  drop_gen_q;
+
+    wire reg_accepted  = |reg_hit;
+    wire cmpl_accepted = |cmpl_hit;
+
+    always @(posedge clk_fab) begin
+        if (fab_clear) begin
+            live_count          <= 9'd0;
+            reg_done_valid_q    <= 1'b0;
+            reg_done_accepted_q <= 1'b0;
+            completion_q        <= 1'b0;
+            kernel_error_q      <= 1'b0;
+            stale_q             <= 1'b0;
+            reg_drop_q          <= 1'b0;
+        end else begin
+            live_count          <= live_count + {8'd0, alloc_apply} - {8'd0, retire};
+            reg_done_valid_q    <= reg_valid_q;
+            reg_done_accepted_q <= reg_accepted;
+            completion_q        <= cmpl_valid_q && cmpl_accepted;
+            kernel_error_q      <= cmpl_valid_q && cmpl_accepted && cmpl_error_q;
+            stale_q             <= cmpl_valid_q && !cmpl_accepted;
+            reg_drop_q          <= reg_valid_q && !reg_accepted;
+        end
+        reg_done_index_q <= reg_index_q;
+        stale_slot_q     <= cmpl_slot_q;
+        stale_gen_q      <= cmpl_gen_q;
+        drop_slot_q      <= reg_slot_q;
+        drop_gen_q       <= reg_gen_q;
+    end
+
+    assign reg_done_valid          = reg_done_valid_q;
+    assign reg_done_ring_index     = reg_done_index_q;
+    assign reg_done_accepted       = reg_done_accepted_q;
+    assign evt_completion          = completion_q;
+    assign evt_kernel_error        = kernel_error_q;
+    assign evt_stale               = stale_q;
+    assign evt_stale_slot          = stale_slot_q;
+    assign evt_stale_generation    = stale_gen_q;
+    assign evt_reg_drop            = reg_drop_q;
+    assign evt_reg_drop_slot       = drop_slot_q;
+    assign evt_reg_drop_generation = drop_gen_q;
+    assign live_slots              = live_count;
+
+endmodule
