@@ -1,3 +1,79 @@
 # ------------------------------------------------------------------------------
-# tb/tb.mk
+# tb/tb.mk -- testbench runs under Verilator and the simulator
 # ------------------------------------------------------------------------------
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_TOP     := skipjack_kle_tb
+BENCH_THREADS := 4
+BENCH_PERIOD  := 1.25
+BENCH_SEED    ?= 1
+BENCH_RUNS    := workload tag_fill completion chase flagged nested backpressure \
+                 errors registers reset_fab reset_se reset_both
+BENCH_FILES   := model/skj_reference_model.sv tb/skipjack_kle_tb.sv
+BENCH_RTL      = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v))
+
+# Command of the event-driven simulator behind bench-poppy (see tools/)
+BENCH_SIM     ?= poppy sim
+
+VERILATOR     ?= verilator
+
+.PHONY: bench bench-poppy
+
+# ------------------------------------------------------------------------------
+# Run check
+# ------------------------------------------------------------------------------
+# A run passes when it exits 0, prints no BENCH FAIL or error, and its last
+# line of its own is BENCH PASS. Verilator's closing report lines start with
+# "- " and are skipped.
+define bench_check
+pass=1; \
+[ $$status -eq 0 ] || pass=0; \
+grep -q 'BENCH FAIL' $$log && pass=0; \
+grep -qE '^%Error|^ERROR|Assertion failed' $$log && pass=0; \
+[ "$$(grep -v '^- ' $$log | grep -v 'warning' | tail -1)" = "BENCH PASS" ] || pass=0
+endef
+
+# ------------------------------------------------------------------------------
+# Verilator, as sign-off builds and runs the bench
+# ------------------------------------------------------------------------------
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(@D)
+	@echo "bench: building under Verilator"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(@D) $(BENCH_FILES) $(BENCH_RTL) > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/verilator/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $< +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(bench_check); \
+	  figure=$$(grep '^FIGURE' $$log | tr '\n' ' '); \
+	  if [ $$pass -eq 1 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-14s %-5s %6.2f s  %s\n" $$run $$verdict $$seconds "$$figure"; \
+	done; \
+	printf "%-14s %-5s %6.2f s\n" total "" $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	[ $$failed -eq 0 ] || { echo "bench: $$failed run(s) failed, logs in $(BENCH_DIR)/verilator"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Four-state simulator runs
+# ------------------------------------------------------------------------------
+bench-poppy: $(BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/poppy
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/poppy/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_SIM) $(BENCH_FILES) $(BENCH_RTL) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    --cache $(BENCH_DIR)/poppy/cache +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(bench_check); \
+	  figure=$$(grep '^FIGURE' $$log | tr '\n' ' '); \
+	  if [ $$pass -eq 1 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-14s %-5s %6.2f s  %s\n" $$run $$verdict $$seconds "$$figure"; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bench-poppy: $$failed run(s) failed, logs in $(BENCH_DIR)/poppy"; exit 1; }

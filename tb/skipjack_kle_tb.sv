@@ -1,0 +1,2712 @@
+// ------------------------------------------------------------------------------
+// skipjack_kle_tb.sv -- self-checking top-level testbench
+// ------------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module skipjack_kle_tb;
+
+  import skj_reference_model::*;
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+  string     test_name       = "workload";
+  bit [63:0] seed            = 64'd1;
+  real       fab_period_ns   = 1.25;
+  real       se_period_ns    = 1.0;
+  real       reset_length_ns = 10.0;
+  real       watchdog_ns     = 100000.0;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+  logic         clk_fab       = 1'b0;
+  logic         clk_se        = 1'b0;
+  logic         rst_fab_n     = 1'b0;
+  logic         rst_se_n      = 1'b0;
+  logic         pkt_valid     = 1'b0;
+  wire          pkt_ready;
+  logic [255:0] pkt_data      = '0;
+  logic         pkt_last      = 1'b0;
+  wire          axi_arvalid;
+  logic         axi_arready   = 1'b0;
+  wire  [47:0]  axi_araddr;
+  wire  [5:0]   axi_arid;
+  wire  [7:0]   axi_arlen;
+  wire  [2:0]   axi_arsize;
+  wire  [1:0]   axi_arburst;
+  wire  [3:0]   axi_arcache;
+  wire  [2:0]   axi_arprot;
+  logic         axi_rvalid    = 1'b0;
+  wire          axi_rready;
+  logic [511:0] axi_rdata     = '0;
+  logic [5:0]   axi_rid       = '0;
+  logic [1:0]   axi_rresp     = '0;
+  logic         axi_rlast     = 1'b0;
+  wire          disp_valid;
+  logic         disp_ready    = 1'b0;
+  wire  [255:0] disp_data;
+  wire          disp_last;
+  logic         cmpl_valid    = 1'b0;
+  wire          cmpl_ready;
+  logic [31:0]  cmpl_data     = '0;
+  logic         ahb_hsel      = 1'b0;
+  logic [31:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = 2'b00;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'd2;
+  logic [2:0]   ahb_hburst    = 3'd0;
+  logic [3:0]   ahb_hprot     = 4'd3;
+  logic         ahb_hmastlock = 1'b0;
+  wire          ahb_hready;
+  logic [31:0]  ahb_hwdata    = '0;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  logic         scan_en       = 1'b0;
+  logic         test_mode     = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  wire  [15:0]  scan_out;
+
+  // The block is the only slave on its AHB segment
+  assign ahb_hready = ahb_hreadyout;
+
+  skipjack_kle dut (
+    .pkt_valid     (pkt_valid),
+    .pkt_ready     (pkt_ready),
+    .pkt_data      (pkt_data),
+    .pkt_last      (pkt_last),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arid      (axi_arid),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arcache   (axi_arcache),
+    .axi_arprot    (axi_arprot),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rid       (axi_rid),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .disp_valid    (disp_valid),
+    .disp_ready    (disp_ready),
+    .disp_data     (disp_data),
+    .disp_last     (disp_last),
+    .cmpl_valid    (cmpl_valid),
+    .cmpl_ready    (cmpl_ready),
+    .cmpl_data     (cmpl_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hready    (ahb_hready),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .clk_fab       (clk_fab),
+    .clk_se        (clk_se),
+    .rst_fab_n     (rst_fab_n),
+    .rst_se_n      (rst_se_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+  skj_model  model;
+  skj_random rng;
+  int        failures      = 0;
+  bit        checks_on     = 1'b0;
+  bit        outputs_known = 1'b0;
+  longint    fab_edge      = 0;
+  longint    se_edge       = 0;
+  event      fab_tick;
+  event      se_tick;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 30) $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
+  endfunction
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d problems in run %s", failures, test_name);
+      $error("bench run %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Packets and kernel plans
+  // ---------------------------------------------------------------------------
+  localparam int FAULT_NONE               = 0;
+  localparam int FAULT_KERNEL_POINTER     = 1;
+  localparam int FAULT_GRID_POINTER       = 2;
+  localparam int FAULT_DESCRIPTOR_POINTER = 3;
+  localparam int FAULT_READ1              = 4;
+  localparam int FAULT_READ2              = 5;
+  localparam int FAULT_READ3              = 6;
+
+  typedef struct {
+    int        run_cycles;
+    int        children;
+    bit        random_children;
+    int        depth;
+    int        child_delay;
+    int        child_run_min;
+    int        child_run_max;
+    bit        hold;
+    bit        child_hold;
+    int        group;
+    bit [3:0]  status;
+    bit        tight;
+    bit [15:0] child_faults;
+    int        child_flagged_percent;
+  } kernel_plan_t;
+
+  typedef struct {
+    bit       flagged;
+    bit       has_parent;
+    bit [7:0] parent_slot;
+    bit [3:0] parent_gen;
+    int       fault;
+    bit [1:0] error_response;
+    bit [7:0] packet_type;
+    int       entry;
+  } packet_options_t;
+
+  typedef struct {
+    bit [255:0] data;
+    bit         last;
+    int         owner;
+  } beat_item_t;
+
+  kernel_plan_t plans [int];
+  int           next_id = 1;
+  beat_item_t   root_beats [$];
+  beat_item_t   child_beats [$];
+
+  function automatic kernel_plan_t plan_of(int run_cycles);
+    kernel_plan_t plan;
+    plan.run_cycles            = run_cycles;
+    plan.children              = 0;
+    plan.random_children       = 1'b0;
+    plan.depth                 = 0;
+    plan.child_delay           = 2;
+    plan.child_run_min         = 10;
+    plan.child_run_max         = 30;
+    plan.hold                  = 1'b0;
+    plan.child_hold            = 1'b0;
+    plan.group                 = 0;
+    plan.status                = 4'd0;
+    plan.tight                 = 1'b0;
+    plan.child_faults          = 16'd0;
+    plan.child_flagged_percent = 0;
+    return plan;
+  endfunction
+
+  function automatic packet_options_t plain_options();
+    packet_options_t options;
+    options.flagged        = 1'b0;
+    options.has_parent     = 1'b0;
+    options.parent_slot    = 8'd0;
+    options.parent_gen     = 4'd0;
+    options.fault          = FAULT_NONE;
+    options.error_response = 2'b10;
+    options.packet_type    = DISPATCH_TYPE;
+    options.entry          = -1;
+    return options;
+  endfunction
+
+  function automatic bit [255:0] random_beat();
+    return {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+  endfunction
+
+  // Pointers carry the launch number, so every line read belongs to one launch
+  function automatic int make_packet(packet_options_t options, kernel_plan_t plan,
+                                     output bit [255:0] beat0, output bit [255:0] beat1);
+    int        id;
+    int        entry;
+    bit [1:0]  form;
+    bit [47:0] kernel_object;
+    bit [47:0] grid_pointer;
+    bit [47:0] descriptor;
+    bit [63:0] high_bits;
+    bit        flagged;
+
+    id = next_id;
+    next_id++;
+    flagged = options.flagged || options.fault == FAULT_GRID_POINTER || options.fault == FAULT_READ3;
+    entry = (options.entry >= 0) ? options.entry : rng.range(0, 7);
+    if (options.fault == FAULT_DESCRIPTOR_POINTER) begin
+      form = FORMAT_MISALIGNED;
+    end else if (entry != 2 && rng.chance(50)) begin
+      form = FORMAT_PROPERTIES;
+    end else begin
+      form = FORMAT_ALIGNED;
+    end
+    high_bits = rng.next64();
+    kernel_object = {high_bits[15:0], REGION_KERNEL_OBJECT, form, id[21:0], 6'd0};
+    if (flagged) begin
+      grid_pointer = {high_bits[31:16], REGION_GRID, 2'b00, id[21:0], 6'd0};
+    end else begin
+      grid_pointer = high_bits[63:16];
+    end
+
+    // Keep every descriptor address apart from every other line in use
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      descriptor = model.descriptor_address(kernel_object, 3'(entry));
+      if (!model.address_known(descriptor) && descriptor[31:30] != REGION_KERNEL_OBJECT &&
+          descriptor[31:30] != REGION_GRID) break;
+      entry = (entry + 1) % 8;
+      if (form == FORMAT_PROPERTIES && entry == 2) entry = 3;
+    end
+
+    case (options.fault)
+      FAULT_KERNEL_POINTER: kernel_object[5:0] = 6'(rng.range(1, 63));
+      FAULT_GRID_POINTER:   grid_pointer[5:0] = 6'(rng.range(1, 63));
+      FAULT_READ1:          model.set_response(kernel_object, options.error_response);
+      FAULT_READ2:          model.set_response(descriptor, options.error_response);
+      FAULT_READ3:          model.set_response(grid_pointer, options.error_response);
+      default: ;
+    endcase
+
+    beat0 = random_beat();
+    beat0[7:0]     = options.packet_type;
+    beat0[8]       = flagged;
+    beat0[9]       = options.has_parent;
+    beat0[12:10]   = 3'(entry);
+    if (options.has_parent) begin
+      beat0[23:16] = options.parent_slot;
+      beat0[27:24] = options.parent_gen;
+    end
+    beat0[79:32]   = kernel_object;
+    beat0[127:80]  = grid_pointer;
+
+    beat1 = random_beat();
+    beat1[111:80]  = id;
+    beat1[143:112] = kernarg_tag(seed, id);
+
+    plans[id] = plan;
+    return id;
+  endfunction
+
+  function automatic void queue_packet(bit [255:0] beat0, bit [255:0] beat1, int owner);
+    beat_item_t item;
+    item.owner = owner;
+    item.data = beat0;
+    item.last = 1'b0;
+    if (owner >= 0) child_beats.push_back(item); else root_beats.push_back(item);
+    item.data = beat1;
+    item.last = 1'b1;
+    if (owner >= 0) child_beats.push_back(item); else root_beats.push_back(item);
+  endfunction
+
+  function automatic void queue_beat(bit [255:0] data, bit last);
+    beat_item_t item;
+    item.data = data;
+    item.last = last;
+    item.owner = -1;
+    root_beats.push_back(item);
+  endfunction
+
+  function automatic int send_root(packet_options_t options, kernel_plan_t plan);
+    bit [255:0] beat0;
+    bit [255:0] beat1;
+    int         id;
+    id = make_packet(options, plan, beat0, beat1);
+    queue_packet(beat0, beat1, -1);
+    return id;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Dispatcher kernels
+  // ---------------------------------------------------------------------------
+  class bench_kernel;
+    int           id;
+    int           parent_id;
+    bit [7:0]     slot;
+    bit [3:0]     gen;
+    int           children_left;
+    int           pending_accept;
+    int           child_index;
+    longint       write_at;
+    longint       complete_at;
+    bit           hold;
+    kernel_plan_t plan;
+  endclass
+
+  typedef struct {
+    bit [31:0] data;
+    int        kernel;
+  } completion_item_t;
+
+  bench_kernel      running [$];
+  bench_kernel      kernel_of [int];
+  int               parent_of [int];
+  completion_item_t cmpl_queue [$];
+  bit               se_reset_kills_kernels = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // clk_fab side: monitors, packet source, AXI slave, AHB master
+  // ---------------------------------------------------------------------------
+  logic   sampled_pkt_ready   = 1'b0;
+  logic   sampled_arvalid     = 1'b0;
+  logic [47:0] sampled_araddr = '0;
+  int     fab_high_edges      = 0;
+
+  beat_item_t pkt_current;
+  bit     pkt_presenting  = 1'b0;
+  int     pkt_source      = 0;
+  bit     root_midpacket  = 1'b0;
+  bit     child_midpacket = 1'b0;
+  bit     pkt_pause       = 1'b0;
+  int     pkt_gap_percent = 0;
+  int     beats_accepted  = 0;
+  longint pkt_accept_edge = 0;
+  bit     se_window       = 1'b0;
+  int     se_window_quiet = 0;
+  int     se_window_age   = 0;
+
+  function automatic void fab_monitor();
+    sampled_pkt_ready = pkt_ready;
+    sampled_arvalid   = axi_arvalid;
+    sampled_araddr    = axi_araddr;
+    if (rst_fab_n === 1'b1) fab_high_edges++; else fab_high_edges = 0;
+    if (checks_on && rst_fab_n === 1'b0) begin
+      if (pkt_ready !== 1'b0)   fail("pkt_ready is not 0 while rst_fab_n is low");
+      if (axi_arvalid !== 1'b0) fail("axi_arvalid is not 0 while rst_fab_n is low");
+      if (axi_rready !== 1'b0)  fail("axi_rready is not 0 while rst_fab_n is low");
+    end
+    if (outputs_known && rst_fab_n === 1'b1) begin
+      if ($isunknown({pkt_ready, axi_arvalid, axi_rready, ahb_hreadyout, ahb_hresp})) begin
+        fail("a control output on clk_fab is unknown after reset");
+      end
+      if (axi_arvalid === 1'b1 && $isunknown({axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst,
+                                               axi_arcache, axi_arprot})) begin
+        fail("read address fields are unknown while axi_arvalid is 1");
+      end
+      if (fab_high_edges > 4 && axi_rready !== 1'b1) fail("axi_rready is 0 while the fabric side is out of reset");
+      if (ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
+    end
+  endfunction
+
+  function automatic void packet_agent();
+    int id;
+    bit take_child;
+    if (pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
+      id = model.ingress_beat(pkt_current.data, pkt_current.last, $realtime, se_window);
+      beats_accepted++;
+      pkt_accept_edge = fab_edge;
+      if (pkt_current.last && pkt_current.owner >= 0 && kernel_of.exists(pkt_current.owner)) begin
+        kernel_of[pkt_current.owner].pending_accept--;
+      end
+      if (pkt_source == 2) begin
+        child_midpacket = !pkt_current.last;
+        void'(child_beats.pop_front());
+      end else begin
+        root_midpacket = !pkt_current.last;
+        void'(root_beats.pop_front());
+      end
+      pkt_presenting = 1'b0;
+    end
+
+    // A dispatch-initiated clear shows as pkt_ready held at 0
+    if (se_window) begin
+      se_window_age++;
+      if (pkt_ready === 1'b0) se_window_quiet++; else se_window_quiet = 0;
+      if (se_window_quiet >= 6) begin
+        se_window = 1'b0;
+        model.ingress_clear();
+      end else if (se_window_age > 60) begin
+        fail("pkt_ready did not fall for the launch clear after rst_se_n");
+        se_window = 1'b0;
+        model.ingress_clear();
+      end
+    end
+
+    if (!pkt_presenting && !pkt_pause && !rng.chance(pkt_gap_percent)) begin
+      take_child = child_beats.size() > 0 && !root_midpacket;
+      if (take_child) begin
+        pkt_current = child_beats[0];
+        pkt_source = 2;
+        pkt_presenting = 1'b1;
+      end else if (root_beats.size() > 0 && !child_midpacket) begin
+        pkt_current = root_beats[0];
+        pkt_source = 1;
+        pkt_presenting = 1'b1;
+      end
+    end
+    pkt_valid <= pkt_presenting;
+    if (pkt_presenting) begin
+      pkt_data <= pkt_current.data;
+      pkt_last <= pkt_current.last;
+    end
+  endfunction
+
+  function automatic void packet_source_stop();
+    root_beats.delete();
+    child_beats.delete();
+    pkt_presenting = 1'b0;
+    root_midpacket = 1'b0;
+    child_midpacket = 1'b0;
+    pkt_valid = 1'b0;
+  endfunction
+
+  // AXI read slave
+  localparam int R_FIXED  = 0;
+  localparam int R_RANDOM = 1;
+
+  typedef struct {
+    bit [5:0]   id;
+    bit [47:0]  address;
+    int         kind;
+    int         launch;
+    longint     ar_edge;
+    longint     due_edge;
+    bit         injected;
+    bit         late;
+  } read_item_t;
+
+  read_item_t read_queue [$];
+  read_item_t inject_queue [$];
+  read_item_t r_current;
+  bit [511:0] r_current_data;
+  bit [1:0]   r_current_resp;
+  bit         r_active              = 1'b0;
+  bit         tag_busy [64];
+  longint     tag_free_edge [64];
+  int         reads_outstanding     = 0;
+  int         reads_outstanding_max = 0;
+  int         reads_issued          = 0;
+  int         r_mode                = R_FIXED;
+  int         r_latency_min         = 64;
+  int         r_latency_max         = 64;
+  bit         r_withhold            = 1'b0;
+  int         ar_ready_percent      = 100;
+  bit         ar_hold_low           = 1'b0;
+  int         ar_low_left           = 0;
+  int         ar_low_on_r_percent   = 0;
+  bit         late_armed            = 1'b0;
+  bit         late_pending          = 1'b0;
+  int         late_extra            = 300;
+  longint     late_return_edge      = 0;
+  bit         chase_enabled         = 1'b0;
+  bit         chase_watch           = 1'b0;
+  longint     chase_edge            = 0;
+  bit [47:0]  chase_address         = '0;
+  int         chase_max             = -1;
+  int         chase_count           = 0;
+  bit         prev_arvalid          = 1'b0;
+  bit         prev_arready          = 1'b0;
+  bit [47:0]  prev_araddr           = '0;
+  bit [5:0]   prev_arid             = '0;
+  longint     last_ar_edge          = 0;
+  longint     last_r_edge           = 0;
+  longint     control_edge          = 0;
+  int         read3_owner           = -1;
+  int         last_read1_order      = -1;
+
+  function automatic bit next_arready();
+    if (ar_hold_low) return 1'b0;
+    if (ar_low_left > 0) begin
+      ar_low_left--;
+      return 1'b0;
+    end
+    return rng.chance(ar_ready_percent);
+  endfunction
+
+  // The lowest free tag is picked when the AR register loads, and a freed
+  // tag may be picked two edges after its R handshake. One more edge is
+  // allowed before a lower free tag counts as passed over.
+  function automatic void check_tag_pick(bit [5:0] tag, longint load_edge);
+    if (int'(tag) >= model.read_tags) begin
+      fail($sformatf("read ID %0d is not below READ_TAGS (%0d)", tag, model.read_tags));
+      return;
+    end
+    if (tag_busy[tag]) fail($sformatf("read ID %0d loaded while its previous read is outstanding", tag));
+    for (int lower = 0; lower < int'(tag); lower++) begin
+      if (!tag_busy[lower] && tag_free_edge[lower] + 3 <= load_edge) begin
+        fail($sformatf("read ID %0d picked while lower tag %0d was free since edge %0d (load edge %0d)",
+                       tag, lower, tag_free_edge[lower], load_edge));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void ar_handshake();
+    read_item_t item;
+    string      problem;
+    int         kind;
+    int         launch;
+    if (axi_arlen !== 8'd0 || axi_arsize !== 3'd6 || axi_arburst !== 2'd1) begin
+      fail($sformatf("read address with arlen %0d, arsize %0d, arburst %0d", axi_arlen, axi_arsize, axi_arburst));
+    end
+    if (fab_edge - control_edge > 8 &&
+        (axi_arcache !== model.control[7:4] || axi_arprot !== model.control[10:8])) begin
+      fail($sformatf("arcache %0h and arprot %0h do not follow CONTROL %08h", axi_arcache, axi_arprot, model.control));
+    end
+    if (axi_araddr[5:0] != 6'd0) fail($sformatf("read address %012h is not line aligned", axi_araddr));
+    if (tag_busy[axi_arid]) fail($sformatf("read ID %0d issued again before its R beat", axi_arid));
+    problem = model.read_issued(axi_araddr, $realtime, kind, launch);
+    if (problem != "") fail(problem);
+
+    // Issue order: reads 1 in packet order, read 3 right behind its read 1
+    if (kind != 0 && !model.launches[launch].abandoned) begin
+      if (read3_owner >= 0 && kind != READ_DESCRIPTOR && !(kind == READ_GRID && launch == read3_owner)) begin
+        fail($sformatf("read 3 of launch %0d did not follow its read 1 (read %0d of launch %0d came first)",
+                       read3_owner, kind, launch));
+        read3_owner = -1;
+      end
+      if (kind == READ_GRID && launch == read3_owner) read3_owner = -1;
+      if (kind == READ_KERNEL_OBJECT) begin
+        if (model.launches[launch].accept_order <= last_read1_order) begin
+          fail($sformatf("read 1 of launch %0d issued out of packet order", launch));
+        end
+        last_read1_order = model.launches[launch].accept_order;
+        if (model.launches[launch].flagged) read3_owner = launch;
+      end
+    end
+
+    tag_busy[axi_arid] = 1'b1;
+    item.id       = axi_arid;
+    item.address  = axi_araddr;
+    item.kind     = kind;
+    item.launch   = launch;
+    item.ar_edge  = fab_edge;
+    item.injected = 1'b0;
+    item.late     = 1'b0;
+    if (r_mode == R_FIXED) item.due_edge = fab_edge + r_latency_min;
+    else item.due_edge = fab_edge + rng.range(r_latency_min, r_latency_max);
+    if (late_armed && kind == READ_KERNEL_OBJECT) begin
+      item.late = 1'b1;
+      item.due_edge = item.due_edge + late_extra;
+      late_armed = 1'b0;
+      late_pending = 1'b1;
+    end
+    read_queue.push_back(item);
+    reads_outstanding++;
+    reads_issued++;
+    if (reads_outstanding > reads_outstanding_max) reads_outstanding_max = reads_outstanding;
+    last_ar_edge = fab_edge;
+  endfunction
+
+  function automatic void r_handshake();
+    skj_launch launch;
+    if (r_current.injected) begin
+      model.unexpected_read_id(r_current.id, $realtime);
+    end else begin
+      tag_busy[r_current.id] = 1'b0;
+      tag_free_edge[r_current.id] = fab_edge;
+      reads_outstanding--;
+      model.read_returned(r_current.address, $realtime);
+      if (r_current.late) begin
+        late_pending = 1'b0;
+        late_return_edge = fab_edge;
+      end
+      if (chase_enabled && r_current.kind == READ_KERNEL_OBJECT && model.launches.exists(r_current.launch)) begin
+        launch = model.launches[r_current.launch];
+        if (launch.need_read[READ_DESCRIPTOR] && r_current_resp == 2'b00) begin
+          chase_watch = 1'b1;
+          chase_edge = fab_edge;
+          chase_address = launch.descriptor;
+        end
+      end
+    end
+    last_r_edge = fab_edge;
+    r_active = 1'b0;
+    if (ar_low_on_r_percent > 0 && ar_low_left == 0 && rng.chance(ar_low_on_r_percent)) ar_low_left = 6;
+  endfunction
+
+  function automatic void choose_response();
+    int  picks [$];
+    bit  others;
+    int  pick;
+    if (inject_queue.size() > 0) begin
+      r_current = inject_queue.pop_front();
+      r_current_data = {8{rng.next64()}};
+      r_current_resp = 2'b00;
+      r_active = 1'b1;
+      return;
+    end
+    if (r_withhold || read_queue.size() == 0) return;
+    others = 1'b0;
+    foreach (read_queue[k]) if (!read_queue[k].late) others = 1'b1;
+    foreach (read_queue[k]) begin
+      if (read_queue[k].due_edge <= fab_edge + 1 && (!read_queue[k].late || !others)) picks.push_back(k);
+    end
+    if (picks.size() == 0) return;
+    pick = (r_mode == R_FIXED) ? picks[0] : picks[rng.range(0, picks.size() - 1)];
+    r_current = read_queue[pick];
+    read_queue.delete(pick);
+    r_current_data = model.line(r_current.address);
+    r_current_resp = model.response_of(r_current.address);
+    r_active = 1'b1;
+  endfunction
+
+  function automatic void axi_agent();
+    int latency;
+    if (rst_fab_n !== 1'b1) begin
+      prev_arvalid = 1'b0;
+      axi_arready <= next_arready();
+      return;
+    end
+
+    if (prev_arvalid && !prev_arready) begin
+      if (axi_arvalid !== 1'b1) begin
+        fail("axi_arvalid withdrawn before axi_arready took it");
+      end else if (axi_araddr !== prev_araddr || axi_arid !== prev_arid) begin
+        fail("read address or ID changed while waiting for axi_arready");
+      end
+    end
+    if (axi_arvalid === 1'b1 && (!prev_arvalid || prev_arready)) check_tag_pick(axi_arid, fab_edge - 1);
+
+    if (chase_watch && axi_arvalid === 1'b1 && axi_araddr === chase_address) begin
+      latency = int'(fab_edge - 1 - chase_edge);
+      if (latency > chase_max) chase_max = latency;
+      chase_count++;
+      chase_watch = 1'b0;
+    end
+
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1) ar_handshake();
+    if (r_active && axi_rvalid === 1'b1 && axi_rready === 1'b1) r_handshake();
+    if (!r_active) choose_response();
+
+    axi_rvalid <= r_active;
+    if (r_active) begin
+      axi_rid   <= r_current.id;
+      axi_rdata <= r_current_data;
+      axi_rresp <= r_current_resp;
+      axi_rlast <= 1'b1;
+    end
+
+    prev_arvalid = (axi_arvalid === 1'b1);
+    prev_arready = (axi_arready === 1'b1);
+    prev_araddr  = axi_araddr;
+    prev_arid    = axi_arid;
+    axi_arready <= next_arready();
+  endfunction
+
+  // Unexpected R beat with an ID that names no busy tag
+  function automatic void inject_read_beat(bit [5:0] rid);
+    read_item_t item;
+    item.id       = rid;
+    item.address  = '0;
+    item.kind     = 0;
+    item.launch   = -1;
+    item.ar_edge  = fab_edge;
+    item.due_edge = fab_edge;
+    item.injected = 1'b1;
+    item.late     = 1'b0;
+    inject_queue.push_back(item);
+  endfunction
+
+  function automatic int free_tag_above(int start);
+    for (int tag = start; tag < model.read_tags; tag++) begin
+      if (!tag_busy[tag]) return tag;
+    end
+    return -1;
+  endfunction
+
+  // AHB-Lite master
+  localparam int AHB_IDLE  = 0;
+  localparam int AHB_READ  = 1;
+  localparam int AHB_WRITE = 2;
+
+  typedef struct {
+    int        kind;
+    bit [31:0] address;
+    bit [31:0] data;
+    bit [2:0]  size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  bit [31:0]    ahb_read_data [$];
+  ahb_request_t ahb_address_request;
+  ahb_request_t ahb_data_request;
+  bit           ahb_address_active = 1'b0;
+  bit           ahb_data_active    = 1'b0;
+  bit           ahb_start_in_reset = 1'b0;
+  int           ahb_issued         = 0;
+  int           ahb_completed      = 0;
+
+  function automatic void ahb_agent();
+    ahb_request_t request;
+    if (ahb_hreadyout !== 1'b1) return;
+    if (ahb_data_active) begin
+      if (ahb_data_request.kind == AHB_READ) begin
+        ahb_read_data.push_back(ahb_hrdata);
+      end else begin
+        model.register_write(ahb_data_request.address[11:0], ahb_data_request.data, $realtime);
+        control_edge = fab_edge;
+      end
+      ahb_completed++;
+    end
+    ahb_data_active = ahb_address_active;
+    ahb_data_request = ahb_address_request;
+    ahb_hwdata <= (ahb_data_active && ahb_data_request.kind == AHB_WRITE) ? ahb_data_request.data : 32'(rng.next64());
+    ahb_address_active = 1'b0;
+    if (ahb_requests.size() > 0 && (rst_fab_n === 1'b1 || ahb_start_in_reset)) begin
+      request = ahb_requests.pop_front();
+      if (request.kind == AHB_IDLE) begin
+        ahb_completed++;
+      end else begin
+        ahb_address_active = 1'b1;
+        ahb_address_request = request;
+      end
+    end
+    ahb_hsel   <= ahb_address_active;
+    ahb_htrans <= ahb_address_active ? 2'b10 : 2'b00;
+    if (ahb_address_active) begin
+      ahb_haddr  <= ahb_address_request.address;
+      ahb_hwrite <= (ahb_address_request.kind == AHB_WRITE);
+      ahb_hsize  <= ahb_address_request.size;
+    end
+  endfunction
+
+  // Transfers cut by the interface reset are dropped
+  function automatic void ahb_bus_reset();
+    if (ahb_data_active) begin
+      if (ahb_data_request.kind == AHB_READ) ahb_read_data.push_back(32'd0);
+      ahb_completed++;
+    end
+    if (ahb_address_active) begin
+      if (ahb_address_request.kind == AHB_READ) ahb_read_data.push_back(32'd0);
+      ahb_completed++;
+    end
+    ahb_address_active = 1'b0;
+    ahb_data_active = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endfunction
+
+  function automatic void ahb_queue(int kind, bit [31:0] address, bit [31:0] data);
+    ahb_request_t request;
+    request.kind = kind;
+    request.address = address;
+    request.data = data;
+    request.size = 3'd2;
+    ahb_requests.push_back(request);
+    ahb_issued++;
+  endfunction
+
+  always @(posedge clk_fab) begin
+    fab_edge++;
+    fab_monitor();
+    packet_agent();
+    axi_agent();
+    ahb_agent();
+    -> fab_tick;
+  end
+
+  always @(negedge rst_fab_n) begin
+    #(0.01);
+    if (checks_on && rst_fab_n === 1'b0 && (pkt_ready !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0)) begin
+      fail("pkt_ready, axi_arvalid and axi_rready did not fall with rst_fab_n");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // clk_se side: dispatcher, kernels, completion source
+  // ---------------------------------------------------------------------------
+  logic       sampled_disp_valid   = 1'b0;
+  logic       sampled_disp_last    = 1'b0;
+  logic       sampled_cmpl_ready   = 1'b0;
+  bit         disp_have_beat0      = 1'b0;
+  bit [255:0] disp_beat0           = '0;
+  int         disp_ready_percent   = 100;
+  bit         disp_hold            = 1'b0;
+  bit         disp_wait_children   = 1'b0;
+  bit         disp_stop_after_beat0 = 1'b0;
+  int         dispatch_count       = 0;
+  real        dispatch_times [$];
+  int         dispatch_ids [$];
+  bit         prev_disp_valid      = 1'b0;
+  bit         prev_disp_ready      = 1'b0;
+  bit [255:0] prev_disp_data       = '0;
+  bit         prev_disp_last       = 1'b0;
+  bit         cmpl_presenting      = 1'b0;
+  int         cmpl_gap_percent     = 0;
+  bit         cmpl_pause           = 1'b0;
+  int         completions_sent     = 0;
+  bit         cmpl_measure         = 1'b0;
+  longint     cmpl_edges [$];
+  bit         fab_window           = 1'b0;
+  int         fab_window_quiet     = 0;
+  int         fab_window_age       = 0;
+
+  function automatic void se_monitor();
+    sampled_disp_valid = disp_valid;
+    sampled_disp_last  = disp_last;
+    sampled_cmpl_ready = cmpl_ready;
+    if (checks_on && rst_se_n === 1'b0) begin
+      if (disp_valid !== 1'b0) fail("disp_valid is not 0 while rst_se_n is low");
+      if (cmpl_ready !== 1'b0) fail("cmpl_ready is not 0 while rst_se_n is low");
+    end
+    if (outputs_known && rst_se_n === 1'b1) begin
+      if ($isunknown({disp_valid, cmpl_ready})) fail("a control output on clk_se is unknown after reset");
+      if (disp_valid === 1'b1 && $isunknown({disp_last, disp_data})) fail("dispatch beat carries unknown bits");
+    end
+  endfunction
+
+  function automatic bit children_outstanding();
+    foreach (running[k]) begin
+      if (running[k].children_left > 0 || running[k].pending_accept > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void start_kernel(int id, bit [7:0] slot, bit [3:0] gen);
+    bench_kernel kernel;
+    kernel = new();
+    kernel.id             = id;
+    kernel.parent_id      = parent_of.exists(id) ? parent_of[id] : -1;
+    kernel.slot           = slot;
+    kernel.gen            = gen;
+    kernel.plan           = plans[id];
+    kernel.children_left  = kernel.plan.children;
+    if (kernel.plan.random_children) kernel.children_left = rng.range(0, kernel.plan.children);
+    if (kernel.plan.depth <= 0) kernel.children_left = 0;
+    kernel.pending_accept = 0;
+    kernel.child_index    = 0;
+    kernel.write_at       = se_edge + kernel.plan.child_delay;
+    kernel.complete_at    = se_edge + kernel.plan.run_cycles;
+    kernel.hold           = kernel.plan.hold;
+    running.push_back(kernel);
+    kernel_of[id] = kernel;
+  endfunction
+
+  function automatic void handle_dispatch(bit [511:0] state);
+    string problem;
+    int    id;
+    problem = model.check_dispatch(state, $realtime, id);
+    if (problem != "") fail(problem);
+    dispatch_count++;
+    dispatch_times.push_back($realtime);
+    dispatch_ids.push_back(id);
+    if (id >= 0 && plans.exists(id) && !kernel_of.exists(id)) start_kernel(id, state[7:0], state[11:8]);
+  endfunction
+
+  function automatic void dispatch_agent();
+    bit next_ready;
+    if (rst_se_n === 1'b1 && prev_disp_valid && !prev_disp_ready) begin
+      if (disp_valid !== 1'b1) begin
+        fail("disp_valid withdrawn before disp_ready took the beat");
+      end else if (disp_data !== prev_disp_data || disp_last !== prev_disp_last) begin
+        fail("dispatch beat changed while waiting for disp_ready");
+      end
+    end
+    if (disp_valid === 1'b1 && disp_ready === 1'b1 && rst_se_n === 1'b1) begin
+      if (!disp_have_beat0) begin
+        if (disp_last !== 1'b0) fail("dispatch beat 0 arrived with disp_last set");
+        disp_beat0 = disp_data;
+        disp_have_beat0 = 1'b1;
+        if (disp_stop_after_beat0) disp_hold = 1'b1;
+      end else begin
+        if (disp_last !== 1'b1) fail("dispatch beat 1 arrived without disp_last");
+        handle_dispatch({disp_data, disp_beat0});
+        disp_have_beat0 = 1'b0;
+      end
+    end
+    prev_disp_valid = (disp_valid === 1'b1) && rst_se_n === 1'b1;
+    prev_disp_ready = (disp_ready === 1'b1);
+    prev_disp_data  = disp_data;
+    prev_disp_last  = disp_last;
+
+    if (disp_hold || rst_se_n !== 1'b1) next_ready = 1'b0;
+    else if (disp_wait_children && children_outstanding()) next_ready = 1'b0;
+    else next_ready = rng.chance(disp_ready_percent);
+    disp_ready <= next_ready;
+  endfunction
+
+  function automatic void write_children(bench_kernel kernel);
+    packet_options_t options;
+    kernel_plan_t    plan;
+    bit [255:0]      beat0;
+    bit [255:0]      beat1;
+    int              id;
+    int              fault;
+    while (kernel.children_left > 0) begin
+      options = plain_options();
+      options.has_parent  = 1'b1;
+      options.parent_slot = kernel.slot;
+      options.parent_gen  = kernel.gen;
+      options.flagged     = rng.chance(kernel.plan.child_flagged_percent);
+      fault = (kernel.child_index < 4) ? int'(kernel.plan.child_faults[4*kernel.child_index +: 4]) : 0;
+      options.fault = fault;
+      plan = kernel.plan;
+      plan.run_cycles = rng.range(kernel.plan.child_run_min, kernel.plan.child_run_max);
+      plan.depth = kernel.plan.depth - 1;
+      plan.hold = kernel.plan.child_hold;
+      plan.group = kernel.plan.group + 1;
+      plan.child_faults = 16'd0;
+      plan.tight = kernel.plan.tight;
+      id = make_packet(options, plan, beat0, beat1);
+      parent_of[id] = kernel.id;
+      queue_packet(beat0, beat1, kernel.id);
+      kernel.pending_accept++;
+      kernel.children_left--;
+      kernel.child_index++;
+    end
+  endfunction
+
+  function automatic void send_completion(bench_kernel kernel);
+    completion_item_t item;
+    item.data   = {16'(rng.next64()), kernel.plan.status, kernel.gen, kernel.slot};
+    item.kernel = kernel.id;
+    cmpl_queue.push_back(item);
+  endfunction
+
+  function automatic void kernel_agent();
+    bench_kernel kernel;
+    for (int k = 0; k < running.size(); k++) begin
+      kernel = running[k];
+      if (kernel.children_left > 0 && se_edge >= kernel.write_at) write_children(kernel);
+      if (kernel.children_left == 0 && kernel.pending_accept == 0 && !kernel.hold &&
+          (se_edge >= kernel.complete_at || kernel.plan.tight)) begin
+        send_completion(kernel);
+        running.delete(k);
+        k--;
+      end
+    end
+  endfunction
+
+  // Events taken after rst_fab_n falls and before cmpl_ready drops for the
+  // clear may be dropped by the block, so their outcome is uncertain.
+  function automatic void completion_agent();
+    completion_item_t item;
+    if (fab_window) begin
+      fab_window_age++;
+      if (cmpl_ready === 1'b0) fab_window_quiet++; else fab_window_quiet = 0;
+      if (fab_window_quiet >= 4) begin
+        fab_window = 1'b0;
+      end else if (fab_window_age > 60) begin
+        fail("cmpl_ready did not fall for the launch clear after rst_fab_n");
+        fab_window = 1'b0;
+      end
+    end
+    if (cmpl_presenting && cmpl_valid === 1'b1 && cmpl_ready === 1'b1 && rst_se_n === 1'b1) begin
+      item = cmpl_queue.pop_front();
+      if (item.kernel >= 0 && kernel_of.exists(item.kernel) && kernel_of[item.kernel].pending_accept != 0) begin
+        fail($sformatf("completion of launch %0d sent before its child packets were accepted", item.kernel));
+      end
+      void'(model.completion(item.data, $realtime, fab_window));
+      completions_sent++;
+      if (cmpl_measure) cmpl_edges.push_back(se_edge);
+      cmpl_presenting = 1'b0;
+    end
+    if (!cmpl_presenting && cmpl_queue.size() > 0 && !cmpl_pause && rst_se_n === 1'b1 &&
+        !rng.chance(cmpl_gap_percent)) begin
+      cmpl_presenting = 1'b1;
+    end
+    cmpl_valid <= cmpl_presenting;
+    cmpl_data  <= cmpl_presenting ? cmpl_queue[0].data : 32'(rng.next64());
+  endfunction
+
+  function automatic void inject_completion(bit [7:0] slot, bit [3:0] gen, bit [3:0] status);
+    completion_item_t item;
+    item.data   = {16'(rng.next64()), status, gen, slot};
+    item.kernel = -1;
+    cmpl_queue.push_back(item);
+  endfunction
+
+  always @(posedge clk_se) begin
+    se_edge++;
+    se_monitor();
+    dispatch_agent();
+    kernel_agent();
+    completion_agent();
+    -> se_tick;
+  end
+
+  always @(negedge rst_se_n) begin
+    #(0.01);
+    if (checks_on && rst_se_n === 1'b0 && (disp_valid !== 1'b0 || cmpl_ready !== 1'b0)) begin
+      fail("disp_valid and cmpl_ready did not fall with rst_se_n");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Waits, checks and resets
+  // ---------------------------------------------------------------------------
+  task automatic wait_fab(int cycles);
+    repeat (cycles) @(fab_tick);
+  endtask
+
+  task automatic wait_se(int cycles);
+    repeat (cycles) @(se_tick);
+  endtask
+
+  task automatic give_up(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  task automatic wait_dispatches(int target, int limit, string what);
+    int waited;
+    waited = 0;
+    while (dispatch_count < target) begin
+      @(fab_tick);
+      waited++;
+      if (waited > limit) give_up($sformatf("%s: %0d of %0d dispatches after %0d cycles", what,
+                                            dispatch_count, target, limit));
+    end
+  endtask
+
+  task automatic wait_reads(int target, int limit, string what);
+    int waited;
+    waited = 0;
+    while (reads_issued < target) begin
+      @(fab_tick);
+      waited++;
+      if (waited > limit) give_up($sformatf("%s: %0d of %0d reads issued after %0d cycles", what,
+                                            reads_issued, target, limit));
+    end
+  endtask
+
+  function automatic bit bench_busy();
+    if (root_beats.size() > 0 || child_beats.size() > 0 || pkt_presenting) return 1'b1;
+    if (read_queue.size() > 0 || inject_queue.size() > 0 || r_active) return 1'b1;
+    if (model.pending_good() > 0 || disp_have_beat0) return 1'b1;
+    if (cmpl_queue.size() > 0 || cmpl_presenting) return 1'b1;
+    foreach (running[k]) begin
+      if (!running[k].hold || running[k].children_left > 0 || running[k].pending_accept > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string bench_state();
+    string text;
+    text = $sformatf("root beats %0d, child beats %0d, reads waiting %0d, launches pending %0d, running %0d, completions queued %0d, dispatches %0d",
+                     root_beats.size(), child_beats.size(), read_queue.size(), model.pending_good(),
+                     running.size(), cmpl_queue.size(), dispatch_count);
+    if (model.pending.size() > 0) text = $sformatf("%s, oldest pending launch %0d", text, model.pending[0]);
+    return text;
+  endfunction
+
+  task automatic wait_quiet(string where, int limit = 40000);
+    int    idle;
+    int    waited;
+    string problem;
+    idle = 0;
+    waited = 0;
+    while (idle < 150) begin
+      @(fab_tick);
+      waited++;
+      if (bench_busy()) idle = 0; else idle++;
+      if (waited > limit) give_up($sformatf("%s: block did not go quiet (%s)", where, bench_state()));
+    end
+    problem = model.settle_all($realtime);
+    if (problem != "") fail($sformatf("%s:%s", where, problem));
+    problem = model.reads_missing();
+    if (problem != "") fail($sformatf("%s:%s", where, problem));
+  endtask
+
+  task automatic ahb_wait();
+    int waited;
+    waited = 0;
+    while (ahb_completed < ahb_issued) begin
+      @(fab_tick);
+      waited++;
+      if (waited > 400) give_up("AHB transfers did not complete");
+    end
+  endtask
+
+  task automatic reg_write(bit [11:0] offset, bit [31:0] value);
+    ahb_queue(AHB_WRITE, {20'd0, offset}, value);
+    ahb_wait();
+  endtask
+
+  task automatic reg_read(bit [11:0] offset, output bit [31:0] value);
+    ahb_queue(AHB_READ, {20'd0, offset}, 32'd0);
+    ahb_wait();
+    value = ahb_read_data.pop_front();
+  endtask
+
+  task automatic check_registers(string where);
+    bit [11:0] offsets [16];
+    bit [31:0] value;
+    string     problem;
+    offsets = '{REG_ID, REG_CONTROL, REG_STATUS, REG_LAUNCHES, REG_FAILED, REG_BAD_PACKETS,
+                REG_COMPLETIONS, REG_STALE, REG_REG_DROPS, REG_KERNEL_ERRORS, REG_ERROR_LOG,
+                REG_LIVE_SLOTS, REG_READ_TAGS, REG_ERROR_ADDR, 12'h038, 12'hFFC};
+    foreach (offsets[k]) ahb_queue(AHB_READ, {20'd0, offsets[k]}, 32'd0);
+    ahb_wait();
+    foreach (offsets[k]) begin
+      value = ahb_read_data.pop_front();
+      problem = model.check_register(offsets[k], value);
+      if (problem != "") fail($sformatf("%s: %s", where, problem));
+    end
+  endtask
+
+  task automatic clear_counters();
+    bit [11:0] offsets [9];
+    offsets = '{REG_LAUNCHES, REG_FAILED, REG_BAD_PACKETS, REG_COMPLETIONS, REG_STALE, REG_REG_DROPS,
+                REG_KERNEL_ERRORS, REG_ERROR_LOG, REG_ERROR_ADDR};
+    foreach (offsets[k]) ahb_queue(AHB_WRITE, {20'd0, offsets[k]}, 32'(rng.next64()));
+    ahb_wait();
+  endtask
+
+  // Root packets fed as the ring drains, keeping the launches in the block
+  // below the software limit
+  int stream_remaining = 0;
+
+  task automatic stream(int flagged_percent, kernel_plan_t base_plan, int run_min, int run_max, int limit);
+    packet_options_t options;
+    kernel_plan_t    plan;
+    while (stream_remaining > 0) begin
+      if (root_beats.size() < 8 && model.outstanding() + root_beats.size() / 2 + child_beats.size() / 2 < limit) begin
+        options = plain_options();
+        options.flagged = rng.chance(flagged_percent);
+        plan = base_plan;
+        plan.run_cycles = rng.range(run_min, run_max);
+        void'(send_root(options, plan));
+        stream_remaining--;
+      end else begin
+        @(fab_tick);
+      end
+    end
+  endtask
+
+  task automatic start_stream(int count, int flagged_percent, kernel_plan_t base_plan, int run_min, int run_max,
+                              int limit);
+    stream_remaining = count;
+    fork
+      stream(flagged_percent, base_plan, run_min, run_max, limit);
+    join_none
+  endtask
+
+  function automatic real interval_cycles(int first, int last);
+    return (dispatch_times[last] - dispatch_times[first]) / real'(last - first) / fab_period_ns;
+  endfunction
+
+  // Resets
+  function automatic void fabric_side_reset();
+    read_queue.delete();
+    inject_queue.delete();
+    r_active = 1'b0;
+    axi_rvalid = 1'b0;
+    for (int tag = 0; tag < 64; tag++) begin
+      tag_busy[tag] = 1'b0;
+      tag_free_edge[tag] = fab_edge;
+    end
+    reads_outstanding = 0;
+    late_pending = 1'b0;
+    late_armed = 1'b0;
+    chase_watch = 1'b0;
+    read3_owner = -1;
+    prev_arvalid = 1'b0;
+    ahb_bus_reset();
+  endfunction
+
+  function automatic void dispatch_side_reset();
+    disp_have_beat0 = 1'b0;
+    prev_disp_valid = 1'b0;
+    cmpl_presenting = 1'b0;
+    cmpl_valid = 1'b0;
+    read3_owner = -1;
+    if (se_reset_kills_kernels) begin
+      running.delete();
+      cmpl_queue.delete();
+    end
+  endfunction
+
+  task automatic pulse_fab_reset(real offset_ns);
+    #(offset_ns);
+    rst_fab_n = 1'b0;
+    model.fabric_reset($realtime);
+    fabric_side_reset();
+    fab_window = 1'b1;
+    fab_window_quiet = 0;
+    fab_window_age = 0;
+    #(reset_length_ns);
+    rst_fab_n = 1'b1;
+    model.reset_released($realtime);
+    expect_pkt_ready(25, "rst_fab_n");
+  endtask
+
+  task automatic pulse_se_reset(real offset_ns);
+    #(offset_ns);
+    rst_se_n = 1'b0;
+    model.dispatch_reset($realtime);
+    dispatch_side_reset();
+    se_window = 1'b1;
+    se_window_quiet = 0;
+    se_window_age = 0;
+    #(reset_length_ns);
+    rst_se_n = 1'b1;
+    model.reset_released($realtime);
+    expect_cmpl_ready(26, "rst_se_n");
+    expect_pkt_ready(40, "rst_se_n");
+  endtask
+
+  task automatic pulse_both_resets(real offset_ns);
+    #(offset_ns);
+    rst_fab_n = 1'b0;
+    rst_se_n = 1'b0;
+    model.both_reset($realtime);
+    fabric_side_reset();
+    running.delete();
+    cmpl_queue.delete();
+    disp_have_beat0 = 1'b0;
+    prev_disp_valid = 1'b0;
+    cmpl_presenting = 1'b0;
+    cmpl_valid = 1'b0;
+    packet_source_stop();
+    #(reset_length_ns);
+    rst_fab_n = 1'b1;
+    rst_se_n = 1'b1;
+    model.reset_released($realtime);
+  endtask
+
+  task automatic expect_pkt_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (sampled_pkt_ready !== 1'b1) begin
+      @(fab_tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: pkt_ready still 0 %0d clk_fab cycles after the reset", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_cmpl_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (sampled_cmpl_ready !== 1'b1) begin
+      @(se_tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: cmpl_ready still 0 %0d clk_se cycles after the reset", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Returns once the launch's reads have all come back
+  task automatic wait_launch_reads(int id, int limit);
+    int waited;
+    waited = 0;
+    while (!model.launches.exists(id) || !model.launches[id].reads_done()) begin
+      @(fab_tick);
+      waited++;
+      if (waited > limit) give_up($sformatf("reads of launch %0d did not return", id));
+    end
+  endtask
+
+  task automatic wait_running(int id, int limit);
+    int waited;
+    waited = 0;
+    while (!kernel_of.exists(id)) begin
+      @(fab_tick);
+      waited++;
+      if (waited > limit) give_up($sformatf("launch %0d was not dispatched", id));
+    end
+  endtask
+
+  function automatic int release_group(int group, bit interleave);
+    bench_kernel chosen [$];
+    bench_kernel kernel;
+    int          rounds;
+    int          released;
+    foreach (running[k]) begin
+      if (running[k].hold && running[k].plan.group == group) chosen.push_back(running[k]);
+    end
+
+    // Round robin over the parents spreads sibling completions across them
+    if (interleave) begin
+      bench_kernel by_parent [int][$];
+      int parents [$];
+      foreach (chosen[k]) begin
+        if (!by_parent.exists(chosen[k].parent_id)) parents.push_back(chosen[k].parent_id);
+        by_parent[chosen[k].parent_id].push_back(chosen[k]);
+      end
+      chosen.delete();
+      rounds = 1;
+      while (rounds > 0) begin
+        rounds = 0;
+        foreach (parents[p]) begin
+          if (by_parent[parents[p]].size() > 0) begin
+            chosen.push_back(by_parent[parents[p]].pop_front());
+            rounds++;
+          end
+        end
+      end
+    end
+
+    released = 0;
+    foreach (chosen[k]) begin
+      kernel = chosen[k];
+      kernel.hold = 1'b0;
+      if (kernel.children_left == 0 && kernel.pending_accept == 0) begin
+        send_completion(kernel);
+        for (int n = 0; n < running.size(); n++) begin
+          if (running[n] == kernel) begin
+            running.delete(n);
+            break;
+          end
+        end
+      end
+      released++;
+    end
+    return released;
+  endfunction
+
+  function automatic int release_one(int group);
+    foreach (running[k]) begin
+      if (running[k].hold && running[k].plan.group == group && running[k].children_left == 0 &&
+          running[k].pending_accept == 0) begin
+        running[k].hold = 1'b0;
+        send_completion(running[k]);
+        running.delete(k);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic measure_burst(int count, output real interval);
+    int waited;
+    cmpl_edges.delete();
+    cmpl_measure = 1'b1;
+    waited = 0;
+    while (cmpl_edges.size() < count) begin
+      @(se_tick);
+      waited++;
+      if (waited > 40 * count) give_up($sformatf("completion burst: %0d of %0d events accepted", cmpl_edges.size(), count));
+    end
+    cmpl_measure = 1'b0;
+    interval = real'(cmpl_edges[count - 1] - cmpl_edges[0]) / real'(count - 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    kernel_plan_t plan;
+    int           total;
+    int           first;
+    int           last;
+    real          interval;
+    total = 320;
+    plan = plan_of(30);
+    start_stream(total, 0, plan, 20, 60, 200);
+    wait_dispatches(total, 8000, "workload");
+    first = 48;
+    last = first + 256;
+    interval = interval_cycles(first, last);
+    $display("FIGURE launch_interval_cycles %0.3f", interval);
+    $display("NOTE launch interval goal ratio %0.3f (goal %0.3f cycles, design %0.3f cycles at READ_TAGS %0d)",
+             interval / model.launch_interval_goal(), model.launch_interval_goal(),
+             model.launch_interval_design(), model.read_tags);
+    if (interval > model.launch_interval_design() * 1.02) begin
+      fail($sformatf("launch interval %0.3f cycles exceeds the design rate %0.3f", interval,
+                     model.launch_interval_design()));
+    end
+    wait_quiet("workload");
+    check_registers("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: tag_fill
+  // ---------------------------------------------------------------------------
+  task automatic fill_tags(int flagged_percent, string what, output int filled);
+    kernel_plan_t plan;
+    int           waited;
+    r_withhold = 1'b1;
+    reads_outstanding_max = reads_outstanding;
+    plan = plan_of(20);
+    start_stream(model.read_tags + 12, flagged_percent, plan, 10, 40, 200);
+    waited = 0;
+    while (fab_edge - last_ar_edge < 200 || stream_remaining > 0) begin
+      @(fab_tick);
+      waited++;
+      if (waited > 6000) give_up($sformatf("%s: reads kept coming while responses were held", what));
+    end
+    filled = reads_outstanding_max;
+  endtask
+
+  task automatic run_tag_fill();
+    int        filled;
+    bit [31:0] status;
+    fill_tags(0, "tag_fill", filled);
+    $display("FIGURE read_tags %0d", filled);
+    if (filled != model.expected_read_tags()) begin
+      fail($sformatf("%0d reads outstanding at most, READ_TAGS reads %0d", filled, model.expected_read_tags()));
+    end
+    reg_read(REG_STATUS, status);
+    if (status[2] !== 1'b0) fail("STATUS shows launch idle with reads outstanding");
+
+    // Every read 1 returns while all tags are busy, with the AR port stalled
+    // at the start, so the chases queue for tags and for the AR register.
+    r_mode = R_RANDOM;
+    foreach (read_queue[k]) read_queue[k].due_edge = fab_edge;
+    ar_low_left = 10;
+    r_withhold = 1'b0;
+    r_latency_min = 20;
+    r_latency_max = 90;
+    wait_quiet("tag_fill released");
+    check_registers("tag_fill released");
+
+    // Same with flagged launches, whose read 3 also holds a tag
+    fill_tags(60, "tag_fill flagged", filled);
+    if (filled != model.expected_read_tags()) begin
+      fail($sformatf("flagged fill: %0d reads outstanding at most, READ_TAGS reads %0d", filled,
+                     model.expected_read_tags()));
+    end
+    foreach (read_queue[k]) read_queue[k].due_edge = fab_edge;
+    ar_low_left = 6;
+    r_withhold = 1'b0;
+    r_latency_min = 10;
+    r_latency_max = 120;
+    wait_quiet("tag_fill flagged released");
+    check_registers("tag_fill flagged released");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: completion
+  // ---------------------------------------------------------------------------
+  task automatic completion_burst(int parents, int children_each, int group, string what, output real interval);
+    kernel_plan_t    plan;
+    packet_options_t options;
+    int              base;
+    int              total;
+    int              released;
+    base = dispatch_count;
+    if (parents == 0) begin
+      total = children_each;
+      plan = plan_of(10);
+      plan.hold = 1'b1;
+      plan.group = group;
+      for (int k = 0; k < total; k++) begin
+        options = plain_options();
+        void'(send_root(options, plan));
+      end
+    end else begin
+      total = parents * (children_each + 1);
+      plan = plan_of(10);
+      plan.children = children_each;
+      plan.depth = 1;
+      plan.child_delay = 1;
+      plan.child_hold = 1'b1;
+      plan.group = group - 1;
+      plan.child_run_min = 5;
+      plan.child_run_max = 5;
+      for (int k = 0; k < parents; k++) begin
+        options = plain_options();
+        void'(send_root(options, plan));
+      end
+    end
+    wait_dispatches(base + total, 200 * total, what);
+    wait_quiet(what);
+    check_registers(what);
+    released = release_group(group, parents > 1);
+    if (released != (parents == 0 ? total : parents * children_each)) begin
+      fail($sformatf("%s: %0d kernels released", what, released));
+    end
+    measure_burst(released, interval);
+    $display("NOTE %s: %0d completions, mean interval %0.3f clk_se cycles", what, released, interval);
+    wait_quiet(what);
+    check_registers(what);
+  endtask
+
+  task automatic run_completion();
+    real             interval;
+    real             worst;
+    kernel_plan_t    plan;
+    packet_options_t options;
+    int              base;
+    int              children;
+    real             child_interval;
+    worst = 0.0;
+
+    completion_burst(0, 130, 1, "childless burst", interval);
+    if (interval > worst) worst = interval;
+    completion_burst(1, 128, 3, "siblings under one parent", interval);
+    if (interval > worst) worst = interval;
+    completion_burst(16, 8, 5, "siblings under 16 parents", interval);
+    if (interval > worst) worst = interval;
+    $display("FIGURE completion_interval_cycles %0.3f", worst);
+    if (worst > model.completion_interval_goal()) begin
+      fail($sformatf("completion interval %0.3f clk_se cycles exceeds %0.1f", worst, model.completion_interval_goal()));
+    end
+
+    // Child stream under 16 parents at the launch rate
+    base = dispatch_count;
+    children = 16;
+    plan = plan_of(10);
+    plan.children = children;
+    plan.depth = 1;
+    plan.child_delay = 1;
+    plan.child_run_min = 10;
+    plan.child_run_max = 40;
+    for (int k = 0; k < 16; k++) begin
+      options = plain_options();
+      void'(send_root(options, plan));
+    end
+    wait_dispatches(base + 16 + 16 * children, 6000, "child stream");
+    child_interval = interval_cycles(base + 48, base + 16 + 16 * children - 16);
+    $display("NOTE child launch interval %0.3f clk_fab cycles under 16 parents", child_interval);
+    if (child_interval > model.launch_interval_design() * 1.03) begin
+      fail($sformatf("child stream interval %0.3f cycles exceeds the design rate %0.3f", child_interval,
+                     model.launch_interval_design()));
+    end
+    wait_quiet("child stream");
+    check_registers("child stream");
+    all_slots_live();
+  endtask
+
+  // With every slot live the next launch waits for a slot. This breaks the
+  // software limit on purpose and checks only that nothing is lost.
+  task automatic all_slots_live();
+    kernel_plan_t plan;
+    bit [31:0]    value;
+    int           base;
+    int           extra_id;
+    model.allow_full_slots = 1'b1;
+    base = dispatch_count;
+    plan = plan_of(10);
+    plan.children = 127;
+    plan.depth = 1;
+    plan.child_delay = 1;
+    plan.child_hold = 1'b1;
+    plan.group = 60;
+    void'(send_root(plain_options(), plan));
+    void'(send_root(plain_options(), plan));
+    wait_dispatches(base + 256, 8000, "all slots live");
+    extra_id = send_root(plain_options(), plan_of(10));
+    wait_fab(400);
+    if (dispatch_count != base + 256) fail("a launch was dispatched while all 256 slots were live");
+    reg_read(REG_LIVE_SLOTS, value);
+    if (value != 32'(model.live_slots())) fail($sformatf("LIVE_SLOTS reads %0d with %0d slots live", value, model.live_slots()));
+    void'(release_one(61));
+    wait_running(extra_id, 2000);
+    void'(release_group(61, 1'b0));
+    wait_quiet("all slots live");
+    check_registers("all slots live");
+    model.allow_full_slots = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: chase
+  // ---------------------------------------------------------------------------
+  task automatic run_chase();
+    packet_options_t options;
+    kernel_plan_t    plan;
+    int              expected;
+    chase_enabled = 1'b1;
+    expected = 0;
+    for (int k = 0; k < 24; k++) begin
+      options = plain_options();
+      options.entry = k % 8;
+      options.flagged = (k % 6 == 5);
+      r_mode = (k < 12) ? R_FIXED : R_RANDOM;
+      r_latency_min = (k < 12) ? 64 : 20;
+      r_latency_max = (k < 12) ? 64 : 90;
+      plan = plan_of(10);
+      void'(send_root(options, plan));
+      expected++;
+      wait_dispatches(dispatch_count + 1, 2000, "chase");
+      wait_fab(rng.range(2, 12));
+    end
+    $display("FIGURE chase_latency_cycles %0d", chase_max);
+    if (chase_count != expected) fail($sformatf("chase latency seen for %0d of %0d launches", chase_count, expected));
+    if (chase_max > model.chase_latency_goal() || chase_max < 0) begin
+      fail($sformatf("chase latency %0d clk_fab edges exceeds %0d", chase_max, model.chase_latency_goal()));
+    end
+    wait_quiet("chase");
+    check_registers("chase");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: flagged
+  // ---------------------------------------------------------------------------
+  task automatic run_flagged();
+    kernel_plan_t plan;
+    int           base;
+    int           total;
+    real          interval;
+    plan = plan_of(20);
+    base = dispatch_count;
+    total = 200;
+    start_stream(total, 100, plan, 10, 40, 200);
+    wait_dispatches(base + total, 8000, "flagged stream");
+    interval = interval_cycles(base + 40, base + total - 8);
+    $display("NOTE flagged launch interval %0.3f clk_fab cycles (design %0.3f)", interval,
+             model.flagged_interval_design());
+    if (interval > model.flagged_interval_design() * 1.05) begin
+      fail($sformatf("flagged launch interval %0.3f cycles exceeds the design rate %0.3f", interval,
+                     model.flagged_interval_design()));
+    end
+    wait_quiet("flagged stream");
+    check_registers("flagged stream");
+
+    r_mode = R_RANDOM;
+    r_latency_min = 16;
+    r_latency_max = 110;
+    base = dispatch_count;
+    start_stream(200, 50, plan, 5, 60, 200);
+    wait_dispatches(base + 200, 10000, "mixed stream");
+    wait_quiet("mixed stream");
+    check_registers("mixed stream");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: nested
+  // ---------------------------------------------------------------------------
+  task automatic registration_case(string what, bit [7:0] parent_slot, bit [3:0] parent_gen);
+    packet_options_t options;
+    kernel_plan_t    plan;
+    int              base;
+    options = plain_options();
+    options.has_parent = 1'b1;
+    options.parent_slot = parent_slot;
+    options.parent_gen = parent_gen;
+    plan = plan_of(15);
+    base = dispatch_count;
+    void'(send_root(options, plan));
+    wait_dispatches(base + 1, 2000, what);
+    wait_quiet(what);
+    check_registers(what);
+  endtask
+
+  task automatic run_nested();
+    kernel_plan_t    plan;
+    packet_options_t options;
+    int              held_id;
+    int              parent_id;
+    bench_kernel     held;
+    bench_kernel     parent;
+
+    // Chains: each kernel writes one child and then completes
+    plan = plan_of(8);
+    plan.children = 1;
+    plan.depth = 5;
+    plan.child_run_min = 4;
+    plan.child_run_max = 30;
+    for (int k = 0; k < 6; k++) begin
+      plan.tight = (k % 2 == 0);
+      void'(send_root(plain_options(), plan));
+    end
+    wait_quiet("chains");
+    check_registers("chains");
+
+    // Trees with random fan-out and waiting parents
+    plan = plan_of(20);
+    plan.children = 4;
+    plan.random_children = 1'b1;
+    plan.depth = 3;
+    plan.child_delay = 3;
+    plan.child_run_min = 5;
+    plan.child_run_max = 70;
+    plan.child_flagged_percent = 25;
+    start_stream(40, 20, plan, 5, 80, 180);
+    wait_quiet("trees");
+    check_registers("trees");
+
+    // Registration to a free slot
+    registration_case("registration to a free slot", 8'd201, 4'd7);
+
+    // Registration with a stale generation
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = 20;
+    held_id = send_root(plain_options(), plan);
+    wait_running(held_id, 2000);
+    held = kernel_of[held_id];
+    registration_case("registration with a stale generation", held.slot, held.gen + 4'd5);
+
+    // Registration accepted by a live parent that is not its writer
+    registration_case("registration to a live parent", held.slot, held.gen);
+
+    // Registration to a parent that has completed and waits for a child
+    plan = plan_of(5);
+    plan.children = 1;
+    plan.depth = 1;
+    plan.child_hold = 1'b1;
+    plan.group = 20;
+    parent_id = send_root(plain_options(), plan);
+    wait_running(parent_id, 2000);
+    parent = kernel_of[parent_id];
+    wait_quiet("waiting parent");
+    registration_case("registration to a completed parent", parent.slot, parent.gen);
+    void'(release_group(20, 1'b0));
+    void'(release_group(21, 1'b0));
+    wait_quiet("waiting parents released");
+    check_registers("waiting parents released");
+
+    // Registration naming the retired parent
+    registration_case("registration to a retired parent", parent.slot, parent.gen);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: backpressure
+  // ---------------------------------------------------------------------------
+  task automatic run_backpressure();
+    kernel_plan_t plan;
+    int           waited;
+    pkt_gap_percent = 30;
+    ar_ready_percent = 60;
+    ar_low_on_r_percent = 10;
+    r_mode = R_RANDOM;
+    r_latency_min = 10;
+    r_latency_max = 150;
+    disp_ready_percent = 50;
+    cmpl_gap_percent = 40;
+    plan = plan_of(20);
+    plan.children = 3;
+    plan.random_children = 1'b1;
+    plan.depth = 2;
+    plan.child_flagged_percent = 30;
+    plan.child_run_min = 5;
+    plan.child_run_max = 60;
+    start_stream(260, 30, plan, 5, 80, 200);
+    wait_quiet("random back-pressure", 60000);
+    check_registers("random back-pressure");
+
+    // The oldest launch's read 1 returns last, 300 cycles late, under full load
+    pkt_gap_percent = 0;
+    ar_ready_percent = 100;
+    ar_low_on_r_percent = 0;
+    disp_ready_percent = 100;
+    cmpl_gap_percent = 0;
+    r_latency_min = 40;
+    r_latency_max = 80;
+    late_armed = 1'b1;
+    plan = plan_of(20);
+    start_stream(140, 20, plan, 10, 30, 200);
+    waited = 0;
+    while (late_armed || late_pending) begin
+      @(fab_tick);
+      waited++;
+      if (waited > 20000) give_up("late read 1 was never returned");
+    end
+    $display("NOTE late read 1 returned at edge %0d with %0d reads outstanding", late_return_edge, reads_outstanding);
+    wait_quiet("late read 1");
+    check_registers("late read 1");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: errors
+  // ---------------------------------------------------------------------------
+  task automatic error_case(string what, packet_options_t options);
+    void'(send_root(options, plan_of(12)));
+    wait_quiet(what);
+    check_registers(what);
+  endtask
+
+  task automatic run_errors();
+    packet_options_t options;
+    kernel_plan_t    plan;
+    bit [255:0]      beat0;
+    bit [255:0]      beat1;
+    bit [255:0]      extra0;
+    bit [255:0]      extra1;
+    int              id;
+    int              held_id;
+    int              parent_id;
+    bench_kernel     held;
+    bench_kernel     parent;
+    int              rid;
+
+    void'(send_root(plain_options(), plan_of(10)));
+    wait_quiet("first launch");
+
+    options = plain_options();
+    options.fault = FAULT_READ1;
+    options.error_response = 2'b10;
+    error_case("read 1 error", options);
+    options.fault = FAULT_READ2;
+    options.error_response = 2'b11;
+    error_case("read 2 error", options);
+    options.fault = FAULT_READ3;
+    options.error_response = 2'b10;
+    error_case("read 3 error", options);
+    options = plain_options();
+    options.flagged = 1'b1;
+    options.fault = FAULT_READ1;
+    options.error_response = 2'b11;
+    error_case("read 1 error on a flagged launch", options);
+    options = plain_options();
+    options.fault = FAULT_KERNEL_POINTER;
+    error_case("bad kernel-object pointer", options);
+    options.fault = FAULT_GRID_POINTER;
+    error_case("bad grid-size pointer", options);
+    options.fault = FAULT_DESCRIPTOR_POINTER;
+    error_case("bad descriptor pointer", options);
+
+    // Failed launches between good ones keep packet order
+    for (int k = 0; k < 24; k++) begin
+      options = plain_options();
+      options.flagged = rng.chance(30);
+      case (k % 6)
+        1: options.fault = FAULT_KERNEL_POINTER;
+        3: options.fault = FAULT_READ2;
+        4: options.fault = FAULT_DESCRIPTOR_POINTER;
+        default: ;
+      endcase
+      void'(send_root(options, plan_of(rng.range(5, 30))));
+    end
+    wait_quiet("failures among good launches");
+    check_registers("failures among good launches");
+
+    // Bad packets
+    options = plain_options();
+    options.packet_type = 8'h05;
+    id = make_packet(options, plan_of(10), beat0, beat1);
+    queue_packet(beat0, beat1, -1);
+    wait_quiet("wrong packet type");
+    check_registers("wrong packet type");
+
+    queue_beat(random_beat(), 1'b1);
+    wait_quiet("stray beat 1");
+    check_registers("stray beat 1");
+
+    id = make_packet(plain_options(), plan_of(10), beat0, beat1);
+    void'(make_packet(plain_options(), plan_of(10), extra0, extra1));
+    queue_beat(extra0, 1'b0);
+    queue_beat(beat0, 1'b0);
+    queue_beat(beat1, 1'b1);
+    wait_quiet("beat 0 followed by beat 0");
+    check_registers("beat 0 followed by beat 0");
+
+    options = plain_options();
+    options.packet_type = 8'h00;
+    void'(make_packet(options, plan_of(10), beat0, beat1));
+    queue_beat(beat0, 1'b0);
+    id = make_packet(plain_options(), plan_of(10), extra0, extra1);
+    queue_packet(extra0, extra1, -1);
+    wait_quiet("wrong type followed by a new beat 0");
+    check_registers("wrong type followed by a new beat 0");
+
+    // Completions that must be dropped
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = 30;
+    held_id = send_root(plain_options(), plan);
+    wait_running(held_id, 2000);
+    held = kernel_of[held_id];
+    wait_quiet("held kernel");
+    inject_completion(held.slot, held.gen + 4'd3, 4'd0);
+    wait_quiet("stale completion");
+    check_registers("stale completion");
+    inject_completion(8'd250, 4'd2, 4'd0);
+    wait_quiet("completion to a free slot");
+    check_registers("completion to a free slot");
+
+    plan = plan_of(5);
+    plan.children = 1;
+    plan.depth = 1;
+    plan.child_hold = 1'b1;
+    plan.group = 30;
+    parent_id = send_root(plain_options(), plan);
+    wait_running(parent_id, 2000);
+    parent = kernel_of[parent_id];
+    wait_quiet("waiting parent");
+    inject_completion(parent.slot, parent.gen, 4'd0);
+    wait_quiet("duplicate completion of a waiting parent");
+    check_registers("duplicate completion of a waiting parent");
+    void'(release_group(30, 1'b0));
+    void'(release_group(31, 1'b0));
+    wait_quiet("held kernels released");
+    inject_completion(held.slot, held.gen, 4'd0);
+    wait_quiet("duplicate completion of a retired launch");
+    check_registers("duplicate completion of a retired launch");
+
+    // Kernel error status
+    plan = plan_of(8);
+    plan.status = 4'd9;
+    void'(send_root(plain_options(), plan));
+    wait_quiet("kernel error");
+    check_registers("kernel error");
+
+    // R beat with an ID that no busy tag holds
+    rid = free_tag_above(rng.range(0, model.read_tags - 1));
+    if (rid < 0) rid = free_tag_above(0);
+    inject_read_beat(6'(rid));
+    wait_quiet("unexpected read ID");
+    check_registers("unexpected read ID");
+
+    // Failed children still release their parent
+    plan = plan_of(5);
+    plan.children = 4;
+    plan.depth = 1;
+    plan.child_faults = {4'(FAULT_NONE), 4'(FAULT_READ3), 4'(FAULT_READ2), 4'(FAULT_KERNEL_POINTER)};
+    plan.tight = 1'b1;
+    void'(send_root(plain_options(), plan));
+    wait_quiet("failed children of a parent");
+    check_registers("failed children of a parent");
+    plan.child_faults = {4'(FAULT_DESCRIPTOR_POINTER), 4'(FAULT_READ1), 4'(FAULT_GRID_POINTER), 4'(FAULT_READ1)};
+    plan.tight = 1'b0;
+    void'(send_root(plain_options(), plan));
+    wait_quiet("only failed children");
+    check_registers("only failed children");
+    void'(send_root(plain_options(), plan_of(5)));
+    wait_quiet("slot reuse after failed children");
+    check_registers("slot reuse after failed children");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: registers
+  // ---------------------------------------------------------------------------
+  task automatic run_registers();
+    bit [31:0]       value;
+    bit [11:0]       offsets [14];
+    packet_options_t options;
+    kernel_plan_t    plan;
+    int              accepted;
+
+    // Reset values after a fabric reset alone
+    wait_fab(3);
+    pulse_fab_reset(0.4);
+    check_registers("reset values");
+    reg_read(REG_READ_TAGS, value);
+    if (value < 24 || value > 48) fail($sformatf("READ_TAGS %0d is outside 24 to 48", value));
+
+    // Read-only registers ignore writes
+    offsets = '{REG_ID, REG_CONTROL, REG_STATUS, REG_LAUNCHES, REG_FAILED, REG_BAD_PACKETS,
+                REG_COMPLETIONS, REG_STALE, REG_REG_DROPS, REG_KERNEL_ERRORS, REG_ERROR_LOG,
+                REG_LIVE_SLOTS, REG_READ_TAGS, REG_ERROR_ADDR};
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_READ_TAGS, 32'h0000_0000);
+    reg_write(REG_LIVE_SLOTS, 32'h0000_01FF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFE);
+    check_registers("read-only writes");
+
+    // CONTROL fields, unlisted bits and the read attributes on the AR port
+    reg_write(REG_CONTROL, 32'hFFFF_F571);
+    check_registers("CONTROL written");
+    void'(send_root(plain_options(), plan_of(10)));
+    wait_quiet("CONTROL attributes");
+    reg_write(REG_CONTROL, 32'h0000_02A1);
+    void'(send_root(plain_options(), plan_of(10)));
+    wait_quiet("CONTROL attributes again");
+
+    // Enable at 0 holds pkt_ready low, with a beat waiting
+    reg_write(REG_CONTROL, 32'h0000_0000);
+    wait_fab(2);
+    accepted = beats_accepted;
+    void'(send_root(plain_options(), plan_of(10)));
+    wait_fab(40);
+    if (beats_accepted != accepted) fail("a packet beat was taken while CONTROL enable is 0");
+    if (sampled_pkt_ready !== 1'b0) fail("pkt_ready is 1 while CONTROL enable is 0");
+    reg_write(REG_CONTROL, 32'h0000_0001);
+    wait_quiet("enable restored");
+    check_registers("enable restored");
+
+    // STATUS se-reset bit: set by rst_se_n, kept by a write of 0, cleared by 1
+    pulse_se_reset(0.2);
+    wait_fab(40);
+    check_registers("after rst_se_n");
+    reg_write(REG_STATUS, 32'h0000_0000);
+    check_registers("STATUS written with 0");
+    reg_write(REG_STATUS, 32'h0000_0001);
+    check_registers("STATUS written with 1");
+
+    // Every counter becomes nonzero, then each write clears only its own
+    plan = plan_of(5);
+    plan.status = 4'd3;
+    void'(send_root(plain_options(), plan));
+    options = plain_options();
+    options.fault = FAULT_READ2;
+    void'(send_root(options, plan_of(5)));
+    options = plain_options();
+    options.has_parent = 1'b1;
+    options.parent_slot = 8'd77;
+    void'(send_root(options, plan_of(5)));
+    queue_beat(random_beat(), 1'b1);
+    wait_quiet("counter events");
+    inject_completion(8'd99, 4'd1, 4'd0);
+    wait_quiet("counter events");
+    check_registers("counter events");
+    foreach (offsets[k]) begin
+      if (offsets[k] >= REG_LAUNCHES && offsets[k] <= REG_KERNEL_ERRORS) begin
+        reg_read(offsets[k], value);
+        if (value == 0) fail($sformatf("counter at %03h is 0 after its events", offsets[k]));
+        reg_write(offsets[k], 32'(rng.next64()));
+        check_registers($sformatf("counter at %03h cleared", offsets[k]));
+      end
+    end
+    reg_write(REG_ERROR_ADDR, 32'h1234_5678);
+    check_registers("ERROR_ADDR cleared");
+    reg_write(REG_ERROR_LOG, 32'h0);
+    check_registers("ERROR_LOG cleared");
+
+    // Unmapped offsets and the ignored upper address bits
+    ahb_queue(AHB_WRITE, 32'h0000_0038, 32'hFFFF_FFFF);
+    ahb_queue(AHB_WRITE, 32'h0000_0F00, 32'hFFFF_FFFF);
+    ahb_queue(AHB_WRITE, 32'hABCD_E004, 32'h0000_0731);
+    ahb_queue(AHB_READ,  32'h5555_5000, 32'h0);
+    ahb_queue(AHB_READ,  32'hFFFF_F004, 32'h0);
+    ahb_queue(AHB_READ,  32'h0000_0F00, 32'h0);
+    ahb_wait();
+    value = ahb_read_data.pop_front();
+    if (value != ID_VALUE) fail($sformatf("ID read with upper address bits set gives %08h", value));
+    value = ahb_read_data.pop_front();
+    if (value != 32'h0000_0731) fail($sformatf("CONTROL written and read through aliases gives %08h", value));
+    value = ahb_read_data.pop_front();
+    if (value != 0) fail($sformatf("unmapped offset F00 reads %08h", value));
+    check_registers("unmapped writes");
+
+    // Byte and halfword sizes still act on the whole word
+    ahb_requests.push_back('{AHB_WRITE, 32'h0000_0004, 32'h0000_0161, 3'd0});
+    ahb_requests.push_back('{AHB_READ, 32'h0000_0004, 32'h0, 3'd1});
+    ahb_issued += 2;
+    ahb_wait();
+    value = ahb_read_data.pop_front();
+    if (value != 32'h0000_0161) fail($sformatf("byte write and halfword read of CONTROL give %08h", value));
+
+    // Back-to-back transfers: each read follows the write in front of it
+    ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0451);
+    ahb_queue(AHB_READ,  REG_CONTROL, 32'h0);
+    ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0001);
+    ahb_queue(AHB_READ,  REG_CONTROL, 32'h0);
+    ahb_queue(AHB_WRITE, REG_STALE, 32'h0);
+    ahb_queue(AHB_READ,  REG_STALE, 32'h0);
+    ahb_queue(AHB_READ,  REG_ID, 32'h0);
+    ahb_wait();
+    value = ahb_read_data.pop_front();
+    if (value != 32'h0000_0451) fail($sformatf("read right after a write of CONTROL gives %08h", value));
+    value = ahb_read_data.pop_front();
+    if (value != 32'h0000_0001) fail($sformatf("second read right after a write of CONTROL gives %08h", value));
+    value = ahb_read_data.pop_front();
+    if (value != 32'h0) fail($sformatf("read right after clearing STALE gives %08h", value));
+    value = ahb_read_data.pop_front();
+    if (value != ID_VALUE) fail($sformatf("ID in a burst of transfers reads %08h", value));
+    check_registers("back-to-back transfers");
+
+    // Counter clear and an event in the same cycle
+    counter_clear_race();
+
+    // A write and a read in the first cycle after rst_fab_n rises
+    wait_quiet("before reset");
+    first_cycle_access();
+    void'(send_root(plain_options(), plan_of(10)));
+    wait_quiet("after first-cycle write");
+    check_registers("after first-cycle write");
+  endtask
+
+  // Finds the edge at which a stray beat reaches BAD_PACKETS from a row of
+  // back-to-back reads, then places a clearing write in that cycle and one
+  // cycle either side. The model gives the value each placement must read.
+  task automatic counter_clear_race();
+    bit [31:0] value;
+    bit [31:0] start;
+    bit [31:0] expected;
+    int        latency;
+    longint    beat_edge;
+
+    wait_quiet("counter race setup");
+    reg_read(REG_BAD_PACKETS, start);
+    @(fab_tick);
+    beat_edge = fab_edge + 2;
+    queue_beat(random_beat(), 1'b1);
+    for (int k = 0; k < 16; k++) ahb_queue(AHB_READ, REG_BAD_PACKETS, 32'h0);
+    ahb_wait();
+    if (pkt_accept_edge != beat_edge) fail("stray beat was not taken at the expected edge");
+    latency = -1;
+    for (int k = 0; k < 16; k++) begin
+      value = ahb_read_data.pop_front();
+      if (latency < 0 && value == start + 1) latency = k;
+    end
+    if (latency < 0) begin
+      fail("stray beat did not reach BAD_PACKETS within 16 cycles");
+      return;
+    end
+    $display("NOTE stray beat counted %0d edges after its handshake", latency);
+    wait_quiet("counter race calibrated");
+
+    // The write is queued two cycles ahead of the beat
+    for (int offset = -1; offset <= 1; offset++) begin
+      reg_read(REG_BAD_PACKETS, start);
+      @(fab_tick);
+      for (int k = 0; k < latency + 1 + offset; k++) ahb_queue(AHB_IDLE, 32'h0, 32'h0);
+      ahb_queue(AHB_WRITE, REG_BAD_PACKETS, 32'hFFFF_FFFF);
+      for (int k = 0; k < 4; k++) ahb_queue(AHB_READ, REG_BAD_PACKETS, 32'h0);
+      @(fab_tick);
+      @(fab_tick);
+      beat_edge = fab_edge + 2;
+      queue_beat(random_beat(), 1'b1);
+      ahb_wait();
+      if (pkt_accept_edge != beat_edge) fail("stray beat was not taken at the expected edge");
+      repeat (3) void'(ahb_read_data.pop_front());
+      value = ahb_read_data.pop_front();
+      expected = 32'(model.counter_after_clear(longint'(start), offset));
+      if (value != expected) begin
+        fail($sformatf("BAD_PACKETS reads %0d with the clear %0d cycle(s) from the stray beat's count, expected %0d",
+                       value, offset, expected));
+      end
+      model.resync_counter(COUNT_BAD_PACKETS, longint'(value));
+      wait_quiet("counter race");
+    end
+    check_registers("counter race");
+  endtask
+
+  // The write's address phase is on the bus in the cycle in which rst_fab_n
+  // rises, so it is sampled at the first edge after the reset.
+  task automatic first_cycle_access();
+    bit [31:0] value;
+    @(fab_tick);
+    #(0.3);
+    rst_fab_n = 1'b0;
+    model.fabric_reset($realtime);
+    fabric_side_reset();
+    fab_window = 1'b1;
+    fab_window_quiet = 0;
+    fab_window_age = 0;
+    #(reset_length_ns - 0.5);
+    ahb_start_in_reset = 1'b1;
+    ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0341);
+    ahb_queue(AHB_READ, REG_CONTROL, 32'h0);
+    #(0.5);
+    rst_fab_n = 1'b1;
+    model.reset_released($realtime);
+    ahb_wait();
+    ahb_start_in_reset = 1'b0;
+    value = ahb_read_data.pop_front();
+    if (value != 32'h0000_0341) fail($sformatf("CONTROL written in the first cycle after reset reads %08h", value));
+    expect_pkt_ready(25, "first-cycle access");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs: reset_fab and reset_se
+  // ---------------------------------------------------------------------------
+  task automatic pulse_reset(bit fabric, real offset_ns);
+    if (fabric) pulse_fab_reset(offset_ns);
+    else pulse_se_reset(offset_ns);
+  endtask
+
+  // A fresh launch must run normally after every reset
+  task automatic after_reset_check(bit fabric, string what);
+    int base;
+    disp_hold = 1'b0;
+    pkt_pause = 1'b0;
+    ar_hold_low = 1'b0;
+    base = dispatch_count;
+    void'(send_root(plain_options(), plan_of(10)));
+    wait_quiet(what);
+    check_registers(what);
+  endtask
+
+  task automatic reset_mid_traffic(bit fabric, int rounds);
+    kernel_plan_t plan;
+    plan = plan_of(20);
+    plan.children = 2;
+    plan.random_children = 1'b1;
+    plan.depth = 2;
+    plan.child_run_min = 5;
+    plan.child_run_max = 50;
+    for (int round = 0; round < rounds; round++) begin
+      r_mode = R_RANDOM;
+      r_latency_min = 20;
+      r_latency_max = 100;
+      disp_ready_percent = 70;
+      start_stream(60, 30, plan, 10, 60, 150);
+      wait_fab(rng.range(150, 500));
+      pulse_reset(fabric, real'(rng.range(1, 11)) * 0.1);
+      disp_ready_percent = 100;
+      wait_quiet($sformatf("mid-traffic reset %0d", round));
+      after_reset_check(fabric, $sformatf("after mid-traffic reset %0d", round));
+    end
+  endtask
+
+  // Reset while a packet beat is offered or half a packet is in
+  task automatic reset_packet_beats(bit fabric);
+    bit [255:0] beat0;
+    bit [255:0] beat1;
+    int         id;
+    int         accepted;
+
+    // Beat 0 offered as the reset falls
+    wait_quiet("packet beat 0 setup");
+    pkt_pause = 1'b1;
+    id = make_packet(plain_options(), plan_of(10), beat0, beat1);
+    queue_packet(beat0, beat1, -1);
+    @(fab_tick);
+    pkt_pause = 1'b0;
+    @(fab_tick);
+    pkt_pause = 1'b1;
+    pulse_reset(fabric, 0.3);
+    pkt_pause = 1'b0;
+    wait_quiet("packet beat 0 at reset");
+    after_reset_check(fabric, "packet beat 0 at reset");
+
+    // Beat 0 taken, beat 1 offered as the reset falls
+    id = make_packet(plain_options(), plan_of(10), beat0, beat1);
+    queue_packet(beat0, beat1, -1);
+    accepted = beats_accepted;
+    while (beats_accepted == accepted) @(fab_tick);
+    pkt_pause = 1'b1;
+    pulse_reset(fabric, 0.3);
+    wait_fab(30);
+    pkt_pause = 1'b0;
+    wait_quiet("packet beat 1 at reset");
+    after_reset_check(fabric, "packet beat 1 at reset");
+  endtask
+
+  // Reset while a dispatch beat waits for disp_ready
+  task automatic reset_dispatch_beats(bit fabric);
+    int waited;
+    for (int beat = 0; beat < 2; beat++) begin
+      wait_quiet("dispatch beat setup");
+      disp_hold = (beat == 0);
+      disp_stop_after_beat0 = (beat == 1);
+      void'(send_root(plain_options(), plan_of(10)));
+      void'(send_root(plain_options(), plan_of(10)));
+      waited = 0;
+      while (!(sampled_disp_valid === 1'b1 && disp_hold && (beat == 0 || disp_have_beat0))) begin
+        @(se_tick);
+        waited++;
+        if (waited > 3000) give_up("dispatch beat did not appear");
+      end
+      wait_se(5);
+      pulse_reset(fabric, 0.2);
+      wait_se(40);
+      disp_stop_after_beat0 = 1'b0;
+      disp_hold = 1'b0;
+      wait_quiet($sformatf("dispatch beat %0d at reset", beat));
+      after_reset_check(fabric, $sformatf("dispatch beat %0d at reset", beat));
+    end
+  endtask
+
+  // Reset at each clk_fab cycle after a launch's last read, so that it cuts
+  // the dispatch at every step on its way into and across the FIFO
+  task automatic reset_dispatch_sweep(bit fabric, int steps);
+    int id;
+    for (int step = 0; step < steps; step++) begin
+      wait_quiet("dispatch sweep setup");
+      id = send_root(plain_options(), plan_of(10));
+      wait_launch_reads(id, 3000);
+      wait_fab(step);
+      pulse_reset(fabric, 0.35);
+      wait_quiet($sformatf("dispatch sweep step %0d", step));
+      after_reset_check(fabric, $sformatf("dispatch sweep step %0d", step));
+    end
+  endtask
+
+  // Reset at each clk_se cycle after a completion is taken
+  task automatic reset_completion_sweep(bit fabric, int steps);
+    kernel_plan_t plan;
+    int           id;
+    int           sent;
+    for (int step = 0; step < steps; step++) begin
+      wait_quiet("completion sweep setup");
+      plan = plan_of(5);
+      plan.hold = 1'b1;
+      plan.group = 40;
+      id = send_root(plain_options(), plan);
+      wait_running(id, 3000);
+      wait_quiet("completion sweep held");
+      @(se_tick);
+      sent = completions_sent;
+      void'(release_group(40, 1'b0));
+      while (completions_sent == sent) @(se_tick);
+      wait_se(step);
+      pulse_reset(fabric, 0.15);
+      wait_quiet($sformatf("completion sweep step %0d", step));
+      after_reset_check(fabric, $sformatf("completion sweep step %0d", step));
+    end
+  endtask
+
+  // Every port is used in the first cycle after the reset ends
+  task automatic first_cycle_all_ports(bit fabric);
+    bit [31:0]  value;
+    bit [255:0] beat0;
+    bit [255:0] beat1;
+    int         id;
+    wait_quiet("first-cycle setup");
+    @(fab_tick);
+    #(0.3);
+    if (fabric) begin
+      rst_fab_n = 1'b0;
+      model.fabric_reset($realtime);
+      fabric_side_reset();
+      fab_window = 1'b1;
+      fab_window_quiet = 0;
+      fab_window_age = 0;
+    end else begin
+      rst_se_n = 1'b0;
+      model.dispatch_reset($realtime);
+      dispatch_side_reset();
+      se_window = 1'b1;
+      se_window_quiet = 0;
+      se_window_age = 0;
+    end
+    #(reset_length_ns);
+    pkt_pause = 1'b1;
+    id = make_packet(plain_options(), plan_of(10), beat0, beat1);
+    queue_packet(beat0, beat1, -1);
+    inject_completion(8'd45, 4'd6, 4'd0);
+    if (fabric) begin
+      inject_read_beat(6'd7);
+      ahb_start_in_reset = 1'b1;
+      ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0511);
+      ahb_queue(AHB_READ, REG_CONTROL, 32'h0);
+      @(fab_tick);
+      #(0.3);
+      rst_fab_n = 1'b1;
+      model.reset_released($realtime);
+    end else begin
+      @(se_tick);
+      #(0.2);
+      rst_se_n = 1'b1;
+      model.reset_released($realtime);
+    end
+
+    // The beats are driven at once, inside the first cycle
+    pkt_current = root_beats[0];
+    pkt_source = 1;
+    pkt_presenting = 1'b1;
+    pkt_valid = 1'b1;
+    pkt_data = pkt_current.data;
+    pkt_last = 1'b0;
+    pkt_pause = 1'b0;
+    cmpl_presenting = 1'b1;
+    cmpl_valid = 1'b1;
+    cmpl_data = cmpl_queue[0].data;
+    disp_ready = 1'b1;
+    axi_arready = 1'b1;
+    if (fabric) begin
+      r_current = inject_queue.pop_front();
+      r_current_data = '0;
+      r_current_resp = 2'b00;
+      r_active = 1'b1;
+      axi_rvalid = 1'b1;
+      axi_rid = r_current.id;
+      ahb_wait();
+      ahb_start_in_reset = 1'b0;
+      value = ahb_read_data.pop_front();
+      if (value != 32'h0000_0511) fail($sformatf("CONTROL written in the first cycle reads %08h", value));
+    end
+    if (fabric) expect_pkt_ready(25, "first-cycle access");
+    else expect_cmpl_ready(26, "first-cycle access");
+    wait_quiet("first-cycle access");
+    check_registers("first-cycle access");
+  endtask
+
+  // A launch held in the formatter across a fabric reset keeps its slot and
+  // generation, which the block no longer owns
+  task automatic hold_launch_across_reset(int group, output bench_kernel held);
+    kernel_plan_t plan;
+    int           held_id;
+    wait_quiet("held dispatch setup");
+    disp_hold = 1'b1;
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = group;
+    held_id = send_root(plain_options(), plan);
+    while (sampled_disp_valid !== 1'b1) @(se_tick);
+    wait_se(3);
+    pulse_fab_reset(0.25);
+    wait_fab(20);
+    disp_hold = 1'b0;
+    wait_running(held_id, 500);
+    held = kernel_of[held_id];
+  endtask
+
+  task automatic held_dispatch_cases();
+    kernel_plan_t    plan;
+    packet_options_t options;
+    int              fresh_id;
+    bench_kernel     held;
+
+    // A new launch reuses the slot, and the old completion is stale
+    hold_launch_across_reset(50, held);
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = 52;
+    fresh_id = send_root(plain_options(), plan);
+    wait_running(fresh_id, 3000);
+    wait_quiet("slot reused after the reset");
+    void'(release_group(50, 1'b0));
+    wait_quiet("old completion after reuse");
+    check_registers("old completion after reuse");
+    void'(release_group(52, 1'b0));
+    wait_quiet("new launch completed");
+    check_registers("new launch completed");
+
+    // A child naming the old kernel is dropped and runs as a root
+    hold_launch_across_reset(54, held);
+    options = plain_options();
+    options.has_parent = 1'b1;
+    options.parent_slot = held.slot;
+    options.parent_gen = held.gen;
+    void'(send_root(options, plan_of(10)));
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = 56;
+    fresh_id = send_root(plain_options(), plan);
+    wait_running(fresh_id, 3000);
+    wait_quiet("child of a cleared parent");
+    check_registers("child of a cleared parent");
+    void'(release_group(56, 1'b0));
+    wait_quiet("root after the child");
+    void'(release_group(54, 1'b0));
+    wait_quiet("old kernel after the child");
+    check_registers("old kernel after the child");
+  endtask
+
+  // Dispatcher stalls until its own child packets are taken, while a
+  // fabric reset is under way
+  task automatic dispatcher_full_case();
+    kernel_plan_t plan;
+    int           waited;
+    wait_quiet("dispatcher full setup");
+    plan = plan_of(5);
+    plan.children = 4;
+    plan.depth = 1;
+    plan.child_delay = 0;
+    void'(send_root(plain_options(), plan));
+    for (int k = 0; k < 3; k++) void'(send_root(plain_options(), plan_of(10)));
+    disp_wait_children = 1'b1;
+    waited = 0;
+    while (child_beats.size() == 0) begin
+      @(fab_tick);
+      waited++;
+      if (waited > 3000) give_up("dispatcher full: no child packets written");
+    end
+    pkt_pause = 1'b1;
+    wait_fab(30);
+    pulse_fab_reset(0.3);
+    wait_fab(2);
+    pkt_pause = 1'b0;
+    wait_quiet("dispatcher full across a reset");
+    disp_wait_children = 1'b0;
+    after_reset_check(1'b1, "dispatcher full across a reset");
+  endtask
+
+  task automatic run_reset_fab();
+    se_reset_kills_kernels = 1'b0;
+    reset_mid_traffic(1'b1, 3);
+    reset_packet_beats(1'b1);
+    reset_dispatch_beats(1'b1);
+    reset_dispatch_sweep(1'b1, 14);
+    reset_completion_sweep(1'b1, 8);
+    held_dispatch_cases();
+    dispatcher_full_case();
+    first_cycle_all_ports(1'b1);
+  endtask
+
+  // The pending read address stays through a dispatch-side reset, and its
+  // tag comes back when the orphan beat returns
+  task automatic pending_read_across_se_reset();
+    int        id;
+    int        waited;
+    bit [47:0] held_address;
+    int        filled;
+    wait_quiet("pending read setup");
+    ar_hold_low = 1'b1;
+    id = send_root(plain_options(), plan_of(10));
+    waited = 0;
+    while (sampled_arvalid !== 1'b1) begin
+      @(fab_tick);
+      waited++;
+      if (waited > 500) give_up("no read address appeared");
+    end
+    held_address = sampled_araddr;
+    wait_fab(4);
+    pulse_se_reset(0.3);
+    wait_fab(30);
+    if (sampled_arvalid !== 1'b1 || sampled_araddr !== held_address) begin
+      fail("the pending read address did not stay through rst_se_n");
+    end
+    ar_hold_low = 1'b0;
+    wait_quiet("orphan read returned");
+    check_registers("orphan read returned");
+    fill_tags(0, "tag fill after rst_se_n", filled);
+    $display("NOTE reads outstanding after rst_se_n: %0d of READ_TAGS %0d", filled, model.expected_read_tags());
+    if (filled != model.expected_read_tags()) fail($sformatf("only %0d tags reachable after rst_se_n", filled));
+    foreach (read_queue[k]) read_queue[k].due_edge = fab_edge;
+    r_mode = R_RANDOM;
+    r_latency_min = 10;
+    r_latency_max = 60;
+    r_withhold = 1'b0;
+    wait_quiet("tags released after rst_se_n");
+    check_registers("tags released after rst_se_n");
+  endtask
+
+  task automatic registers_survive_se_reset();
+    bit [31:0] value;
+    wait_quiet("register survival setup");
+    reg_write(REG_CONTROL, 32'h0000_0621);
+    void'(send_root(plain_options(), plan_of(10)));
+    wait_quiet("before rst_se_n");
+    check_registers("before rst_se_n");
+    pulse_se_reset(0.4);
+    wait_fab(30);
+    check_registers("registers after rst_se_n");
+    reg_write(REG_STATUS, 32'h1);
+    void'(send_root(plain_options(), plan_of(10)));
+    wait_quiet("launch after rst_se_n");
+    check_registers("launch after rst_se_n");
+    reg_write(REG_CONTROL, 32'h0000_0001);
+  endtask
+
+  task automatic run_reset_se();
+    se_reset_kills_kernels = 1'b0;
+    reset_mid_traffic(1'b0, 3);
+    reset_packet_beats(1'b0);
+    reset_dispatch_beats(1'b0);
+    reset_dispatch_sweep(1'b0, 14);
+    reset_completion_sweep(1'b0, 8);
+    pending_read_across_se_reset();
+    registers_survive_se_reset();
+    se_reset_kills_kernels = 1'b1;
+    first_cycle_all_ports(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_both
+  // ---------------------------------------------------------------------------
+  task automatic run_reset_both();
+    kernel_plan_t plan;
+    int           base;
+    for (int round = 0; round < 4; round++) begin
+      pkt_gap_percent = 20;
+      ar_ready_percent = 70;
+      r_mode = R_RANDOM;
+      r_latency_min = 10;
+      r_latency_max = 120;
+      disp_ready_percent = 60;
+      cmpl_gap_percent = 30;
+      plan = plan_of(20);
+      plan.children = 2;
+      plan.random_children = 1'b1;
+      plan.depth = 2;
+      plan.child_run_min = 5;
+      plan.child_run_max = 60;
+      start_stream(200, 30, plan, 5, 80, 180);
+      wait_fab(rng.range(100, 700));
+      stream_remaining = 0;
+      pulse_both_resets(real'(rng.range(1, 11)) * 0.1);
+      pkt_gap_percent = 0;
+      ar_ready_percent = 100;
+      disp_ready_percent = 100;
+      cmpl_gap_percent = 0;
+      expect_pkt_ready(25, "both resets");
+      expect_cmpl_ready(40, "both resets");
+      wait_fab(30);
+      check_registers($sformatf("reset values after both resets %0d", round));
+      base = dispatch_count;
+      plan = plan_of(20);
+      start_stream(24, 20, plan, 5, 40, 180);
+      wait_dispatches(base + 24, 4000, "after both resets");
+      wait_quiet($sformatf("after both resets %0d", round));
+      check_registers($sformatf("after both resets %0d", round));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+  task automatic run_fab_clock();
+    forever begin
+      #(fab_period_ns / 2.0);
+      clk_fab = ~clk_fab;
+    end
+  endtask
+
+  task automatic run_se_clock();
+    #(0.3);
+    forever begin
+      #(se_period_ns / 2.0);
+      clk_se = ~clk_se;
+    end
+  endtask
+
+  task automatic watchdog();
+    #(watchdog_ns);
+    give_up($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+  endtask
+
+  initial begin
+    int        seed_value;
+    bit [31:0] value;
+
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed_value)) seed = 64'(seed_value);
+    void'($value$plusargs("period_ns=%f", fab_period_ns));
+    reset_length_ns = (8.0 * fab_period_ns > 10.0) ? 8.0 * fab_period_ns : 10.0;
+    case (test_name)
+      "workload":     watchdog_ns = 20000.0;
+      "tag_fill":     watchdog_ns = 40000.0;
+      "completion":   watchdog_ns = 80000.0;
+      "chase":        watchdog_ns = 40000.0;
+      "flagged":      watchdog_ns = 40000.0;
+      "nested":       watchdog_ns = 80000.0;
+      "backpressure": watchdog_ns = 120000.0;
+      "errors":       watchdog_ns = 80000.0;
+      "registers":    watchdog_ns = 40000.0;
+      "reset_fab":    watchdog_ns = 150000.0;
+      "reset_se":     watchdog_ns = 150000.0;
+      "reset_both":   watchdog_ns = 60000.0;
+      default: ;
+    endcase
+
+    rng = new(seed);
+    model = new(seed, fab_period_ns);
+    for (int tag = 0; tag < 64; tag++) begin
+      tag_busy[tag] = 1'b0;
+      tag_free_edge[tag] = -1000;
+    end
+    fork
+      run_fab_clock();
+      run_se_clock();
+      watchdog();
+    join_none
+
+    // Power-on reset, both pins together
+    rst_fab_n = 1'b0;
+    rst_se_n = 1'b0;
+    repeat (4) @(fab_tick);
+    checks_on = 1'b1;
+    repeat (12) @(fab_tick);
+    #(0.2);
+    rst_fab_n = 1'b1;
+    rst_se_n = 1'b1;
+    model.reset_released($realtime);
+    expect_pkt_ready(40, "power-on reset");
+    repeat (30) @(fab_tick);
+    outputs_known = 1'b1;
+    reg_read(REG_READ_TAGS, value);
+    model.read_tags = int'(value);
+    if (model.read_tags < 1 || model.read_tags > 64) give_up($sformatf("READ_TAGS reads %0d", value));
+    $display("NOTE run %s, seed %0d, READ_TAGS %0d, clk_fab %0.3f ns", test_name, seed, model.read_tags, fab_period_ns);
+
+    case (test_name)
+      "workload":     run_workload();
+      "tag_fill":     run_tag_fill();
+      "completion":   run_completion();
+      "chase":        run_chase();
+      "flagged":      run_flagged();
+      "nested":       run_nested();
+      "backpressure": run_backpressure();
+      "errors":       run_errors();
+      "registers":    run_registers();
+      "reset_fab":    run_reset_fab();
+      "reset_se":     run_reset_se();
+      "reset_both":   run_reset_both();
+      default:        fail($sformatf("no run named %s", test_name));
+    endcase
+    $display("NOTE %0d launches accepted, %0d dispatches checked, %0d completions sent, %0d stale",
+             model.launches_accepted, model.dispatches_checked, completions_sent, model.stale_completions);
+    finish_run();
+  end
+
+endmodule
