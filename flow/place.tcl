@@ -81,8 +81,12 @@ check_placement
 estimate_parasitics -placement
 report_stage repair_timing
 
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
-    -digits 1 > [file join $flow_dir 6_4_worst_paths.rpt]
+set paths_file [file join $flow_dir 6_4_worst_paths.rpt]
+file delete $paths_file
+foreach clock {clk_fab clk_se} {
+    report_checks -path_delay max -path_group $clock -group_path_count 5 \
+        -fields {slew capacitance fanout} -digits 1 >> $paths_file
+}
 
 global_route -allow_congestion -congestion_report_file [file join $flow_dir 6_4_congestion.rpt]
 save_stage 6_4_repair_timing

@@ -138,6 +138,49 @@ proc output_net {inst} {
     return $net
 }
 
+# True when a net is driven by a tie cell, directly or through buffers
+proc tied_off {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Removes a net that drives nothing, with its buffer or tie driver, upwards
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { incr loads }
+        }
+        if {$loads} {
+            return
+        }
+        set driver [$net getFirstOutput]
+        set next "NULL"
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm A] getNet]
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 set scan_enable [port_net scan_en]
 set report [open [file join $flow_dir scan_chains.txt] w]
 puts $report [format "%-6s %-8s %7s  %-50s %s" chain clock length first last]
@@ -152,22 +195,17 @@ foreach chain $chains {
         set previous [output_net $inst]
     }
 
-    # The RTL ties the scan outputs low: the tie cell or constant net gives
-    # way to the chain's last flip-flop.
+    # The RTL ties the scan outputs low. Synthesis drives each through a
+    # buffer from a shared tie: the port leaves that for the chain's last
+    # flip-flop, and buffers and ties left without loads are removed.
     set bterm [$block findBTerm "scan_out\[$index\]"]
     set old [$bterm getNet]
-    $bterm disconnect
     if {$old ne "NULL"} {
-        foreach term [$old getITerms] {
-            if {[string match TIE* [[[$term getInst] getMaster] getName]]} {
-                $term disconnect
-            }
+        if {![tied_off $old]} {
+            error "scan_out\[$index\] is not tied off in the netlist"
         }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        } else {
-            error "scan_out\[$index\] also drives other logic"
-        }
+        $bterm disconnect
+        remove_unloaded $old
     }
     $bterm connect $previous
 
@@ -176,22 +214,6 @@ foreach chain $chains {
     incr index
 }
 close $report
-
-# Tie cells left without a load are removed.
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set loaded 0
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-            set loaded 1
-        }
-    }
-    if {!$loaded} {
-        odb::dbInst_destroy $inst
-    }
-}
 
 # ------------------------------------------------------------------------------
 # Scan enable tree
