@@ -7,12 +7,13 @@
 -- =============================================================================
 
 const
-  SLOTS   : 4;
-  KERNELS : 4;
-  GENS    : 4;
-  DEPTH   : 2;
-  HOST    : KERNELS;
-  NOBODY  : KERNELS + 1;
+  SLOTS      : 4;
+  KERNELS    : 4;
+  GENS       : 4;
+  DEPTH      : 4;
+  TAKE_LIMIT : 2;
+  HOST       : KERNELS;
+  NOBODY     : KERNELS + 1;
 
 type
   slot_t   : 0 .. SLOTS - 1;
@@ -24,15 +25,18 @@ type
   sum_t    : -1 .. KERNELS;
   ring_t   : 0 .. KERNELS;
   depth_t  : 0 .. DEPTH;
+  push_t   : 0 .. DEPTH + 2;
 
   phase_t : enum {
     IDLE,
-    REGISTERING,  -- in the ring, registration not yet at port A
+    REGISTERING,  -- in the ring, registration not yet sent
+    CHECKING,     -- registration in the tracker's input register
     READY,        -- in the ring, registration done
-    RUNNING,      -- slot allocated, kernel dispatched or on its way
-    COMPLETING,   -- completion event in the completion FIFO
+    RUNNING,      -- slot taken, kernel dispatched or on its way
+    COMPLETING,   -- completion event in the FIFO or the input register
     WAITING,      -- completed, slot not yet retired
-    RETIRING,     -- retire read issued, parent link in flight
+    RETIRING,     -- retire issued, parent link on its way to a decrement
+    FAILING,      -- failed launch, decrement in the input register
     RETIRED,
     FAILED,
     DROPPED,
@@ -81,16 +85,31 @@ var
   fifo         : array [ring_t] of kernel_t;
   fifo_size    : ring_t;
 
+  -- event input registers
+  reg_q        : choice_t;
+  cmpl_q       : choice_t;
+  dec_q        : choice_t;
+  dec_q_slot   : slot_t;
+  dec_q_gen    : gen_t;
+
   retire_queue : array [depth_t] of slot_t;
   retire_size  : depth_t;
 
-  read_valid   : boolean;
-  read_slot    : slot_t;
-  read_data    : link_r;
-
-  write_valid  : boolean;
+  -- allocation write register
+  write_full   : boolean;
+  write_fresh  : boolean;
   write_slot   : slot_t;
-  write_data   : link_r;
+  write_link   : link_r;
+  write_kernel : kernel_t;
+
+  -- macro input registers and read data stages
+  mac_enable   : boolean;
+  mac_write    : boolean;
+  mac_slot     : slot_t;
+  mac_data     : link_r;
+  read_first   : choice_t;
+  read_second  : choice_t;
+  read_data    : link_r;
 
   pick_valid   : boolean;
   pick_slot    : slot_t;
@@ -139,6 +158,7 @@ begin
   for s : slot_t do
     if state[s].allocated then n := n + 1; end;
   end;
+  if write_fresh then n := n + 1; end;
   return n;
 end;
 
@@ -150,7 +170,7 @@ begin
   return NOBODY;
 end;
 
--- Oldest registration in ring order
+-- Oldest unsent registration in ring order
 function registration_head() : choice_t;
 begin
   for i : ring_t do
@@ -161,8 +181,8 @@ begin
   return NOBODY;
 end;
 
--- A parent may send its completion once every child registration has reached
--- port A, at the latest in the same cycle.
+-- A parent may send its completion once every child registration has been
+-- sent to the tracker, at the latest in the same cycle.
 function may_complete(j : kernel_t; reg_go : boolean) : boolean;
 var head : choice_t;
 begin
@@ -196,6 +216,41 @@ begin
   state[s].gen := g;
 end;
 
+procedure ring_pop();
+begin
+  for i : ring_t do
+    if i + 1 < ring_size then ring[i] := ring[i + 1]; end;
+  end;
+  ring_size := ring_size - 1;
+  undefine ring[ring_size];
+end;
+
+procedure clear_pipeline();
+begin
+  reg_q := NOBODY;
+  cmpl_q := NOBODY;
+  dec_q := NOBODY;
+  undefine dec_q_slot;
+  undefine dec_q_gen;
+  undefine retire_queue;
+  retire_size := 0;
+  write_full := false;
+  write_fresh := false;
+  undefine write_slot;
+  undefine write_link;
+  undefine write_kernel;
+  mac_enable := false;
+  mac_write := false;
+  undefine mac_slot;
+  undefine mac_data;
+  read_first := NOBODY;
+  read_second := NOBODY;
+  undefine read_data;
+  pick_valid := false;
+  undefine pick_slot;
+  undefine pick_gen;
+end;
+
 -- =============================================================================
 -- Start
 -- =============================================================================
@@ -216,17 +271,7 @@ begin
   ring_size := 0;
   undefine fifo;
   fifo_size := 0;
-  undefine retire_queue;
-  retire_size := 0;
-  read_valid := false;
-  undefine read_slot;
-  undefine read_data;
-  write_valid := false;
-  undefine write_slot;
-  undefine write_data;
-  pick_valid := false;
-  undefine pick_slot;
-  undefine pick_gen;
+  clear_pipeline();
   clears_left := 1;
 end;
 
@@ -234,8 +279,9 @@ end;
 -- Launch state clear
 -- =============================================================================
 
--- The clear advances every allocated generation and empties the pipeline. A
--- retire read in flight has already advanced its slot, so its link is dropped.
+-- Every allocated generation advances and the pipeline empties. A launch
+-- whose slot was taken in the previous cycle is not yet allocated and is
+-- still inside the materializer, so it is abandoned with its old generation.
 rule "launch state clear"
   clears_left > 0
 ==>
@@ -249,6 +295,9 @@ begin
   end;
   undefine macro;
 
+  if write_fresh then
+    finish(write_kernel, ABANDONED);
+  end;
   for i : ring_t do
     if i < ring_size then finish(ring[i], ABANDONED); end;
     if i < fifo_size then finish(fifo[i], DROPPED); end;
@@ -259,25 +308,18 @@ begin
   fifo_size := 0;
 
   for k : kernel_t do
-    if kernels[k].phase = WAITING | kernels[k].phase = RETIRING then
+    if kernels[k].phase = COMPLETING | kernels[k].phase = WAITING
+       | kernels[k].phase = RETIRING then
       finish(k, DROPPED);
+    elsif kernels[k].phase = FAILING then
+      finish(k, FAILED);
     elsif kernels[k].phase = RUNNING then
       kernels[k].stale := true;
       kernels[k].owed := false;
     end;
   end;
 
-  undefine retire_queue;
-  retire_size := 0;
-  read_valid := false;
-  undefine read_slot;
-  undefine read_data;
-  write_valid := false;
-  undefine write_slot;
-  undefine write_data;
-  pick_valid := false;
-  undefine pick_slot;
-  undefine pick_gen;
+  clear_pipeline();
 end;
 
 -- =============================================================================
@@ -285,51 +327,65 @@ end;
 -- =============================================================================
 
 -- Environment choices for the cycle: who writes a packet and whether it will
--- fail in the resolver, whether the oldest registration reaches port A, which
--- kernel sends its completion, and whether the materializer acts on the ring
--- head.
+-- fail in the resolver, whether the oldest registration is sent, which kernel
+-- sends its completion, and whether the materializer acts on the ring head.
 ruleset writer : choice_t; fails : boolean; reg_go : boolean; sender : choice_t; mat_go : boolean do
 rule "clock"
   (!fails | writer != NOBODY)
   & (writer = NOBODY
-   | (lowest_idle() != NOBODY & outstanding() < SLOTS
-      & (writer = HOST | kernels[writer].phase = RUNNING)))
+     | (lowest_idle() != NOBODY & outstanding() < SLOTS
+        & (writer = HOST | kernels[writer].phase = RUNNING)))
   & (!reg_go | registration_head() != NOBODY)
   & (sender = NOBODY | (sender != HOST & sender != writer & may_complete(sender, reg_go)))
   & (!mat_go | (ring_size > 0 & kernels[ring[0]].phase = READY))
 ==>
 var
-  reg_kernel   : choice_t;
-  reg_hit      : boolean;
-  cmpl_kernel  : choice_t;
-  cmpl_take    : boolean;
-  cmpl_hit     : boolean;
-  dec_valid    : boolean;
-  dec_slot     : slot_t;
-  dec_gen      : gen_t;
-  dec_child    : choice_t;
-  dec_from_fail: boolean;
-  fail_valid   : boolean;
-  fail_ready   : boolean;
-  retire_read  : boolean;
-  retire_slot  : slot_t;
-  link         : link_r;
-  new_count    : sum_t;
-  new_read     : boolean;
-  new_read_slot: slot_t;
-  new_read_data: link_r;
-  alloc_avail  : boolean;
-  alloc_take   : boolean;
-  taken_slot   : slot_t;
-  target       : choice_t;
-  found        : boolean;
-  was_free     : array [slot_t] of boolean;
+  was_allocated : array [slot_t] of boolean;
+  retire        : boolean;
+  retire_slot   : slot_t;
+  retire_kernel : kernel_t;
+  write         : boolean;
+  reg_hit       : boolean;
+  reg_slot      : slot_t;
+  cmpl_hit      : boolean;
+  cmpl_slot     : slot_t;
+  dec_hit       : boolean;
+  r, c, d       : boolean;
+  count_next    : sum_t;
+  idle_next     : boolean;
+  pushes        : array [0 .. 1] of slot_t;
+  push_count    : 0 .. 2;
+  new_size      : push_t;
+  cmpl_take     : boolean;
+  fail_valid    : boolean;
+  fail_take     : boolean;
+  next_dec      : choice_t;
+  next_dec_slot : slot_t;
+  next_dec_gen  : gen_t;
+  next_data     : link_r;
+  alloc_avail   : boolean;
+  take          : boolean;
+  head          : kernel_t;
+  head_fails    : boolean;
+  target        : choice_t;
+  found         : boolean;
+  size_at_start : depth_t;
+  write_fresh_at_start : boolean;
+  write_slot_at_start  : slot_t;
 begin
   for s : slot_t do
-    was_free[s] := !state[s].allocated;
+    was_allocated[s] := state[s].allocated;
   end;
+  size_at_start := retire_size;
+  head_fails := false;
+  if mat_go then
+    head := ring[0];
+    head_fails := kernels[head].fails;
+  end;
+  write_fresh_at_start := write_fresh;
+  if write_fresh then write_slot_at_start := write_slot; end;
 
-  -- Completion FIFO write and head
+  -- Completion FIFO write
   if sender != NOBODY then
     assert fifo_size < KERNELS "completion FIFO overflow";
     fifo[fifo_size] := sender;
@@ -337,85 +393,25 @@ begin
     kernels[sender].phase := COMPLETING;
   end;
 
-  -- Retire read from the queue head. The head waits while the allocation
-  -- write register holds the same slot, because the read would return the
-  -- link of the slot's previous launch. The write goes out in that cycle.
-  retire_read := false;
+  -- Macro port. The queue head waits while the write register holds the
+  -- same slot, because its read would return the previous launch's link.
+  retire := false;
   if retire_size > 0 then
     retire_slot := retire_queue[0];
-    if !(write_valid & write_slot = retire_slot) then
-      retire_read := true;
-    end;
+    retire := !(write_full & write_slot = retire_slot);
   end;
+  write := write_full & !retire;
 
-  -- Port A inputs
-  reg_kernel := NOBODY;
-  if reg_go then
-    reg_kernel := registration_head();
-  end;
+  -- ---------------------------------------------------------------------------
+  -- Registered events, checked on the state at the start of the cycle
+  -- ---------------------------------------------------------------------------
 
-  -- A completion is taken only if the queue still has room for its retire
-  -- and for a decrement retire in the same cycle.
-  cmpl_kernel := NOBODY;
-  cmpl_take := false;
-  if fifo_size > 0 then
-    cmpl_kernel := fifo[0];
-    if retire_read then
-      cmpl_take := retire_size + 1 <= DEPTH;
-    else
-      cmpl_take := retire_size + 2 <= DEPTH;
-    end;
-  end;
-
-  -- Decrement: returned link first, failed launch otherwise
-  dec_valid := false;
-  dec_from_fail := false;
-  if read_valid then
-    link := read_data;
-  end;
-  fail_ready := !read_valid;
-  fail_valid := mat_go & kernels[ring[0]].fails & kernels[ring[0]].linked;
-
-  if read_valid then
-    dec_child := NOBODY;
-    for k : kernel_t do
-      if kernels[k].phase = RETIRING then
-        if kernels[k].slot = read_slot then dec_child := k; end;
-      end;
-    end;
-    assert dec_child != NOBODY "link returned for no retiring launch";
-    assert link.valid = kernels[dec_child].linked "parent link valid bit differs from the registration";
-    if link.valid then
-      assert link.slot = kernels[dec_child].parent_slot & link.gen = kernels[dec_child].parent_gen
-        "parent link differs from the packet";
-      if state[link.slot].allocated & state[link.slot].gen = link.gen then
-        dec_valid := true;
-        dec_slot := link.slot;
-        dec_gen := link.gen;
-      else
-        error "decrement for a parent launch that has gone";
-      end;
-    end;
-  elsif fail_valid & fail_ready then
-    dec_child := ring[0];
-    if state[kernels[dec_child].parent_slot].allocated
-       & state[kernels[dec_child].parent_slot].gen = kernels[dec_child].parent_gen then
-      dec_valid := true;
-      dec_from_fail := true;
-      dec_slot := kernels[dec_child].parent_slot;
-      dec_gen := kernels[dec_child].parent_gen;
-    else
-      error "decrement for a parent launch that has gone";
-    end;
-  end;
-
-  -- Registration, completion and decrement checks on the state before the cycle
   reg_hit := false;
-  if reg_kernel != NOBODY then
-    alias k : kernels[reg_kernel] do
-      if state[k.parent_slot].allocated & state[k.parent_slot].gen = k.parent_gen
-         & !state[k.parent_slot].completed then
-        assert state[k.parent_slot].owner = k.writer "registration accepted by a slot that is not the parent";
+  if reg_q != NOBODY then
+    alias k : kernels[reg_q] do
+      reg_slot := k.parent_slot;
+      if state[reg_slot].allocated & !state[reg_slot].completed & state[reg_slot].gen = k.parent_gen then
+        assert state[reg_slot].owner = k.writer "registration accepted by a slot that is not the parent";
         assert !kernels[k.writer].stale "registration accepted for a cleared launch";
         reg_hit := true;
       else
@@ -425,10 +421,11 @@ begin
   end;
 
   cmpl_hit := false;
-  if cmpl_take then
-    alias k : kernels[cmpl_kernel] do
-      if state[k.slot].allocated & state[k.slot].gen = k.gen & !state[k.slot].completed then
-        assert state[k.slot].owner = cmpl_kernel "completion accepted for a launch it does not own";
+  if cmpl_q != NOBODY then
+    alias k : kernels[cmpl_q] do
+      cmpl_slot := k.slot;
+      if state[cmpl_slot].allocated & !state[cmpl_slot].completed & state[cmpl_slot].gen = k.gen then
+        assert state[cmpl_slot].owner = cmpl_q "completion accepted for a launch it does not own";
         assert !k.stale "completion of a cleared launch accepted";
         cmpl_hit := true;
       else
@@ -437,179 +434,275 @@ begin
     end;
   end;
 
-  if dec_valid then
-    assert state[dec_slot].owner = kernels[dec_child].writer "decrement reached a slot that is not the parent";
-    assert kernels[dec_child].owed "decrement from a child that owes none";
+  dec_hit := false;
+  if dec_q != NOBODY then
+    if !(state[dec_q_slot].allocated & state[dec_q_slot].gen = dec_q_gen) then
+      error "decrement for a parent launch that has gone";
+    end;
+    assert state[dec_q_slot].owner = kernels[dec_q].writer "decrement reached a slot that is not the parent";
+    assert kernels[dec_q].owed "decrement from a child that owes none";
+    dec_hit := true;
+  end;
+
+  if retire then
+    assert !(reg_hit & reg_slot = retire_slot) & !(cmpl_hit & cmpl_slot = retire_slot)
+           & !(dec_hit & dec_q_slot = retire_slot) "event lost on a retiring slot";
+    assert state[retire_slot].allocated & state[retire_slot].completed & state[retire_slot].count = 0
+      "retire of a slot that is not ready";
+    assert owed_to(retire_slot, state[retire_slot].gen) = 0 "parent retired before a linked child";
+    retire_kernel := state[retire_slot].owner;
+    assert kernels[retire_kernel].phase = WAITING "retire of a launch that is not waiting";
+  end;
+  if write_fresh then
+    assert !(reg_hit & reg_slot = write_slot) & !(cmpl_hit & cmpl_slot = write_slot)
+           & !(dec_hit & dec_q_slot = write_slot) "event lost on a slot being allocated";
   end;
 
   -- Collisions that the run must reach
   cover "registration, completion and decrement on one slot"
-    reg_hit & cmpl_hit & dec_valid
-    & kernels[reg_kernel].parent_slot = dec_slot & kernels[cmpl_kernel].slot = dec_slot;
+    reg_hit & cmpl_hit & dec_hit & reg_slot = dec_q_slot & cmpl_slot = dec_q_slot;
   cover "registration and decrement on one slot"
-    reg_hit & dec_valid & kernels[reg_kernel].parent_slot = dec_slot;
+    reg_hit & dec_hit & reg_slot = dec_q_slot;
   cover "completion and decrement on one slot"
-    cmpl_hit & dec_valid & kernels[cmpl_kernel].slot = dec_slot;
-  cover "completion held for retire queue space"
-    fifo_size > 0 & !cmpl_take;
-  cover "failed-launch decrement held by a returning link"
-    fail_valid & !fail_ready;
-  cover "failed-launch decrement"
-    dec_from_fail;
+    cmpl_hit & dec_hit & cmpl_slot = dec_q_slot;
   cover "retire read held by a pending allocation write"
-    retire_size > 0 & !retire_read;
+    retire_size > 0 & !retire;
   cover "allocation write held by a retire read"
-    write_valid & retire_read;
+    write_full & retire;
   cover "stale completion dropped"
-    cmpl_take & !cmpl_hit;
+    cmpl_q != NOBODY & !cmpl_hit;
   cover "registration dropped"
-    reg_kernel != NOBODY & !reg_hit;
-
-  -- Allocation offer from registers
-  alloc_avail := pick_valid & !write_valid;
-  alloc_take := mat_go & !kernels[ring[0]].fails & alloc_avail;
+    reg_q != NOBODY & !reg_hit;
 
   -- ---------------------------------------------------------------------------
-  -- Next state
+  -- Slot state: retire, then allocation, then the combined events
   -- ---------------------------------------------------------------------------
 
-  -- Registration
-  if reg_kernel != NOBODY then
-    alias k : kernels[reg_kernel] do
-      k.phase := READY;
-      k.linked := reg_hit;
-      k.owed := reg_hit;
-      if reg_hit then
-        state[k.parent_slot].count := state[k.parent_slot].count + 1;
+  push_count := 0;
+  for s : slot_t do
+    r := reg_hit & reg_slot = s;
+    c := cmpl_hit & cmpl_slot = s;
+    d := dec_hit & dec_q_slot = s;
+    if retire & s = retire_slot then
+      free_slot(s);
+      state[s].gen := (state[s].gen + 1) % GENS;
+    elsif write_fresh & s = write_slot then
+      assert !state[s].allocated "slot allocated twice";
+      state[s].allocated := true;
+      state[s].completed := false;
+      state[s].count := 0;
+      state[s].owner := write_kernel;
+    elsif state[s].allocated then
+      count_next := state[s].count;
+      if r then count_next := count_next + 1; end;
+      if d then count_next := count_next - 1; end;
+      assert count_next >= 0 "child count underflow";
+      state[s].count := count_next;
+      if c then state[s].completed := true; end;
+      idle_next := state[s].completed & count_next = 0;
+      if (c | d) & idle_next then
+        cover "two retires join the queue in one cycle" push_count = 1;
+        cover "cascade retire from a decrement" d & !c;
+        pushes[push_count] := s;
+        push_count := push_count + 1;
       end;
     end;
   end;
 
-  -- Completion
+  -- Retire queue: pop the head, then the completion and decrement pushes
+  new_size := retire_size;
+  if retire then
+    for i : depth_t do
+      if i + 1 < retire_size then retire_queue[i] := retire_queue[i + 1]; end;
+    end;
+    new_size := new_size - 1;
+    undefine retire_queue[new_size];
+  end;
+  for i : 0 .. 1 do
+    if i < push_count then
+      assert new_size < DEPTH "retire queue overflow";
+      retire_queue[new_size] := pushes[i];
+      new_size := new_size + 1;
+    end;
+  end;
+  retire_size := new_size;
+
+  -- Ghost side of the applied events
+  if reg_q != NOBODY then
+    kernels[reg_q].phase := READY;
+    kernels[reg_q].linked := reg_hit;
+    kernels[reg_q].owed := reg_hit;
+  end;
+  if cmpl_q != NOBODY then
+    if cmpl_hit then
+      kernels[cmpl_q].phase := WAITING;
+    else
+      finish(cmpl_q, DROPPED);
+    end;
+  end;
+  if dec_q != NOBODY then
+    kernels[dec_q].owed := false;
+    if kernels[dec_q].phase = FAILING then
+      finish(dec_q, FAILED);
+    else
+      assert kernels[dec_q].phase = RETIRING "decrement from a launch that is not retiring";
+      finish(dec_q, RETIRED);
+    end;
+  end;
+  if retire then
+    kernels[retire_kernel].phase := RETIRING;
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Next input registers
+  -- ---------------------------------------------------------------------------
+
+  -- A returning link takes the decrement register, so a failed launch waits.
+  next_dec := NOBODY;
+  fail_valid := mat_go & head_fails & kernels[head].linked;
+  fail_take := fail_valid & read_second = NOBODY;
+  cover "failed-launch decrement held by a returning link" fail_valid & !fail_take;
+  if read_second != NOBODY then
+    alias k : kernels[read_second] do
+      assert read_data.valid = k.linked "parent link valid bit differs from the registration";
+      if read_data.valid then
+        assert read_data.slot = k.parent_slot & read_data.gen = k.parent_gen "parent link differs from the packet";
+        next_dec := read_second;
+        next_dec_slot := read_data.slot;
+        next_dec_gen := read_data.gen;
+      else
+        finish(read_second, RETIRED);
+      end;
+    end;
+  elsif fail_take then
+    next_dec := head;
+    next_dec_slot := kernels[head].parent_slot;
+    next_dec_gen := kernels[head].parent_gen;
+    kernels[head].phase := FAILING;
+    ring_pop();
+  end;
+  if mat_go & head_fails & !fail_valid then
+    finish(head, FAILED);
+    ring_pop();
+  end;
+
+  -- A completion is taken only while the retire queue can absorb it and a
+  -- decrement in every later cycle.
+  cmpl_take := false;
+  if fifo_size > 0 then
+    if cmpl_q = NOBODY then
+      cmpl_take := size_at_start <= TAKE_LIMIT;
+    else
+      cmpl_take := size_at_start + 1 <= TAKE_LIMIT;
+    end;
+  end;
+
+  reg_q := NOBODY;
+  if reg_go then
+    reg_q := registration_head();
+    kernels[reg_q].phase := CHECKING;
+  end;
+
+  cmpl_q := NOBODY;
   if cmpl_take then
+    cmpl_q := fifo[0];
     for i : ring_t do
       if i + 1 < fifo_size then fifo[i] := fifo[i + 1]; end;
     end;
     fifo_size := fifo_size - 1;
     undefine fifo[fifo_size];
-    if cmpl_hit then
-      state[kernels[cmpl_kernel].slot].completed := true;
-      kernels[cmpl_kernel].phase := WAITING;
+  end;
+
+  dec_q := next_dec;
+  if next_dec != NOBODY then
+    dec_q_slot := next_dec_slot;
+    dec_q_gen := next_dec_gen;
+  else
+    undefine dec_q_slot;
+    undefine dec_q_gen;
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Macro access and its input registers
+  -- ---------------------------------------------------------------------------
+
+  -- The access decided in the previous cycle happens at the end of this one.
+  undefine next_data;
+  if mac_enable & mac_write then
+    macro[mac_slot] := mac_data;
+  elsif mac_enable then
+    assert read_first != NOBODY "macro read with no retire behind it";
+    assert !isundefined(macro[mac_slot].valid) "retire read before the allocation write";
+    next_data := macro[mac_slot];
+    undefine macro[mac_slot];
+  end;
+
+  read_second := read_first;
+  if read_first != NOBODY then
+    read_data := next_data;
+  else
+    undefine read_data;
+  end;
+
+  read_first := NOBODY;
+  mac_enable := retire | write;
+  mac_write := write;
+  undefine mac_slot;
+  undefine mac_data;
+  if retire then
+    read_first := retire_kernel;
+    mac_slot := retire_slot;
+  elsif write then
+    mac_slot := write_slot;
+    mac_data := write_link;
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Allocation
+  -- ---------------------------------------------------------------------------
+
+  alloc_avail := pick_valid & !write_full;
+  take := mat_go & !head_fails & alloc_avail;
+  cover "materializer waits for an allocation offer" mat_go & !head_fails & !alloc_avail;
+
+  if take then
+    assert !was_allocated[pick_slot] & !(write_fresh & write_slot = pick_slot) "slot allocated twice";
+    assert pick_gen = state[pick_slot].gen "offered generation is out of date";
+    write_full := true;
+    write_fresh := true;
+    write_slot := pick_slot;
+    write_kernel := head;
+    write_link.valid := kernels[head].linked;
+    if kernels[head].linked then
+      write_link.slot := kernels[head].parent_slot;
+      write_link.gen := kernels[head].parent_gen;
     else
-      finish(cmpl_kernel, DROPPED);
+      undefine write_link.slot;
+      undefine write_link.gen;
+    end;
+    kernels[head].slot := pick_slot;
+    kernels[head].gen := pick_gen;
+    kernels[head].phase := RUNNING;
+    ring_pop();
+  else
+    write_fresh := false;
+    if write then
+      write_full := false;
+      undefine write_slot;
+      undefine write_link;
+      undefine write_kernel;
     end;
   end;
 
-  -- Decrement, applied after the registration and completion of this cycle
-  if dec_valid then
-    new_count := state[dec_slot].count - 1;
-    assert new_count >= 0 "child count underflow";
-    state[dec_slot].count := new_count;
-    kernels[dec_child].owed := false;
-  end;
-
-  -- Link consumed, or failed launch done
-  if read_valid then
-    finish(dec_child, RETIRED);
-  end;
-  if mat_go & kernels[ring[0]].fails & (!kernels[ring[0]].linked | fail_ready) then
-    finish(ring[0], FAILED);
-    for i : ring_t do
-      if i + 1 < ring_size then ring[i] := ring[i + 1]; end;
-    end;
-    ring_size := ring_size - 1;
-    undefine ring[ring_size];
-  end;
-
-  -- Retire read, macro port first to the retire queue
-  new_read := false;
-  if retire_read then
-    alias s : state[retire_slot] do
-      assert s.allocated & s.completed & s.count = 0 "retire of a slot that is not ready";
-      assert owed_to(retire_slot, s.gen) = 0 "parent retired before a linked child";
-      assert kernels[s.owner].phase = WAITING "retire of a launch that is not waiting";
-      assert !isundefined(macro[retire_slot].valid) "retire read before the allocation write";
-      kernels[s.owner].phase := RETIRING;
-    end;
-    new_read := true;
-    new_read_slot := retire_slot;
-    new_read_data := macro[retire_slot];
-    undefine macro[retire_slot];
-    free_slot(retire_slot);
-    state[retire_slot].gen := (state[retire_slot].gen + 1) % GENS;
-    for i : depth_t do
-      if i + 1 < retire_size then retire_queue[i] := retire_queue[i + 1]; end;
-    end;
-    retire_size := retire_size - 1;
-    undefine retire_queue[retire_size];
-  elsif write_valid then
-    macro[write_slot] := write_data;
-    write_valid := false;
-    undefine write_slot;
-    undefine write_data;
-  end;
-
-  -- New retire candidates join the queue
-  if dec_valid then
-    if state[dec_slot].completed & state[dec_slot].count = 0 then
-      cover "cascade retire from a decrement" !dec_from_fail;
-      cover "failed launch retires its parent" dec_from_fail;
-      cover "two retires join the queue in one cycle"
-        cmpl_hit & kernels[cmpl_kernel].slot != dec_slot & state[kernels[cmpl_kernel].slot].count = 0;
-      assert retire_size < DEPTH "retire queue overflow";
-      retire_queue[retire_size] := dec_slot;
-      retire_size := retire_size + 1;
-    end;
-  end;
-  if cmpl_hit then
-    alias s : kernels[cmpl_kernel].slot do
-      if state[s].count = 0 & !(dec_valid & dec_slot = s) then
-        assert retire_size < DEPTH "retire queue overflow";
-        retire_queue[retire_size] := s;
-        retire_size := retire_size + 1;
-      end;
-    end;
-  end;
-
-  cover "retire queue full" retire_size = DEPTH;
-
-  -- Allocation take and write register
-  if alloc_take then
-    taken_slot := pick_slot;
-    assert !state[taken_slot].allocated "slot allocated twice";
-    assert pick_gen = state[taken_slot].gen "offered generation is out of date";
-    alias k : kernels[ring[0]] do
-      state[taken_slot].allocated := true;
-      state[taken_slot].completed := false;
-      state[taken_slot].count := 0;
-      state[taken_slot].owner := ring[0];
-      write_valid := true;
-      write_slot := taken_slot;
-      write_data.valid := k.linked;
-      if k.linked then
-        write_data.slot := k.parent_slot;
-        write_data.gen := k.parent_gen;
-      end;
-      k.slot := taken_slot;
-      k.gen := pick_gen;
-      k.phase := RUNNING;
-    end;
-    for i : ring_t do
-      if i + 1 < ring_size then ring[i] := ring[i + 1]; end;
-    end;
-    ring_size := ring_size - 1;
-    undefine ring[ring_size];
-  end;
-
-  -- Pick register from the free bits at the start of the cycle. The slot taken
-  -- in this cycle is offered again, but alloc_avail is low while its write
-  -- is pending and the pick is recomputed before it rises.
+  -- The pick masks the slot whose allocation is applied in this cycle. The
+  -- slot taken in this cycle is offered again, but alloc_avail stays low
+  -- until the pick has been recomputed.
   pick_valid := false;
   undefine pick_slot;
   undefine pick_gen;
   found := false;
   for s : slot_t do
-    if !found & was_free[s] then
+    if !found & !was_allocated[s] & !(write_fresh_at_start & s = write_slot_at_start) then
       found := true;
       pick_valid := true;
       pick_slot := s;
@@ -617,17 +710,10 @@ begin
     end;
   end;
 
-  -- Read pipeline register
-  read_valid := new_read;
-  if new_read then
-    read_slot := new_read_slot;
-    read_data := new_read_data;
-  else
-    undefine read_slot;
-    undefine read_data;
-  end;
-
+  -- ---------------------------------------------------------------------------
   -- Packet written this cycle
+  -- ---------------------------------------------------------------------------
+
   if writer != NOBODY then
     target := lowest_idle();
     alias k : kernels[target] do
