@@ -183,6 +183,7 @@ module skipjack_kle #(
     wire [3:0]     ring_write_parent_gen;
     wire           ring_write_ready;
     wire [5:0]     ring_tail_index;
+    wire           ring_room;
 
     wire           reg_valid;
     wire [7:0]     reg_parent_slot;
@@ -210,6 +211,7 @@ module skipjack_kle #(
         .ring_write_parent_gen  (ring_write_parent_gen),
         .ring_write_ready       (ring_write_ready),
         .ring_tail_index        (ring_tail_index),
+        .ring_room              (ring_room),
         .reg_valid              (reg_valid),
         .reg_parent_slot        (reg_parent_slot),
         .reg_parent_gen         (reg_parent_gen),
@@ -261,7 +263,8 @@ module skipjack_kle #(
         .head_read                 (head_read),
         .head_retire               (head_retire),
         .ring_b_rdata              (ring_b_rdata),
-        .ring_empty                (ring_empty)
+        .ring_empty                (ring_empty),
+        .ring_room                 (ring_room)
     );
 
     // ==========================================================================

@@ -27,6 +27,7 @@ module skj_ingress (
     output wire [3:0]     ring_write_parent_gen,
     input  wire           ring_write_ready,
     input  wire [5:0]     ring_tail_index,
+    input  wire           ring_room,
 
     // Child registration
     output reg            reg_valid,
@@ -193,7 +194,10 @@ module skj_ingress (
 
     // pkt_ready is registered, so a beat can still arrive in the cycle after
     // it falls, and another is then in the input register. Ready stays high
-    // only while the buffer has room for both.
+    // only while the buffer has room for both, and while the ring has room
+    // for every packet that can still be completed here. A packet that could
+    // wait for ring space would hold back its child registration behind the
+    // parent's completion.
     wire input_used = (buffer_empty & pop_head) | ((buffer_count == 2'd1) & pop_next);
 
     assign buffer_push = in_beat & ~input_used;
@@ -221,7 +225,7 @@ module skj_ingress (
                 buffer_read  <= ~buffer_read;
                 control_read <= ~control_read;
             end
-            in_ready <= cfg_enable & ({1'b0, count_next} + {2'b0, in_ready} <= 3'd1);
+            in_ready <= cfg_enable & ring_room & ({1'b0, count_next} + {2'b0, in_ready} <= 3'd1);
         end
     end
 

@@ -39,7 +39,8 @@ module skj_packet_ring (
     input  wire           head_read,
     input  wire           head_retire,
     output wire [255:0]   ring_b_rdata,
-    output wire           ring_empty
+    output wire           ring_empty,
+    output wire           ring_room
 );
 
     localparam PARENT_WIDTH = 12;
@@ -58,7 +59,10 @@ module skj_packet_ring (
 
     wire ring_full = (tail[6] != head[6]) & (tail[5:0] == head[5:0]);
 
+    wire [6:0] used = tail - head;
+
     assign ring_empty     = (tail == head);
+    assign ring_room      = (used <= 7'd61);
     assign pick_available = (pick != tail);
     assign pick_index     = pick[5:0];
     assign head_index     = head[5:0];
@@ -68,13 +72,18 @@ module skj_packet_ring (
     // Port arbitration
     // ==========================================================================
 
-    // Ring A serves the materializer, then pickup, then the ingress. Ring B
+    // Ring A serves the materializer, then the ingress, then pickup. Ring B
     // serves the materializer, then the ingress. The ingress writes both
     // beats of a packet in one cycle, so it needs both macros free.
-    wire write = write_valid & ~head_read & ~pick_read & ~ring_full;
+    // The ingress write goes ahead of pickup because the child registration
+    // is sent with it and must reach the tracker within three cycles of the
+    // beat 1 handshake, ahead of any completion of the parent. The
+    // materializer never reads in two cycles running, so the write waits one
+    // cycle at most.
+    wire write = write_valid & ~head_read & ~ring_full;
 
     assign write_ready = write;
-    assign pick_grant  = pick_read & ~head_read;
+    assign pick_grant  = pick_read & ~head_read & ~write;
 
     // Pointer updates
     always @(posedge clk_fab) begin
@@ -116,7 +125,7 @@ module skj_packet_ring (
             b_ce <= 1'b0;
             b_we <= 1'b0;
         end else begin
-            a_ce <= head_read | pick_read | write;
+            a_ce <= head_read | pick_grant | write;
             a_we <= write;
             b_ce <= head_read | write;
             b_we <= write;
@@ -124,7 +133,7 @@ module skj_packet_ring (
     end
 
     always @(posedge clk_fab) begin
-        a_address <= head_read ? head[5:0] : (pick_read ? pick[5:0] : tail[5:0]);
+        a_address <= head_read ? head[5:0] : (write ? tail[5:0] : pick[5:0]);
         b_address <= head_read ? head[5:0] : tail[5:0];
     end
 
