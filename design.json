@@ -7,18 +7,52 @@
     "rtl/skj_sram_64x256.v",
     "rtl/skj_sram_256x128.v",
     "rtl/skj_sram_256x32.v",
+    "rtl/skj_reset_control.v",
+    "rtl/skj_registers.v",
+    "rtl/skj_ingress.v",
+    "rtl/skj_packet_ring.v",
+    "rtl/skj_resolver.v",
+    "rtl/skj_line_staging.v",
+    "rtl/skj_materializer.v",
+    "rtl/skj_tracker.v",
+    "rtl/skj_slot_store.v",
+    "rtl/skj_dispatch_fifo.v",
+    "rtl/skj_formatter.v",
+    "rtl/skj_completion_fifo.v",
     "rtl/skipjack_kle.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_fab", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_se", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk_fab",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_se",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_fab_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_se_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_fab_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_se_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "skipjack_kle_tb",
-    "files": ["model/skj_reference_model.sv", "tb/skipjack_kle_tb.sv"],
+    "files": [
+      "model/skj_reference_model.sv",
+      "tb/macros/icg_cell.v",
+      "tb/skipjack_kle_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -39,9 +73,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/skj_reference_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/skipjack_kle_func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/skipjack_kle_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
