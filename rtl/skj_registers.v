@@ -67,7 +67,8 @@ module skj_registers #(
     // AHB address and data phase
     // ==========================================================================
 
-    reg        data_phase;
+    reg        data_select;
+    reg        data_transfer;
     reg        data_write;
     reg [9:0]  data_word;
 
@@ -77,11 +78,14 @@ module skj_registers #(
     // rst_fab_n is low, as the AHB interconnect provides.
     always @(posedge clk_fab) begin
         if (ahb_hready) begin
-            data_phase <= ahb_hsel && ahb_htrans[1];
-            data_write <= ahb_hwrite;
-            data_word  <= ahb_haddr;
+            data_select   <= ahb_hsel;
+            data_transfer <= ahb_htrans[1];
+            data_write    <= ahb_hwrite;
+            data_word     <= ahb_haddr;
         end
     end
+
+    wire data_phase = data_select && data_transfer;
 
     wire        write_strobe = data_phase && data_write && !fab_rst;
     wire [13:0] write_select;

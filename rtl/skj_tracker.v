@@ -203,7 +203,8 @@ module skj_tracker (
 
     // A returning link takes the decrement register, so a failed launch
     // waits in that cycle.
-    wire       fail_take      = !fab_clear && fail_valid && !read_second;
+    wire       fail_open      = !fab_clear && !read_second;
+    wire       fail_take      = fail_valid && fail_open;
 
     always @(posedge clk_fab) begin
         if (fab_clear) begin
@@ -229,7 +230,7 @@ module skj_tracker (
     end
 
     assign cmpl_evt_take = cmpl_take;
-    assign fail_ready    = fail_take;
+    assign fail_ready    = fail_open;
 
     // ==========================================================================
     // Retire queue update
