@@ -51,7 +51,7 @@ set_dont_use [list \
 
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -keep_macros -no_loops
+set_design_rules -same_polarity -keep_macros -no_loops -needed_arms
 
 if {$top eq "skipjack_kle"} {
     set_reset_inputs {rst_fab_n rst_se_n}
@@ -76,7 +76,7 @@ if {$sdc_file ne ""} {
 # Synthesis
 # ==============================================================================
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/$top.registers.tsv
@@ -88,8 +88,9 @@ report_checks -path_count 20 > $out_dir/$top.paths.rpt
 # Cell counts
 # ==============================================================================
 
-# Counts follow the size check of sign-off: logic cells leave out buffers and
-# ties. The SLVT share counts every cell.
+# Counts follow the size check of sign-off: macros are counted apart, and
+# logic cells also leave out buffers and ties. The SLVT share counts every
+# standard cell.
 set total_cells 0
 set total_area  0.0
 set logic_cells 0
@@ -103,14 +104,15 @@ set ties        0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set area   [get_property $cell area]
+    if {[string match fakeram* $master]} {
+        incr macros
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
     incr total_cells
     set total_area [expr {$total_area + $area}]
     if {[string match *_ASAP7_75t_SL $master]} {
         incr slvt_cells
-    }
-    if {[string match fakeram* $master]} {
-        incr macros
-        set macro_area [expr {$macro_area + $area}]
     }
     if {[regexp {^(DFF|SDF)} $master]} {
         incr flops
@@ -131,7 +133,7 @@ set report [open $out_dir/$top.cells.rpt w]
 puts $report "top             $top"
 puts $report "read_tags       $read_tags"
 puts $report "cells           $total_cells"
-puts $report "area_um2        [format %.1f [expr {$total_area - $macro_area}]]"
+puts $report "area_um2        [format %.1f $total_area]"
 puts $report "macro_area_um2  [format %.1f $macro_area]"
 puts $report "logic_cells     $logic_cells"
 puts $report "logic_area_um2  [format %.1f $logic_area]"

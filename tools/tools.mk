@@ -77,7 +77,7 @@ empty :=
 space := $(empty) $(empty)
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/settings
+equiv: $(EQUIV_NETLIST)
 	@test -n "$(RTL_FILES)" || { echo "equiv: no RTL files in design.json"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
