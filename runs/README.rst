@@ -1,0 +1,27 @@
+..
+   ---------------------------------------------------------------------------
+   README.rst -- table of runs
+   ---------------------------------------------------------------------------
+
+=================
+Skipjack-KLE runs
+=================
+
+1. Runs
+=======
+
+Every run that decided something is listed in the following table, failed
+ones too, with the record that describes it. Slack is in ps at the SS corner.
+For runs that stopped at synthesis, WNS and TNS come from a timing with ideal
+clocks, and hold, overflow and DRC were not measured. Area is standard-cell
+area in um2, and cells leave out the nine macros.
+
+============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
+Run           Stage reached  WNS    TNS        Hold  Overflow  DRC  Area    Cells   Record
+============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
+READ_TAGS 32  synthesis      -61.4  -127.8     --    --        --   9,669   60,287  ``trial_synthesis.rst``
+READ_TAGS 36  synthesis      -30.8  -85.9      --    --        --   9,850   61,114  ``trial_synthesis.rst``
+READ_TAGS 40  synthesis      -44.2  -909.5     --    --        --   10,037  62,195  ``trial_synthesis.rst``
+READ_TAGS 44  synthesis      -32.0  -11,334.9  --    --        --   10,238  62,964  ``trial_synthesis.rst``
+READ_TAGS 48  synthesis      -59.9  -1,552.0   --    --        --   10,436  63,886  ``trial_synthesis.rst``
+============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
