@@ -51,6 +51,7 @@
     "files": [
       "model/skj_reference_model.sv",
       "tb/macros/icg_cell.v",
+      "tb/macros/ao22_cell.v",
       "tb/skipjack_kle_tb.sv"
     ],
     "inc": [],

@@ -24,6 +24,19 @@ module skj_reset_sync (
         end
     end
 
-    assign rst_out = test_mode ? !rst_n : stable;
+    // Test mode bypass
+    // The bypass is a kit AND-OR cell, so that synthesis cannot add a
+    // redundant term that lets the pin reach the output around the
+    // synchronizer in functional mode.
+    wire reset_pin   = ~rst_n;
+    wire normal_mode = ~test_mode;
+
+    AO22x1_ASAP7_75t_L u_bypass (
+        .A1 (test_mode),
+        .A2 (reset_pin),
+        .B1 (normal_mode),
+        .B2 (stable),
+        .Y  (rst_out)
+    );
 
 endmodule
