@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------------------
 
 module skipjack_kle #(
-    parameter READ_TAGS = 32
+    parameter READ_TAGS = 36
 ) (
     // packet stream
     input  wire           pkt_valid,

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------------------
 
 module skj_resolver #(
-    parameter READ_TAGS = 32
+    parameter READ_TAGS = 36
 ) (
     // Clock, resets and test
     input  wire           clk_fab,
