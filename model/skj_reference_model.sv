@@ -141,6 +141,7 @@ package skj_reference_model;
     bit         flagged;
     bit         has_parent;
     bit         linked;
+    string      link_note;
     bit [7:0]   parent_slot;
     bit [3:0]   parent_gen;
     bit [2:0]   entry;
@@ -176,6 +177,7 @@ package skj_reference_model;
       flagged = 0;
       has_parent = 0;
       linked = 0;
+      link_note = "";
       parent_slot = 0;
       parent_gen = 0;
       entry = 0;
@@ -315,6 +317,8 @@ package skj_reference_model;
     // model accepts either of two outcomes, and never excuse a wrong value.
     int  event_latency_cycles = 80;
     int  free_latency_cycles  = 40;
+    real held_dispatch_ns     = 10.0;
+    real fabric_reset_ns      = -1.0e9;
 
     bit [63:0] seed;
     real       fab_period_ns;
@@ -340,14 +344,15 @@ package skj_reference_model;
     bit        completed [NUM_SLOTS];
     int        child_count [NUM_SLOTS];
     bit [3:0]  generation [NUM_SLOTS];
-    bit        generation_unsure [NUM_SLOTS];
+    int        generation_span [NUM_SLOTS];
     bit        link_valid [NUM_SLOTS];
     bit [7:0]  link_slot [NUM_SLOTS];
     bit [3:0]  link_gen [NUM_SLOTS];
     real       free_by_ns [NUM_SLOTS];
+    real       completed_ns [NUM_SLOTS];
     bit        snapshot_free [NUM_SLOTS];
     bit [3:0]  snapshot_gen [NUM_SLOTS];
-    bit        snapshot_unsure [NUM_SLOTS];
+    int        snapshot_span [NUM_SLOTS];
 
     // registers
     bit [31:0]      control;
@@ -383,14 +388,15 @@ package skj_reference_model;
         completed[s] = 0;
         child_count[s] = 0;
         generation[s] = 0;
-        generation_unsure[s] = 0;
+        generation_span[s] = 0;
         link_valid[s] = 0;
         link_slot[s] = 0;
         link_gen[s] = 0;
         free_by_ns[s] = 0.0;
+        completed_ns[s] = 0.0;
         snapshot_free[s] = 0;
         snapshot_gen[s] = 0;
-        snapshot_unsure[s] = 0;
+        snapshot_span[s] = 0;
       end
       reset_registers();
       se_reset_seen_known = 0;
@@ -420,6 +426,13 @@ package skj_reference_model;
       by_staging = 140.0 / 32.0;
       if (by_staging > by_tags) by_tags = by_staging;
       return (by_tags > 4.0) ? by_tags : 4.0;
+    endfunction
+
+    // A measured interval may exceed the design rate by this factor. The
+    // design rate counts tag occupancy only, and at 36 tags the budget
+    // leaves about 7% for arbitration of the AR register.
+    function real rate_tolerance();
+      return 1.05;
     endfunction
 
     function real completion_interval_goal();
@@ -569,6 +582,8 @@ package skj_reference_model;
 
       if (launch.has_parent) begin
         launch.linked = register_child(launch.parent_slot, launch.parent_gen, now, uncertain);
+        launch.link_note = $sformatf("parent slot %0d gen %0d, beat 1 at %0.3f ns", launch.parent_slot,
+                                     launch.parent_gen, now);
       end
 
       // Pointer checks and the reads that follow from them
@@ -638,8 +653,14 @@ package skj_reference_model;
     // -------------------------------------------------------------------------
     // Tracker
     // -------------------------------------------------------------------------
+    function bit generation_fits(bit [3:0] gen, bit [3:0] base, int span);
+      bit [3:0] ahead;
+      ahead = gen - base;
+      return int'(ahead) <= span;
+    endfunction
+
     function bit register_child(bit [7:0] parent, bit [3:0] gen, real now, bit uncertain);
-      if (allocated[parent] && !generation_unsure[parent] && generation[parent] == gen && !completed[parent]) begin
+      if (allocated[parent] && generation_span[parent] == 0 && generation[parent] == gen && !completed[parent]) begin
         if (!uncertain) child_count[parent]++;
         return 1;
       end
@@ -658,7 +679,7 @@ package skj_reference_model;
       slot   = event_data[7:0];
       gen    = event_data[11:8];
       status = event_data[15:12];
-      if (!allocated[slot] || generation_unsure[slot] || generation[slot] != gen || completed[slot]) begin
+      if (!allocated[slot] || generation_span[slot] != 0 || generation[slot] != gen || completed[slot]) begin
         count(COUNT_STALE, now, !uncertain);
         stale_completions++;
         log_error(KIND_STALE, gen, slot, 0, 32'd0, now,
@@ -668,6 +689,7 @@ package skj_reference_model;
       count(COUNT_COMPLETIONS, now, 1);
       if (status != 4'd0) count(COUNT_KERNEL_ERRORS, now, 1);
       completed[slot] = 1;
+      completed_ns[slot] = now;
       if (child_count[slot] == 0) retire(slot, now);
       return 1;
     endfunction
@@ -808,7 +830,7 @@ package skj_reference_model;
       string text;
       text = "";
       if (observed[12]      != expected[12])      text = {text, " grid-from-memory"};
-      if (observed[13]      != expected[13])      text = {text, " parent-linked"};
+      if (observed[13]      != expected[13])      text = $sformatf("%s parent-linked (seen %0d)", text, observed[13]);
       if (observed[15:14]   != expected[15:14])   text = {text, " zero-bits"};
       if (observed[31:16]   != expected[31:16])   text = {text, " workgroup-x"};
       if (observed[47:32]   != expected[47:32])   text = {text, " workgroup-y"};
@@ -828,7 +850,7 @@ package skj_reference_model;
 
     // Checks one dispatch against the next launch in packet order and
     // allocates its slot. Returns an empty string when it matches.
-    function string check_dispatch(bit [511:0] state, real now, output int id);
+    function string check_dispatch(bit [511:0] state, real now, real start_ns, output int id);
       skj_launch  launch;
       bit [7:0]   slot;
       bit [3:0]   gen;
@@ -853,10 +875,16 @@ package skj_reference_model;
                                            id, launch.fail_kind);
       dispatches_checked++;
 
-      // Launch held in the formatter across a fabric reset
+      // Launch in the formatter across a fabric reset. The formatter may still
+      // take entries until the clear reaches clk_se, so a launch counts as held
+      // when its beat 0 was first presented within the allowance of the reset.
       if (launch.abandoned) begin
         if (!launch.late_allowed || late.size() == 0 || late[0] != id) begin
           return $sformatf("launch %0d, abandoned by a reset, was dispatched", id);
+        end
+        if (start_ns > fabric_reset_ns + held_dispatch_ns) begin
+          return $sformatf("launch %0d, abandoned by a reset at %0.3f ns, started its dispatch at %0.3f ns",
+                           id, fabric_reset_ns, start_ns);
         end
         void'(late.pop_front());
         launch.dispatched = 1;
@@ -865,12 +893,12 @@ package skj_reference_model;
         if (differences != "") problem = $sformatf("launch %0d fields differ:%s", id, differences);
         if (!snapshot_free[slot]) begin
           problem = $sformatf("%s; held launch %0d used slot %0d, which was live", problem, id, slot);
-        end else if (!(gen == snapshot_gen[slot] || (snapshot_unsure[slot] && gen == snapshot_gen[slot] + 4'd1))) begin
-          problem = $sformatf("%s; held launch %0d has generation %0d on slot %0d, expected %0d",
-                              problem, id, gen, slot, snapshot_gen[slot]);
+        end else if (!generation_fits(gen, snapshot_gen[slot], snapshot_span[slot])) begin
+          problem = $sformatf("%s; held launch %0d has generation %0d on slot %0d, expected %0d (+%0d)",
+                              problem, id, gen, slot, snapshot_gen[slot], snapshot_span[slot]);
         end else if (!allocated[slot]) begin
           generation[slot] = gen + 4'd1;
-          generation_unsure[slot] = 0;
+          generation_span[slot] = 0;
         end
         return problem;
       end
@@ -904,18 +932,24 @@ package skj_reference_model;
       if (differences != "") begin
         problem = $sformatf("%s%slaunch %0d fields differ:%s", problem, problem == "" ? "" : "; ",
                             id, differences);
+        if (launch.has_parent) begin
+          problem = $sformatf("%s (%s, parent completion at %0.3f ns)", problem, launch.link_note,
+                              completed_ns[launch.parent_slot]);
+        end
       end
 
       // Slot and generation against the tracker
       if (allocated[slot]) begin
-        problem = $sformatf("%s%slaunch %0d got slot %0d, which is live", problem,
-                            problem == "" ? "" : "; ", id, slot);
+        problem = $sformatf("%s%slaunch %0d got slot %0d, which is live (%s)", problem,
+                            problem == "" ? "" : "; ", id, slot,
+                            completed[slot] ? $sformatf("completed, waiting for %0d linked children", child_count[slot])
+                                            : "not completed");
       end else begin
-        if (generation_unsure[slot]) begin
-          if (gen != generation[slot] && gen != generation[slot] + 4'd1) begin
-            problem = $sformatf("%s%slaunch %0d slot %0d generation %0d, expected %0d or %0d", problem,
+        if (generation_span[slot] != 0) begin
+          if (!generation_fits(gen, generation[slot], generation_span[slot])) begin
+            problem = $sformatf("%s%slaunch %0d slot %0d generation %0d, expected %0d to %0d", problem,
                                 problem == "" ? "" : "; ", id, slot, gen, generation[slot],
-                                generation[slot] + 4'd1);
+                                generation[slot] + 4'(generation_span[slot]));
           end
         end else if (gen != generation[slot]) begin
           problem = $sformatf("%s%slaunch %0d slot %0d generation %0d, expected %0d", problem,
@@ -935,7 +969,7 @@ package skj_reference_model;
       completed[slot]         = 0;
       child_count[slot]       = 0;
       generation[slot]        = gen;
-      generation_unsure[slot] = 0;
+      generation_span[slot] = 0;
       link_valid[slot]        = launch.linked;
       link_slot[slot]         = launch.parent_slot;
       link_gen[slot]          = launch.parent_gen;
@@ -1004,12 +1038,12 @@ package skj_reference_model;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         snapshot_free[s]   = !allocated[s];
         snapshot_gen[s]    = generation[s];
-        snapshot_unsure[s] = generation_unsure[s];
+        snapshot_span[s] = generation_span[s];
         if (allocated[s]) begin
           generation[s] = generation[s] + 4'd1;
-          generation_unsure[s] = 0;
-        end else if (maybe_allocated > 0) begin
-          generation_unsure[s] = 1;
+          generation_span[s] = 0;
+        end else if (maybe_allocated > 0 && generation_span[s] < 15) begin
+          generation_span[s]++;
         end
         allocated[s] = 0;
         completed[s] = 0;
@@ -1023,7 +1057,7 @@ package skj_reference_model;
         launch = launches[pending[k]];
         launch.abandoned = 1;
         launch.reads_allowed = !fabric;
-        if (fabric && !launch.fails() && launch.reads_done() && late.size() < 2) begin
+        if (fabric && !launch.fails() && launch.reads_done()) begin
           launch.late_allowed = 1;
           late.push_back(launch.id);
         end
@@ -1042,6 +1076,7 @@ package skj_reference_model;
     endfunction
 
     function void fabric_reset(real now);
+      fabric_reset_ns = now;
       clear_launch_state(now, 1);
       reset_registers();
     endfunction
@@ -1067,7 +1102,7 @@ package skj_reference_model;
       foreach (launches[id]) launches[id].late_allowed = 0;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         generation[s] = 0;
-        generation_unsure[s] = 0;
+        generation_span[s] = 0;
       end
       reset_registers();
       se_reset_seen = 1;

@@ -17,6 +17,7 @@ module skipjack_kle_tb;
   real       se_period_ns    = 1.0;
   real       reset_length_ns = 10.0;
   real       watchdog_ns     = 100000.0;
+  int        print_limit     = 30;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -137,7 +138,7 @@ module skipjack_kle_tb;
 
   function automatic void fail(string message);
     failures++;
-    if (failures <= 30) $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
+    if (failures <= print_limit) $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
   endfunction
 
   task automatic finish_run();
@@ -195,8 +196,6 @@ module skipjack_kle_tb;
     int         owner;
   } beat_item_t;
 
-  kernel_plan_t plans [int];
-  int           next_id = 1;
   beat_item_t   root_beats [$];
   beat_item_t   child_beats [$];
 
@@ -232,78 +231,95 @@ module skipjack_kle_tb;
     return options;
   endfunction
 
-  function automatic bit [255:0] random_beat();
-    return {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
-  endfunction
-
   // Pointers carry the launch number, so every line read belongs to one launch
-  function automatic int make_packet(packet_options_t options, kernel_plan_t plan,
-                                     output bit [255:0] beat0, output bit [255:0] beat1);
-    int        id;
-    int        entry;
-    bit [1:0]  form;
-    bit [47:0] kernel_object;
-    bit [47:0] grid_pointer;
-    bit [47:0] descriptor;
-    bit [63:0] high_bits;
-    bit        flagged;
+  class packet_factory;
+    skj_model     model;
+    skj_random    rng;
+    bit [63:0]    seed;
+    int           next_id;
+    kernel_plan_t plans [int];
 
-    id = next_id;
-    next_id++;
-    flagged = options.flagged || options.fault == FAULT_GRID_POINTER || options.fault == FAULT_READ3;
-    entry = (options.entry >= 0) ? options.entry : rng.range(0, 7);
-    if (options.fault == FAULT_DESCRIPTOR_POINTER) begin
-      form = FORMAT_MISALIGNED;
-    end else if (entry != 2 && rng.chance(50)) begin
-      form = FORMAT_PROPERTIES;
-    end else begin
-      form = FORMAT_ALIGNED;
-    end
-    high_bits = rng.next64();
-    kernel_object = {high_bits[15:0], REGION_KERNEL_OBJECT, form, id[21:0], 6'd0};
-    if (flagged) begin
-      grid_pointer = {high_bits[31:16], REGION_GRID, 2'b00, id[21:0], 6'd0};
-    end else begin
-      grid_pointer = high_bits[63:16];
-    end
+    function new(skj_model model_handle, skj_random rng_handle, bit [63:0] seed_value);
+      model   = model_handle;
+      rng     = rng_handle;
+      seed    = seed_value;
+      next_id = 1;
+    endfunction
 
-    // Keep every descriptor address apart from every other line in use
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      descriptor = model.descriptor_address(kernel_object, 3'(entry));
-      if (!model.address_known(descriptor) && descriptor[31:30] != REGION_KERNEL_OBJECT &&
-          descriptor[31:30] != REGION_GRID) break;
-      entry = (entry + 1) % 8;
-      if (form == FORMAT_PROPERTIES && entry == 2) entry = 3;
-    end
+    function bit [255:0] random_beat();
+      return {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+    endfunction
 
-    case (options.fault)
-      FAULT_KERNEL_POINTER: kernel_object[5:0] = 6'(rng.range(1, 63));
-      FAULT_GRID_POINTER:   grid_pointer[5:0] = 6'(rng.range(1, 63));
-      FAULT_READ1:          model.set_response(kernel_object, options.error_response);
-      FAULT_READ2:          model.set_response(descriptor, options.error_response);
-      FAULT_READ3:          model.set_response(grid_pointer, options.error_response);
-      default: ;
-    endcase
+    function int make(packet_options_t options, kernel_plan_t plan,
+                      output bit [255:0] beat0, output bit [255:0] beat1);
+      int        id;
+      int        entry;
+      bit [1:0]  form;
+      bit [47:0] kernel_object;
+      bit [47:0] grid_pointer;
+      bit [47:0] descriptor;
+      bit [63:0] high_bits;
+      bit        flagged;
 
-    beat0 = random_beat();
-    beat0[7:0]     = options.packet_type;
-    beat0[8]       = flagged;
-    beat0[9]       = options.has_parent;
-    beat0[12:10]   = 3'(entry);
-    if (options.has_parent) begin
-      beat0[23:16] = options.parent_slot;
-      beat0[27:24] = options.parent_gen;
-    end
-    beat0[79:32]   = kernel_object;
-    beat0[127:80]  = grid_pointer;
+      id = next_id;
+      next_id++;
+      flagged = options.flagged || options.fault == FAULT_GRID_POINTER || options.fault == FAULT_READ3;
+      entry = (options.entry >= 0) ? options.entry : rng.range(0, 7);
+      if (options.fault == FAULT_DESCRIPTOR_POINTER) begin
+        form = FORMAT_MISALIGNED;
+      end else if (entry != 2 && rng.chance(50)) begin
+        form = FORMAT_PROPERTIES;
+      end else begin
+        form = FORMAT_ALIGNED;
+      end
+      high_bits = rng.next64();
+      kernel_object = {high_bits[15:0], REGION_KERNEL_OBJECT, form, id[21:0], 6'd0};
+      if (flagged) begin
+        grid_pointer = {high_bits[31:16], REGION_GRID, 2'b00, id[21:0], 6'd0};
+      end else begin
+        grid_pointer = high_bits[63:16];
+      end
 
-    beat1 = random_beat();
-    beat1[111:80]  = id;
-    beat1[143:112] = kernarg_tag(seed, id);
+      // Keep every descriptor address apart from every other line in use
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        descriptor = model.descriptor_address(kernel_object, 3'(entry));
+        if (!model.address_known(descriptor) && descriptor[31:30] != REGION_KERNEL_OBJECT &&
+            descriptor[31:30] != REGION_GRID) break;
+        entry = (entry + 1) % 8;
+        if (form == FORMAT_PROPERTIES && entry == 2) entry = 3;
+      end
 
-    plans[id] = plan;
-    return id;
-  endfunction
+      case (options.fault)
+        FAULT_KERNEL_POINTER: kernel_object[5:0] = 6'(rng.range(1, 63));
+        FAULT_GRID_POINTER:   grid_pointer[5:0] = 6'(rng.range(1, 63));
+        FAULT_READ1:          model.set_response(kernel_object, options.error_response);
+        FAULT_READ2:          model.set_response(descriptor, options.error_response);
+        FAULT_READ3:          model.set_response(grid_pointer, options.error_response);
+        default: ;
+      endcase
+
+      beat0 = random_beat();
+      beat0[7:0]     = options.packet_type;
+      beat0[8]       = flagged;
+      beat0[9]       = options.has_parent;
+      beat0[12:10]   = 3'(entry);
+      if (options.has_parent) begin
+        beat0[23:16] = options.parent_slot;
+        beat0[27:24] = options.parent_gen;
+      end
+      beat0[79:32]   = kernel_object;
+      beat0[127:80]  = grid_pointer;
+
+      beat1 = random_beat();
+      beat1[111:80]  = id;
+      beat1[143:112] = kernarg_tag(seed, id);
+
+      plans[id] = plan;
+      return id;
+    endfunction
+  endclass
+
+  packet_factory factory;
 
   function automatic void queue_packet(bit [255:0] beat0, bit [255:0] beat1, int owner);
     beat_item_t item;
@@ -328,7 +344,7 @@ module skipjack_kle_tb;
     bit [255:0] beat0;
     bit [255:0] beat1;
     int         id;
-    id = make_packet(options, plan, beat0, beat1);
+    id = factory.make(options, plan, beat0, beat1);
     queue_packet(beat0, beat1, -1);
     return id;
   endfunction
@@ -827,6 +843,8 @@ module skipjack_kle_tb;
   logic       sampled_disp_last    = 1'b0;
   logic       sampled_cmpl_ready   = 1'b0;
   bit         disp_have_beat0      = 1'b0;
+  bit         disp_started         = 1'b0;
+  real        dispatch_start_ns    = 0.0;
   bit [255:0] disp_beat0           = '0;
   int         disp_ready_percent   = 100;
   bit         disp_hold            = 1'b0;
@@ -877,7 +895,7 @@ module skipjack_kle_tb;
     kernel.parent_id      = parent_of.exists(id) ? parent_of[id] : -1;
     kernel.slot           = slot;
     kernel.gen            = gen;
-    kernel.plan           = plans[id];
+    kernel.plan           = factory.plans[id];
     kernel.children_left  = kernel.plan.children;
     if (kernel.plan.random_children) kernel.children_left = rng.range(0, kernel.plan.children);
     if (kernel.plan.depth <= 0) kernel.children_left = 0;
@@ -893,12 +911,12 @@ module skipjack_kle_tb;
   function automatic void handle_dispatch(bit [511:0] state);
     string problem;
     int    id;
-    problem = model.check_dispatch(state, $realtime, id);
+    problem = model.check_dispatch(state, $realtime, dispatch_start_ns, id);
     if (problem != "") fail(problem);
     dispatch_count++;
     dispatch_times.push_back($realtime);
     dispatch_ids.push_back(id);
-    if (id >= 0 && plans.exists(id) && !kernel_of.exists(id)) start_kernel(id, state[7:0], state[11:8]);
+    if (id >= 0 && factory.plans.exists(id) && !kernel_of.exists(id)) start_kernel(id, state[7:0], state[11:8]);
   endfunction
 
   function automatic void dispatch_agent();
@@ -910,6 +928,10 @@ module skipjack_kle_tb;
         fail("dispatch beat changed while waiting for disp_ready");
       end
     end
+    if (disp_valid === 1'b1 && rst_se_n === 1'b1 && !disp_have_beat0 && !disp_started) begin
+      disp_started = 1'b1;
+      dispatch_start_ns = $realtime;
+    end
     if (disp_valid === 1'b1 && disp_ready === 1'b1 && rst_se_n === 1'b1) begin
       if (!disp_have_beat0) begin
         if (disp_last !== 1'b0) fail("dispatch beat 0 arrived with disp_last set");
@@ -920,6 +942,7 @@ module skipjack_kle_tb;
         if (disp_last !== 1'b1) fail("dispatch beat 1 arrived without disp_last");
         handle_dispatch({disp_data, disp_beat0});
         disp_have_beat0 = 1'b0;
+        disp_started = 1'b0;
       end
     end
     prev_disp_valid = (disp_valid === 1'b1) && rst_se_n === 1'b1;
@@ -955,7 +978,7 @@ module skipjack_kle_tb;
       plan.group = kernel.plan.group + 1;
       plan.child_faults = 16'd0;
       plan.tight = kernel.plan.tight;
-      id = make_packet(options, plan, beat0, beat1);
+      id = factory.make(options, plan, beat0, beat1);
       parent_of[id] = kernel.id;
       queue_packet(beat0, beat1, kernel.id);
       kernel.pending_accept++;
@@ -1098,7 +1121,7 @@ module skipjack_kle_tb;
     return text;
   endfunction
 
-  task automatic wait_quiet(string where, int limit = 40000);
+  task automatic quiet_step(string where, int limit);
     int    idle;
     int    waited;
     string problem;
@@ -1126,18 +1149,7 @@ module skipjack_kle_tb;
     end
   endtask
 
-  task automatic reg_write(bit [11:0] offset, bit [31:0] value);
-    ahb_queue(AHB_WRITE, {20'd0, offset}, value);
-    ahb_wait();
-  endtask
-
-  task automatic reg_read(bit [11:0] offset, output bit [31:0] value);
-    ahb_queue(AHB_READ, {20'd0, offset}, 32'd0);
-    ahb_wait();
-    value = ahb_read_data.pop_front();
-  endtask
-
-  task automatic check_registers(string where);
+  task automatic registers_step(string where);
     bit [11:0] offsets [16];
     bit [31:0] value;
     string     problem;
@@ -1151,6 +1163,70 @@ module skipjack_kle_tb;
       problem = model.check_register(offsets[k], value);
       if (problem != "") fail($sformatf("%s: %s", where, problem));
     end
+  endtask
+
+  // Long steps run once, in the step process below, and the runs call them
+  // through a request flag. Verilator inlines a task at every call, and
+  // with about a hundred calls the bench took many minutes to compile.
+  localparam int STEP_QUIET     = 1;
+  localparam int STEP_REGISTERS = 2;
+  localparam int STEP_READ      = 3;
+  localparam int STEP_WRITE     = 4;
+
+  bit        step_request = 1'b0;
+  int        step_kind    = 0;
+  string     step_where   = "";
+  int        step_limit   = 40000;
+  bit [11:0] step_offset  = '0;
+  bit [31:0] step_data    = '0;
+
+  initial begin
+    forever begin
+      wait (step_request);
+      case (step_kind)
+        STEP_QUIET:     quiet_step(step_where, step_limit);
+        STEP_REGISTERS: registers_step(step_where);
+        STEP_READ: begin
+          ahb_queue(AHB_READ, {20'd0, step_offset}, 32'd0);
+          ahb_wait();
+          step_data = ahb_read_data.pop_front();
+        end
+        STEP_WRITE: begin
+          ahb_queue(AHB_WRITE, {20'd0, step_offset}, step_data);
+          ahb_wait();
+        end
+        default: ;
+      endcase
+      step_request = 1'b0;
+    end
+  end
+
+  task automatic run_step(int kind, string where);
+    step_kind = kind;
+    step_where = where;
+    step_request = 1'b1;
+    wait (!step_request);
+  endtask
+
+  task automatic wait_quiet(string where, int limit = 40000);
+    step_limit = limit;
+    run_step(STEP_QUIET, where);
+  endtask
+
+  task automatic check_registers(string where);
+    run_step(STEP_REGISTERS, where);
+  endtask
+
+  task automatic reg_read(bit [11:0] offset, output bit [31:0] value);
+    step_offset = offset;
+    run_step(STEP_READ, "");
+    value = step_data;
+  endtask
+
+  task automatic reg_write(bit [11:0] offset, bit [31:0] value);
+    step_offset = offset;
+    step_data = value;
+    run_step(STEP_WRITE, "");
   endtask
 
   task automatic clear_counters();
@@ -1215,6 +1291,7 @@ module skipjack_kle_tb;
 
   function automatic void dispatch_side_reset();
     disp_have_beat0 = 1'b0;
+    disp_started = 1'b0;
     prev_disp_valid = 1'b0;
     cmpl_presenting = 1'b0;
     cmpl_valid = 1'b0;
@@ -1263,6 +1340,7 @@ module skipjack_kle_tb;
     running.delete();
     cmpl_queue.delete();
     disp_have_beat0 = 1'b0;
+    disp_started = 1'b0;
     prev_disp_valid = 1'b0;
     cmpl_presenting = 1'b0;
     cmpl_valid = 1'b0;
@@ -1415,7 +1493,7 @@ module skipjack_kle_tb;
     $display("NOTE launch interval goal ratio %0.3f (goal %0.3f cycles, design %0.3f cycles at READ_TAGS %0d)",
              interval / model.launch_interval_goal(), model.launch_interval_goal(),
              model.launch_interval_design(), model.read_tags);
-    if (interval > model.launch_interval_design() * 1.02) begin
+    if (interval > model.launch_interval_design() * model.rate_tolerance()) begin
       fail($sformatf("launch interval %0.3f cycles exceeds the design rate %0.3f", interval,
                      model.launch_interval_design()));
     end
@@ -1563,7 +1641,7 @@ module skipjack_kle_tb;
     wait_dispatches(base + 16 + 16 * children, 6000, "child stream");
     child_interval = interval_cycles(base + 48, base + 16 + 16 * children - 16);
     $display("NOTE child launch interval %0.3f clk_fab cycles under 16 parents", child_interval);
-    if (child_interval > model.launch_interval_design() * 1.03) begin
+    if (child_interval > model.launch_interval_design() * model.rate_tolerance()) begin
       fail($sformatf("child stream interval %0.3f cycles exceeds the design rate %0.3f", child_interval,
                      model.launch_interval_design()));
     end
@@ -1650,7 +1728,7 @@ module skipjack_kle_tb;
     interval = interval_cycles(base + 40, base + total - 8);
     $display("NOTE flagged launch interval %0.3f clk_fab cycles (design %0.3f)", interval,
              model.flagged_interval_design());
-    if (interval > model.flagged_interval_design() * 1.05) begin
+    if (interval > model.flagged_interval_design() * model.rate_tolerance()) begin
       fail($sformatf("flagged launch interval %0.3f cycles exceeds the design rate %0.3f", interval,
                      model.flagged_interval_design()));
     end
@@ -1869,17 +1947,17 @@ module skipjack_kle_tb;
     // Bad packets
     options = plain_options();
     options.packet_type = 8'h05;
-    id = make_packet(options, plan_of(10), beat0, beat1);
+    id = factory.make(options, plan_of(10), beat0, beat1);
     queue_packet(beat0, beat1, -1);
     wait_quiet("wrong packet type");
     check_registers("wrong packet type");
 
-    queue_beat(random_beat(), 1'b1);
+    queue_beat(factory.random_beat(), 1'b1);
     wait_quiet("stray beat 1");
     check_registers("stray beat 1");
 
-    id = make_packet(plain_options(), plan_of(10), beat0, beat1);
-    void'(make_packet(plain_options(), plan_of(10), extra0, extra1));
+    id = factory.make(plain_options(), plan_of(10), beat0, beat1);
+    void'(factory.make(plain_options(), plan_of(10), extra0, extra1));
     queue_beat(extra0, 1'b0);
     queue_beat(beat0, 1'b0);
     queue_beat(beat1, 1'b1);
@@ -1888,9 +1966,9 @@ module skipjack_kle_tb;
 
     options = plain_options();
     options.packet_type = 8'h00;
-    void'(make_packet(options, plan_of(10), beat0, beat1));
+    void'(factory.make(options, plan_of(10), beat0, beat1));
     queue_beat(beat0, 1'b0);
-    id = make_packet(plain_options(), plan_of(10), extra0, extra1);
+    id = factory.make(plain_options(), plan_of(10), extra0, extra1);
     queue_packet(extra0, extra1, -1);
     wait_quiet("wrong type followed by a new beat 0");
     check_registers("wrong type followed by a new beat 0");
@@ -2030,7 +2108,7 @@ module skipjack_kle_tb;
     options.has_parent = 1'b1;
     options.parent_slot = 8'd77;
     void'(send_root(options, plan_of(5)));
-    queue_beat(random_beat(), 1'b1);
+    queue_beat(factory.random_beat(), 1'b1);
     wait_quiet("counter events");
     inject_completion(8'd99, 4'd1, 4'd0);
     wait_quiet("counter events");
@@ -2116,7 +2194,7 @@ module skipjack_kle_tb;
     reg_read(REG_BAD_PACKETS, start);
     @(fab_tick);
     beat_edge = fab_edge + 2;
-    queue_beat(random_beat(), 1'b1);
+    queue_beat(factory.random_beat(), 1'b1);
     for (int k = 0; k < 16; k++) ahb_queue(AHB_READ, REG_BAD_PACKETS, 32'h0);
     ahb_wait();
     if (pkt_accept_edge != beat_edge) fail("stray beat was not taken at the expected edge");
@@ -2142,7 +2220,7 @@ module skipjack_kle_tb;
       @(fab_tick);
       @(fab_tick);
       beat_edge = fab_edge + 2;
-      queue_beat(random_beat(), 1'b1);
+      queue_beat(factory.random_beat(), 1'b1);
       ahb_wait();
       if (pkt_accept_edge != beat_edge) fail("stray beat was not taken at the expected edge");
       repeat (3) void'(ahb_read_data.pop_front());
@@ -2236,7 +2314,7 @@ module skipjack_kle_tb;
     // Beat 0 offered as the reset falls
     wait_quiet("packet beat 0 setup");
     pkt_pause = 1'b1;
-    id = make_packet(plain_options(), plan_of(10), beat0, beat1);
+    id = factory.make(plain_options(), plan_of(10), beat0, beat1);
     queue_packet(beat0, beat1, -1);
     @(fab_tick);
     pkt_pause = 1'b0;
@@ -2248,7 +2326,7 @@ module skipjack_kle_tb;
     after_reset_check(fabric, "packet beat 0 at reset");
 
     // Beat 0 taken, beat 1 offered as the reset falls
-    id = make_packet(plain_options(), plan_of(10), beat0, beat1);
+    id = factory.make(plain_options(), plan_of(10), beat0, beat1);
     queue_packet(beat0, beat1, -1);
     accepted = beats_accepted;
     while (beats_accepted == accepted) @(fab_tick);
@@ -2350,7 +2428,7 @@ module skipjack_kle_tb;
     end
     #(reset_length_ns);
     pkt_pause = 1'b1;
-    id = make_packet(plain_options(), plan_of(10), beat0, beat1);
+    id = factory.make(plain_options(), plan_of(10), beat0, beat1);
     queue_packet(beat0, beat1, -1);
     inject_completion(8'd45, 4'd6, 4'd0);
     if (fabric) begin
@@ -2642,6 +2720,7 @@ module skipjack_kle_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed_value)) seed = 64'(seed_value);
     void'($value$plusargs("period_ns=%f", fab_period_ns));
+    void'($value$plusargs("print_limit=%d", print_limit));
     reset_length_ns = (8.0 * fab_period_ns > 10.0) ? 8.0 * fab_period_ns : 10.0;
     case (test_name)
       "workload":     watchdog_ns = 20000.0;
@@ -2661,6 +2740,7 @@ module skipjack_kle_tb;
 
     rng = new(seed);
     model = new(seed, fab_period_ns);
+    factory = new(model, rng, seed);
     for (int tag = 0; tag < 64; tag++) begin
       tag_busy[tag] = 1'b0;
       tag_free_edge[tag] = -1000;
