@@ -964,6 +964,13 @@ module skipjack_kle_tb;
     int              id;
     int              fault;
     while (kernel.children_left > 0) begin
+
+      // Random fan-out stops short of the software limit on launches in the block
+      if (kernel.plan.random_children &&
+          model.outstanding() + child_beats.size() / 2 + root_beats.size() / 2 >= 200) begin
+        kernel.children_left = 0;
+        break;
+      end
       options = plain_options();
       options.has_parent  = 1'b1;
       options.parent_slot = kernel.slot;
