@@ -12,8 +12,8 @@ BENCH_RUNS    := workload tag_fill completion chase flagged nested backpressure 
 BENCH_FILES   := model/skj_reference_model.sv tb/skipjack_kle_tb.sv
 BENCH_RTL      = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v))
 
-# Command of the event-driven simulator behind bench-poppy (see tools/)
-BENCH_SIM     ?= poppy sim
+# The simulator behind bench-poppy is named in tools/tools.mk
+BENCH_SIM     ?= $(SIM) sim
 
 VERILATOR     ?= verilator
 
