@@ -101,9 +101,10 @@ set feed_pitch        30.0
 set rail_width        0.018
 set m5_strap_width    0.12
 set m5_strap_pitch    5.4
-set m6_strap_width    0.288
+set m6_strap_width    0.416
 set m6_strap_pitch    5.4
 set m7_strap_width    0.544
+set macro_m5_pitch    2.16
 set strap_share_limit 0.25
 set power_sources     [file join $flow_dir power_sources.toml]
 
