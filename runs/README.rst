@@ -24,4 +24,5 @@ READ_TAGS 36  synthesis      -30.8  -85.9      --    --        --   9,850   61,1
 READ_TAGS 40  synthesis      -44.2  -909.5     --    --        --   10,037  62,195  ``trial_synthesis.rst``
 READ_TAGS 44  synthesis      -32.0  -11,334.9  --    --        --   10,238  62,964  ``trial_synthesis.rst``
 READ_TAGS 48  synthesis      -59.9  -1,552.0   --    --        --   10,436  63,886  ``trial_synthesis.rst``
+READ_TAGS 32  placement      119.8  0          --    27 edges  --   11,390  64,342  ``placement_first_netlist.rst``
 ============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
