@@ -294,7 +294,7 @@ if {$read_x eq "" || $read_x < $stage_lx || $read_x > $stage_ux} {
 
 # Repair puts buffers and inverter pairs on scan nets.
 proc is_buffer {inst} {
-    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Loads of a net, looking through buffers and inverters
