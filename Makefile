@@ -18,6 +18,52 @@ include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
 
+# ==============================================================================
+# Landing checks
+# ==============================================================================
+
+# Each step runs even when an earlier one failed, so that the log shows every
+# miss, and the summary line counts them.
+CI_DIR       := $(BUILD)/ci
+CI_STEPS     := ci-function ci-synth ci-place ci-equiv ci-early
+CI_NETLIST   := $(CI_DIR)/placed.v
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off's own checks of the RTL and the bench
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+ci-synth: synth
+
+# ci-place, in flow/flow.mk, runs the flow through placement with the
+# constraint, macro, supply and floorplan checks.
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+ci-equiv:
+	NETLIST_STAGE=6_4_repair_timing NETLIST_OUT=$(CI_NETLIST) THREADS=$(FLOW_THREADS) \
+	    $(PNR) -exit flow/write_netlist.tcl > $(CI_DIR)/write_netlist.log 2>&1 \
+	    || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(CI_NETLIST)
+
+# Constraints and taps of the placed design in every mode and corner
+ci-early:
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/6_4_repair_timing.def --out $(CI_DIR)/early
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/*
