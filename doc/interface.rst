@@ -97,8 +97,11 @@ then keeps its beat until it is taken.
 * ``rst_fab_n`` is low, or a launch clear of either reset is in progress
   (section 9).
 * The enable bit of CONTROL is 0.
-* The ring holds 64 packets.
-* The ingress is waiting for a ring macro port (section 10).
+* The ring has fewer than three free entries. The ingress then holds no
+  packet that could wait for a ring entry, so a child registration always
+  reaches the tracker within three ``clk_fab`` cycles of its beat 1.
+* The ingress holds a packet that waits for a ring macro port (section 10),
+  which lasts one cycle at most.
 
 Good packets are written into the ring, and their launches are dispatched in
 the order in which the packets were accepted.
@@ -295,7 +298,7 @@ dispatcher must keep.
 5. The arcache and arprot fields of CONTROL are changed only while STATUS
    reports launch idle, so that the read address stays stable while
    ``axi_arvalid`` is 1.
-6. After ``rst_fab_n`` alone, every kernel dispatched before the reset sends
+6. After either reset alone, every kernel dispatched before the reset sends
    its completion before any slot has been reused 15 times. The generation is
    4 bits, so an older completion or child registration would then match a
    new launch in that slot. Slot 0 can be reused that often within about
@@ -304,6 +307,12 @@ dispatcher must keep.
 7. When both resets are asserted together, the dispatcher and every running
    kernel are reset as well. A completion from before the generations were
    cleared would match a new launch of generation 0.
+8. ``ahb_hready`` is high while ``rst_fab_n`` is low, as every AHB-Lite
+   interconnect drives it during reset. The address-phase flip-flops have no
+   reset, so that a transfer started in the first cycles after the reset is
+   kept, and they take their first defined value in a reset cycle with
+   ``ahb_hready`` high. A system that held ``ahb_hready`` low through the
+   whole reset could see a transfer that no master started.
 
 =============
 8. Registers
@@ -525,9 +534,10 @@ loses waits for a later cycle and is never dropped.
 +----------------------+--------------------------------+------------------------------------------+
 | Resource             | Requests that can meet         | Outcome                                  |
 +======================+================================+==========================================+
-| Ring macro A         | Materializer read, resolver    | Served in that order, one per cycle. A   |
-|                      | pickup read, ingress write     | waiting ingress write shows only as      |
-|                      |                                | ``pkt_ready`` at 0                       |
+| Ring macro A         | Materializer read, ingress     | Served in that order, one per cycle. The |
+|                      | write, resolver pickup read    | materializer never reads in two cycles   |
+|                      |                                | running, so an ingress write waits one   |
+|                      |                                | cycle at most                            |
 +----------------------+--------------------------------+------------------------------------------+
 | Ring macro B         | Materializer read, ingress     | Materializer first                       |
 |                      | write                          |                                          |

@@ -281,6 +281,16 @@ macros and arbitrates their ports between the ingress writes, the resolver
 pickup and the materializer. The ingress unit checks framing and packet type
 before an entry is made valid, so a bad packet never reaches the resolver.
 
+The ingress writes both beats of a packet in one cycle, once beat 1 is
+framed, and sends the child registration with that write. Ring macro A
+serves the materializer first, then the ingress, then pickup, and
+``pkt_ready`` needs three free ring entries. A packet therefore never waits
+for ring space inside the ingress, and its registration reaches the tracker
+within three ``clk_fab`` cycles of its beat 1, ahead of any completion of
+its parent that the ordering rule allows. The first design let pickup reads
+and a full ring delay the write, and both the tracker pipeline model and the
+``nested`` bench run showed a parent retiring before its child was counted.
+
 4.2 Resolver stages
 ===================
 
