@@ -1012,8 +1012,29 @@ is removed. The same slot and generation are then handed out twice, and
 without that check a child registration of the old launch is accepted by the
 new one.
 
-The tracker pipeline model is still being written, and its results are added
-here when it passes.
+The tracker pipeline model follows the tracker RTL cycle by cycle and passes
+with 4 slots, 4 kernels, 2-bit generations and one clear, in 136,126 states
+and about 11 s. Runs at 5 slots took 120 s without a clear and 407 s with a
+clear and 3-bit generations, and passed. The pipeline model showed that the
+first set of pipeline rules was not enough. Each rule below was added after a
+counterexample, and removing it from the model brings the counterexample back.
+
+* A retire read could return the parent link of the slot's previous launch
+  while the allocation write of the new launch was still waiting. The head of
+  the retire queue now waits while the allocation write register holds the
+  same slot.
+* A failed-launch decrement in the cycle in which a retire read returns its
+  link was lost. The failed-launch decrement is refused in that cycle.
+* The pipelined pick could offer the slot taken in the cycle before. The
+  offer is gated by the allocation write register and masks the slot being
+  allocated.
+* A registration that waited for ring space in the ingress reached the
+  tracker after its parent's completion, so the parent retired before the
+  child was counted. The ring room and write priority of section 4.1 bound
+  the registration to three cycles.
+
+The pipeline model is seen to fail when a same-cycle decrement is allowed to
+overwrite a registration of the same slot.
 
 11.3 Decisions
 ==============
@@ -1040,9 +1061,10 @@ follows.
 |                      | macro write goes out in the first later cycle without a retire read      |
 +----------------------+--------------------------------------------------------------------------+
 | Retire queue         | A completion and a decrement can make two slots ready in one cycle. A    |
-|                      | 2-entry queue of slot numbers feeds one retire read per cycle, and a     |
-|                      | completion event is taken only when the queue has room for two entries   |
-|                      | after that cycle's read                                                  |
+|                      | 4-entry queue of slot numbers feeds one retire read per cycle, and a     |
+|                      | completion event is taken only while the queue entries plus a registered |
+|                      | completion are two or fewer. The queue head waits while the allocation   |
+|                      | write register holds the same slot                                       |
 +----------------------+--------------------------------------------------------------------------+
 | Decrement sources    | The parent link returned by a retire read has priority. The              |
 |                      | failed-launch decrement is not accepted in a cycle in which a retire     |
