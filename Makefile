@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
+include tb/checks.mk
 
 # ==============================================================================
 # Landing checks
