@@ -304,9 +304,11 @@ dispatcher must keep.
    new launch in that slot. Slot 0 can be reused that often within about
    60 ``clk_fab`` cycles, so software normally holds new packets, with the
    enable bit of CONTROL, until the dispatcher reports those kernels done.
-7. When both resets are asserted together, the dispatcher and every running
-   kernel are reset as well. A completion from before the generations were
-   cleared would match a new launch of generation 0.
+7. When both resets are low at any common instant, the dispatcher and every
+   running kernel are reset as well, because an overlap may clear the
+   generations (Specification, section 7.5). A completion from before the
+   generations were cleared would match a new launch of generation 0. At
+   power-up both resets are low together for at least 10 ns.
 8. ``ahb_hready`` is high while ``rst_fab_n`` is low, as every AHB-Lite
    interconnect drives it during reset. The address-phase flip-flops have no
    reset, so that a transfer started in the first cycles after the reset is
@@ -506,9 +508,14 @@ times are given in the Specification, section 7.5.
 +--------------------+--------------------------------------+--------------------------------------+
 | ``disp_valid``     | A dispatch in the formatter stays    | Falls with the pin, also between     |
 |                    | presented until both beats are       | beats. The dispatch in the formatter |
-|                    | taken. Dispatches not yet in the     | is dropped                           |
-|                    | formatter are dropped. No new        |                                      |
-|                    | dispatch starts until the clear ends |                                      |
+|                    | taken. The formatter can still load  | is dropped                           |
+|                    | one more dispatch until the request  |                                      |
+|                    | reaches ``clk_se``, within 6         |                                      |
+|                    | ``clk_se`` edges of the pin falling, |                                      |
+|                    | and finishes it too. Its completion  |                                      |
+|                    | is stale (rule 6). Other dispatches  |                                      |
+|                    | are dropped, and no new dispatch     |                                      |
+|                    | starts until the clear ends          |                                      |
 +--------------------+--------------------------------------+--------------------------------------+
 | ``cmpl_ready``     | Falls during the clear. Events       | Falls with the pin and stays 0 until |
 |                    | accepted before it and not yet       | the clear ends                       |

@@ -33,14 +33,14 @@ Item                            Value
 Fabric clock (``clk_fab``)      1.25 ns (800 MHz), all logic except the dispatch side
 Dispatch clock (``clk_se``)     1.00 ns (1.0 GHz), asynchronous to ``clk_fab``
 Scan shift clock                10 ns on both clock ports
-Outstanding read tags           ``READ_TAGS``, 32 at trial synthesis, final 36 to 48
+Outstanding read tags           ``READ_TAGS`` = 36, set from the trial synthesis (section 5.2)
 Packet ring                     64 packets
 Line staging                    64 indices of 512 bits
 Launch slots                    256 slots of 512 bits
 Dispatch FIFO                   4 entries of 512 bits
 Completion FIFO                 8 entries of 32 bits
 SRAM macros                     9 (section 6)
-Placed cells                    about 50,000
+Cells                           61,114 synthesized at 36 tags (planned about 50,000)
 Scan chains                     16
 Launch interval                 max(4, 134 / ``READ_TAGS``) ``clk_fab`` cycles
 Completion rate                 one event every 2 ``clk_se`` cycles (2.0 ns)
@@ -344,10 +344,14 @@ Queued requests take freed tags and the AR register ahead of reads 1 and 3, so
 a chase that meets a busy AR register or no free tag waits in the queue and the
 R path never stalls.
 
-The queue has ``READ_TAGS`` entries. A queue entry is created only by a
-returned read 1, which frees one tag, and a read 1 or read 3 is issued only
-when the queue is empty. Queue entries plus busy tags can therefore never
-exceed ``READ_TAGS``. The Architecture Plan, section 2, gave one entry per
+The queue has ``READ_TAGS`` entries, and a bypass register in front of it
+holds one more request. A queue entry is created only by a returned read 1,
+which frees one tag, and a read 1 or read 3 is issued only when the queue and
+the bypass are empty. The tag of a returned read 1 is free two edges after
+its R handshake, while its read-2 request is still in stage 2, so a new read 1
+can take that tag first. Pending read-2 requests plus busy tags can therefore
+reach ``READ_TAGS + 1``, never more, and the bypass register holds the one
+request beyond the queue's depth. The Architecture Plan, section 2, gave one entry per
 launch context. The staging pool allows up to 64 launches in flight, more
 than there are tags, so the tag bound is the tighter one and sets the depth.
 
@@ -507,6 +511,18 @@ read-2 priority. The lower bound is therefore 36. The accepted range of
 interval. The final value is the one in 36 to 48 whose synthesized
 cell count lies nearest to 50,000.
 
+The trial synthesis gave 60,287 cells at 32 tags and 61,114, 62,195, 62,964
+and 63,886 cells at 36, 40, 44 and 48 tags, so ``READ_TAGS`` is 36. Each tag
+costs about 127 flip-flops of tag table and read-2 queue, and no value of the
+range comes near the planned 50,000 cells. The block is about 22% above the
+plan's size, mostly because the tracker keeps the state of all 256 slots in
+flip-flops (about 29,500 cells, section 4.8), which the plan had put in the
+macro with a cache of eight counts. Two reductions of state that does not
+depend on the tag count are known and not made yet: read 1 can keep its tag
+for read 2, so that the read-2 queue holds only tag numbers (about 1,900
+flip-flops), and the dispatch FIFO can hold two entries in place of four
+(1,024 flip-flops).
+
 Flagged launches run at 5.58 cycles with 36 tags and 4.19 cycles with 48. The
 staging pool also bounds them. A flagged launch holds two indices for about
 140 cycles, so 64 indices allow one flagged launch every 4.4 cycles or more.
@@ -640,7 +656,7 @@ Signal            Clock     Asserted while
 ``se_rst``        clk_se    ``rst_se_n`` is low, and for the synchronizer release after it
 ``se_clear``      clk_se    ``se_rst``, or a dispatch-initiated handshake is open
 ``se_freeze``     clk_se    A fabric-initiated clear is served
-``se_xclear``     clk_se    The ``clk_se`` side clears its FIFO pointers, in either handshake
+``se_xclear``     clk_se    The ``clk_se`` side clears its FIFO pointers, after the fabric side has stopped or acknowledged
 ``gen_clear``     clk_fab   ``fab_rst`` while ``rst_se_n`` is seen low through a synchronizer
 ================  ========  ================================================================
 
@@ -675,7 +691,8 @@ acknowledge each pass a 2-flop ``skj_sync``.
 2. The ``clk_se`` responder sees the request, asserts ``se_freeze``, clears its
    FIFO pointers and asserts the acknowledge.
 3. The fabric side sees the acknowledge, clears its FIFO pointers with
-   ``fab_xclear`` and drops the request one cycle later.
+   ``fab_xclear`` for two cycles and then drops the request, so the pointers'
+   jump to zero has settled in ``clk_se`` before the freeze ends.
 4. The responder sees the request low, drops the acknowledge and leaves
    ``se_freeze``.
 5. The fabric side sees the acknowledge low and leaves ``fab_clear``.
@@ -696,7 +713,11 @@ A low ``rst_se_n`` starts the same handshake in the other direction.
    ``se_clear`` and the request asserted.
 2. The fabric responder sees the request, asserts ``fab_clear`` and
    ``fab_xclear``, acknowledges and sets the se-reset bit of STATUS.
-3. The ``clk_se`` side sees the acknowledge and drops the request.
+3. The ``clk_se`` side sees the acknowledge, clears its FIFO pointers with
+   ``se_xclear`` for two cycles and then drops the request. Its pointers are
+   not cleared by ``se_rst`` directly, so the fabric side, which may still read
+   the completion FIFO until its own clear starts, never sees a pointer jump
+   that would expose an unwritten entry.
 4. The responder sees the request low, drops the acknowledge and leaves the
    clear.
 5. The ``clk_se`` side sees the acknowledge low and leaves ``se_clear``.
@@ -708,9 +729,13 @@ until it is accepted, and every busy tag becomes an orphan (section 4.3).
 =============================
 
 Each reset pin must be held low for at least 8 ``clk_fab`` cycles (10 ns) with
-both clocks running. Both resets count as asserted together only when both
-pins are low at the same time for at least 10 ns, and the generations are
-cleared only then. The 10 ns cover the synchronous resets of both domains (8
+both clocks running. When both pins are low for at least 10 ns together, every
+generation is cleared to 0. When they overlap for a shorter time, the
+generations are either cleared or advanced (the outcome is free), so any
+overlap of the two resets must be treated as both together: the dispatcher
+and every running kernel are then reset as well (Interface Specification,
+section 7, rule 7). At power-up both pins must be low together for at least
+10 ns, which gives every generation a defined value. The 10 ns cover the synchronous resets of both domains (8
 ``clk_fab`` and 10 ``clk_se`` edges) and the 2-flop sampling of ``rst_se_n``
 that ``gen_clear`` needs, with margin. The handshakes continue after the pin
 rises and need no longer pulse.
@@ -925,8 +950,9 @@ AHB-Lite                 ``ahb_*``     680 ps    680 ps
 =======================  ============  ========  ========
 
 The ceiling of 100,000 cells is twice the planned size on purpose, because
-synthesis settings alone move the count by half. The planned size is held by
-the choice of ``READ_TAGS`` (section 5.2).
+synthesis settings alone move the count by half. The choice of ``READ_TAGS``
+was meant to hold the planned size, but the synthesized block is above it at
+every accepted value (section 5.2).
 
 10.2 Bench figures
 ==================
