@@ -1147,12 +1147,54 @@ package skj_reference_model;
       end
     endfunction
 
-    // Value of a counter after a clearing write placed the given number of
-    // cycles after the cycle of one counted event (negative: before it). An
-    // event in the cycle of the clear is counted after it.
-    function longint counter_after_clear(longint start, int offset);
-      if (offset <= 0) return 1;
+    // Value of a cleared register after a clearing write placed the given
+    // number of cycles after the cycle of one event (negative: before it).
+    // An event in the cycle of the clear takes effect after it.
+    function bit [31:0] value_after_clear(bit [31:0] event_value, int offset);
+      if (offset <= 0) return event_value;
       return 0;
+    endfunction
+
+    // ERROR_LOG after two errors whose log cycles differ by offset (second
+    // minus first). Of two errors in one cycle the lower kind is logged.
+    function bit [31:0] log_after_pair(bit [31:0] first, bit [31:0] second, int offset);
+      if (offset > 0) return second;
+      if (offset < 0) return first;
+      return (first[18:16] <= second[18:16]) ? first : second;
+    endfunction
+
+    function bit logs_address(bit [31:0] log);
+      return log[18:16] == 3'(KIND_BAD_POINTER) || log[18:16] == 3'(KIND_READ_ERROR);
+    endfunction
+
+    // ERROR_ADDR follows only a logged error of kind 2 or 3
+    function bit [31:0] address_after_pair(bit [31:0] first, bit [31:0] second, bit [31:0] first_address,
+                                           bit [31:0] second_address, bit [31:0] previous, int offset);
+      bit [31:0] address;
+      if (offset == 0) begin
+        if (first[18:16] <= second[18:16]) return logs_address(first) ? first_address : previous;
+        return logs_address(second) ? second_address : previous;
+      end
+      address = previous;
+      if (offset > 0) begin
+        if (logs_address(first)) address = first_address;
+        if (logs_address(second)) address = second_address;
+      end else begin
+        if (logs_address(second)) address = second_address;
+        if (logs_address(first)) address = first_address;
+      end
+      return address;
+    endfunction
+
+    // Once the bench has read a value exactly, later checks start from it
+    function void resync_log(bit [31:0] value);
+      error_log.clear();
+      error_log.base = value;
+    endfunction
+
+    function void resync_address(bit [31:0] value);
+      error_address.clear();
+      error_address.base = value;
     endfunction
 
     function void resync_counter(int counter, longint value);

@@ -180,14 +180,15 @@ module skipjack_kle_tb;
   } kernel_plan_t;
 
   typedef struct {
-    bit       flagged;
-    bit       has_parent;
-    bit [7:0] parent_slot;
-    bit [3:0] parent_gen;
-    int       fault;
-    bit [1:0] error_response;
-    bit [7:0] packet_type;
-    int       entry;
+    bit        flagged;
+    bit        has_parent;
+    bit [7:0]  parent_slot;
+    bit [3:0]  parent_gen;
+    int        fault;
+    bit [1:0]  error_response;
+    bit [7:0]  packet_type;
+    int        entry;
+    bit [47:0] bad_pointer;
   } packet_options_t;
 
   typedef struct {
@@ -228,6 +229,7 @@ module skipjack_kle_tb;
     options.error_response = 2'b10;
     options.packet_type    = DISPATCH_TYPE;
     options.entry          = -1;
+    options.bad_pointer    = '0;
     return options;
   endfunction
 
@@ -290,7 +292,10 @@ module skipjack_kle_tb;
       end
 
       case (options.fault)
-        FAULT_KERNEL_POINTER: kernel_object[5:0] = 6'(rng.range(1, 63));
+        FAULT_KERNEL_POINTER: begin
+          if (options.bad_pointer[5:0] != 6'd0) kernel_object = options.bad_pointer;
+          else kernel_object[5:0] = 6'(rng.range(1, 63));
+        end
         FAULT_GRID_POINTER:   grid_pointer[5:0] = 6'(rng.range(1, 63));
         FAULT_READ1:          model.set_response(kernel_object, options.error_response);
         FAULT_READ2:          model.set_response(descriptor, options.error_response);
@@ -731,6 +736,13 @@ module skipjack_kle_tb;
     inject_queue.push_back(item);
   endfunction
 
+  // Fixed 8-cycle reads shorten the steps that only need many slots filled
+  function automatic void short_reads(bit on);
+    r_mode = R_FIXED;
+    r_latency_min = on ? 8 : 64;
+    r_latency_max = on ? 8 : 64;
+  endfunction
+
   function automatic int free_tag_above(int start);
     for (int tag = start; tag < model.read_tags; tag++) begin
       if (!tag_busy[tag]) return tag;
@@ -759,10 +771,14 @@ module skipjack_kle_tb;
   bit           ahb_start_in_reset = 1'b0;
   int           ahb_issued         = 0;
   int           ahb_completed      = 0;
+  int           ahb_wait_states    = 0;
 
   function automatic void ahb_agent();
     ahb_request_t request;
-    if (ahb_hreadyout !== 1'b1) return;
+    if (ahb_hreadyout !== 1'b1) begin
+      if (ahb_data_active) ahb_wait_states++;
+      return;
+    end
     if (ahb_data_active) begin
       if (ahb_data_request.kind == AHB_READ) begin
         ahb_read_data.push_back(ahb_hrdata);
@@ -853,6 +869,7 @@ module skipjack_kle_tb;
   int         dispatch_count       = 0;
   real        dispatch_times [$];
   int         dispatch_ids [$];
+  int         dispatch_slots [$];
   bit         prev_disp_valid      = 1'b0;
   bit         prev_disp_ready      = 1'b0;
   bit [255:0] prev_disp_data       = '0;
@@ -916,6 +933,7 @@ module skipjack_kle_tb;
     dispatch_count++;
     dispatch_times.push_back($realtime);
     dispatch_ids.push_back(id);
+    dispatch_slots.push_back(int'(state[7:0]));
     if (id >= 0 && factory.plans.exists(id) && !kernel_of.exists(id)) start_kernel(id, state[7:0], state[11:8]);
   endfunction
 
@@ -1466,6 +1484,31 @@ module skipjack_kle_tb;
     return 0;
   endfunction
 
+  function automatic void release_kernel(bench_kernel kernel);
+    kernel.hold = 1'b0;
+    send_completion(kernel);
+    for (int k = 0; k < running.size(); k++) begin
+      if (running[k] == kernel) begin
+        running.delete(k);
+        break;
+      end
+    end
+  endfunction
+
+  function automatic bench_kernel running_in_slot(int group, int slot);
+    foreach (running[k]) begin
+      if (running[k].plan.group == group && int'(running[k].slot) == slot) return running[k];
+    end
+    return null;
+  endfunction
+
+  // Children are written only when the run lets them
+  function automatic void start_child_writes(int group);
+    foreach (running[k]) begin
+      if (running[k].plan.group == group) running[k].write_at = se_edge;
+    end
+  endfunction
+
   task automatic measure_burst(int count, output real interval);
     int waited;
     cmpl_edges.delete();
@@ -1655,6 +1698,8 @@ module skipjack_kle_tb;
     wait_quiet("child stream");
     check_registers("child stream");
     all_slots_live();
+    single_free_slot_sweep();
+    parents_across_slots();
   endtask
 
   // With every slot live the next launch waits for a slot. This breaks the
@@ -1686,6 +1731,161 @@ module skipjack_kle_tb;
     wait_quiet("all slots live");
     check_registers("all slots live");
     model.allow_full_slots = 1'b0;
+  endtask
+
+  // With every slot live and launches waiting, each slot in turn is freed
+  // alone and must go to the waiting launch. This breaks the software limit
+  // on purpose, because only a single free slot shows a pick that passes
+  // over one slot.
+  task automatic single_free_slot_sweep();
+    kernel_plan_t plan;
+    bench_kernel  holder;
+    int           base;
+    int           waited;
+    int           worst;
+    int           limit;
+    model.allow_full_slots = 1'b1;
+    short_reads(1'b1);
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = 64;
+    base = dispatch_count;
+    for (int k = 0; k < NUM_SLOTS; k++) void'(send_root(plain_options(), plan));
+    wait_dispatches(base + NUM_SLOTS, 4000, "every slot live");
+    plan.group = 65;
+    for (int k = 0; k < NUM_SLOTS; k++) void'(send_root(plain_options(), plan));
+    wait_fab(400);
+
+    limit = model.event_latency_cycles + model.free_latency_cycles;
+    worst = 0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      holder = running_in_slot(64, slot);
+      if (holder == null) begin
+        fail($sformatf("no held launch in slot %0d with every slot live", slot));
+        continue;
+      end
+      base = dispatch_count;
+      release_kernel(holder);
+      waited = 0;
+      while (dispatch_count == base) begin
+        @(fab_tick);
+        waited++;
+        if (waited > limit) give_up($sformatf("slot %0d, freed alone, was not given to a waiting launch in %0d cycles",
+                                             slot, limit));
+      end
+      if (waited > worst) worst = waited;
+    end
+    $display("NOTE a slot freed alone was dispatched again within %0d clk_fab cycles", worst);
+    void'(release_group(65, 1'b0));
+    wait_quiet("every slot freed alone");
+    check_registers("every slot freed alone");
+    model.allow_full_slots = 1'b0;
+    short_reads(1'b0);
+  endtask
+
+  // Held launches keep the lowest slots, so that the next parents land above
+  int fillers = 0;
+
+  task automatic add_fillers(int target, int group);
+    kernel_plan_t plan;
+    int           base;
+    int           count;
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = group;
+    count = target - fillers;
+    base = dispatch_count;
+    for (int k = 0; k < count; k++) void'(send_root(plain_options(), plan));
+    wait_dispatches(base + count, 400 + 8 * count, "fillers");
+    fillers = target;
+  endtask
+
+  // Parents take the slots from the fillers upwards, each with one held
+  // child that is written only once every parent has its slot. When the
+  // fillers are freed, the children take their slots. Waiting parents
+  // complete as soon as their child is taken and wait for it. Paced parents
+  // are held, and each completes from 2 clk_se cycles before to 13 after its
+  // child, so that at some spacing its completion meets the child's
+  // decrement in the tracker.
+  task automatic parents_round(int count, bit paced, bit free_fillers);
+    kernel_plan_t plan;
+    bench_kernel  parents [$];
+    bench_kernel  child;
+    string        what;
+    int           base;
+    int           first;
+    int           slot;
+    int           spacing;
+    first = fillers;
+    what = $sformatf("%s parents in slots %0d to %0d", paced ? "paced" : "waiting", first, first + count - 1);
+    plan = plan_of(5);
+    plan.children = 1;
+    plan.depth = 1;
+    plan.child_delay = 1000000;
+    plan.child_hold = 1'b1;
+    plan.hold = paced;
+    plan.tight = !paced;
+    plan.group = 72;
+    base = dispatch_count;
+    for (int k = 0; k < count; k++) void'(send_root(plain_options(), plan));
+    wait_dispatches(base + count, 400 + 8 * count, what);
+    for (int k = 0; k < count; k++) begin
+      slot = dispatch_slots[base + k];
+      if (slot != first + k) fail($sformatf("%s: parent %0d has slot %0d, expected %0d", what, k, slot, first + k));
+    end
+
+    if (free_fillers) begin
+      void'(release_group(70, 1'b0));
+      fillers = 0;
+    end
+    start_child_writes(72);
+    wait_dispatches(base + 2 * count, 400 + 8 * count, what);
+    if (!paced) void'(release_group(73, 1'b0));
+
+    if (paced) begin
+      foreach (running[k]) begin
+        if (running[k].plan.group == 72) parents.push_back(running[k]);
+      end
+    end
+    foreach (parents[p]) begin
+      child = null;
+      foreach (running[k]) begin
+        if (running[k].parent_id == parents[p].id) child = running[k];
+      end
+      if (child == null) begin
+        fail($sformatf("%s: no child of launch %0d", what, parents[p].id));
+        continue;
+      end
+      spacing = p - 2;
+      if (spacing < 0) begin
+        release_kernel(parents[p]);
+        wait_se(-spacing);
+        release_kernel(child);
+      end else begin
+        release_kernel(child);
+        wait_se(spacing);
+        release_kernel(parents[p]);
+      end
+      wait_se(40);
+    end
+    wait_quiet(what);
+    check_registers(what);
+  endtask
+
+  // Waiting parents on every slot from 0 to 253, and paced parents on slots
+  // 172 to 187 with most of the slots live
+  task automatic parents_across_slots();
+    short_reads(1'b1);
+    fillers = 0;
+    parents_round(127, 1'b0, 1'b0);
+    add_fillers(127, 70);
+    add_fillers(172, 71);
+    parents_round(16, 1'b1, 1'b0);
+    void'(release_group(71, 1'b0));
+    fillers = 127;
+    wait_quiet("upper fillers released");
+    parents_round(127, 1'b0, 1'b1);
+    short_reads(1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2045,6 +2245,54 @@ module skipjack_kle_tb;
     void'(send_root(plain_options(), plan_of(5)));
     wait_quiet("slot reuse after failed children");
     check_registers("slot reuse after failed children");
+    fault_address_sweep();
+  endtask
+
+  // A bad pointer at every ring index, once with each address bit at 1 and
+  // once at 0, each read back from ERROR_LOG and ERROR_ADDR before the next
+  task automatic fault_address_sweep();
+    packet_options_t options;
+    skj_launch       launch;
+    bit [31:0]       pattern;
+    bit [31:0]       expected;
+    bit [31:0]       value;
+    int              id;
+    int              waited;
+    wait_quiet("fault address sweep setup");
+    reg_write(REG_ERROR_LOG, 32'h0);
+    for (int pass = 0; pass < 2; pass++) begin
+      pattern = (pass == 0) ? 32'hAAAA_AAAA : 32'h5555_5555;
+      for (int k = 0; k < RING_ENTRIES; k++) begin
+        options = plain_options();
+        options.fault = FAULT_KERNEL_POINTER;
+        options.bad_pointer = {16'(rng.next64()), pattern};
+        id = send_root(options, plan_of(10));
+        waited = 0;
+        while (!model.launches.exists(id)) begin
+          @(fab_tick);
+          waited++;
+          if (waited > 200) give_up($sformatf("fault address sweep: launch %0d was not accepted", id));
+        end
+        launch = model.launches[id];
+        expected = model.log_value(KIND_BAD_POINTER, 4'd0, 8'(launch.ring_index));
+        waited = 0;
+        do begin
+          reg_read(REG_ERROR_LOG, value);
+          waited++;
+        end while (value != expected && waited < 40);
+        if (value != expected) begin
+          fail($sformatf("bad pointer at ring index %0d: ERROR_LOG reads %08h, expected %08h", launch.ring_index,
+                         value, expected));
+        end
+        reg_read(REG_ERROR_ADDR, value);
+        if (value != launch.fail_address) begin
+          fail($sformatf("bad pointer at ring index %0d: ERROR_ADDR reads %08h, expected %08h", launch.ring_index,
+                         value, launch.fail_address));
+        end
+      end
+    end
+    wait_quiet("fault address sweep");
+    check_registers("fault address sweep");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2176,8 +2424,8 @@ module skipjack_kle_tb;
     if (value != ID_VALUE) fail($sformatf("ID in a burst of transfers reads %08h", value));
     check_registers("back-to-back transfers");
 
-    // Counter clear and an event in the same cycle
-    counter_clear_race();
+    // Clears and errors in the same cycle
+    register_races();
 
     // A write and a read in the first cycle after rst_fab_n rises
     wait_quiet("before reset");
@@ -2185,62 +2433,251 @@ module skipjack_kle_tb;
     void'(send_root(plain_options(), plan_of(10)));
     wait_quiet("after first-cycle write");
     check_registers("after first-cycle write");
+
+    status_during_clears();
   endtask
 
-  // Finds the edge at which a stray beat reaches BAD_PACKETS from a row of
-  // back-to-back reads, then places a clearing write in that cycle and one
-  // cycle either side. The model gives the value each placement must read.
-  task automatic counter_clear_race();
+  // Checks that STATUS bit 1 is 1 in one unbroken run of reads and 0 at the
+  // end, and that bit 2 stays 1
+  function automatic void check_clear_reads(string what, int count, bit must_start_set);
     bit [31:0] value;
-    bit [31:0] start;
+    int        runs;
+    int        set_reads;
+    bit        previous;
+    runs = 0;
+    set_reads = 0;
+    previous = 1'b0;
+    for (int k = 0; k < count; k++) begin
+      value = ahb_read_data.pop_front();
+      if (k == 0 && must_start_set && value[1] !== 1'b1) fail($sformatf("%s: STATUS bit 1 reads 0 in the first read", what));
+      if (value[2] !== 1'b1) fail($sformatf("%s: STATUS bit 2 reads 0 in read %0d with the ring empty", what, k));
+      if (value[1] && !previous) runs++;
+      if (value[1]) set_reads++;
+      previous = value[1];
+    end
+    if (runs != 1) fail($sformatf("%s: STATUS bit 1 rose %0d times", what, runs));
+    if (previous) fail($sformatf("%s: STATUS bit 1 still 1 after %0d reads", what, count));
+    $display("NOTE %s: STATUS bit 1 read 1 in %0d of %0d reads", what, set_reads, count);
+  endfunction
+
+  // STATUS read back to back through the clear of each reset
+  task automatic status_during_clears();
+    wait_quiet("STATUS during the fabric clear setup");
+    @(fab_tick);
+    #(0.3);
+    rst_fab_n = 1'b0;
+    model.fabric_reset($realtime);
+    fabric_side_reset();
+    fab_window = 1'b1;
+    fab_window_quiet = 0;
+    fab_window_age = 0;
+    #(reset_length_ns - 0.5);
+    ahb_start_in_reset = 1'b1;
+    for (int k = 0; k < 48; k++) ahb_queue(AHB_READ, REG_STATUS, 32'h0);
+    #(0.5);
+    rst_fab_n = 1'b1;
+    model.reset_released($realtime);
+    ahb_wait();
+    ahb_start_in_reset = 1'b0;
+    check_clear_reads("STATUS after rst_fab_n", 48, 1'b1);
+    check_registers("STATUS after the fabric clear");
+
+    wait_quiet("STATUS during the dispatch-side clear setup");
+    for (int k = 0; k < 64; k++) ahb_queue(AHB_READ, REG_STATUS, 32'h0);
+    pulse_se_reset(0.2);
+    ahb_wait();
+    check_clear_reads("STATUS during rst_se_n", 64, 1'b0);
+    wait_quiet("STATUS during the dispatch-side clear");
+    check_registers("STATUS during the dispatch-side clear");
+    reg_write(REG_STATUS, 32'h0000_0001);
+  endtask
+
+  // Error events started at a chosen edge
+  localparam int TRIGGER_STRAY_BEAT  = 0;
+  localparam int TRIGGER_READ_ID     = 1;
+  localparam int TRIGGER_REG_DROP    = 2;
+  localparam int TRIGGER_BAD_POINTER = 3;
+
+  bit [31:0] trigger_address = '0;
+  longint    trigger_edge    = 0;
+
+  // Called right after a clk_fab edge. Returns the ERROR_LOG value that the
+  // model gives the event, and leaves its ERROR_ADDR value in
+  // trigger_address.
+  function automatic bit [31:0] trigger_event(int trigger);
+    packet_options_t options;
+    bit [31:0]       logged;
+    bit [5:0]        rid;
+    trigger_address = '0;
+    trigger_edge = fab_edge;
+    case (trigger)
+      TRIGGER_STRAY_BEAT: begin
+        logged = model.log_value(KIND_BAD_PACKET, 4'd0, 8'(model.ring_tail));
+        queue_beat(factory.random_beat(), 1'b1);
+      end
+      TRIGGER_READ_ID: begin
+        rid = 6'(free_tag_above(model.read_tags / 2));
+        logged = model.log_value(KIND_UNEXPECTED_ID, 4'd0, {2'b00, rid});
+        inject_read_beat(rid);
+      end
+      TRIGGER_REG_DROP: begin
+        options = plain_options();
+        options.has_parent = 1'b1;
+        options.parent_slot = 8'(rng.range(200, 255));
+        options.parent_gen = 4'(rng.range(0, 15));
+        logged = model.log_value(KIND_REG_DROP, options.parent_gen, options.parent_slot);
+        void'(send_root(options, plan_of(8)));
+      end
+      default: begin
+        options = plain_options();
+        options.fault = FAULT_KERNEL_POINTER;
+        options.bad_pointer = {16'(rng.next64()), 26'(rng.next64()), 6'(rng.range(1, 63))};
+        trigger_address = options.bad_pointer[31:0];
+        logged = model.log_value(KIND_BAD_POINTER, 4'd0, 8'(model.ring_tail));
+        void'(send_root(options, plan_of(8)));
+      end
+    endcase
+    return logged;
+  endfunction
+
+  // The event's beat is taken two edges after the trigger, or three for the
+  // beat 1 of a packet
+  function automatic void check_trigger_edge(int trigger, string what);
+    longint taken;
+    longint expected;
+    taken = (trigger == TRIGGER_READ_ID) ? last_r_edge : pkt_accept_edge;
+    expected = trigger_edge + ((trigger == TRIGGER_STRAY_BEAT || trigger == TRIGGER_READ_ID) ? 2 : 3);
+    if (taken != expected) fail($sformatf("%s: the event's beat was taken at edge %0d, expected %0d", what, taken, expected));
+  endfunction
+
+  // Edges from a trigger to the first of a row of back-to-back reads that
+  // shows the event in a register cleared beforehand. The block is quiet.
+  task automatic event_latency(int trigger, bit [11:0] register, string what, output int latency);
+    bit [31:0] value;
+    reg_write(register, 32'(rng.next64()));
+    @(fab_tick);
+    void'(trigger_event(trigger));
+    for (int k = 0; k < 24; k++) ahb_queue(AHB_READ, {20'd0, register}, 32'h0);
+    ahb_wait();
+    check_trigger_edge(trigger, what);
+    latency = -1;
+    for (int k = 0; k < 24; k++) begin
+      value = ahb_read_data.pop_front();
+      if (latency < 0 && value != 0) latency = k;
+    end
+    if (latency < 0) fail($sformatf("%s: the event did not reach register %03h within 24 cycles", what, register));
+    else $display("NOTE %s: event seen in register %03h %0d reads after its trigger", what, register, latency);
+    wait_quiet(what);
+  endtask
+
+  // A clearing write in the cycle before the event, in it and in the cycle
+  // after it. The write is queued two cycles ahead of the trigger.
+  task automatic clear_race(int trigger, bit [11:0] register, string what);
+    bit [31:0] value;
+    bit [31:0] logged;
+    bit [31:0] event_value;
     bit [31:0] expected;
     int        latency;
-    longint    beat_edge;
-
-    wait_quiet("counter race setup");
-    reg_read(REG_BAD_PACKETS, start);
-    @(fab_tick);
-    beat_edge = fab_edge + 2;
-    queue_beat(factory.random_beat(), 1'b1);
-    for (int k = 0; k < 16; k++) ahb_queue(AHB_READ, REG_BAD_PACKETS, 32'h0);
-    ahb_wait();
-    if (pkt_accept_edge != beat_edge) fail("stray beat was not taken at the expected edge");
-    latency = -1;
-    for (int k = 0; k < 16; k++) begin
-      value = ahb_read_data.pop_front();
-      if (latency < 0 && value == start + 1) latency = k;
-    end
-    if (latency < 0) begin
-      fail("stray beat did not reach BAD_PACKETS within 16 cycles");
-      return;
-    end
-    $display("NOTE stray beat counted %0d edges after its handshake", latency);
-    wait_quiet("counter race calibrated");
-
-    // The write is queued two cycles ahead of the beat
+    event_latency(trigger, register, what, latency);
+    if (latency < 0) return;
     for (int offset = -1; offset <= 1; offset++) begin
-      reg_read(REG_BAD_PACKETS, start);
       @(fab_tick);
       for (int k = 0; k < latency + 1 + offset; k++) ahb_queue(AHB_IDLE, 32'h0, 32'h0);
-      ahb_queue(AHB_WRITE, REG_BAD_PACKETS, 32'hFFFF_FFFF);
-      for (int k = 0; k < 4; k++) ahb_queue(AHB_READ, REG_BAD_PACKETS, 32'h0);
+      ahb_queue(AHB_WRITE, {20'd0, register}, 32'(rng.next64()));
+      for (int k = 0; k < 4; k++) ahb_queue(AHB_READ, {20'd0, register}, 32'h0);
       @(fab_tick);
       @(fab_tick);
-      beat_edge = fab_edge + 2;
-      queue_beat(factory.random_beat(), 1'b1);
+      logged = trigger_event(trigger);
       ahb_wait();
-      if (pkt_accept_edge != beat_edge) fail("stray beat was not taken at the expected edge");
+      check_trigger_edge(trigger, what);
       repeat (3) void'(ahb_read_data.pop_front());
       value = ahb_read_data.pop_front();
-      expected = 32'(model.counter_after_clear(longint'(start), offset));
+      case (register)
+        REG_ERROR_LOG:  event_value = logged;
+        REG_ERROR_ADDR: event_value = trigger_address;
+        default:        event_value = 32'd1;
+      endcase
+      expected = model.value_after_clear(event_value, offset);
       if (value != expected) begin
-        fail($sformatf("BAD_PACKETS reads %0d with the clear %0d cycle(s) from the stray beat's count, expected %0d",
-                       value, offset, expected));
+        fail($sformatf("%s: register %03h reads %08h with the clear %0d cycle(s) from the event, expected %08h",
+                       what, register, value, offset, expected));
       end
-      model.resync_counter(COUNT_BAD_PACKETS, longint'(value));
-      wait_quiet("counter race");
+      wait_quiet(what);
+      case (register)
+        REG_ERROR_LOG: model.resync_log(expected);
+        REG_ERROR_ADDR: begin
+          model.resync_log(logged);
+          model.resync_address(expected);
+        end
+        default: model.resync_counter(int'(register - REG_LAUNCHES) / 4, longint'(expected));
+      endcase
     end
-    check_registers("counter race");
+    check_registers(what);
+  endtask
+
+  // Two errors logged a cycle apart either way and in the same cycle
+  task automatic error_pair_race(int first, int second, string what);
+    bit [31:0] first_log;
+    bit [31:0] second_log;
+    bit [31:0] first_address;
+    bit [31:0] second_address;
+    bit [31:0] value;
+    bit [31:0] expected;
+    int        first_latency;
+    int        second_latency;
+    int        delay;
+    event_latency(first, REG_ERROR_LOG, what, first_latency);
+    event_latency(second, REG_ERROR_LOG, what, second_latency);
+    if (first_latency < 0 || second_latency < 0) return;
+    for (int offset = -1; offset <= 1; offset++) begin
+      reg_write(REG_ERROR_LOG, 32'h0);
+      reg_write(REG_ERROR_ADDR, 32'h0);
+      delay = first_latency - second_latency + offset;
+      @(fab_tick);
+      if (delay >= 0) begin
+        first_log = trigger_event(first);
+        first_address = trigger_address;
+        repeat (delay) @(fab_tick);
+        second_log = trigger_event(second);
+        second_address = trigger_address;
+      end else begin
+        second_log = trigger_event(second);
+        second_address = trigger_address;
+        repeat (-delay) @(fab_tick);
+        first_log = trigger_event(first);
+        first_address = trigger_address;
+      end
+      wait_fab(40);
+      reg_read(REG_ERROR_LOG, value);
+      expected = model.log_after_pair(first_log, second_log, offset);
+      if (value != expected) begin
+        fail($sformatf("%s: ERROR_LOG reads %08h with the second error %0d cycle(s) after the first, expected %08h",
+                       what, value, offset, expected));
+      end
+      reg_read(REG_ERROR_ADDR, value);
+      expected = model.address_after_pair(first_log, second_log, first_address, second_address, 32'h0, offset);
+      if (value != expected) begin
+        fail($sformatf("%s: ERROR_ADDR reads %08h with the second error %0d cycle(s) after the first, expected %08h",
+                       what, value, offset, expected));
+      end
+      wait_quiet(what);
+      model.resync_log(model.log_after_pair(first_log, second_log, offset));
+      model.resync_address(expected);
+    end
+    check_registers(what);
+  endtask
+
+  // Clears against events, and errors that meet in one cycle
+  task automatic register_races();
+    wait_quiet("register races setup");
+    clear_race(TRIGGER_STRAY_BEAT, REG_BAD_PACKETS, "BAD_PACKETS cleared against a stray beat");
+    clear_race(TRIGGER_READ_ID, REG_FAILED, "FAILED cleared against an unexpected read ID");
+    clear_race(TRIGGER_REG_DROP, REG_REG_DROPS, "REG_DROPS cleared against a dropped registration");
+    clear_race(TRIGGER_STRAY_BEAT, REG_ERROR_LOG, "ERROR_LOG cleared against a bad packet");
+    clear_race(TRIGGER_BAD_POINTER, REG_ERROR_ADDR, "ERROR_ADDR cleared against a bad pointer");
+    error_pair_race(TRIGGER_STRAY_BEAT, TRIGGER_READ_ID, "bad packet and unexpected read ID");
+    error_pair_race(TRIGGER_BAD_POINTER, TRIGGER_READ_ID, "bad pointer and unexpected read ID");
+    error_pair_race(TRIGGER_BAD_POINTER, TRIGGER_STRAY_BEAT, "bad pointer and bad packet");
   endtask
 
   // The write's address phase is on the bus in the cycle in which rst_fab_n
@@ -2578,6 +3015,7 @@ module skipjack_kle_tb;
 
   task automatic run_reset_fab();
     se_reset_kills_kernels = 1'b0;
+    generation_wrap();
     reset_mid_traffic(1'b1, 3);
     reset_packet_beats(1'b1);
     reset_dispatch_beats(1'b1);
@@ -2586,6 +3024,77 @@ module skipjack_kle_tb;
     held_dispatch_cases();
     dispatcher_full_case();
     first_cycle_all_ports(1'b1);
+    test_mode_reset();
+  endtask
+
+  // Every slot but the last runs through all 16 generations from 0. Each
+  // round fills the slots with held launches and then advances them, by
+  // retire or by a fabric reset. A round ends in a reset when its number has
+  // an even count of ones, so that every generation bit is seen at 0 and at
+  // 1 by both kinds of advance. Round 16 checks the wrapped generations.
+  task automatic generation_wrap();
+    kernel_plan_t plan;
+    int           base;
+    int           count;
+    count = NUM_SLOTS - 1;
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    short_reads(1'b1);
+    for (int round = 0; round <= 16; round++) begin
+      plan.group = 90 + round;
+      base = dispatch_count;
+      for (int k = 0; k < count; k++) void'(send_root(plain_options(), plan));
+      wait_dispatches(base + count, 400 + 8 * count, $sformatf("generation round %0d", round));
+      if (round < 16 && $countones(4'(round)) % 2 == 0) pulse_fab_reset(0.3);
+      void'(release_group(plan.group, 1'b0));
+    end
+    wait_quiet("generations wrapped");
+    check_registers("generations wrapped");
+    short_reads(1'b0);
+  endtask
+
+  // In test mode the internal fabric reset follows rst_fab_n, so it ends with
+  // the pin instead of after the synchronizer
+  task automatic test_mode_reset();
+    bit [31:0] value;
+    wait_quiet("test mode setup");
+    test_mode = 1'b1;
+    wait_fab(4);
+    @(fab_tick);
+    #(0.3);
+    rst_fab_n = 1'b0;
+    model.fabric_reset($realtime);
+    fabric_side_reset();
+    fab_window = 1'b1;
+    fab_window_quiet = 0;
+    fab_window_age = 0;
+    #(reset_length_ns - 0.5);
+    ahb_start_in_reset = 1'b1;
+    ahb_wait_states = 0;
+    ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0261);
+    ahb_queue(AHB_READ, REG_CONTROL, 32'h0);
+    #(0.5);
+    rst_fab_n = 1'b1;
+    model.reset_released($realtime);
+    @(fab_tick);
+    #(0.1);
+    if (axi_rready !== 1'b1) fail("test mode: axi_rready is not 1 after the first clk_fab edge once rst_fab_n is high");
+    ahb_wait();
+    ahb_start_in_reset = 1'b0;
+    if (ahb_wait_states != 0) begin
+      fail($sformatf("test mode: AHB transfer started as rst_fab_n rose waited %0d cycles", ahb_wait_states));
+    end
+    value = ahb_read_data.pop_front();
+    if (value != 32'h0000_0261) fail($sformatf("test mode: CONTROL written in the first cycle reads %08h", value));
+    expect_pkt_ready(25, "test-mode reset");
+    wait_quiet("test-mode reset");
+    check_registers("test-mode reset");
+
+    // Back to functional mode through a normal reset
+    test_mode = 1'b0;
+    wait_fab(4);
+    pulse_fab_reset(0.3);
+    after_reset_check(1'b1, "functional mode after test mode");
   endtask
 
   // The pending read address stays through a dispatch-side reset, and its
