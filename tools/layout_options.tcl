@@ -1,0 +1,15 @@
+# ------------------------------------------------------------------------------
+# layout_options.tcl -- router options beyond OpenROAD's own
+# ------------------------------------------------------------------------------
+
+# laypnr bounds the skew of each tree and aims at a slew on the register
+# clock pins. Without the skew bound its tree builder spends skew on timing.
+proc tree_limit_options {skew slew} {
+    return [list -max_skew $skew -max_slew $slew]
+}
+
+# laypnr pads only the ends that miss the hold margin. Without this option its
+# repair also pads thousands of ends that meet hold by a few ps.
+proc hold_repair_options {} {
+    return {-hold_missed_only}
+}
