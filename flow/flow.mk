@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow/flow.mk -- stack, floorplan and placement stages
+# flow/flow.mk -- layout stages, checks of the final layout and sign-off
 # ------------------------------------------------------------------------------
 
 FLOW_DIR       := $(BUILD)/flow
@@ -41,7 +41,7 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: stack floorplan scan_swap pins pdn seed_place scan_stitch place power-sources
+.PHONY: stack floorplan scan_swap pins pdn seed_place scan_stitch place cts route eco finish gds power-sources
 
 STACK_INPUTS := flow/derive_stack.tcl \
                 $(addprefix $(FLOW_HOME)/platforms/asap7/, lef/asap7_tech_1x_201209.lef \
@@ -80,6 +80,30 @@ scan_stitch: seed_place
 place: scan_stitch
 	@test -f $(SDC_FUNC) || { echo "place: no constraints $(SDC_FUNC)"; exit 1; }
 	$(call run_stage,6_4_repair_timing,flow/place.tcl,$(FLOW_DIR)/5_2_scan_stitch.key,$(SDC_FUNC))
+
+cts: place
+	$(call run_stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_4_repair_timing.key,$(SDC_FUNC))
+
+route: cts
+	$(call run_stage,8_route,flow/route.tcl,$(FLOW_DIR)/7_cts.key,)
+
+eco: route
+	$(call run_stage,9_eco,flow/eco.tcl,$(FLOW_DIR)/8_route.key,)
+
+finish: eco
+	$(call run_stage,10_finish,flow/finish.tcl,$(FLOW_DIR)/9_eco.key,)
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE    ?= /opt/eda/bin/python3
+GDS_LEFS      := $(STACK_DIR)/asap7_tech_7layer.lef \
+                 $(foreach tag,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                 $(foreach ram,fakeram7_64x256 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(ram).lef)
+GDS_CELLS     := $(foreach tag,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# The kit ships no layout of the SRAM macros, so they stay LEF views.
+gds: finish
+	$(PYTHON_EXE) flow/gds.py --tech $(STACK_DIR)/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --allow-empty 'fakeram*' --def $(FLOW_DIR)/final.def --out $(FLOW_DIR)/final.gds
 
 # The committed feed points follow the grid of the last layout run.
 power-sources: pdn
@@ -122,4 +146,87 @@ stack-selftest:
 picture:
 	QT_QPA_PLATFORM=offscreen THREADS=$(FLOW_THREADS) $(OPENROAD) -exit flow/picture.tcl
 	magick $(FLOW_DIR)/layout_full.png -resize 700x -colors 64 doc/layout.png
+	@ls -l doc/layout.png
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-run
+
+# The whole sign-off on the final layout, both modes and every corner. It
+# needs up to 36 GB, so nothing else heavy may run beside it.
+SIGNOFF_OUT  ?= $(BUILD)/signoff_full
+SIGNOFF_ARGS ?=
+
+signoff-run: gds
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# ------------------------------------------------------------------------------
+# Checks of the final layout
+# ------------------------------------------------------------------------------
+
+.PHONY: layout-checks check-straps check-straps-selftest utilization slvt-share slvt-share-selftest
+
+STRAP_CHECK = $(PYTHON_EXE) scripts/check_straps.py --tech $(STACK_DIR)/asap7.lyt \
+              --kit-tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+              --tech-lef $(STACK_DIR)/asap7_tech_7layer.lef --tracks $(STACK_DIR)/make_tracks.tcl
+
+layout-checks: check-straps utilization slvt-share clock-report
+
+check-straps:
+	$(STRAP_CHECK) --gds $(FLOW_DIR)/final.gds
+
+# The strap check must fail on a layout with dense M7 straps and M8 and V7 shapes.
+check-straps-selftest: stack
+	@if $(STRAP_CHECK) --gds tests/cases/straps_on_removed_layers.gds.txt > $(FLOW_DIR)/check_straps_selftest.log 2>&1; then \
+	    echo "check_straps passed a bad layout"; exit 1; \
+	else \
+	    grep -E 'shapes|straps' $(FLOW_DIR)/check_straps_selftest.log; echo "check_straps fails on the bad case, as it must"; \
+	fi
+
+utilization:
+	THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/utilization.tcl
+
+slvt-share:
+	THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/slvt_share.tcl
+
+# The share check must fail on a layout that is three quarters SLVT.
+slvt-share-selftest:
+	@if LAYOUT_DEF=tests/cases/slvt_heavy.def THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/slvt_share.tcl \
+	    > $(FLOW_DIR)/slvt_share_selftest.log 2>&1; then \
+	    echo "slvt_share passed a bad layout"; exit 1; \
+	else \
+	    grep -E '^SLVT' $(FLOW_DIR)/slvt_share_selftest.log; echo "slvt_share fails on the bad case, as it must"; \
+	fi
+
+.PHONY: clock-report clock-report-selftest
+
+# One session for each mode and corner, on the parasitics of the sign-off run
+SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+
+clock-report:
+	@failed=0; \
+	for mode in func shift; do for corner in slow typical fast; do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner SPEF_DIR=$(SPEF_DIR) THREADS=$(FLOW_THREADS) \
+	        $(OPENROAD) -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$${mode}_$$corner.log 2>&1 \
+	        || failed=1; \
+	    grep -E '^(clk_|OVER|clock report|Error)' $(FLOW_DIR)/clock_report_$${mode}_$$corner.log; \
+	done; done; \
+	test $$failed -eq 0
+
+# The report must fail where the constraints bound the clock slew at 10 ps.
+clock-report-selftest:
+	@if CLOCK_MODE=func CLOCK_CORNER=slow SPEF_DIR=$(SPEF_DIR) CLOCK_SDC_EXTRA=tests/cases/clock_slew_limit_10ps.sdc \
+	    THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_selftest.log 2>&1; then \
+	    echo "clock_report passed a slew over its limit"; exit 1; \
+	else \
+	    grep -m3 -E '^OVER|^clock report' $(FLOW_DIR)/clock_report_selftest.log; echo "clock_report fails on the bad case, as it must"; \
+	fi
+
+# The routed layout, cut to a small palette picture for the README.
+.PHONY: picture-route
+picture-route:
+	QT_QPA_PLATFORM=offscreen THREADS=$(FLOW_THREADS) $(OPENROAD) -exit flow/picture_route.tcl
+	magick $(FLOW_DIR)/layout_route_full.png -resize 700x -colors 64 doc/layout.png
 	@ls -l doc/layout.png

@@ -11,6 +11,9 @@ set threads       $::env(THREADS)
 set script_dir    [file dirname [file normalize [info script]]]
 set platform_dir  [file join $::env(FLOW_HOME) platforms asap7]
 
+# Options that the router in use takes beyond OpenROAD's own
+source [file join $script_dir .. tools layout_options.tcl]
+
 # ------------------------------------------------------------------------------
 # Technology and libraries
 # ------------------------------------------------------------------------------
@@ -39,6 +42,33 @@ foreach tag {LVT SLVT} {
 }
 foreach master $macro_masters {
     lappend slow_libs [file join $platform_dir lib NLDM $master.lib]
+}
+
+# Fast corner for hold from the clock tree on. The macros have one typical
+# view, which serves both corners.
+set fast_libs {}
+foreach tag {LVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend fast_libs [file join $platform_dir lib NLDM \
+            asap7sc7p5t_${group}_${tag}_FF_nldm_${stamp}.lib.gz]
+    }
+    lappend fast_libs [file join $platform_dir lib NLDM asap7sc7p5t_SEQ_${tag}_FF_nldm_220123.lib]
+}
+foreach master $macro_masters {
+    lappend fast_libs [file join $platform_dir lib NLDM $master.lib]
+}
+
+# Typical corner, for the reports of the final layout only
+set typical_libs {}
+foreach tag {LVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend typical_libs [file join $platform_dir lib NLDM \
+            asap7sc7p5t_${group}_${tag}_TT_nldm_${stamp}.lib.gz]
+    }
+    lappend typical_libs [file join $platform_dir lib NLDM asap7sc7p5t_SEQ_${tag}_TT_nldm_220123.lib]
+}
+foreach master $macro_masters {
+    lappend typical_libs [file join $platform_dir lib NLDM $master.lib]
 }
 
 set site_name     asap7sc7p5t
@@ -132,6 +162,46 @@ set place_density     0.60
 set setup_margin      0.0
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer     BUFx12f_ASAP7_75t_SL
+set macro_clock_buffer    BUFx4_ASAP7_75t_SL
+set clock_wire_layers     {M4 M5}
+set clock_routing_layers  M4-M5
+set clock_max_skew        25
+set clock_max_slew        45
+set clock_leaf_fanout     24
+set setup_margin_cts      10
+set hold_margin           3
+
+# Delay cells, barred elsewhere with the other weak cells, serve hold repair.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment      0.25
+set pin_layers_horizontal {M4 M6}
+set pin_layer_adjustment  0.15
+set overflow_allowed      1
+set setup_margin_route    5
+set filler_masters        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------------
+# Routed timing and ECO
+# ------------------------------------------------------------------------------
+
+set extraction_rules      [file join $platform_dir rcx_patterns.rules]
+set eco_rounds            2
+set eco_setup_margin      5
+set eco_hold_margin       8
+set port_buffer           BUFx2_ASAP7_75t_L
+set port_buffer_offset    2.0
+
+# ------------------------------------------------------------------------------
 # Stage helpers
 # ------------------------------------------------------------------------------
 
@@ -139,6 +209,23 @@ proc load_libraries {} {
     foreach lib $::slow_libs {
         read_liberty $lib
     }
+}
+
+# From the clock tree on, every stage times the slow and the fast corner.
+proc load_corner_libraries {} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc load_stage_corners {previous} {
+    load_corner_libraries
+    read_db [file join $::flow_dir $previous.odb]
+    set_thread_count $::threads
 }
 
 proc load_stage {previous} {
@@ -163,4 +250,39 @@ proc um {dbu} {
 
 proc dbu {um} {
     return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Setup at the slow corner, hold at both, skew and the share of SLVT cells
+proc report_corners {name} {
+    puts "--- $name"
+    foreach corner {slow fast} {
+        foreach {check side} {setup max hold min} {
+            set worst none
+            foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "none" || $slack < $worst} {
+                    set worst [format %.1f $slack]
+                }
+            }
+            set ends [find_timing_paths -path_delay $side -scenes $corner \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            foreach end $ends {
+                set total [expr {$total + [get_property $end slack]}]
+            }
+            puts [format "%-5s %-5s worst %8s ps, total %10.1f ps, %6d failing ends" \
+                $corner $check $worst $total [llength $ends]]
+        }
+    }
+    report_clock_skew -digits 1
+    report_design_area
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> tag]} {
+            incr cells
+            if {$tag eq "SL"} { incr slvt }
+        }
+    }
+    puts [format "SLVT cells %d of %d (%.1f %%)" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}]]
 }
