@@ -1,0 +1,165 @@
+# ------------------------------------------------------------------------------
+# clock_report.tcl -- clock latency, skew and tree slew at one corner
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set mode       $::env(CLOCK_MODE)
+set corner     $::env(CLOCK_CORNER)
+set layout_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : [file join $flow_dir final.def]}]
+set spef_dir   $::env(SPEF_DIR)
+set extra_sdc  [expr {[info exists ::env(CLOCK_SDC_EXTRA)] ? $::env(CLOCK_SDC_EXTRA) : ""}]
+
+# Corner name, Liberty and the sign-off parasitics of each corner
+set libraries [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
+set spef_name [dict create slow SS.spef typical TT.spef fast FF.spef]
+
+foreach lib [dict get $libraries $corner] {
+    read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $layout_def
+
+set sdc_files [list [file join constraints ${design_name}_$mode.sdc]]
+if {$extra_sdc ne ""} {
+    lappend sdc_files $extra_sdc
+}
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+set spef [file join $spef_dir [dict get $spef_name $corner]]
+if {![file exists $spef]} {
+    error "no parasitics $spef"
+}
+read_spef $spef
+set_propagated_clock [all_clocks]
+
+# A bound on clock-path slew in the constraints holds at every pin of the
+# tree and at every corner. Without one, the clock pins of registers, macros
+# and clock gates are held at the typical corner to the 60 ps that sign-off
+# sets for ASAP7, and the rest is reported.
+set slew_limit    none
+set tree_limited  0
+foreach sdc $sdc_files {
+    set handle [open $sdc]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*set_max_transition\s+([\d.]+)\s+-clock_path} $line -> value]} {
+            set slew_limit [expr {$slew_limit eq "none" ? $value : min($slew_limit, $value)}]
+            set tree_limited 1
+        }
+    }
+    close $handle
+}
+if {!$tree_limited && $corner eq "typical"} {
+    set slew_limit 60.0
+}
+
+# ------------------------------------------------------------------------------
+# Tree pins
+# ------------------------------------------------------------------------------
+
+# Every pin on a net of the tree, found from the clock port through buffers,
+# inverters and clock gates (CLK to GCLK).
+proc tree_pins {port_name} {
+    set block [ord::get_db_block]
+    set pins {}
+    set seen {}
+    set front [list [$block findNet $port_name]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach term [$net getITerms] {
+                set inst   [$term getInst]
+                set master [[$inst getMaster] getName]
+                lappend pins "[$inst getName]/[[$term getMTerm] getName]"
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set output ""
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    set output [$inst findITerm Y]
+                } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+                    set output [$inst findITerm GCLK]
+                }
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend pins "[$inst getName]/[[$output getMTerm] getName]"
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return [lsort -unique $pins]
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+# Insertion is the late arrival of the rising edge at the register and macro
+# clock pins. Clock gates count as tree pins, not as sinks.
+puts "mode $mode, corner $corner, parasitics $spef, clock slew limit $slew_limit ps"
+set over 0
+foreach clock_name {clk_fab clk_se} {
+    set worst_pin  ""
+    set worst_slew 0.0
+    set worst_sink ""
+    set sink_slew  0.0
+    set low  inf
+    set high -inf
+    set untimed 0
+    set pins [tree_pins $clock_name]
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        set sink [expr {[regexp {/(CLK|clk)$} $name] && ![string match *GCLK $name]}]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  $name
+        }
+        if {$sink && $slew > $sink_slew} {
+            set sink_slew  $slew
+            set worst_sink $name
+        }
+        if {$slew_limit ne "none" && $slew > $slew_limit && ($sink || $tree_limited)} {
+            incr over
+            puts [format "OVER %-8s %-60s %6.1f ps" $clock_name $name $slew]
+        }
+
+        # A clock gate whose test enable is held at 1 by case analysis passes
+        # no edge to this timer, so its registers have no arrival and are
+        # counted apart.
+        if {$sink && ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                incr untimed
+                continue
+            }
+            set low  [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+        }
+    }
+    puts [format "%-8s %-5s %-7s insertion %6.1f to %6.1f ps, skew %5.1f ps, %d sinks untimed" \
+        $clock_name $mode $corner $low $high [expr {$high - $low}] $untimed]
+    puts [format "%-8s %-5s %-7s worst clock pin slew %5.1f ps at %s" \
+        $clock_name $mode $corner $sink_slew $worst_sink]
+    puts [format "%-8s %-5s %-7s %d tree pins, worst slew %5.1f ps at %s" \
+        $clock_name $mode $corner [llength $pins] $worst_slew $worst_pin]
+}
+
+if {$over} {
+    puts "clock report: FAIL, $over tree pins over $slew_limit ps"
+    exit 1
+}
+puts "clock report: pass"
