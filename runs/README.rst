@@ -14,7 +14,9 @@ Every run that decided something is listed in the following table, failed
 ones too, with the record that describes it. Slack is in ps at the SS corner.
 For runs that stopped at synthesis, WNS and TNS come from a timing with ideal
 clocks, and hold, overflow and DRC were not measured. Area is standard-cell
-area in um2, and cells leave out the nine macros.
+area in um2, and cells leave out the nine macros. For routed runs, slack comes
+from sign-off (hold at FF), overflow counts gcell edges over the derated
+capacity, and DRC counts the markers of the kit's deck.
 
 ============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
 Run           Stage reached  WNS    TNS        Hold  Overflow  DRC  Area    Cells   Record
@@ -25,4 +27,6 @@ READ_TAGS 40  synthesis      -44.2  -909.5     --    --        --   10,037  62,1
 READ_TAGS 44  synthesis      -32.0  -11,334.9  --    --        --   10,238  62,964  ``trial_synthesis.rst``
 READ_TAGS 48  synthesis      -59.9  -1,552.0   --    --        --   10,436  63,886  ``trial_synthesis.rst``
 READ_TAGS 32  placement      119.8  0          --    27 edges  --   11,390  64,342  ``placement_first_netlist.rst``
+READ_TAGS 36  routed         125.0  0          -1.2  1 edge    0    13,027  83,009  ``signoff_first_full.rst``
+READ_TAGS 36  routed, ECO    125.0  0          1.6   1 edge    0    13,074  83,809  ``signoff_first_full.rst``
 ============  =============  =====  =========  ====  ========  ===  ======  ======  =======================

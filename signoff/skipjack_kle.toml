@@ -2,13 +2,17 @@
 # skipjack_kle.toml -- sign-off configuration of the launch engine
 # ------------------------------------------------------------------------------
 
-include = "signoff/skipjack_kle.limits.toml"
+include = ["signoff/skipjack_kle.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
+
+# A trial layout in another build folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build"
 
 [files]
 synth = "build/synth/skipjack_kle.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "$layout/flow/final.def"
+gds   = "$layout/flow/final.gds"
 
 # ==============================================================================
 # Modes
@@ -41,7 +45,7 @@ model = ["tb/macros/fakeram7_256x32.v"]
 
 [platform]
 lef = [
-    "build/stack/asap7_tech_7layer.lef",
+    "$layout/stack/asap7_tech_7layer.lef",
     "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
