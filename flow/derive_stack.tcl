@@ -3,8 +3,8 @@
 # derive_stack.tcl -- seven-layer stack from the installed kit
 # ------------------------------------------------------------------------------
 
-set removed_layers {M8 M9 V7 V8}
-set token_pattern  {(?i)\m(M8|M9|V7|V8)\M}
+set removed_layers {M8 M9 V7 V8 V9}
+set token_pattern  {(?i)\m(M8|M9|V7|V8|V9)\M}
 
 # kit file                        derived file            handler
 set derived_files {
@@ -113,7 +113,7 @@ proc derive {handler lines} {
                     continue
                 }
                 if {[regexp {<layer-map>} $line]} {
-                    regsub -all {'(M8|M9|V7|V8)(\.[A-Z]+)? : [0-9]+/[0-9]+';} $line {} line
+                    regsub -all {'(M8|M9|V7|V8|V9)(\.[A-Z]+)? : [0-9]+/[0-9]+';} $line {} line
                     lappend result $line
                     continue
                 }
@@ -121,7 +121,7 @@ proc derive {handler lines} {
             }
             lydrc {
                 if {[regexp {^all_drawing = } $line]} {
-                    regsub -all {:(v7|m8|v8|m9), } $line {} line
+                    regsub -all {:(v7|m8|v8|m9|v9), } $line {} line
                     lappend result $line
                 }
                 continue
@@ -354,7 +354,7 @@ foreach {source target handler} $derived_files {
 # Layer, via and rule counts of the technology LEF
 set kit_lef [read_lines [file join $kit lef/asap7_tech_1x_201209.lef]]
 set out_lef [read_lines [file join $out_dir asap7_tech_7layer.lef]]
-foreach {kind expected_loss} {LAYER 4 VIA 3 VIARULE 3} {
+foreach {kind expected_loss} {LAYER 5 VIA 3 VIARULE 3} {
     set before [llength [lsearch -all -regexp $kit_lef "^$kind \\S+"]]
     set after  [llength [lsearch -all -regexp $out_lef "^$kind \\S+"]]
     puts [format "%-24s %6d in kit %4d derived" "LEF $kind" $before $after]
