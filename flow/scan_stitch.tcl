@@ -182,6 +182,7 @@ proc remove_unloaded {net} {
 }
 
 set scan_enable [port_net scan_en]
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set report [open [file join $flow_dir scan_chains.txt] w]
 puts $report [format "%-6s %-8s %7s  %-50s %s" chain clock length first last]
 
@@ -207,7 +208,20 @@ foreach chain $chains {
         $bterm disconnect
         remove_unloaded $old
     }
-    $bterm connect $previous
+
+    # The last flip-flop of a chain can be a data register without reset,
+    # which would leave the port unknown in functional mode. An AND with
+    # scan_en holds every scan output at 0 there, as the RTL does.
+    set last [lindex $order end]
+    set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    $bterm connect $gated
+    set box [$last getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
 
     puts $report [format "%-6d %-8s %7d  %-50s %s" $index $clock [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]

@@ -383,6 +383,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
                 if {[$load getName] eq "scan_out\[$index\]"} {
                     set reached_out 1
                 }
+            } elseif {[[$load getInst] getName] eq "scan_out_gate_$index"} {
+                # Output gate held by scan_en, which drives the port
+                set gated [[[$load getInst] findITerm Y] getNet]
+                if {$gated ne "NULL"} {
+                    foreach port [$gated getBTerms] {
+                        if {[$port getName] eq "scan_out\[$index\]"} {
+                            set reached_out 1
+                        }
+                    }
+                }
             } elseif {[[$load getMTerm] getName] eq "SI"} {
                 lappend next [$load getInst]
             }
