@@ -65,6 +65,35 @@ ci-equiv:
 ci-early:
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/6_4_repair_timing.def --out $(CI_DIR)/early
 
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# From a clean checkout: synthesis, the flow to GDS with its ECO stage, the
+# sign-off command in both modes at every corner, and the project's own checks
+# of what the command does not measure. Every step runs, and any miss fails.
+SIGNOFF_STEPS := synth signoff-run layout-checks signoff-scan signoff-four-state
+
+.PHONY: signoff signoff-scan signoff-four-state
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-scan:
+	$(MAKE) --no-print-directory scan-check NETLIST=$(FLOW_DIR)/final.v
+
+signoff-four-state:
+	$(MAKE) --no-print-directory four-state-check NETLIST=$(FLOW_DIR)/final.v
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/*
