@@ -12,137 +12,226 @@ Skipjack-KLE Design Review
 
 The Skipjack-KLE Architecture Plan was reviewed before design work, by
 reading only. Each finding is a case that was worked through the plan step by
-step and shown to fail. No simulation or tool run was part of the review. Findings R1 to R12 come from the first review of the plan,
-and cases S1 to S6 from a second review of the corrected plan. The scan and
-mode-change parts of the plan (bypassed reset synchronizers, test enable of
-the clock gates, one clock per chain, the shift budgets) were examined and
-showed no fault.
+step and shown to fail. No simulation or tool run was part of the review.
+Findings R1 to R12 come from the first review of the plan, and cases S1 to S6
+from a second review of the corrected plan. The scan and mode-change parts of
+the plan (bypassed reset synchronizers, test enable of the clock gates, one
+clock per chain, the shift budgets) were examined and showed no fault.
 
 The findings are given in the following table with their severity, their fix
-and the bench run, flow run or protocol model that covers them. Results are
-entered in the status column as the runs are made.
+and the bench run, flow run or protocol model that covers them. The bench
+results are those of the twelve runs under Verilator and the four-state
+simulator, seeds 1 to 10, on the RTL of the commit that this table was last
+changed in.
 
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status           |
-+======+==============================================+==========+==========================================+============================+==================+
-| R1   | Staging space was reserved read by read and  | High     | One staging index per launch, taken at   | backpressure (oldest read  | Designed in.     |
-|      | released in packet order. With 33 launches   |          | pickup. Read 1 fills the low macro and   | 1 returned last, 300       | Bench run        |
-|      | in flight and the oldest read 1 returning    |          | read 2 the high macro at that index. A   | cycles late, under full    | pending          |
-|      | 300 cycles late, younger launches hold 63 of |          | flagged launch takes a second index.     | load)                      |                  |
-|      | the 64 lines, the oldest read 2 finds none,  |          |                                          |                            |                  |
-|      | and the in-order materializer never          |          |                                          |                            |                  |
-|      | proceeds.                                    |          |                                          |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R2   | The chase stage had no place to wait. With   | High     | Read-2 queue, bypassed when empty, ahead | backpressure               | Designed in.     |
-|      | ``axi_arready`` low for 6 cycles during a    |          | of reads 1 and 3 for tags and the AR     | (``axi_arready`` low       | Bench run        |
-|      | burst of R beats, or with no free tag, a     |          | register. It holds ``READ_TAGS`` entries | during R bursts), tag_fill | pending          |
-|      | read-2 address is lost or overwrites a       |          | (Specification, section 4.4).            | (all tags busy)            |                  |
-|      | pending read address.                        |          |                                          |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R3   | The single-port tracker macro needed 6       | High     | The plan's fix (whole entry written at   | nested, completion,        | Designed in.     |
-|      | accesses per child launch and 3 per sibling  |          | allocation, cache of eight counts) is    | tracker pipeline model     | Bench run and    |
-|      | completion, which limits a stream of         |          | replaced by the fix of S1.               |                            | tracker pipeline |
-|      | children to one launch per 6 cycles and a    |          |                                          |                            | model pending    |
-|      | sibling burst to one event per 3 cycles.     |          |                                          |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R4   | A child's registration can reach the tracker | High     | Ordering rule for completions after      | reset_fab (stale           | Designed in.     |
-|      | after its parent's completion when the ring  |          | child packets (Interface Specification,  | completion), errors        | Launch protocol  |
-|      | is full. After ``rst_fab_n`` alone, a        |          | section 7). A 4-bit slot generation in   | (registration to a free    | model passed.    |
-|      | running kernel's completion can name a slot  |          | the dispatch state, the completion event | slot), nested (assertion   | Bench run        |
-|      | that was freed and reused. Either case       |          | and the parent field. Mismatches and     | of the ordering rule),     | pending          |
-|      | retires the wrong launch or leaves a count   |          | references to free slots are dropped,    | launch protocol model      |                  |
-|      | that never reaches 0.                        |          | counted and logged. Registration at beat |                            |                  |
-|      |                                              |          | 1.                                       |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R5   | A reset of one domain cuts two-beat          | High     | The ingress discards a beat with         | reset_fab, reset_se,       | Designed in.     |
-|      | transfers. After ``rst_se_n`` alone the      |          | ``pkt_last`` set where it expects beat   | reset_both (each reset in  | Bench run        |
-|      | ingress takes beat 1 of a cut packet as beat |          | 0. The formatter's hold register         | each beat of each port)    | pending          |
-|      | 0, and after ``rst_fab_n`` alone the         |          | survives a fabric clear, so a started    |                            |                  |
-|      | formatter drops ``disp_valid`` between the   |          | dispatch is finished. The plan's         |                            |                  |
-|      | two beats.                                   |          | acknowledge between dispatches is        |                            |                  |
-|      |                                              |          | replaced by the fix of S4.               |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R6   | Ports complete transfers at the reset edges  | High     | Valid and ready outputs are gated by the | reset_fab, reset_se,       | Designed in.     |
-|      | that the logic never sees. An AHB write in   |          | asynchronously asserted reset. The AHB   | registers (AHB write and   | Bench run        |
-|      | the first cycle after ``rst_fab_n`` is       |          | address phase is held in flip-flops      | read in the first cycle    | pending          |
-|      | answered OKAY and lost, and ``pkt_ready``    |          | without reset, and ``ahb_hreadyout`` is  | after reset, packet beat   |                  |
-|      | and ``axi_arvalid`` stay high for up to a    |          | low until the internal reset ends.       | offered as the reset       |                  |
-|      | cycle after the pin falls.                   |          |                                          | falls)                     |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R7   | The chase figure was counted to the AR       | Medium   | The figure is counted from the R         | chase                      | Designed in.     |
-|      | handshake, which a 3-stage path reaches only |          | handshake edge to the edge that loads    |                            | Bench run        |
-|      | at the fourth edge, so a design with a       |          | read 2 into the AR register. The goal    |                            | pending          |
-|      | 3-cycle chase failed the goal of 3.          |          | stays at 3.                              |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R8   | A tag is held 67 cycles (pick, handshake,    | Medium   | Budget of 134 tag-cycles per launch.     | workload                   | Designed in.     |
-|      | 64-cycle round trip, two cycles to free),    |          | ``READ_TAGS`` is set within 36 to 48     | (launch_rate_ratio),       | Bench run        |
-|      | not 65. A launch holds 134 tag-cycles, so 33 |          | after the trial synthesis                | tag_fill (read_tags),      | pending          |
-|      | tags give 4.06 cycles against a goal of 4.   |          | (Specification, section 5.2).            | trial synthesis            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R9   | A 12 µm channel between a pair of 64x256     | Medium   | Ring and staging channels are 24 µm      | placement run (utilization | Designed in. Run |
-|      | macros must hold about 1,040 pin registers   |          | wide, without soft blockage.             | and congestion in the      | pending          |
-|      | and the hold buffers of 528 inputs, which    |          |                                          | channels), floorplan check |                  |
-|      | fill 95% of it.                              |          |                                          |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R10  | The IR drop was judged against 3% of the     | Medium   | The power corner of the locked limits is | full sign-off run (static  | Designed in. Run |
-|      | typical supply (0.70 V), while the target is |          | SS.                                      | IR drop)                   | pending          |
-|      | set at SS (0.63 V), where 3% is 18.9 mV. A   |          |                                          |                            |                  |
-|      | drop of 19.3 mV passes the first reading and |          |                                          |                            |                  |
-|      | fails the second.                            |          |                                          |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R11  | Widths restricted to odd multiples of 15 µm  | Medium   | The outline is taken directly from 50%   | floorplan check            | Designed in. Run |
-|      | give outlines 28% apart, so for cell areas   |          | at 1.2 to 1. The M7 strap offset a = (W  | (utilization), strap share | pending          |
-|      | from about 9,300 to 14,400 µm² no outline    |          | mod 30) / 2 keeps mirrored copies on the | script                     |                  |
-|      | lies within a point of 50% utilization.      |          | feed points.                             |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| R12  | The locked ceiling of 100,000 cells lets a   | Medium   | None. The ceiling is twice the planned   | trial synthesis (cell      | Accepted without |
-|      | netlist of up to 150,000 cells, three times  |          | size on purpose, because synthesis       | count)                     | change. Run      |
-|      | the planned size, pass the size check.       |          | settings alone move the count by half.   |                            | pending          |
-|      |                                              |          | The planned size is held by setting      |                            |                  |
-|      |                                              |          | ``READ_TAGS`` at the value nearest       |                            |                  |
-|      |                                              |          | 50,000 cells, and the count is reported. |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| S1   | Sixteen live parents whose children launch   | High     | Child counts of all 256 slots in         | completion and nested,     | Designed in.     |
-|      | in rotation make the cache of eight counts   |          | flip-flops. The macro keeps only the     | both with children under   | Bench run and    |
-|      | miss on every child. Each child then needs   |          | parent links (Specification, section     | 16 parents, tracker        | tracker pipeline |
-|      | six macro accesses, so launches slow to one  |          | 4.8).                                    | pipeline model             | model pending    |
-|      | per 6 cycles or more and a completion burst  |          |                                          |                            |                  |
-|      | needs 3.75 ns per event.                     |          |                                          |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| S2   | After a fabric reset alone, a kernel that    | High     | Every allocated slot's generation        | reset_fab, launch protocol | Designed in.     |
-|      | was running completes with the slot and      |          | advances by one, once, on a clear by     | model (seen to fail        | Launch protocol  |
-|      | generation of a new launch in the same slot  |          | either reset alone. The generation       | without the fix)           | model passed.    |
-|      | and retires it.                              |          | repeats after 16 uses of a slot, which   |                            | Bench run        |
-|      |                                              |          | rule 6 of the Interface Specification,   |                            | pending          |
-|      |                                              |          | section 7, covers.                       |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| S3   | A fabric reset between the two beats of a    | High     | The dispatch FIFO holds whole 512-bit    | reset_fab                  | Designed in.     |
-|      | dispatch either hangs the dispatch port or   |          | dispatches. Its write pointer and        |                            | Bench run        |
-|      | sends stale data.                            |          | contents are cleared only after the      |                            | pending          |
-|      |                                              |          | ``clk_se`` side has stopped reading and  |                            |                  |
-|      |                                              |          | acknowledged.                            |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| S4   | A fabric reset while the dispatcher is full  | High     | The formatter keeps the presented        | reset_fab                  | Designed in.     |
-|      | deadlocks, because the acknowledge waits for |          | dispatch in its hold register, which the |                            | Bench run        |
-|      | ``disp_ready`` and the dispatcher waits for  |          | handshake does not clear, and the        |                            | pending          |
-|      | packets that the block no longer takes.      |          | acknowledge does not wait for            |                            |                  |
-|      |                                              |          | ``disp_ready``.                          |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| S5   | A dispatch-side reset withdraws a pending    | High     | The AR register and the tag table are    | reset_se                   | Designed in.     |
-|      | AXI read address and loses its tag.          |          | reset only by ``rst_fab_n``. Busy tags   |                            | Bench run        |
-|      |                                              |          | become orphans, and their beats are      |                            | pending          |
-|      |                                              |          | accepted and dropped.                    |                            |                  |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
-| S6   | A child whose registration was dropped still | High     | A parent-valid bit per ring entry,       | nested, launch protocol    | Designed in.     |
-|      | decrements the parent slot that its packet   |          | cleared when the registration is         | model                      | Launch protocol  |
-|      | names.                                       |          | dropped, so the child launches as a      |                            | model passed.    |
-|      |                                              |          | root.                                    |                            | Bench run        |
-|      |                                              |          |                                          |                            | pending          |
-+------+----------------------------------------------+----------+------------------------------------------+----------------------------+------------------+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| R1   | Staging space was reserved read by read and  | High     | One staging index per launch, taken at   | backpressure (oldest read  | Passed in the      |
+|      | released in packet order. With 33 launches   |          | pickup. Read 1 fills the low macro and   | 1 returned last, 300       | bench              |
+|      | in flight and the oldest read 1 returning    |          | read 2 the high macro at that index. A   | cycles late, under full    | (backpressure)     |
+|      | 300 cycles late, younger launches hold 63 of |          | flagged launch takes a second index.     | load)                      |                    |
+|      | the 64 lines, the oldest read 2 finds none,  |          |                                          |                            |                    |
+|      | and the in-order materializer never          |          |                                          |                            |                    |
+|      | proceeds.                                    |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R2   | The chase stage had no place to wait. With   | High     | Read-2 queue, bypassed when empty, ahead | backpressure               | Passed in the      |
+|      | ``axi_arready`` low for 6 cycles during a    |          | of reads 1 and 3 for tags and the AR     | (``axi_arready`` low       | bench              |
+|      | burst of R beats, or with no free tag, a     |          | register. It holds ``READ_TAGS`` entries | during R bursts), tag_fill | (backpressure,     |
+|      | read-2 address is lost or overwrites a       |          | (Specification, section 4.4).            | (all tags busy)            | tag_fill)          |
+|      | pending read address.                        |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R3   | The single-port tracker macro needed 6       | High     | The plan's fix (whole entry written at   | nested, completion,        | Passed in the      |
+|      | accesses per child launch and 3 per sibling  |          | allocation, cache of eight counts) is    | tracker pipeline model     | bench (completion  |
+|      | completion, which limits a stream of         |          | replaced by the fix of S1.               |                            | 1.291 clk_se       |
+|      | children to one launch per 6 cycles and a    |          |                                          |                            | cycles, child      |
+|      | sibling burst to one event per 3 cycles.     |          |                                          |                            | stream 3.76        |
+|      |                                              |          |                                          |                            | cycles) and the    |
+|      |                                              |          |                                          |                            | tracker pipeline   |
+|      |                                              |          |                                          |                            | model              |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R4   | A child's registration can reach the tracker | High     | Ordering rule for completions after      | reset_fab (stale           | Passed in the      |
+|      | after its parent's completion when the ring  |          | child packets (Interface Specification,  | completion), errors        | bench and the      |
+|      | is full. After ``rst_fab_n`` alone, a        |          | section 7). A 4-bit slot generation in   | (registration to a free    | launch protocol    |
+|      | running kernel's completion can name a slot  |          | the dispatch state, the completion event | slot), nested (assertion   | model              |
+|      | that was freed and reused. Either case       |          | and the parent field. Mismatches and     | of the ordering rule),     |                    |
+|      | retires the wrong launch or leaves a count   |          | references to free slots are dropped,    | launch protocol model      |                    |
+|      | that never reaches 0.                        |          | counted and logged. Registration at beat |                            |                    |
+|      |                                              |          | 1.                                       |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R5   | A reset of one domain cuts two-beat          | High     | The ingress discards a beat with         | reset_fab, reset_se,       | Passed in the      |
+|      | transfers. After ``rst_se_n`` alone the      |          | ``pkt_last`` set where it expects beat   | reset_both (each reset in  | bench              |
+|      | ingress takes beat 1 of a cut packet as beat |          | 0. The formatter's hold register         | each beat of each port)    |                    |
+|      | 0, and after ``rst_fab_n`` alone the         |          | survives a fabric clear, so a started    |                            |                    |
+|      | formatter drops ``disp_valid`` between the   |          | dispatch is finished. The plan's         |                            |                    |
+|      | two beats.                                   |          | acknowledge between dispatches is        |                            |                    |
+|      |                                              |          | replaced by the fix of S4.               |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R6   | Ports complete transfers at the reset edges  | High     | Valid and ready outputs are gated by the | reset_fab, reset_se,       | Passed in the      |
+|      | that the logic never sees. An AHB write in   |          | asynchronously asserted reset. The AHB   | registers (AHB write and   | bench              |
+|      | the first cycle after ``rst_fab_n`` is       |          | address phase is held in flip-flops      | read in the first cycle    |                    |
+|      | answered OKAY and lost, and ``pkt_ready``    |          | without reset, and ``ahb_hreadyout`` is  | after reset, packet beat   |                    |
+|      | and ``axi_arvalid`` stay high for up to a    |          | low until the internal reset ends.       | offered as the reset       |                    |
+|      | cycle after the pin falls.                   |          |                                          | falls)                     |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R7   | The chase figure was counted to the AR       | Medium   | The figure is counted from the R         | chase                      | Passed in the      |
+|      | handshake, which a 3-stage path reaches only |          | handshake edge to the edge that loads    |                            | bench (chase 3)    |
+|      | at the fourth edge, so a design with a       |          | read 2 into the AR register. The goal    |                            |                    |
+|      | 3-cycle chase failed the goal of 3.          |          | stays at 3.                              |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R8   | A tag is held 67 cycles (pick, handshake,    | Medium   | Budget of 134 tag-cycles per launch.     | workload                   | Passed in the      |
+|      | 64-cycle round trip, two cycles to free),    |          | ``READ_TAGS`` is set within 36 to 48     | (launch_rate_ratio),       | bench (3.797       |
+|      | not 65. A launch holds 134 tag-cycles, so 33 |          | after the trial synthesis                | tag_fill (read_tags),      | cycles at 36 tags, |
+|      | tags give 4.06 cycles against a goal of 4.   |          | (Specification, section 5.2).            | trial synthesis            | read_tags 36)      |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R9   | A 12 µm channel between a pair of 64x256     | Medium   | Ring and staging channels are 24 µm      | placement run (utilization | Placed at 50.2%    |
+|      | macros must hold about 1,040 pin registers   |          | wide, without soft blockage.             | and congestion in the      | and routed with no |
+|      | and the hold buffers of 528 inputs, which    |          |                                          | channels), floorplan check | router violation   |
+|      | fill 95% of it.                              |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R10  | The IR drop was judged against 3% of the     | Medium   | The power corner of the locked limits is | full sign-off run (static  | Open. VSS drop     |
+|      | typical supply (0.70 V), while the target is |          | SS.                                      | IR drop)                   | 4.38% at the       |
+|      | set at SS (0.63 V), where 3% is 18.9 mV. A   |          |                                          |                            | tracker corner in  |
+|      | drop of 19.3 mV passes the first reading and |          |                                          |                            | the full sign-off  |
+|      | fails the second.                            |          |                                          |                            | run, VDD 2.07%.    |
+|      |                                              |          |                                          |                            | Listed in          |
+|      |                                              |          |                                          |                            | signoff/pending    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R11  | Widths restricted to odd multiples of 15 µm  | Medium   | The outline is taken directly from 50%   | floorplan check            | Floorplan check    |
+|      | give outlines 28% apart, so for cell areas   |          | at 1.2 to 1. The M7 strap offset a = (W  | (utilization), strap share | passed, strap      |
+|      | from about 9,300 to 14,400 µm² no outline    |          | mod 30) / 2 keeps mirrored copies on the | script                     | shares 20.8% (M6)  |
+|      | lies within a point of 50% utilization.      |          | feed points.                             |                            | and 4.7% (M7)      |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| R12  | The locked ceiling of 100,000 cells lets a   | Medium   | None. The ceiling is twice the planned   | trial synthesis (cell      | Accepted without   |
+|      | netlist of up to 150,000 cells, three times  |          | size on purpose, because synthesis       | count)                     | change. 61,114     |
+|      | the planned size, pass the size check.       |          | settings alone move the count by half.   |                            | cells at 36 tags,  |
+|      |                                              |          | The planned size is held by setting      |                            | above the plan at  |
+|      |                                              |          | ``READ_TAGS`` at the value nearest       |                            | every accepted     |
+|      |                                              |          | 50,000 cells, and the count is reported. |                            | value              |
+|      |                                              |          |                                          |                            | (Specification,    |
+|      |                                              |          |                                          |                            | section 5.2)       |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| S1   | Sixteen live parents whose children launch   | High     | Child counts of all 256 slots in         | completion and nested,     | Passed in the      |
+|      | in rotation make the cache of eight counts   |          | flip-flops. The macro keeps only the     | both with children under   | bench (completion, |
+|      | miss on every child. Each child then needs   |          | parent links (Specification, section     | 16 parents, tracker        | nested, 16         |
+|      | six macro accesses, so launches slow to one  |          | 4.8).                                    | pipeline model             | parents) and the   |
+|      | per 6 cycles or more and a completion burst  |          |                                          |                            | tracker pipeline   |
+|      | needs 3.75 ns per event.                     |          |                                          |                            | model              |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| S2   | After a fabric reset alone, a kernel that    | High     | Every allocated slot's generation        | reset_fab, launch protocol | Passed in the      |
+|      | was running completes with the slot and      |          | advances by one, once, on a clear by     | model (seen to fail        | bench (reset_fab)  |
+|      | generation of a new launch in the same slot  |          | either reset alone. The generation       | without the fix)           | and the launch     |
+|      | and retires it.                              |          | repeats after 16 uses of a slot, which   |                            | protocol model     |
+|      |                                              |          | rule 6 of the Interface Specification,   |                            |                    |
+|      |                                              |          | section 7, covers.                       |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| S3   | A fabric reset between the two beats of a    | High     | The dispatch FIFO holds whole 512-bit    | reset_fab                  | Passed in the      |
+|      | dispatch either hangs the dispatch port or   |          | dispatches. Its write pointer and        |                            | bench (reset_fab)  |
+|      | sends stale data.                            |          | contents are cleared only after the      |                            |                    |
+|      |                                              |          | ``clk_se`` side has stopped reading and  |                            |                    |
+|      |                                              |          | acknowledged.                            |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| S4   | A fabric reset while the dispatcher is full  | High     | The formatter keeps the presented        | reset_fab                  | Passed in the      |
+|      | deadlocks, because the acknowledge waits for |          | dispatch in its hold register, which the |                            | bench (reset_fab)  |
+|      | ``disp_ready`` and the dispatcher waits for  |          | handshake does not clear, and the        |                            |                    |
+|      | packets that the block no longer takes.      |          | acknowledge does not wait for            |                            |                    |
+|      |                                              |          | ``disp_ready``.                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| S5   | A dispatch-side reset withdraws a pending    | High     | The AR register and the tag table are    | reset_se                   | Passed in the      |
+|      | AXI read address and loses its tag.          |          | reset only by ``rst_fab_n``. Busy tags   |                            | bench (reset_se)   |
+|      |                                              |          | become orphans, and their beats are      |                            |                    |
+|      |                                              |          | accepted and dropped.                    |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| S6   | A child whose registration was dropped still | High     | A parent-valid bit per ring entry,       | nested, launch protocol    | Passed in the      |
+|      | decrements the parent slot that its packet   |          | cleared when the registration is         | model                      | bench (nested) and |
+|      | names.                                       |          | dropped, so the child launches as a      |                            | the launch         |
+|      |                                              |          | root.                                    |                            | protocol model     |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 
 ==================
 2. Later changes
 ==================
 
-Every later change to the architecture gets the same review before it is
-designed in, and its cases are added to the table above.
+Every later change to the architecture gets the same review. The faults that
+the design work itself found (L1 to L5), and the cases of a review of the
+changed architecture by a reader who had no part in it (C1 to C6, worked on
+the specification and the interface specification alone), are given in the
+following table. That review found no fault in the child counts in
+flip-flops, the registration at beat 1 with the ring rules, the retire queue,
+the dispatch FIFO of whole entries, the formatter hold register or the orphan
+tags.
+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| L1   | A child packet accepted while the ring was   | High     | ``pkt_ready`` needs three free ring      | nested, backpressure,      | Fixed. Passed      |
+|      | full, or whose ring write lost to pickup     |          | entries, and the ingress write goes      | reset_both with seeds 1 to |                    |
+|      | reads, sent its registration late. The       |          | ahead of pickup on ring macro A, so the  | 10, tracker pipeline model |                    |
+|      | parent's completion, sent after the child's  |          | registration reaches the tracker within  |                            |                    |
+|      | beat 1 as the ordering rule allows, reached  |          | three cycles of beat 1 (Specification,   |                            |                    |
+|      | the tracker first and retired the parent     |          | section 4.1).                            |                            |                    |
+|      | while the child was live. Found by the       |          |                                          |                            |                    |
+|      | tracker pipeline model and the nested and    |          |                                          |                            |                    |
+|      | backpressure runs.                           |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| L2   | Synthesis built the test-mode bypass of the  | Medium   | The bypass is an instantiated kit AND-OR | full sign-off run          | Fixed. Crossings   |
+|      | reset synchronizers with a redundant term,   |          | cell.                                    | (crossings)                | passed in the full |
+|      | through which the reset pins reached 383     |          |                                          |                            | sign-off run       |
+|      | registers around the synchronizers in        |          |                                          |                            |                    |
+|      | functional mode. Found by the crossing check |          |                                          |                            |                    |
+|      | on the synthesized netlist.                  |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| L3   | The plan placed the macro pins on a short    | Medium   | The tiers and channels were designed     | placement run, floorplan   | Designed in.       |
+|      | edge. The kit's macro views put every signal |          | around the west edge, with the left      | check                      | Passed             |
+|      | pin on the west long edge, so the planned    |          | macro of each pair mirrored              |                            |                    |
+|      | pairs would not face their channels.         |          | (Specification, section 9.2).            |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| L4   | The AHB address-phase flip-flops have no     | Medium   | Rule 8 of the Interface Specification,   | registers, four-state      | Designed in.       |
+|      | reset. A system that holds ``ahb_hready``    |          | section 7: ``ahb_hready`` is high during | check                      | Passed             |
+|      | low through the whole reset leaves them      |          | reset, as every AHB-Lite interconnect    |                            |                    |
+|      | unknown and can see a transfer that no       |          | drives it.                               |                            |                    |
+|      | master started.                              |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| L5   | The scan outputs came straight from the last | Low      | Each scan output is gated by ``scan_en`` | four-state check           | Fixed. Four-state  |
+|      | flip-flop of each chain. Six chains ended on |          | in the stitching stage.                  |                            | check passed on    |
+|      | data registers without reset, so six scan    |          |                                          |                            | the final netlist  |
+|      | outputs stayed unknown in functional mode.   |          |                                          |                            |                    |
+|      | Found by the four-state check.               |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| C1   | An overlap of the two resets shorter than 10 | Medium   | Any overlap counts as both resets        | reset_both                 | Specification      |
+|      | ns can clear every generation, although the  |          | together, and the dispatcher and kernels |                            | changed. No design |
+|      | specification called it two single resets,   |          | are then reset too. Both resets are low  |                            | change             |
+|      | so a kernel running through it retires a new |          | together at power-up (Specification,     |                            |                    |
+|      | launch of its slot.                          |          | section 7.5, Interface Specification,    |                            |                    |
+|      |                                              |          | rule 7).                                 |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| C2   | After a single-domain reset, CONTROL comes   | Medium   | Open. Rule 6 of the Interface            | reset_fab, reset_se (the   | Open, listed in    |
+|      | back enabled, so software cannot hold new    |          | Specification stands. Allocation that    | wrap itself is not run)    | signoff/pending    |
+|      | packets in time, and a kernel that writes a  |          | rotates through the free slots, or wider |                            |                    |
+|      | child packet cannot complete while packets   |          | generations, would make the wrap take    |                            |                    |
+|      | are held. Slot 0 reaches an old generation   |          | thousands of launches.                   |                            |                    |
+|      | again after 16 short launches, and the old   |          |                                          |                            |                    |
+|      | kernel's completion then retires a new       |          |                                          |                            |                    |
+|      | launch.                                      |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| C3   | No value of ``READ_TAGS`` in the accepted    | Medium   | Recorded as a deviation (Specification,  | trial synthesis            | Open, listed in    |
+|      | range brings the block near the planned      |          | section 5.2), with two known reductions  |                            | signoff/pending    |
+|      | 50,000 cells.                                |          | of state that does not depend on the tag |                            |                    |
+|      |                                              |          | count.                                   |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| C4   | The specification did not say when the       | Low      | The ``clk_se`` side clears its pointers  | reset_se                   | Specification      |
+|      | ``clk_se`` side clears its FIFO pointers in  |          | only after the fabric side acknowledged, |                            | changed. Passed    |
+|      | a dispatch-initiated clear. Cleared by       |          | as the RTL does (Specification, section  |                            |                    |
+|      | ``se_rst`` directly, the completion FIFO     |          | 7.4).                                    |                            |                    |
+|      | would expose an unwritten entry to the       |          |                                          |                            |                    |
+|      | fabric side.                                 |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| C5   | A dispatch can still be loaded into the      | Low      | The port table gives that window, and    | reset_fab                  | Specification      |
+|      | formatter for up to 6 ``clk_se`` edges after |          | rule 6 covers the dispatch (Interface    |                            | changed. Passed    |
+|      | ``rst_fab_n`` falls, which the port table    |          | Specification, section 9).               |                            |                    |
+|      | did not allow.                               |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| C6   | The bound of the read-2 queue was off by     | Low      | The bound is READ_TAGS + 1, and the      | tag_fill                   | Specification      |
+|      | one: a read 1 can take a freed tag while     |          | bypass register holds the extra request  |                            | changed. Passed    |
+|      | that tag's read 2 is still in stage 2.       |          | (Specification, section 4.4).            |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
