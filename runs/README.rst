@@ -29,4 +29,5 @@ READ_TAGS 48  synthesis      -59.9  -1,552.0   --    --        --   10,436  63,8
 READ_TAGS 32  placement      119.8  0          --    27 edges  --   11,390  64,342  ``placement_first_netlist.rst``
 READ_TAGS 36  routed         125.0  0          -1.2  1 edge    0    13,027  83,009  ``signoff_first_full.rst``
 READ_TAGS 36  routed, ECO    125.0  0          1.6   1 edge    0    13,074  83,809  ``signoff_first_full.rst``
+READ_TAGS 36  routed, run 2  133.5  0          3.9   1 edge    0    12,994  83,059  ``signoff_first_full.rst``
 ============  =============  =====  =========  ====  ========  ===  ======  ======  =======================

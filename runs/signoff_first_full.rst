@@ -205,3 +205,45 @@ passed all 6 items with no marker, open or short.
 The SRAM macros have typical views only, so every slack into or out of a
 macro, the power and the IR drop are estimates. The scan shift and four-state
 simulations were not run on this netlist.
+
+8. Second full run
+==================
+
+The stack script now drops V9 with M9, and the stitching stage gates every
+scan output with ``scan_en``, because the four-state check found six scan
+outputs unknown in functional mode (chains that end on data registers without
+reset). The flow was run again from the stack to the GDS (84 s), and the whole
+sign-off again (29 minutes). It ended as follows::
+
+    PASS  routing rules ... 6 of 7 items passed
+          fail pending/rules: nothing fails under the pending row
+          skipjack_kle:routing:rules: remove the row
+    OPEN  ir  fail drop/VSS: 4.3813 % (at most 3), 27.6 mV at
+          u_tracker.u_tracker_mem.u_macro (227.804, 173.184)
+    SIGNOFF FAIL skipjack_kle (not signed off): 26 passed; failed: routing;
+    open: ir
+
+Every rule item of the routing check passed. The one failure is the pending
+row written for DRT-0233, which no longer matched a miss, and the row was
+removed. The figures of the two full runs are given in the following table.
+
+=============================  ====================  ====================
+Figure                         First run (with ECO)  Second run
+=============================  ====================  ====================
+Setup slack (func, SS)         +125.0 ps             +133.5 ps
+Hold slack (FF)                +1.6 ps               +3.9 ps
+IR drop, VSS                   4.40%                 4.38%
+Power (workload)               60.4 mW               59.7 mW
+Cell area                      13,073.7 um2          12,994 um2
+Router check                   DRT-0233, not run     no marker
+=============================  ====================  ====================
+
+The scan shift check passed on ``build/flow/final.v`` of this run (16 chains,
+every bit, 10.4 s), and so did the four-state check (control outputs known
+from the end of the minimum reset, ``pkt_ready`` up at ``clk_fab`` cycle 24).
+
+The VSS drop at the tracker corner is still open (section 7), and so is the
+``clk_fab`` trunk slew of up to 91 ps at SS, which sign-off does not judge.
+
+A run of the routing check alone on the same layout, after the row was
+removed, ended ``PASS routing 6 of 6 items passed`` (``--only routing``).
