@@ -12,12 +12,12 @@ BENCH_RUNS    := workload tag_fill completion chase flagged nested backpressure 
 BENCH_FILES   := model/skj_reference_model.sv tb/skipjack_kle_tb.sv
 BENCH_RTL      = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v))
 
-# The simulator behind bench-poppy is named in tools/tools.mk
+# The simulator behind bench-four-state is named in tools/tools.mk
 BENCH_SIM     ?= $(SIM) sim
 
 VERILATOR     ?= verilator
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
 
 # ------------------------------------------------------------------------------
 # Run check
@@ -61,14 +61,14 @@ bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 # ------------------------------------------------------------------------------
 # Four-state simulator runs
 # ------------------------------------------------------------------------------
-bench-poppy: $(BENCH_FILES) $(BENCH_RTL)
-	@mkdir -p $(BENCH_DIR)/poppy
+bench-four-state: $(BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/four_state
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/poppy/$$run.log; \
+	  log=$(BENCH_DIR)/four_state/$$run.log; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_SIM) $(BENCH_FILES) $(BENCH_RTL) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
-	    --cache $(BENCH_DIR)/poppy/cache +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+	    --cache $(BENCH_DIR)/four_state/cache +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
 	    > $$log 2>&1; status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  $(bench_check); \
@@ -76,4 +76,4 @@ bench-poppy: $(BENCH_FILES) $(BENCH_RTL)
 	  if [ $$pass -eq 1 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  printf "%-14s %-5s %6.2f s  %s\n" $$run $$verdict $$seconds "$$figure"; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "bench-poppy: $$failed run(s) failed, logs in $(BENCH_DIR)/poppy"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "bench-four-state: $$failed run(s) failed, logs in $(BENCH_DIR)/four_state"; exit 1; }
