@@ -102,3 +102,11 @@ max = 2.0
 [[goal]]
 figure = "bench_chase_latency_cycles"
 max = 3.0
+
+# Outline, fixed at RTL freeze: 1.2:1 die from 50% utilization of the frozen
+# synthesized area (9,809.8 um2 cells, 11,917 um2 macros) on the row, site,
+# M5-track and macro grids: 233.28 x 194.40 um, 45,349.6 um2, 49.9%
+[[goal]]
+figure = "die_area_um2"
+min = 45345.0
+max = 45355.0
