@@ -270,8 +270,13 @@ more parents. The outcome of an event is given in the following table.
 | As above with a status other than  | As above                       | COMPLETIONS and  | None  |
 | 0                                  |                                | KERNEL_ERRORS    |       |
 +------------------------------------+--------------------------------+------------------+-------+
-| Slot free, generation different,   | Dropped                        | STALE            | 4     |
-| or slot already completed          |                                |                  |       |
+| Slot not allocated, generation     | Dropped                        | STALE            | 4     |
+| different, or slot already         |                                |                  |       |
+| completed                          |                                |                  |       |
++------------------------------------+--------------------------------+------------------+-------+
+| Slot held after a reset of one     | Dropped, and the slot is       | STALE            | 4     |
+| domain, generation one below the   | released (Specification,       |                  |       |
+| slot's                             | section 4.8.1)                 |                  |       |
 +------------------------------------+--------------------------------+------------------+-------+
 
 ==================
@@ -283,8 +288,9 @@ dispatcher must keep.
 
 1. The launches in the block must stay below 256. They are the launches that
    hold a slot (waiting for dispatch, running, or completed and waiting for
-   children, as counted in LIVE_SLOTS) and the launches whose packets have
-   been written but not yet given a slot. A set of 256 waiting parents whose
+   children, as counted in LIVE_SLOTS), the slots held after a reset of one
+   domain (rule 6), and the launches whose packets have been written but not
+   yet given a slot. A set of 256 waiting parents whose
    children still wait for a slot can never be freed by the block.
 2. A kernel's completion event is sent only after the packet stream has
    accepted beat 1 of every packet that the kernel wrote. A registration that
@@ -298,12 +304,16 @@ dispatcher must keep.
 5. The arcache and arprot fields of CONTROL are changed only while STATUS
    reports launch idle, so that the read address stays stable while
    ``axi_arvalid`` is 1.
-6. After either reset alone, every kernel dispatched before the reset sends
-   its completion before any slot has been reused 15 times. The generation is
-   4 bits, so an older completion or child registration would then match a
-   new launch in that slot. Slot 0 can be reused that often within about
-   60 ``clk_fab`` cycles, so software normally holds new packets, with the
-   enable bit of CONTROL, until the dispatcher reports those kernels done.
+6. After either reset alone, the slot of every launch that had not completed
+   is held, and is not given to a new launch until the completion of the
+   abandoned launch arrives (Specification, section 4.8.1). Launches whose
+   dispatch or completion event the clear dropped never send that event, so
+   their slots stay held until software writes 1 to STATUS slots_held.
+   Software writes it only once the dispatcher reports that every kernel
+   dispatched before the reset has ended or been reset, since a completion
+   that arrives after the release can match a new launch once the slot has
+   been reused 15 times. Without the write, held slots return only as their
+   completions arrive, or when both resets clear them.
 7. When both resets are low at any common instant, the dispatcher and every
    running kernel are reset as well, because an overlap may clear the
    generations (Specification, section 7.5). A completion from before the
@@ -349,8 +359,8 @@ cleared by any write to it, whatever the write data.
 +--------+---------------+----------+---------------+----------------------------------------------+
 | 0x04   | CONTROL       | RW       | 0x00000001    | Enable and read attributes (section 8.3)     |
 +--------+---------------+----------+---------------+----------------------------------------------+
-| 0x08   | STATUS        | RW1C, RO | See 8.4       | Reset seen, clear active, launch idle        |
-|        |               |          |               | (section 8.4)                                |
+| 0x08   | STATUS        | RW1C, RO | See 8.4       | Reset seen, clear active, launch idle, slots |
+|        |               |          |               | held (section 8.4)                           |
 +--------+---------------+----------+---------------+----------------------------------------------+
 | 0x0C   | LAUNCHES      | RC       | 0             | Good launches written to a slot              |
 +--------+---------------+----------+---------------+----------------------------------------------+
@@ -403,10 +413,11 @@ Bits     Field             Access  Reset         Meaning
 0        se_reset_seen     RW1C    0             Set when a dispatch-side reset clears the launch state, cleared by writing 1
 1        clear_active      RO      live          1 while the fabric launch state is being cleared by either reset
 2        launch_idle       RO      live          1 when the ring is empty and no read is outstanding, orphan reads included
+3        slots_held        RW1C    0             1 while any slot is held after a reset of one domain (rule 6). Writing 1 releases every held slot
 =======  ================  ======  ============  ==================================================================
 
-The bits marked live, and LIVE_SLOTS, return the state sampled at the edge
-that ends the address phase, one cycle before the data phase. Right after
+The bits marked live, bit 3, and LIVE_SLOTS, return the state sampled at the
+edge that ends the address phase, one cycle before the data phase. Right after
 ``rst_fab_n`` bit 1 reads 1 until the clear handshake ends, and bit 2 reads 1.
 
 8.5 Counters
@@ -513,9 +524,10 @@ times are given in the Specification, section 7.5.
 |                    | reaches ``clk_se``, within 6         |                                      |
 |                    | ``clk_se`` edges of the pin falling, |                                      |
 |                    | and finishes it too. Its completion  |                                      |
-|                    | is stale (rule 6). Other dispatches  |                                      |
-|                    | are dropped, and no new dispatch     |                                      |
-|                    | starts until the clear ends          |                                      |
+|                    | is stale and releases its held slot  |                                      |
+|                    | (rule 6). Other dispatches are       |                                      |
+|                    | dropped, and no new dispatch starts  |                                      |
+|                    | until the clear ends                 |                                      |
 +--------------------+--------------------------------------+--------------------------------------+
 | ``cmpl_ready``     | Falls during the clear. Events       | Falls with the pin and stays 0 until |
 |                    | accepted before it and not yet       | the clear ends                       |
@@ -528,7 +540,9 @@ times are given in the Specification, section 7.5.
 
 A launch that was in flight at either reset is abandoned and never
 dispatched, and completion events of launches dispatched before the reset are
-dropped as stale.
+dropped as stale. The slot of each launch that had not completed stays held
+until its stale completion arrives or software writes 1 to STATUS slots_held
+(rule 6). After both resets together no slot is held.
 
 ============================
 10. Collisions and ordering
@@ -594,6 +608,9 @@ loses waits for a later cycle and is never dropped.
 |                      |                                | and the counter reads 1                  |
 +----------------------+--------------------------------+------------------------------------------+
 | STATUS se_reset_seen | Write of 1, setting event      | The bit is set                           |
++----------------------+--------------------------------+------------------------------------------+
+| STATUS slots_held    | Write of 1, a clear that holds | The slots of the clear are held, and     |
+|                      | slots in the same cycle        | only slots held before it are released   |
 +----------------------+--------------------------------+------------------------------------------+
 | ERROR_LOG,           | Clearing write, new error      | The error is logged after the clear      |
 | ERROR_ADDR           |                                |                                          |

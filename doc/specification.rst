@@ -390,7 +390,7 @@ the whole 512-bit entry into the dispatch FIFO in one cycle.
 ======================
 
 The tracker keeps the per-slot state in flip-flops, as listed in the following
-table (3,584 flip-flops in all).
+table (3,840 flip-flops in all).
 
 ====================  ======  ================================================================
 State                 Bits    Meaning
@@ -399,6 +399,8 @@ Allocated             1       The slot holds a launch that has not retired
 Completed             1       The completion of the slot's launch has been accepted
 Child count           8       Linked children that have not retired
 Generation            4       Advances by one (modulo 16) at every retire
+Held                  1       The slot waits for the completion of a launch that a reset of
+                              one domain abandoned, and is not offered (section 4.8.1)
 ====================  ======  ================================================================
 
 The child counts are held in flip-flops instead of in the macro behind a
@@ -420,7 +422,8 @@ Bits        Field
 The tracker applies the following events.
 
 Allocation
-   The lowest-numbered free slot is offered to the materializer. When it is
+   The lowest-numbered free slot is offered to the materializer. A slot is
+   free when it is neither allocated nor held. When it is
    taken the slot becomes allocated with a child count of 0, and its parent
    link is written into the macro.
 
@@ -430,10 +433,12 @@ Registration
    by one. Otherwise the registration is dropped.
 
 Completion
-   A completion event is dropped as stale when its slot is free, its generation
-   differs from the slot's, or the slot has already completed. Otherwise the
-   slot is marked completed, and a nonzero status counts a kernel error. A slot
-   with a child count of 0 then retires, and any other slot waits as a parent.
+   A completion event is dropped as stale when its slot is not allocated, its
+   generation differs from the slot's, or the slot has already completed.
+   Otherwise the slot is marked completed, and a nonzero status counts a kernel
+   error. A slot with a child count of 0 then retires, and any other slot waits
+   as a parent. A stale event whose slot is held and whose generation is one
+   below the slot's also releases the slot (section 4.8.1).
 
 Retire
    The slot's parent link is read from the macro. The slot becomes free, its
@@ -450,16 +455,48 @@ then the completion, then the decrement. Every event is applied exactly once.
 Retires pass through the single macro port one at a time, so a cascade up a
 chain of parents costs one macro read per level.
 
+4.8.1 Held slots
+----------------
+
 A generation is cleared only when both resets are asserted together. When
-either reset alone clears the launch state, the generation of every allocated
-slot advances by one, once, and then every slot is free. Without this step a
-kernel that was running at the reset would complete with the generation of a
-new launch in the same slot and retire it (Design Review, case S2). The 4-bit
-generation repeats after 16 retires of a slot, so a completion that arrives
-after its slot has been reused 15 times is taken as current. Because the pick
-takes the lowest free slot, short launches can reuse slot 0 that often in
-about 60 ``clk_fab`` cycles. The interface rule that bounds this case is given
-in the Interface Specification, section 7.
+either reset alone clears the launch state, every allocated slot's generation
+advances by one, once (Design Review, case S2), and the slot then leaves the
+allocated state as follows.
+
+* A slot whose launch had completed (a parent waiting for children) becomes
+  free. Its kernel has ended and sends no further completion (Interface
+  Specification, section 7, rule 3), and every packet that it wrote was
+  accepted before that completion (rule 2).
+* A slot whose launch had not completed becomes held. Its kernel may still be
+  running, or its dispatch may have been dropped by the clear. A held slot is
+  neither allocated nor free: it is never offered, registrations and
+  decrements that name it are dropped, and its generation does not move.
+
+A held slot returns to the free slots in one of two ways.
+
+* The completion event of the abandoned launch arrives. It carries the slot's
+  generation before the reset, which is one below the slot's present
+  generation. The event is dropped as stale (counted in STALE and logged as
+  kind 4, as before), and the slot becomes free with its present generation.
+* Software writes 1 to the slots_held bit of STATUS (Interface
+  Specification, section 8.4). Every held slot becomes free at once.
+
+Both resets together clear every held bit with the generations. A further
+reset of one domain leaves a held slot held with its generation unchanged,
+since it is not allocated. The slots_held bit of STATUS reads 1 while any slot
+is held.
+
+A held slot is never given to a new launch, so its generation cannot wrap
+while the abandoned launch may still complete, however often the other slots
+are reused. The 4-bit generation would otherwise repeat after 16 retires of a
+slot, and because the pick takes the lowest free slot, short launches can reuse
+one slot that often in about 60 ``clk_fab`` cycles (Design Review, case C2).
+Slots whose dispatch was dropped by the clear, and slots whose completion event
+was accepted on ``clk_se`` but dropped by the clear, never see that event.
+They return only by the software release, which software writes once the
+dispatcher reports that every kernel dispatched before the reset has ended
+(Interface Specification, section 7, rule 6). Until then they count against
+the 256 slots.
 
 4.9 Clock-domain crossings
 ==========================
@@ -758,6 +795,7 @@ STATUS se-reset bit                Cleared                Set                   
 AR register and tag table          Reset                  Kept, tags orphaned    Reset
 Launch state (``fab_clear``)       Cleared                Cleared                Cleared
 Slot generations                   Advanced if allocated  Advanced if allocated  Cleared to 0
+Slot held bits                     Set if not completed   Set if not completed   Cleared
 Fabric FIFO pointers               Cleared after ack      Cleared                Cleared
 Formatter hold register            Kept, finished         Cleared                Cleared
 ``clk_se`` FIFO pointers           Cleared                Cleared                Cleared
@@ -766,7 +804,8 @@ Macro contents                     Kept, unreachable      Kept, unreachable     
 
 Every launch in flight is abandoned by either reset. The completions of slots
 that existed before the reset are stale and are dropped, because their
-generations have advanced. The port-level view of each reset is given in the
+generations have advanced, and the slot of a launch that had not completed is
+held until that completion arrives or software releases it (section 4.8.1). The port-level view of each reset is given in the
 Interface Specification, section 9.
 
 ================
