@@ -270,13 +270,14 @@ more parents. The outcome of an event is given in the following table.
 | As above with a status other than  | As above                       | COMPLETIONS and  | None  |
 | 0                                  |                                | KERNEL_ERRORS    |       |
 +------------------------------------+--------------------------------+------------------+-------+
+| Slot held after a reset of one     | Dropped, and the slot is       | STALE            | 4     |
+| domain, generation one below the   | released (Specification,       |                  |       |
+| slot's, modulo 16. This row takes  | section 4.8.1). The status is  |                  |       |
+| precedence over the next           | ignored                        |                  |       |
++------------------------------------+--------------------------------+------------------+-------+
 | Slot not allocated, generation     | Dropped                        | STALE            | 4     |
 | different, or slot already         |                                |                  |       |
 | completed                          |                                |                  |       |
-+------------------------------------+--------------------------------+------------------+-------+
-| Slot held after a reset of one     | Dropped, and the slot is       | STALE            | 4     |
-| domain, generation one below the   | released (Specification,       |                  |       |
-| slot's                             | section 4.8.1)                 |                  |       |
 +------------------------------------+--------------------------------+------------------+-------+
 
 ==================
@@ -308,12 +309,24 @@ dispatcher must keep.
    is held, and is not given to a new launch until the completion of the
    abandoned launch arrives (Specification, section 4.8.1). Launches whose
    dispatch or completion event the clear dropped never send that event, so
-   their slots stay held until software writes 1 to STATUS slots_held.
-   Software writes it only once the dispatcher reports that every kernel
-   dispatched before the reset has ended or been reset, since a completion
-   that arrives after the release can match a new launch once the slot has
-   been reused 15 times. Without the write, held slots return only as their
-   completions arrive, or when both resets clear them.
+   their slots stay held until software releases them, and software counts
+   them against rule 1 until then. A release follows these steps.
+
+   a. Once STATUS clear_active reads 0, software reads the clear count from
+      RELEASE.
+   b. It takes from the dispatcher the set of kernels that the dispatcher has
+      started, together with the dispatch presented on the dispatch port at
+      that time, if any. A dispatch that the formatter finishes after
+      ``rst_fab_n`` (section 9) is in that set either way.
+   c. Once the completion event of every kernel in the set has been taken at
+      the completion port or will never be presented, and every packet that
+      those kernels wrote has been accepted or will never be presented,
+      software writes the count read in step a to RELEASE.
+
+   A later clear changes the count, and the block then ignores the write.
+   Software reads STATUS slots_held afterwards to see whether the write acted.
+   A completion that arrived after an early release could match a new launch
+   once its slot has been reused 15 times.
 7. When both resets are low at any common instant, the dispatcher and every
    running kernel are reset as well, because an overlap may clear the
    generations (Specification, section 7.5). A completion from before the
@@ -388,6 +401,9 @@ cleared by any write to it, whatever the write data.
 | 0x34   | ERROR_ADDR    | RC       | 0             | Bits 31:0 of the address of the most recent  |
 |        |               |          |               | failed launch of kind 2 or 3                 |
 +--------+---------------+----------+---------------+----------------------------------------------+
+| 0x38   | RELEASE       | RW       | See 8.8       | Clear count, release of held slots           |
+|        |               |          |               | (section 8.8)                                |
++--------+---------------+----------+---------------+----------------------------------------------+
 
 8.3 CONTROL
 ===========
@@ -413,7 +429,7 @@ Bits     Field             Access  Reset         Meaning
 0        se_reset_seen     RW1C    0             Set when a dispatch-side reset clears the launch state, cleared by writing 1
 1        clear_active      RO      live          1 while the fabric launch state is being cleared by either reset
 2        launch_idle       RO      live          1 when the ring is empty and no read is outstanding, orphan reads included
-3        slots_held        RW1C    0             1 while any slot is held after a reset of one domain (rule 6). Writing 1 releases every held slot
+3        slots_held        RO      live          1 while any slot is held after a reset of one domain (rule 6)
 =======  ================  ======  ============  ==================================================================
 
 The bits marked live, bit 3, and LIVE_SLOTS, return the state sampled at the
@@ -487,13 +503,31 @@ drives it in reset.
 ``rst_se_n`` has no effect on the AHB port or on the register contents. It
 sets the se_reset_seen bit of STATUS.
 
+8.8 RELEASE
+===========
+
+RELEASE holds the clear count of the tracker and takes the release of held
+slots (Specification, section 4.8.1). Its fields are given in the following
+table.
+
+=======  ===========  ======  ==========  ==================================================================
+Bits     Field        Access  Reset       Meaning
+=======  ===========  ======  ==========  ==================================================================
+7:0      clear_count  RW      live        Reads the clear count. A write of the present count, outside a clear, releases every held slot, and any other write is ignored
+=======  ===========  ======  ==========  ==================================================================
+
+The count is kept through ``rst_fab_n`` alone, since it lives in the tracker
+and not in the registers, and it is read like the live bits of STATUS. It
+advances by one at every clear of the launch state, so a value read before a
+later clear no longer matches.
+
 ==========================
 9. Resets at the ports
 ==========================
 
 The behaviour of every port under each reset alone is given in the following
 table. When both resets are asserted together both columns apply, and the
-slot generations are also cleared. The minimum reset lengths and the recovery
+slot generations and held bits are also cleared. The minimum reset lengths and the recovery
 times are given in the Specification, section 7.5.
 
 +--------------------+--------------------------------------+--------------------------------------+
@@ -530,8 +564,9 @@ times are given in the Specification, section 7.5.
 |                    | until the clear ends                 |                                      |
 +--------------------+--------------------------------------+--------------------------------------+
 | ``cmpl_ready``     | Falls during the clear. Events       | Falls with the pin and stays 0 until |
-|                    | accepted before it and not yet       | the clear ends                       |
-|                    | applied are dropped                  |                                      |
+|                    | accepted before it and not yet       | the clear ends. Events accepted      |
+|                    | applied are dropped                  | before it and not yet applied are    |
+|                    |                                      | dropped                              |
 +--------------------+--------------------------------------+--------------------------------------+
 | AHB port           | Data phases wait while the internal  | No effect. STATUS se_reset_seen is   |
 |                    | reset is asserted (section 8.7).     | set                                  |
@@ -609,8 +644,11 @@ loses waits for a later cycle and is never dropped.
 +----------------------+--------------------------------+------------------------------------------+
 | STATUS se_reset_seen | Write of 1, setting event      | The bit is set                           |
 +----------------------+--------------------------------+------------------------------------------+
-| STATUS slots_held    | Write of 1, a clear that holds | The slots of the clear are held, and     |
-|                      | slots in the same cycle        | only slots held before it are released   |
+| RELEASE              | Write of the clear count, a    | The write is ignored during the clear,   |
+|                      | clear                          | and the count has changed after it       |
++----------------------+--------------------------------+------------------------------------------+
+| Held slot            | Releasing completion, release  | The slot is released once                |
+|                      | write in the same cycle        |                                          |
 +----------------------+--------------------------------+------------------------------------------+
 | ERROR_LOG,           | Clearing write, new error      | The error is logged after the clear      |
 | ERROR_ADDR           |                                |                                          |

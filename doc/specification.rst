@@ -438,7 +438,7 @@ Completion
    Otherwise the slot is marked completed, and a nonzero status counts a kernel
    error. A slot with a child count of 0 then retires, and any other slot waits
    as a parent. A stale event whose slot is held and whose generation is one
-   below the slot's also releases the slot (section 4.8.1).
+   below the slot's (modulo 16) also releases the slot (section 4.8.1).
 
 Retire
    The slot's parent link is read from the macro. The slot becomes free, its
@@ -472,31 +472,48 @@ allocated state as follows.
   neither allocated nor free: it is never offered, registrations and
   decrements that name it are dropped, and its generation does not move.
 
+In every cycle of ``fab_clear`` the tracker takes no allocation,
+registration, completion, decrement or release, and an event taken from the
+completion FIFO in that cycle is dropped without a count. At each edge with
+``fab_clear`` asserted, every allocated slot becomes free or held as above
+with its generation advanced, and the child counts, the completed bits, the
+retire queue, the pick register and the allocation write register are
+cleared. Held bits and the generations of slots that are not allocated are
+kept, unless ``gen_clear`` is asserted, which clears both. A further reset of
+one domain therefore leaves a held slot held with its generation unchanged.
+
+The 8-bit clear count advances by one at the first edge of every ``fab_clear``
+and is kept through a reset of one domain. It is read in the RELEASE register
+(Interface Specification, section 8.8), and its value after both resets
+together is 0 or 1.
+
 A held slot returns to the free slots in one of two ways.
 
 * The completion event of the abandoned launch arrives. It carries the slot's
   generation before the reset, which is one below the slot's present
-  generation. The event is dropped as stale (counted in STALE and logged as
-  kind 4, as before), and the slot becomes free with its present generation.
-* Software writes 1 to the slots_held bit of STATUS (Interface
-  Specification, section 8.4). Every held slot becomes free at once.
+  generation, modulo 16. The event is dropped as stale and counted in STALE,
+  and the slot becomes free with its present generation.
+* Software writes the present clear count to RELEASE while ``fab_clear`` is
+  deasserted. Every held slot then becomes free. A write of any other value
+  is ignored, so a release decided before a later clear cannot free the slots
+  that the later clear holds.
 
-Both resets together clear every held bit with the generations. A further
-reset of one domain leaves a held slot held with its generation unchanged,
-since it is not allocated. The slots_held bit of STATUS reads 1 while any slot
-is held.
+A release is not a retire. It makes no macro read, no parent decrement, no
+generation change and no count in COMPLETIONS or KERNEL_ERRORS, and the status
+of a releasing event is ignored. A released slot can be offered from two
+cycles later, as after a retire. The slots_held bit of STATUS reads 1 while any
+slot is held.
 
 A held slot is never given to a new launch, so its generation cannot wrap
 while the abandoned launch may still complete, however often the other slots
 are reused. The 4-bit generation would otherwise repeat after 16 retires of a
-slot, and because the pick takes the lowest free slot, short launches can reuse
-one slot that often in about 60 ``clk_fab`` cycles (Design Review, case C2).
-Slots whose dispatch was dropped by the clear, and slots whose completion event
-was accepted on ``clk_se`` but dropped by the clear, never see that event.
-They return only by the software release, which software writes once the
-dispatcher reports that every kernel dispatched before the reset has ended
-(Interface Specification, section 7, rule 6). Until then they count against
-the 256 slots.
+slot, which takes 15 dispatch-to-retire round trips of that slot, well under a
+microsecond for short kernels (Design Review, case C2). Slots whose dispatch
+was dropped by the clear, and slots whose completion event was accepted on
+``clk_se`` but dropped by the clear, never see that event. They return only by
+the release write, under the rule of the Interface Specification, section 7,
+rule 6, and until then they count against the 256 slots. Held slots are never
+more than the slots that were allocated when the clear began.
 
 4.9 Clock-domain crossings
 ==========================
@@ -703,7 +720,7 @@ The resets act on the units as follows.
   table and the R input stage.
 * ``fab_clear`` resets the ingress, the ring pointers, the resolver contexts
   and read-2 queue, the staging pool, the materializer, the dispatch queue and
-  the tracker, with the generation rule of section 4.8.
+  the tracker, with the generation and held-slot rules of section 4.8.1.
 * ``fab_xclear`` resets the dispatch FIFO write pointer and the completion FIFO
   read pointer. It is not driven by ``fab_rst`` directly, so that the FIFO is
   never cleared while the ``clk_se`` side may still read it (Design Review,
@@ -768,7 +785,8 @@ until it is accepted, and every busy tag becomes an orphan (section 4.3).
 Each reset pin must be held low for at least 8 ``clk_fab`` cycles (10 ns) with
 both clocks running. When both pins are low for at least 10 ns together, every
 generation is cleared to 0. When they overlap for a shorter time, the
-generations are either cleared or advanced (the outcome is free), so any
+generations are either cleared or advanced and the held bits either cleared
+or set as for one reset (the outcome is free), so any
 overlap of the two resets must be treated as both together: the dispatcher
 and every running kernel are then reset as well (Interface Specification,
 section 7, rule 7). At power-up both pins must be low together for at least
@@ -795,7 +813,10 @@ STATUS se-reset bit                Cleared                Set                   
 AR register and tag table          Reset                  Kept, tags orphaned    Reset
 Launch state (``fab_clear``)       Cleared                Cleared                Cleared
 Slot generations                   Advanced if allocated  Advanced if allocated  Cleared to 0
-Slot held bits                     Set if not completed   Set if not completed   Cleared
+Slot held bits                     Set if allocated and   Set if allocated and   Cleared
+                                   not completed, else    not completed, else
+                                   kept                   kept
+Clear count                        Advanced               Advanced               0 or 1
 Fabric FIFO pointers               Cleared after ack      Cleared                Cleared
 Formatter hold register            Kept, finished         Cleared                Cleared
 ``clk_se`` FIFO pointers           Cleared                Cleared                Cleared
@@ -1110,7 +1131,8 @@ follows.
 +----------------------+--------------------------------------------------------------------------+
 | Topic                | Decision                                                                 |
 +======================+==========================================================================+
-| Software limit       | Slots held by launches plus launches written but not yet given a slot    |
+| Software limit       | Slots held by launches, held slots, and launches written but not yet     |
+|                      | given a slot                                                             |
 |                      | must not exceed the number of slots. With one more the model deadlocks,  |
 |                      | so the rule of keeping them below 256 is sufficient                      |
 +----------------------+--------------------------------------------------------------------------+
@@ -1143,8 +1165,7 @@ follows.
 =========================
 
 The models use 3 slots and 2-bit generations instead of 256 slots and 4-bit
-generations, and one reset per run. Generation aliasing after a single-domain
-reset (section 4.8) needs 5 kernels at this size and is not shown, so it is
-covered by the software rule of the Interface Specification, section 7, and
-not by the models. The models also assume that both resets together reset the
+generations, and one reset per run. Held slots and the release write
+(section 4.8.1) are not in these models, and generation aliasing after a
+single-domain reset is covered by the testbench run gen_wrap only. The models also assume that both resets together reset the
 dispatcher and every running kernel.
