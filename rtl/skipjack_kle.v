@@ -129,6 +129,10 @@ module skipjack_kle #(
     wire [3:0]   evt_reg_drop_generation;
     wire         launch_idle;
     wire [8:0]   live_slots;
+    wire         release_write;
+    wire [7:0]   release_count;
+    wire [7:0]   clear_count;
+    wire         slots_held;
 
     skj_registers #(
         .READ_TAGS (READ_TAGS)
@@ -166,6 +170,10 @@ module skipjack_kle #(
         .launch_idle             (launch_idle),
         .clear_active            (fab_clear),
         .live_slots              (live_slots),
+        .clear_count             (clear_count),
+        .slots_held              (slots_held),
+        .release_write           (release_write),
+        .release_count           (release_count),
         .cfg_enable              (cfg_enable),
         .cfg_arcache             (cfg_arcache),
         .cfg_arprot              (cfg_arprot)
@@ -501,7 +509,11 @@ module skipjack_kle #(
         .evt_reg_drop            (evt_reg_drop),
         .evt_reg_drop_slot       (evt_reg_drop_slot),
         .evt_reg_drop_generation (evt_reg_drop_generation),
-        .live_slots              (live_slots)
+        .live_slots              (live_slots),
+        .release_write           (release_write),
+        .release_count           (release_count),
+        .clear_count             (clear_count),
+        .slots_held              (slots_held)
     );
 
     // ==========================================================================

@@ -40,6 +40,10 @@ module skj_registers #(
     input  wire         launch_idle,
     input  wire         clear_active,
     input  wire [8:0]   live_slots,
+    input  wire [7:0]   clear_count,
+    input  wire         slots_held,
+    output wire         release_write,
+    output wire [7:0]   release_count,
 
     output wire         cfg_enable,
     output wire [3:0]   cfg_arcache,
@@ -60,6 +64,7 @@ module skj_registers #(
     localparam WORD_LIVE_SLOTS    = 11;
     localparam WORD_READ_TAGS     = 12;
     localparam WORD_ERROR_ADDR    = 13;
+    localparam WORD_RELEASE       = 14;
 
     localparam [31:0] BLOCK_ID = 32'h534B_0001;
 
@@ -88,11 +93,11 @@ module skj_registers #(
     wire data_phase = data_select && data_transfer;
 
     wire        write_strobe = data_phase && data_write && !fab_rst;
-    wire [13:0] write_select;
+    wire [14:0] write_select;
 
     genvar word;
     generate
-        for (word = 0; word < 14; word = word + 1) begin : decode
+        for (word = 0; word < 15; word = word + 1) begin : decode
             assign write_select[word] = write_strobe && (data_word == word);
         end
     endgenerate
@@ -136,12 +141,19 @@ module skj_registers #(
     reg       launch_idle_q;
     reg       clear_active_q;
     reg [8:0] live_slots_q;
+    reg [7:0] clear_count_q;
+    reg       slots_held_q;
 
     always @(posedge clk_fab) begin
         launch_idle_q  <= launch_idle;
         clear_active_q <= clear_active;
         live_slots_q   <= live_slots;
+        clear_count_q  <= clear_count;
+        slots_held_q   <= slots_held;
     end
+
+    assign release_write = write_select[WORD_RELEASE];
+    assign release_count = ahb_hwdata[7:0];
 
     assign cfg_enable  = control_enable;
     assign cfg_arcache = control_arcache;
@@ -291,7 +303,7 @@ module skj_registers #(
         case (data_word[3:0])
             WORD_ID:            read_data = BLOCK_ID;
             WORD_CONTROL:       read_data = {21'd0, control_arprot, control_arcache, 3'd0, control_enable};
-            WORD_STATUS:        read_data = {29'd0, launch_idle_q, clear_active_q, status_se_reset};
+            WORD_STATUS:        read_data = {28'd0, slots_held_q, launch_idle_q, clear_active_q, status_se_reset};
             WORD_LAUNCHES:      read_data = counters[32*0 +: 32];
             WORD_FAILED:        read_data = counters[32*1 +: 32];
             WORD_BAD_PACKETS:   read_data = counters[32*2 +: 32];
@@ -303,6 +315,7 @@ module skj_registers #(
             WORD_LIVE_SLOTS:    read_data = {23'd0, live_slots_q};
             WORD_READ_TAGS:     read_data = READ_TAGS;
             WORD_ERROR_ADDR:    read_data = error_address;
+            WORD_RELEASE:       read_data = {24'd0, clear_count_q};
             default:            read_data = 32'd0;
         endcase
     end

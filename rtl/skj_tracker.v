@@ -41,7 +41,12 @@ module skj_tracker (
     output wire        evt_reg_drop,
     output wire [7:0]  evt_reg_drop_slot,
     output wire [3:0]  evt_reg_drop_generation,
-    output wire [8:0]  live_slots
+    output wire [8:0]  live_slots,
+
+    input  wire        release_write,
+    input  wire [7:0]  release_count,
+    output wire [7:0]  clear_count,
+    output wire        slots_held
 );
 
     localparam SLOTS         = 256;
@@ -106,15 +111,44 @@ module skj_tracker (
     wire [SLOTS-1:0]   cmpl_trigger;
     wire [SLOTS-1:0]   dec_trigger;
     wire [SLOTS-1:0]   free_now;
+    wire [SLOTS-1:0]   held;
 
     wire        alloc_apply = write_fresh && !fab_clear;
+
+    // ==========================================================================
+    // Clear count and release of held slots
+    // ==========================================================================
+
+    reg        clear_seen;
+    reg [7:0]  clear_number;
+    reg        release_all;
+    reg        held_any;
+
+    always @(posedge clk_fab) begin
+        clear_seen <= fab_clear;
+        if (gen_clear) begin
+            clear_number <= 8'd0;
+        end else if (fab_clear && !clear_seen) begin
+            clear_number <= clear_number + 8'd1;
+        end
+    end
+
+    // A release decided before a later clear carries an old count and is
+    // dropped, so it never frees the slots of that clear.
+    always @(posedge clk_fab) begin
+        release_all <= release_write && release_count == clear_number && !fab_clear;
+        held_any    <= |held;
+    end
+
+    assign clear_count = clear_number;
+    assign slots_held  = held_any;
 
     genvar group;
     genvar member;
     generate
         for (group = 0; group < GROUPS; group = group + 1) begin : slot_group
             wire group_clk;
-            wire group_enable = fab_clear || gen_clear
+            wire group_enable = fab_clear || gen_clear || release_all
                              || (reg_valid_q  && reg_slot_q[7:4]    == group)
                              || (cmpl_valid_q && cmpl_slot_q[7:4]   == group)
                              || (dec_valid_q  && dec_slot_q[7:4]    == group)
@@ -135,6 +169,7 @@ module skj_tracker (
                 reg       slot_completed;
                 reg [7:0] slot_count;
                 reg [3:0] slot_generation;
+                reg       slot_held;
 
                 // Registration, then completion, then decrement, combined
                 // into one next state.
@@ -144,6 +179,8 @@ module skj_tracker (
                 wire dec_here    = dec_valid_q  && dec_slot_q  == INDEX && slot_allocated && slot_generation == dec_gen_q;
                 wire alloc_here  = alloc_apply && write_slot == INDEX;
                 wire retire_here = retire && retire_slot == INDEX;
+                wire old_here    = cmpl_valid_q && cmpl_slot_q == INDEX && slot_held
+                                && cmpl_gen_q == slot_generation - 4'd1;
 
                 wire       completed_next = slot_completed || cmpl_here;
                 wire [7:0] count_next     = slot_count + {7'd0, reg_here} - {7'd0, dec_here};
@@ -182,12 +219,27 @@ module skj_tracker (
                     end
                 end
 
+                // A launch that had not completed keeps its slot held over a
+                // clear of one domain, until its own completion or a release.
+                always @(posedge group_clk) begin
+                    if (gen_clear) begin
+                        slot_held <= 1'b0;
+                    end else if (fab_clear) begin
+                        if (slot_allocated && !slot_completed) begin
+                            slot_held <= 1'b1;
+                        end
+                    end else if (old_here || release_all) begin
+                        slot_held <= 1'b0;
+                    end
+                end
+
                 assign generation[4*INDEX +: 4]  = slot_generation;
+                assign held[INDEX]               = slot_held;
                 assign reg_hit[INDEX]            = reg_here;
                 assign cmpl_hit[INDEX]           = cmpl_here;
                 assign cmpl_trigger[INDEX]       = cmpl_here && idle_next;
                 assign dec_trigger[INDEX]        = dec_here && idle_next && !cmpl_here;
-                assign free_now[INDEX]           = !slot_allocated && !alloc_here;
+                assign free_now[INDEX]           = !slot_allocated && !slot_held && !alloc_here;
             end
         end
     endgenerate
