@@ -32,13 +32,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core from 50% utilization at 1.2:1, snapped to the site and M5 track grid
-# in x and to the macro grid in y, so the north macros sit flush and on track.
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {$core_grid * round(sqrt($core_area * $aspect_ratio) / $core_grid)}]
-set core_height [expr {$macro_grid_y * round($core_width / $aspect_ratio / $macro_grid_y)}]
-set die_width   [expr {$core_width + 2 * $die_margin}]
-set die_height  [expr {$core_height + 2 * $die_margin}]
+# The die is 1.2:1 exactly. Its height steps on the macro grid, and each step
+# moves the width by 2.592 um, six steps of the site and M5 track grid. The
+# height is the step whose core, inside the margin, comes nearest 50% of the
+# area at the RTL freeze.
+set core_area   [expr {($freeze_cell_area + $macro_area) / $core_utilization}]
+set width_grid  [expr {$aspect_ratio * $macro_grid_y / $core_grid}]
+if {abs($width_grid - round($width_grid)) > 1e-9} {
+    error "a step of the die height is not a whole number of width grid steps"
+}
+set sum_sides   [expr {2 * $die_margin * ($aspect_ratio + 1)}]
+set die_ideal   [expr {($sum_sides + sqrt($sum_sides ** 2 - 4 * $aspect_ratio * \
+                    (4 * $die_margin ** 2 - $core_area))) / (2 * $aspect_ratio)}]
+set die_height  [expr {$macro_grid_y * round($die_ideal / $macro_grid_y)}]
+set die_width   [expr {$aspect_ratio * $die_height}]
+set core_width  [expr {$die_width - 2 * $die_margin}]
+set core_height [expr {$die_height - 2 * $die_margin}]
 
 puts [format "cells           %8d"          $cell_count]
 puts [format "cell area       %10.1f um2"  $cell_area]
@@ -101,7 +110,7 @@ set x_stage_lo  [expr {$x_ring_b + $macro_width(ring_b) + $back_channel}]
 set x_stage_hi  [expr {$x_stage_lo + $macro_width(stage_lo) + $pair_channel}]
 
 # North tier: tracker in the corner, slot pairs west of it
-set x_tracker   [expr {$core_ux - $macro_width(tracker)}]
+set x_tracker   [expr {$core_ux - $tracker_east_gap - $macro_width(tracker)}]
 set y_tracker   [expr {$core_uy - $macro_height(tracker)}]
 set y_slot      [expr {$core_uy - $macro_height(slot_0)}]
 set x_slot_3    [expr {$x_tracker - $tracker_gap - $macro_width(slot_3)}]

@@ -113,7 +113,7 @@ power-sources: pdn
 # Checks and picture
 # ------------------------------------------------------------------------------
 
-.PHONY: ci-place check-floorplan check-floorplan-selftest stack-selftest picture
+.PHONY: ci-place check-floorplan check-floorplan-selftest check-outline-selftest stack-selftest picture
 
 ci-place: place
 	CHECK_STAGE=6_1_global_place THREADS=$(FLOW_THREADS) $(PNR) -exit flow/ci_checks.tcl > $(FLOW_DIR)/ci_checks.log 2>&1 \
@@ -131,6 +131,18 @@ check-floorplan-selftest:
 	    echo "check_floorplan passed a swapped pin order"; exit 1; \
 	else \
 	    grep -m3 '^MISS' $(FLOW_DIR)/check_floorplan_selftest.log; echo "check_floorplan fails on the bad case, as it must"; \
+	fi
+
+# The checker must fail on the outline of the first layout, whose width is
+# 1.728 um short of 1.2 times its height.
+check-outline-selftest:
+	@if OUTLINE_DEF=tests/cases/outline_first_layout.def THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/check_outline_selftest.log 2>&1; then \
+	    echo "check_floorplan passed the first layout's outline"; exit 1; \
+	elif grep -q '^MISS aspect' $(FLOW_DIR)/check_outline_selftest.log; then \
+	    grep -m1 '^MISS aspect' $(FLOW_DIR)/check_outline_selftest.log; echo "check_floorplan fails on the bad outline, as it must"; \
+	else \
+	    tail -3 $(FLOW_DIR)/check_outline_selftest.log; echo "check_floorplan failed on the bad outline for another reason"; exit 1; \
 	fi
 
 # The stack check must fail on a derived RC file that keeps V7.

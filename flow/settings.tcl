@@ -80,6 +80,9 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ------------------------------------------------------------------------------
 
 set core_utilization  0.50
+# Synthesized cell area at the RTL freeze (commit 6f0035e). The outline is
+# derived from it and stays fixed through later RTL changes.
+set freeze_cell_area  9809.8
 set aspect_ratio      1.2
 set die_margin        2.16
 set core_grid         0.432
@@ -92,6 +95,10 @@ set pair_channel      24.0
 set slot_channel      12.0
 set back_channel      14.0
 set tracker_gap       24.0
+# The tracker's macro draws the densest current of the block. Held 14 um off
+# the east core edge, it sits between the VSS feed line at a + 195 um and the
+# VDD line at a + 210 um of the present outline.
+set tracker_east_gap  14.0
 set macro_halo        1.08
 set tap_distance      25.0
 
@@ -134,7 +141,7 @@ set m5_strap_pitch    5.4
 set m6_strap_width    0.416
 set m6_strap_pitch    5.4
 set m7_strap_width    0.544
-set macro_m5_pitch    2.16
+set macro_m5_pitch    1.08
 set strap_share_limit 0.25
 set power_sources     [file join $flow_dir power_sources.toml]
 

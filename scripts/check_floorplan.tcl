@@ -49,10 +49,28 @@ set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 
 set die_width  [expr {$die_ux - $die_lx}]
 set die_height [expr {$die_uy - $die_ly}]
+
+# OUTLINE_DEF judges the outline of another DEF, for the bad case of the tests.
+if {[info exists ::env(OUTLINE_DEF)]} {
+    set handle [open $::env(OUTLINE_DEF) r]
+    set outline [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $outline -> units]
+        || ![regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $outline -> x0 y0 x1 y1]} {
+        puts "MISS no outline in $::env(OUTLINE_DEF)"
+        exit 1
+    }
+    set die_width  [expr {double($x1 - $x0) / $units}]
+    set die_height [expr {double($y1 - $y0) / $units}]
+}
 set aspect     [expr {$die_width / $die_height}]
 puts [format "die %.3f x %.3f um, aspect %.4f" $die_width $die_height $aspect]
-if {abs($aspect - $aspect_ratio) > 0.01 * $aspect_ratio} {
-    miss [format "aspect %.4f is not %.2f" $aspect $aspect_ratio]
+# The width must be within one step of the site grid of the height times the
+# aspect ratio.
+set width_error [expr {$die_width - $aspect_ratio * $die_height}]
+if {abs($width_error) >= $core_grid - 1e-6} {
+    miss [format "aspect %.4f is not %.2f: the width is %.3f um off, over one %.3f um grid step" \
+        $aspect $aspect_ratio $width_error $core_grid]
 }
 
 # The floorplan DEF holds the synthesized cells, unplaced, and the macros.
@@ -64,6 +82,7 @@ if {![regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text -> x0 y0 x1 y1]
     miss "the floorplan and the placed design have different outlines"
 }
 set floorplan_area 0.0
+set cell_area_now 0.0
 set section [string range $text [string first "\nCOMPONENTS" $text] [string first "\nEND COMPONENTS" $text]]
 foreach {match master_name} [regexp -all -inline {\n\s*- \S+ (\S+)} $section] {
     set master [$db findMaster $master_name]
@@ -74,14 +93,24 @@ foreach {match master_name} [regexp -all -inline {\n\s*- \S+ (\S+)} $section] {
     if {[$master getType] eq "CORE_WELLTAP"} {
         continue
     }
-    set floorplan_area [expr {$floorplan_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set floorplan_area [expr {$floorplan_area + $area}]
+    if {![$master isBlock]} {
+        set cell_area_now [expr {$cell_area_now + $area}]
+    }
 }
 set utilization [expr {$floorplan_area / $core_area}]
 puts [format "floorplan utilization %.2f %% (cells and macros over a core of %.1f um2)" \
     [expr {100 * $utilization}] $core_area]
-if {abs($utilization - $core_utilization) > 0.015} {
-    miss [format "floorplan utilization %.2f %% is not near %.0f %%" \
-        [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+
+# The outline is sized from the cell area of the RTL freeze, so that area, and
+# not the present netlist's, must come to 50%.
+set macro_area [expr {$floorplan_area - $cell_area_now}]
+set freeze_utilization [expr {($freeze_cell_area + $macro_area) / $core_area}]
+puts [format "utilization at the RTL freeze area %.2f %%" [expr {100 * $freeze_utilization}]]
+if {abs($freeze_utilization - $core_utilization) > 0.015} {
+    miss [format "utilization at the RTL freeze area %.2f %% is not near %.0f %%" \
+        [expr {100 * $freeze_utilization}] [expr {100 * $core_utilization}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -180,8 +209,9 @@ foreach key {slot_0 slot_1 slot_2 slot_3 tracker} {
     }
 }
 lassign [edges tracker] lx ly ux uy
-if {![near $ux $core_ux] || [pin_side tracker] ne "west"} {
-    miss "the tracker is not in the north-east corner with its pins to the west"
+if {![near $ux [expr {$core_ux - $tracker_east_gap}]] || [pin_side tracker] ne "west"} {
+    miss [format "the tracker is not %.1f um from the north-east corner with its pins to the west" \
+        $tracker_east_gap]
 }
 
 # No cell in a macro halo
