@@ -17,22 +17,20 @@ set_wire_rc -clock -layers $clock_wire_layers
 set_routing_layers -clock $clock_routing_layers
 
 # ------------------------------------------------------------------------------
-# Macro clock buffers
+# Macro clock pins off the tree
 # ------------------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, which clocks them far
-# from the registers around them. A buffer beside each macro clock pin makes
-# the macro a branch of the register tree, balanced with the registers.
+# The tree builder clocks a macro like a register, and the macros' input pins
+# need about 50 ps of hold. The clock pins are taken off before the tree and
+# hung on it afterwards at an earlier point (see below).
+set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set term [$inst findITerm clk]
-    lassign [$term getAvgXY] found x y
-    set name [$inst getName]
-    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name/clk] \
-        -location [list [um $x] [um $y]] -buffer_name macro_clock -net_name macro_clock
-    puts [format "%-45s clock buffer at %7.2f %7.2f" $name [um $x] [um $y]]
+    lappend macro_clock_pins $inst [$term getNet]
+    $term disconnect
 }
 
 # ------------------------------------------------------------------------------
@@ -75,7 +73,145 @@ clock_tree_synthesis \
     -buf_list                $clock_buffers \
     -root_buf                $clock_root_buffer \
     -sink_clustering_size    $clock_leaf_fanout \
+    -distance_between_buffers $clock_buffer_distance \
     {*}[tree_limit_options $clock_max_skew $clock_max_slew]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins on the tree
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each macro is clocked macro_clock_lead ahead of the registers around it: its
+# pin goes through one buffer to the tree net whose estimated arrival there
+# comes nearest that target at the fast corner. The lead covers the macro's
+# input hold, and the macro's read path, which limits setup, gains it.
+proc fast_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_min_rise]
+}
+
+proc tree_drivers {clock_net} {
+    set drivers {}
+    set frontier [list $clock_net]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+                || [string match macro_clock* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            lappend drivers $output
+            lappend frontier [$output getNet]
+        }
+    }
+    return $drivers
+}
+
+set macro_master [[ord::get_db] findMaster $macro_clock_buffer]
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend registers $inst
+    }
+}
+foreach {inst old_net} $macro_clock_pins {
+    set name [$inst getName]
+    set clock_net $old_net
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set pin_x [um $pin_x]
+    set pin_y [um $pin_y]
+
+    # The nearest registers, gated ones included, set the target: those
+    # within 30 um, or within 60 or 90 um where there are none.
+    set count 0
+    foreach radius {30.0 60.0 90.0} {
+        set sum 0.0
+        foreach register $registers {
+            set box [$register getBBox]
+            if {abs([um [$box xCenter]] - $pin_x) + abs([um [$box yCenter]] - $pin_y) < $radius} {
+                set sum [expr {$sum + [fast_arrival "[$register getName]/CLK"]}]
+                incr count
+            }
+        }
+        if {$count} {
+            break
+        }
+    }
+    if {$count == 0} {
+        error "no register clocked within 90 um of $name"
+    }
+    set target [expr {$sum / $count - $macro_clock_lead}]
+
+    # Tree nets that arrive early enough for the buffer and its wire are
+    # tried in turn, nearest first, each timed with the buffer in place.
+    set ranked {}
+    foreach driver [tree_drivers $clock_net] {
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs([um $x] - $pin_x) + abs([um $y] - $pin_y)}]
+        set arrival [fast_arrival "[[$driver getInst] getName]/Y"]
+        set lead [expr {$target - $arrival - $macro_buffer_delay - $clock_wire_delay * $distance}]
+        if {$distance > $macro_clock_reach || $lead < 0 || $lead > $macro_clock_window} {
+            continue
+        }
+        lappend ranked [list $distance $driver]
+    }
+    if {![llength $ranked]} {
+        error "no clock tree net within $macro_clock_reach um of $name"
+    }
+
+    set buffer [odb::dbInst_create $block $macro_master "macro_clock_$name"]
+    set net [odb::dbNet_create $block "macro_clock_net_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setLocation [dbu [expr {$pin_x - 1.0}]] [dbu $pin_y]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+
+    # The buffer stands a quarter of the way from the tree cell to the pin,
+    # so that it, and not the tree net, drives the long wire.
+    set best ""
+    set best_error 1e9
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {
+        set driver [lindex $entry 1]
+        lassign [$driver getAvgXY] found x y
+        $buffer setLocation [dbu [expr {[um $x] + 0.25 * ($pin_x - [um $x])}]] \
+                            [dbu [expr {[um $y] + 0.25 * ($pin_y - [um $y])}]]
+        $input connect [$driver getNet]
+        estimate_parasitics -placement
+        set arrival [fast_arrival "$name/clk"]
+        if {abs($arrival - $target) < $best_error} {
+            set best_error [expr {abs($arrival - $target)}]
+            set best $driver
+            set best_arrival $arrival
+        }
+        $input disconnect
+    }
+    lassign [$best getAvgXY] found x y
+    $buffer setLocation [dbu [expr {[um $x] + 0.25 * ($pin_x - [um $x])}]] \
+                        [dbu [expr {[um $y] + 0.25 * ($pin_y - [um $y])}]]
+    $input connect [$best getNet]
+    puts [format "%-40s target %6.1f ps, from %s, timed %6.1f ps" $name $target \
+        [[$best getInst] getName] $best_arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach {inst old_net} $macro_clock_pins {
+    puts [format "%-40s clock arrival %6.1f ps at the fast corner" [$inst getName] \
+        [fast_arrival "[$inst getName]/clk"]]
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains in leaf order
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree
@@ -83,7 +219,6 @@ clock_tree_synthesis \
 
 # The port delays follow the mean clock arrival at the registers once the tree
 # is built, so the constraints are read again.
-set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -100,7 +235,7 @@ estimate_parasitics -placement
 # Hold repair may use the delay cells. They cut the hold cells on the scan
 # links and input ports by a tenth against BUFx2 alone.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -70,7 +70,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 set_dont_use $hold_cells
 detailed_placement
 check_placement

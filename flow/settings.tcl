@@ -174,14 +174,27 @@ set setup_margin      0.0
 
 set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer     BUFx12f_ASAP7_75t_SL
-set macro_clock_buffer    BUFx4_ASAP7_75t_SL
+set macro_clock_buffer    BUFx8_ASAP7_75t_SL
 set clock_wire_layers     {M4 M5}
 set clock_routing_layers  M4-M5
 set clock_max_skew        25
 set clock_max_slew        45
 set clock_leaf_fanout     24
+# Upper tree nets ran up to 120 um, with 88 ps of slew at a tree buffer and
+# 58 ps at the tracker's clock gates at TT.
+set clock_buffer_distance 50
 set setup_margin_cts      10
-set hold_margin           3
+set hold_margin           8
+
+# Macros are clocked ahead of their neighbours. Tree nets within reach whose
+# arrival leaves room for the buffer and the clock wire (estimates at the fast
+# corner, per um for the wire) are timed, nearest first.
+set macro_clock_lead      40.0
+set macro_buffer_delay    12.0
+set clock_wire_delay      0.30
+set macro_clock_reach     80.0
+set macro_clock_window    40.0
+set macro_clock_tries     16
 
 # Delay cells, barred elsewhere with the other weak cells, serve hold repair.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
