@@ -576,7 +576,7 @@ times are given in the Specification, section 7.5.
 A launch that was in flight at either reset is abandoned and never
 dispatched, and completion events of launches dispatched before the reset are
 dropped as stale. The slot of each launch that had not completed stays held
-until its stale completion arrives or software writes 1 to STATUS slots_held
+until its stale completion arrives or software releases it through RELEASE
 (rule 6). After both resets together no slot is held.
 
 ============================

@@ -865,25 +865,32 @@ shift is checked by a simulation through every chain of the stitched netlist.
 9.1 Outline
 ===========
 
-The outline is a rectangle of 1.2 to 1 sized for a starting utilization of 50%,
-counting the macros. Its numbers are fixed after the first synthesis, from the
-synthesized cell area. The derivation below uses the estimate of 8,800 µm² of
-cells (15,000 scan flip-flops) from the Architecture Plan, section 7, so its
-results are estimates.
+The die is a rectangle of exactly 1.2 to 1, sized for a utilization of 50% of
+the core, counting the macros, at the synthesized cell area of the RTL freeze
+(commit ``6f0035e``). It stays fixed through later RTL changes. Its height is
+a whole number of 2.16 µm macro-grid steps, and each step moves the width by
+2.592 µm, which is six steps of the 0.432 µm site and M5 track grid, so both
+sides lie on their grids. A margin of 2.16 µm separates core and die. The
+derivation is given in the following table.
 
 ============================  ==========================================================
 Quantity                      Value
 ============================  ==========================================================
-Cell area (estimate)          8,800 µm²
-Macro area                    12,193 µm² (4 x 1,556.1 + 4 x 1,404.5 + 351.1)
-Core area at 50%              (8,800 + 12,193) / 0.5 = 41,987 µm²
-Core width W                  sqrt(1.2 x 41,987) = 224.5 µm (4,157 sites of 0.054 µm)
-Core height                   W / 1.2 = 187.1 µm (693 rows of 0.27 µm)
-Cell share outside macros     8,800 / (41,987 - 12,193) = 30%
+Cell area at the RTL freeze   9,809.8 µm² (60,834 cells)
+Macro area (core count)       11,917 µm²
+Core area at 50%              (9,809.8 + 11,917) / 0.5 = 43,454 µm²
+Die height H                  Nearest 2.16 µm step to the solution of
+                              (1.2 H - 4.32) (H - 4.32) = 43,454, 194.25 µm: 194.40 µm
+Die width                     1.2 x 194.40 = 233.28 µm (540 grid steps of 0.432 µm)
+Die area                      45,349.6 µm²
+Core                          228.96 x 190.08 µm (43,520.7 µm², 704 rows of 0.27 µm)
+Utilization at the freeze     49.9%
 ============================  ==========================================================
 
-The floorplan script computes the same quantities from the synthesized area,
-and the floorplan check reports the utilization.
+The floorplan script derives the die in the same way, and the floorplan check
+requires the width to be within one 0.432 µm step of 1.2 times the height. The
+late RTL change of section 4.8.1 raised the cell area to 10,326 µm², which
+gives 51.1% in the same core.
 
 9.2 Macro placement
 ===================
@@ -900,8 +907,8 @@ channel and the address and data logic of a pair sits in that channel.
   AR and R pins.
 * The north tier holds the slot pairs (``u_slot_0`` with ``u_slot_1``,
   ``u_slot_2`` with ``u_slot_3``) on the north edge, and ``u_tracker_mem`` in
-  the north-east corner with the free pick beside it. The materializer sits
-  between the tiers.
+  the north-east corner with the free pick beside it, 14 µm from the east core
+  edge. The materializer sits between the tiers.
 
 The channel widths are given in the following table. A ring or staging
 channel holds about 1,040 macro pins, with their registers and the hold buffers
@@ -916,7 +923,11 @@ Slots                  12 µm       45.4 µm          534              1.89 µm�
 =====================  ==========  ===============  ===============  ====================
 
 Macros sit flush with the core edge or at least 14 µm from it, so that every
-row beside a macro has tap cells. The backs of neighbouring pairs are 14 µm
+row beside a macro has tap cells. The tracker macro and the slot state around
+it draw the densest current of the block. Flush with the east edge, the
+macro lay 16 µm from the nearest VSS feed line, and the static drop on VSS
+reached 4.4%. At 14 µm from the edge it lies between the VSS line at
+x = 206.64 µm and the VDD line at x = 221.64 µm (section 9.4). The backs of neighbouring pairs are 14 µm
 apart for the same reason. Paths between the north tier and the south
 band are registered at both ends. Channels that hold a pair's logic carry no
 placement blockage, and channels that carry only wires get soft blockages
@@ -950,8 +961,11 @@ x = a + 15 + 30i µm, and the feed points lie at y = 30j + 15 µm on them. Since
 W = 30k + 2a, mirroring a copy about its vertical axis moves x = a + 30i to
 a + 30(k - i), which is again a VDD position, and the VSS positions map to VSS
 in the same way. Every copy, mirrored or not, therefore meets the chip's feed
-points when its origin sits on the chip's 30 µm grid. For the estimated width
-of 224.5 µm the offset is about 7.2 µm.
+points when its origin sits on the chip's 30 µm grid, with the chip's VDD
+lines at a (mod 30) from that grid. For the die width of 233.28 µm the offset
+is a = 11.64 µm: VDD lines lie at x = 11.64 to 221.64 µm (eight lines) and
+VSS lines at x = 26.64 to 206.64 µm (seven lines), each with feed points at
+y = 15 to 165 µm.
 
 Straps take at most 25% of the M6 and M7 tracks. On M7 this allows a strap,
 with its spacing, to block at most 3.75 µm (58 tracks of 0.064 µm) of every
@@ -1084,19 +1098,28 @@ and freedom from deadlock.
 11.2 Results
 ============
 
-The launch protocol model passes with 3 slots, 3 kernels and 2-bit
-generations, in 27,268 states and under a second. No counterexample was found
-against the rules of sections 2, 4.8 and 7. A kernel held in the formatter
-across a fabric reset still runs with its old slot and generation, and neither
-its completion nor its child packets reach the new launch of that slot. The
-generation check at retire (the parent's generation still matches) is never
-reached with a mismatch. It is kept as a guard, and the testbench should never
-see it act.
+The launch protocol model runs with 3 slots, 3 kernels reused for 5 launches,
+2-bit generations, a 2-bit clear count and two resets per run, each of either
+domain alone or of both together. With these sizes a slot abandoned by a
+reset can be reused until its generation wraps. The software release of held
+slots (section 4.8.1) is modelled as an agent that follows rule 6 of the
+Interface Specification, section 7, and a later reset can come between any two
+of its steps. The model passes in 5,196,475 states and 106 s on 2 threads, and
+no counterexample was found against the rules of sections 2, 4.8 and 7. No
+completion event or child registration of a launch dispatched before a reset
+is applied to a launch made after it, a kernel held in the formatter across a
+fabric reset still runs with its old slot and generation, and no held slot is
+released while its abandoned launch can still send. The generation check at
+retire (the parent's generation still matches) is never reached with a
+mismatch. It is kept as a guard, and the testbench should never see it act.
 
-The model is seen to fail when the generation advance on a single-domain clear
-is removed. The same slot and generation are then handed out twice, and
-without that check a child registration of the old launch is accepted by the
-new one.
+The model is seen to fail on three changed designs. Without the generation
+advance on a single-domain clear, the same slot and generation are handed out
+twice. When the clear frees uncompleted slots instead of holding them, the
+abandoned kernel still runs, its slot is reused, and the fifth launch is
+given the slot and generation of the abandoned kernel. When the release write
+ignores the clear count, a release decided after one clear frees the slot of
+a launch that a second clear has abandoned.
 
 The tracker pipeline model follows the tracker RTL cycle by cycle and passes
 with 4 slots, 4 kernels, 2-bit generations and one clear, in 136,126 states
@@ -1165,7 +1188,8 @@ follows.
 =========================
 
 The models use 3 slots and 2-bit generations instead of 256 slots and 4-bit
-generations, and one reset per run. Held slots and the release write
-(section 4.8.1) are not in these models, and generation aliasing after a
-single-domain reset is covered by the testbench run gen_wrap only. The models also assume that both resets together reset the
+generations. Held slots and the release write are covered by the launch
+protocol model only, with atomic clears and a 2-bit clear count that does not
+wrap within a run. The tracker pipeline model clears without held slots, with
+one reset per run. The models also assume that both resets together reset the
 dispatcher and every running kernel.

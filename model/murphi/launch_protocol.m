@@ -7,22 +7,23 @@
 -- =============================================================================
 
 const
-  SLOTS   : 3;
-  KERNELS : 3;
-  GENS    : 4;
-  HOST    : KERNELS;
+  SLOTS    : 3;
+  KERNELS  : 3;
+  LAUNCHES : 5;
+  GENS     : 4;
+  COUNTS   : 4;
+  RESETS   : 2;
 
 type
   slot_t   : 0 .. SLOTS - 1;
   gen_t    : 0 .. GENS - 1;
-  kernel_t : 0 .. KERNELS - 1;
-  writer_t : 0 .. KERNELS;
+  kernel_t : scalarset(KERNELS);
   count_t  : 0 .. KERNELS;
   depth_t  : 0 .. KERNELS;
-  seq_t    : 0 .. KERNELS - 1;
-  order_t  : -1 .. KERNELS - 1;
+  clear_t  : 0 .. COUNTS - 1;
 
-  -- A kernel moves down this list and never back.
+  -- A kernel moves down this list and never back, until a finished kernel
+  -- is written again as a new launch.
   phase_t : enum {
     IDLE,         -- not written yet
     WRITTEN,      -- in the packet stream, not accepted
@@ -40,7 +41,7 @@ type
 
   kernel_r : record
     phase       : phase_t;
-    writer      : writer_t;
+    writer      : kernel_t;
     has_parent  : boolean;
     parent_slot : slot_t;
     parent_gen  : gen_t;
@@ -48,7 +49,7 @@ type
     owed        : boolean;
     slot        : slot_t;
     gen         : gen_t;
-    seq         : seq_t;
+    ahead       : depth_t;
     fails       : boolean;
     stale       : boolean;
   end;
@@ -62,6 +63,7 @@ type
     link_slot  : slot_t;
     link_gen   : gen_t;
     owner      : kernel_t;
+    held       : boolean;
   end;
 
   queue_r : record
@@ -80,6 +82,12 @@ type
     size  : depth_t;
   end;
 
+  software_t : enum {
+    SOFTWARE_IDLE,
+    SOFTWARE_COUNTED,   -- clear count read
+    SOFTWARE_WAITING    -- started kernels taken, waiting for their completions
+  };
+
 -- =============================================================================
 -- State
 -- =============================================================================
@@ -93,9 +101,12 @@ var
   hold_valid      : boolean;
   hold            : kernel_t;
   completion_fifo : event_queue_r;
-  next_seq        : depth_t;
-  last_dispatched : order_t;
-  resets_left     : 0 .. 1;
+  launches_left   : 0 .. LAUNCHES;
+  resets_left     : 0 .. RESETS;
+  clear_count     : clear_t;
+  software        : software_t;
+  software_count  : clear_t;
+  watched         : array [kernel_t] of boolean;
 
 -- =============================================================================
 -- Queues
@@ -135,7 +146,7 @@ var n : 0 .. 2 * KERNELS;
 begin
   n := 0;
   for s : slot_t do
-    if tracker[s].allocated then n := n + 1; end;
+    if tracker[s].allocated | tracker[s].held then n := n + 1; end;
   end;
   for k : kernel_t do
     if kernels[k].phase = WRITTEN | kernels[k].phase = RING then n := n + 1; end;
@@ -162,6 +173,36 @@ begin
   return p = QUEUED | p = HELD | p = RUNNING | p = COMPLETING;
 end;
 
+function pending(p : phase_t) : boolean;
+begin
+  return p = RING | p = QUEUED | p = HELD;
+end;
+
+function finished(p : phase_t) : boolean;
+begin
+  return p = IDLE | p = RETIRED | p = DROPPED | p = FAILED | p = ABANDONED;
+end;
+
+-- Started or presented, so its completion and packets can still arrive
+function may_send(k : kernel_t) : boolean;
+begin
+  return kernels[k].phase = HELD | kernels[k].phase = RUNNING;
+end;
+
+-- Packet order is kept as the number of accepted launches ahead instead of a
+-- sequence number, so that reused kernels do not multiply the states.
+procedure leave_order(k : kernel_t);
+begin
+  for c : kernel_t do
+    if c != k & pending(kernels[c].phase) then
+      if kernels[c].ahead > kernels[k].ahead then
+        kernels[c].ahead := kernels[c].ahead - 1;
+      end;
+    end;
+  end;
+  undefine kernels[k].ahead;
+end;
+
 procedure finish(k : kernel_t; p : phase_t);
 begin
   undefine kernels[k];
@@ -174,12 +215,27 @@ end;
 
 procedure free_slot(s : slot_t);
 var g : gen_t;
+    h : boolean;
 begin
   g := tracker[s].gen;
+  h := tracker[s].held;
   undefine tracker[s];
   tracker[s].allocated := false;
   tracker[s].completed := false;
+  tracker[s].held := h;
   tracker[s].gen := g;
+end;
+
+-- An abandoned launch that can still send must keep its slot held. Its
+-- completion already in the completion FIFO is safe, because every later
+-- launch of the slot completes behind it.
+procedure release_slot(s : slot_t);
+begin
+  assert tracker[s].held "release of a slot that is not held";
+  assert !exists k : kernel_t do
+    may_send(k) & kernels[k].stale & kernels[k].slot = s
+  end "held slot released while its abandoned launch can still send";
+  tracker[s].held := false;
 end;
 
 -- Retire a slot and follow the cascade up through waiting parents.
@@ -187,7 +243,7 @@ procedure retire(first : slot_t);
 var s    : slot_t;
     more : boolean;
     k    : kernel_t;
-    w    : writer_t;
+    w    : kernel_t;
     lv   : boolean;
     ls   : slot_t;
     lg   : gen_t;
@@ -251,6 +307,14 @@ procedure clear_launch_state(both : boolean);
 begin
   for s : slot_t do
     if both then
+      tracker[s].held := false;
+    elsif tracker[s].allocated & !tracker[s].completed then
+      tracker[s].held := true;
+    end;
+  end;
+
+  for s : slot_t do
+    if both then
       free_slot(s);
       tracker[s].gen := 0;
     elsif tracker[s].allocated then
@@ -295,6 +359,7 @@ begin
     undefine tracker[s];
     tracker[s].allocated := false;
     tracker[s].completed := false;
+    tracker[s].held := false;
     tracker[s].gen := 0;
   end;
   clear_queue(stream);
@@ -304,24 +369,32 @@ begin
   completion_fifo.size := 0;
   hold_valid := false;
   undefine hold;
-  next_seq := 0;
-  last_dispatched := -1;
-  resets_left := 1;
+  launches_left := LAUNCHES;
+  resets_left := RESETS;
+  clear_count := 0;
+  software := SOFTWARE_IDLE;
+  undefine software_count;
+  for k : kernel_t do
+    watched[k] := false;
+  end;
 end;
 
 -- =============================================================================
 -- Packet writers
 -- =============================================================================
 
--- Software keeps allocated slots plus launches not yet materialized within
--- the slot count, or a full set of waiting parents can never be freed.
+-- Software keeps allocated and held slots plus launches not yet materialized
+-- within the slot count, or a full set of waiting parents can never be freed.
+-- A finished kernel is written again as a new launch while launches remain.
 ruleset k : kernel_t do
   rule "host writes a root packet"
-    kernels[k].phase = IDLE & outstanding() < SLOTS
+    finished(kernels[k].phase) & launches_left > 0 & outstanding() < SLOTS
   ==>
   begin
+    undefine kernels[k];
+    launches_left := launches_left - 1;
+    watched[k] := false;
     kernels[k].phase := WRITTEN;
-    kernels[k].writer := HOST;
     kernels[k].has_parent := false;
     kernels[k].stale := false;
     push(stream, k);
@@ -330,9 +403,13 @@ end;
 
 ruleset j : kernel_t; k : kernel_t do
   rule "kernel writes a child packet"
-    kernels[j].phase = RUNNING & kernels[k].phase = IDLE & outstanding() < SLOTS
+    kernels[j].phase = RUNNING & finished(kernels[k].phase) & launches_left > 0
+    & outstanding() < SLOTS
   ==>
   begin
+    undefine kernels[k];
+    launches_left := launches_left - 1;
+    watched[k] := false;
     kernels[k].phase := WRITTEN;
     kernels[k].writer := j;
     kernels[k].has_parent := true;
@@ -361,9 +438,13 @@ begin
   k := stream.entry[0];
   pop(stream);
   push(ring, k);
+  kernels[k].ahead := 0;
+  for c : kernel_t do
+    if pending(kernels[c].phase) then
+      kernels[k].ahead := kernels[k].ahead + 1;
+    end;
+  end;
   kernels[k].phase := RING;
-  kernels[k].seq := next_seq;
-  next_seq := next_seq + 1;
   kernels[k].linked := false;
   kernels[k].owed := false;
   kernels[k].fails := fails;
@@ -392,7 +473,8 @@ end;
 
 rule "materializer takes the ring head"
     ring.size > 0
-    & (kernels[ring.entry[0]].fails | exists s : slot_t do !tracker[s].allocated end)
+    & (kernels[ring.entry[0]].fails
+       | exists s : slot_t do !tracker[s].allocated & !tracker[s].held end)
   ==>
   var k : kernel_t;
       s : slot_t;
@@ -405,11 +487,12 @@ rule "materializer takes the ring head"
       if kernels[k].linked then
         decrement(k, kernels[k].parent_slot, kernels[k].parent_gen);
       end;
+      leave_order(k);
       finish(k, FAILED);
     else
       found := false;
       for i : slot_t do
-        if !found & !tracker[i].allocated then
+        if !found & !tracker[i].allocated & !tracker[i].held then
           s := i;
           found := true;
         end;
@@ -452,8 +535,9 @@ rule "dispatcher takes the held launch"
   hold_valid
 ==>
 begin
-  assert kernels[hold].seq > last_dispatched "launch dispatched out of packet order";
-  last_dispatched := kernels[hold].seq;
+  assert kernels[hold].ahead = 0 "launch dispatched out of packet order";
+  cover "formatter finishes a dispatch after a fabric reset" kernels[hold].stale;
+  leave_order(hold);
   kernels[hold].phase := RUNNING;
   hold_valid := false;
   undefine hold;
@@ -468,7 +552,9 @@ end;
 ruleset k : kernel_t do
   rule "kernel completes"
     kernels[k].phase = RUNNING
-    & !exists c : kernel_t do kernels[c].phase = WRITTEN & kernels[c].writer = k end
+    & !exists c : kernel_t do
+        kernels[c].phase = WRITTEN & kernels[c].has_parent & kernels[c].writer = k
+      end
   ==>
   var n : depth_t;
   begin
@@ -506,6 +592,10 @@ begin
     end;
   else
     assert kernels[e.sender].stale "completion of a live launch dropped";
+    if tracker[e.slot].held & (e.gen + 1) % GENS = tracker[e.slot].gen then
+      cover "held slot released by the abandoned completion" true;
+      release_slot(e.slot);
+    end;
     finish(e.sender, DROPPED);
   end;
 end;
@@ -514,13 +604,17 @@ end;
 -- Resets
 -- =============================================================================
 
--- Fabric reset alone: the formatter keeps presenting the launch it holds.
+-- Fabric reset alone: the formatter keeps presenting the launch it holds and
+-- finishes it after the clear. A formatter load just before the clear stands
+-- for the one more load that the formatter can make after the pin falls.
 rule "fabric reset alone"
   resets_left > 0
 ==>
 begin
-  resets_left := 0;
+  cover "fabric reset while a slot is held" exists s : slot_t do tracker[s].held end;
+  resets_left := resets_left - 1;
   clear_launch_state(false);
+  clear_count := (clear_count + 1) % COUNTS;
 end;
 
 -- Dispatch reset alone: the held launch is dropped with disp_valid.
@@ -528,8 +622,10 @@ rule "dispatch reset alone"
   resets_left > 0
 ==>
 begin
-  resets_left := 0;
+  cover "dispatch reset while a slot is held" exists s : slot_t do tracker[s].held end;
+  resets_left := resets_left - 1;
   clear_launch_state(false);
+  clear_count := (clear_count + 1) % COUNTS;
   if hold_valid then
     finish(hold, ABANDONED);
     hold_valid := false;
@@ -538,24 +634,72 @@ begin
 end;
 
 -- Both resets together also reset the dispatcher and every running kernel.
+ruleset count_after : 0 .. 1 do
 rule "both resets together"
   resets_left > 0
 ==>
 begin
-  resets_left := 0;
+  resets_left := resets_left - 1;
   clear_launch_state(true);
+  clear_count := count_after;
   if hold_valid then
     finish(hold, ABANDONED);
     hold_valid := false;
     undefine hold;
   end;
   for k : kernel_t do
-    if kernels[k].phase != IDLE & kernels[k].phase != RETIRED & kernels[k].phase != DROPPED
-       & kernels[k].phase != FAILED & kernels[k].phase != ABANDONED then
+    if !finished(kernels[k].phase) then
       finish(k, ABANDONED);
     end;
   end;
   clear_queue(stream);
+end;
+end;
+
+-- =============================================================================
+-- Software release
+-- =============================================================================
+
+-- Each clear is atomic here, so the count is always read after it ends. A
+-- later reset may fire at any step, and the stale count is then ignored.
+rule "software reads the clear count"
+  software = SOFTWARE_IDLE & exists s : slot_t do tracker[s].held end
+==>
+begin
+  software := SOFTWARE_COUNTED;
+  software_count := clear_count;
+end;
+
+rule "software takes the started kernels from the dispatcher"
+  software = SOFTWARE_COUNTED
+==>
+begin
+  software := SOFTWARE_WAITING;
+  for k : kernel_t do
+    watched[k] := may_send(k);
+  end;
+end;
+
+rule "software writes the count to RELEASE"
+  software = SOFTWARE_WAITING
+  & forall k : kernel_t do watched[k] -> !may_send(k) end
+==>
+begin
+  if software_count = clear_count then
+    for s : slot_t do
+      if tracker[s].held then
+        cover "held slot released by software" true;
+        release_slot(s);
+      end;
+    end;
+  else
+    cover "release ignored after a later clear" exists s : slot_t do tracker[s].held end;
+  end;
+  software := SOFTWARE_IDLE;
+  undefine software_count;
+  for k : kernel_t do
+    watched[k] := false;
+  end;
 end;
 
 -- =============================================================================
@@ -564,10 +708,7 @@ end;
 
 -- The only state without a move. Anything else that stops is a deadlock.
 rule "all launches finished"
-  forall k : kernel_t do
-    kernels[k].phase = RETIRED | kernels[k].phase = DROPPED
-    | kernels[k].phase = FAILED | kernels[k].phase = ABANDONED
-  end
+  forall k : kernel_t do finished(kernels[k].phase) end
   & forall s : slot_t do !tracker[s].allocated end
 ==>
 begin
@@ -598,9 +739,20 @@ invariant "one owner per allocated slot"
        & !kernels[tracker[s].owner].stale)
   end;
 
+invariant "held slot is not allocated"
+  forall s : slot_t do
+    tracker[s].held -> !tracker[s].allocated
+  end;
+
+invariant "slot and generation of an abandoned launch not reused"
+  forall k : kernel_t do
+    (may_complete(kernels[k].phase) & kernels[k].stale) ->
+      !(tracker[kernels[k].slot].allocated & tracker[kernels[k].slot].gen = kernels[k].gen)
+  end;
+
 invariant "live launches hold distinct slot generations"
   forall a : kernel_t do forall b : kernel_t do
-    (a < b & may_complete(kernels[a].phase) & may_complete(kernels[b].phase)) ->
+    (a != b & may_complete(kernels[a].phase) & may_complete(kernels[b].phase)) ->
       !(kernels[a].slot = kernels[b].slot & kernels[a].gen = kernels[b].gen)
   end end;
 
@@ -621,7 +773,8 @@ cover "child of a cleared parent launched as a root"
 
 cover "two waiting parents in a chain"
   exists a : kernel_t do exists b : kernel_t do
-    kernels[a].phase = WAITING & kernels[b].phase = WAITING & kernels[b].writer = a
+    kernels[a].phase = WAITING & kernels[b].phase = WAITING
+    & kernels[b].has_parent & kernels[b].writer = a
   end end;
 
 cover "failed child owes its parent"
