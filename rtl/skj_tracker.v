@@ -115,6 +115,10 @@ module skj_tracker (
 
     wire        alloc_apply = write_fresh && !fab_clear;
 
+    // The generation that a held slot took at the clear, one past its
+    // abandoned launch's
+    wire [3:0]  cmpl_gen_next = cmpl_gen_q + 4'd1;
+
     // ==========================================================================
     // Clear count and release of held slots
     // ==========================================================================
@@ -180,7 +184,7 @@ module skj_tracker (
                 wire alloc_here  = alloc_apply && write_slot == INDEX;
                 wire retire_here = retire && retire_slot == INDEX;
                 wire old_here    = cmpl_valid_q && cmpl_slot_q == INDEX && slot_held
-                                && cmpl_gen_q == slot_generation - 4'd1;
+                                && cmpl_gen_next == slot_generation;
 
                 wire       completed_next = slot_completed || cmpl_here;
                 wire [7:0] count_next     = slot_count + {7'd0, reg_here} - {7'd0, dec_here};
@@ -323,24 +327,38 @@ module skj_tracker (
     reg        pick_valid;
     reg [7:0]  pick_slot;
     reg [3:0]  pick_gen;
-    reg        lowest_found;
-    reg [7:0]  lowest_slot;
-    reg [3:0]  lowest_gen;
-
-    integer scan;
-
-    always @(*) begin
-        lowest_found = 1'b0;
-        lowest_slot  = 8'd0;
-        lowest_gen   = 4'd0;
-        for (scan = SLOTS - 1; scan >= 0; scan = scan - 1) begin
-            if (free_now[scan]) begin
-                lowest_found = 1'b1;
-                lowest_slot  = scan[7:0];
-                lowest_gen   = generation[4*scan +: 4];
+    // Lowest free slot by a tree of pairwise merges, eight levels deep, in
+    // place of a 256-step priority chain.
+    genvar level;
+    genvar node;
+    generate
+        for (level = 0; level <= 8; level = level + 1) begin : pick_tree
+            localparam NODES = SLOTS >> level;
+            wire [NODES-1:0]   found;
+            wire [8*NODES-1:0] slot;
+            wire [4*NODES-1:0] gen;
+            if (level == 0) begin : leaves
+                assign found = free_now;
+                assign gen   = generation;
+                for (node = 0; node < NODES; node = node + 1) begin : number
+                    assign slot[8*node +: 8] = node;
+                end
+            end else begin : merges
+                for (node = 0; node < NODES; node = node + 1) begin : merge
+                    wire low = pick_tree[level-1].found[2*node];
+                    assign found[node]     = low || pick_tree[level-1].found[2*node+1];
+                    assign slot[8*node +: 8] = low ? pick_tree[level-1].slot[16*node +: 8]
+                                                   : pick_tree[level-1].slot[16*node+8 +: 8];
+                    assign gen[4*node +: 4]  = low ? pick_tree[level-1].gen[8*node +: 4]
+                                                   : pick_tree[level-1].gen[8*node+4 +: 4];
+                end
             end
         end
-    end
+    endgenerate
+
+    wire       lowest_found = pick_tree[8].found[0];
+    wire [7:0] lowest_slot  = pick_tree[8].slot[7:0];
+    wire [3:0] lowest_gen   = pick_tree[8].gen[3:0];
 
     // The pick is taken from this cycle's state with the slot being allocated
     // masked out, and offered from the next cycle.
