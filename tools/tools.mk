@@ -46,6 +46,30 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES) $(SYNTH_
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/$(TOP).cells.rpt
 
+# Each unit alone, without timing constraints, for the cell count per unit.
+# Flat synthesis shares and restructures logic across units, so the sum
+# differs from the flat count.
+SYNTH_UNITS := skj_ingress skj_packet_ring skj_resolver skj_line_staging skj_materializer \
+               skj_tracker skj_slot_store skj_dispatch_fifo skj_formatter skj_completion_fifo \
+               skj_registers skj_reset_control
+
+.PHONY: synth-units
+synth-units:
+	@test -n "$(RTL_FILES)" || { echo "synth-units: no RTL files in design.json"; exit 1; }
+	@for unit in $(SYNTH_UNITS); do \
+	    mkdir -p $(SYNTH_DIR)/units/$$unit; \
+	    SYNTH_TOP=$$unit READ_TAGS=$(READ_TAGS) SYNTH_SDC= SYNTH_OUT=$(SYNTH_DIR)/units/$$unit \
+	    SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" \
+	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/units/$$unit/synth.log 2>&1 \
+	        || { tail -5 $(SYNTH_DIR)/units/$$unit/synth.log; echo "synth-units: $$unit failed"; exit 1; }; \
+	done
+	@printf "%-22s %8s %10s %8s\n" unit cells area_um2 flops; \
+	for unit in $(SYNTH_UNITS); do \
+	    rpt=$(SYNTH_DIR)/units/$$unit/$$unit.cells.rpt; \
+	    test -f $$rpt || { echo "synth-units: no report for $$unit"; exit 1; }; \
+	    printf "%-22s %8s %10s %8s\n" $$unit $$(awk '$$1=="cells"{c=$$2} $$1=="area_um2"{a=$$2} $$1=="flip_flops"{f=$$2} END{print c, a, f}' $$rpt); \
+	done | tee $(SYNTH_DIR)/units/units.txt
+
 # ==============================================================================
 # Equivalence
 # ==============================================================================
