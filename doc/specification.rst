@@ -40,7 +40,7 @@ Launch slots                    256 slots of 512 bits
 Dispatch FIFO                   4 entries of 512 bits
 Completion FIFO                 8 entries of 32 bits
 SRAM macros                     9 (section 6)
-Cells                           61,114 synthesized at 36 tags (planned about 50,000)
+Cells                           64,781 synthesized at 36 tags (section 5.2)
 Scan chains                     16
 Launch interval                 max(4, 134 / ``READ_TAGS``) ``clk_fab`` cycles
 Completion rate                 one event every 2 ``clk_se`` cycles (2.0 ns)
@@ -567,15 +567,41 @@ cell count lies nearest to 50,000.
 
 The trial synthesis gave 60,287 cells at 32 tags and 61,114, 62,195, 62,964
 and 63,886 cells at 36, 40, 44 and 48 tags, so ``READ_TAGS`` is 36. Each tag
-costs about 127 flip-flops of tag table and read-2 queue, and no value of the
-range comes near the planned 50,000 cells. The block is about 22% above the
-plan's size, mostly because the tracker keeps the state of all 256 slots in
-flip-flops (about 29,500 cells, section 4.8), which the plan had put in the
-macro with a cache of eight counts. Two reductions of state that does not
-depend on the tag count are known and not made yet: read 1 can keep its tag
-for read 2, so that the read-2 queue holds only tag numbers (about 1,900
-flip-flops), and the dispatch FIFO can hold two entries in place of four
-(1,024 flip-flops).
+costs about 127 flip-flops of tag table and read-2 queue.
+
+The planned size of about 50,000 cells is corrected to the synthesized count.
+At the RTL freeze the block synthesized to 60,834 cells, and the held slots of
+section 4.8.1 brought it to 64,781 cells (10,326 µm²) with 19,760 flip-flops.
+The difference from the plan comes mostly from the tracker, which keeps the
+state of all 256 slots in flip-flops, where the plan had put it in the macro
+behind a cache of eight counts (Design Review, case S1). The cells of each
+unit, synthesized alone without timing constraints, are given in the
+following table. Flat synthesis shares logic across units, so the sum differs
+from the flat count by about 1%.
+
+========================  ========  ===========  ===========
+Unit                      Cells     Area (µm²)   Flip-flops
+========================  ========  ===========  ===========
+``skj_tracker``           30,977    3,749.3      4,029
+``skj_resolver``          15,959    3,340.3      8,335
+``skj_dispatch_fifo``     3,695     785.3        2,076
+``skj_ingress``           3,234     458.9        810
+``skj_packet_ring``       3,224     589.0        1,445
+``skj_line_staging``      1,982     289.9        663
+``skj_slot_store``        1,625     256.5        665
+``skj_materializer``      1,608     257.0        687
+``skj_formatter``         1,378     216.5        550
+``skj_registers``         1,317     192.0        314
+``skj_completion_fifo``   533       114.9        288
+``skj_reset_control``     124       18.9         42
+Sum of the units          65,656    10,268.5     19,904
+Flat synthesis            64,781    10,326.3     19,760
+========================  ========  ===========  ===========
+
+Two reductions of state are known and not made, since the function is kept
+as specified: read 1 could keep its tag for read 2, so that the read-2 queue
+would hold only tag numbers (about 1,900 flip-flops), and the dispatch FIFO
+could hold two entries in place of four (1,024 flip-flops).
 
 Flagged launches run at 5.58 cycles with 36 tags and 4.19 cycles with 48. The
 staging pool also bounds them. A flagged launch holds two indices for about
