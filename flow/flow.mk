@@ -154,10 +154,12 @@ stack-selftest:
 	    echo "derive_stack fails on the bad case, as it must"; \
 	fi
 
-# The full-size image is cut to a small palette picture for the README.
+# Cells coloured by unit, laid under the macros, straps and legend, and kept
+# to a small palette for the README
 picture:
-	QT_QPA_PLATFORM=offscreen THREADS=$(FLOW_THREADS) $(OPENROAD) -exit flow/picture.tcl
-	magick $(FLOW_DIR)/layout_full.png -resize 700x -colors 64 doc/layout.png
+	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/final.def --lef $(GDS_LEFS) \
+	    --settings flow/settings.tcl --out $(FLOW_DIR)/layout.mvg
+	magick mvg:$(FLOW_DIR)/layout.mvg +dither -colors 64 -strip PNG8:doc/layout.png
 	@ls -l doc/layout.png
 
 # ------------------------------------------------------------------------------
@@ -236,9 +238,10 @@ clock-report-selftest:
 	    grep -m3 -E '^OVER|^clock report' $(FLOW_DIR)/clock_report_selftest.log; echo "clock_report fails on the bad case, as it must"; \
 	fi
 
-# The routed layout, cut to a small palette picture for the README.
+# The routed layout with every layer, cut to a small palette picture for the
+# run records.
 .PHONY: picture-route
 picture-route:
 	QT_QPA_PLATFORM=offscreen THREADS=$(FLOW_THREADS) $(OPENROAD) -exit flow/picture_route.tcl
-	magick $(FLOW_DIR)/layout_route_full.png -resize 700x -colors 64 doc/layout.png
-	@ls -l doc/layout.png
+	magick $(FLOW_DIR)/layout_route_full.png -resize 700x -colors 64 runs/layout_routed.png
+	@ls -l runs/layout_routed.png
