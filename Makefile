@@ -18,6 +18,7 @@ include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
 include tb/checks.mk
+include flow/handoff.mk
 
 # ==============================================================================
 # Landing checks

@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------------------
+# flow/handoff.mk -- hand-off views of the routed block and their checks
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+# mode_corner of each timing model
+HANDOFF_MODELS  := func_SS func_TT func_FF shift_SS
+STACK_FILES     := asap7_tech_7layer.lef asap7.lyt asap7.lyp asap7.lydrc setRC.tcl make_tracks.tcl
+
+export HANDOFF_DIR
+
+.PHONY: handoff check-handoff check-handoff-selftest compare-models check-stack
+
+# ==============================================================================
+# Views
+# ==============================================================================
+
+# Each timing model is written in a run of its own, since one run with
+# several corners loaded mixes their clock-to-output times.
+handoff:
+	@for view in final.odb final.gds; do \
+	    test -f $(FLOW_DIR)/$$view || { echo "handoff: no $(FLOW_DIR)/$$view"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF_DIR)/stack
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	$(STRAP_CHECK) --gds $(HANDOFF_DIR)/$(TOP).gds
+	@start=$$(date +%s); \
+	THREADS=$(HANDOFF_THREADS) $(PNR) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/views.log; echo "handoff: views failed"; exit 1; }; \
+	echo "handoff: abstract, netlists and parasitics in $$(( $$(date +%s) - start )) s"
+	@for model in $(HANDOFF_MODELS); do \
+	    start=$$(date +%s); \
+	    HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model#*_} THREADS=$(HANDOFF_THREADS) \
+	        $(PNR) -exit flow/handoff_liberty.tcl > $(HANDOFF_DIR)/liberty_$$model.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/liberty_$$model.log; echo "handoff: model $$model failed"; exit 1; }; \
+	    echo "handoff: model $$model in $$(( $$(date +%s) - start )) s"; \
+	done
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc flow/pin_order.txt $(HANDOFF_DIR)/
+	cp flow/derive_stack.tcl $(addprefix $(STACK_DIR)/,$(STACK_FILES)) $(HANDOFF_DIR)/stack/
+	@ls -l $(HANDOFF_DIR)
+
+# ==============================================================================
+# Read-back checks
+# ==============================================================================
+
+# Eight copies of the abstract and the models at chip level
+check-handoff:
+	@THREADS=$(HANDOFF_THREADS) $(PNR) -exit scripts/check_handoff.tcl > $(HANDOFF_DIR)/check_handoff.log 2>&1; \
+	status=$$?; \
+	grep -E '^(MISS|u_[0-9]|model|block|[0-9]+ signal|check handoff|Error)' $(HANDOFF_DIR)/check_handoff.log; \
+	exit $$status
+
+# The check must fail where one copy sits 5 um off the supply grid.
+check-handoff-selftest:
+	@if HANDOFF_PLACEMENT=tests/cases/handoff_off_grid.txt THREADS=$(HANDOFF_THREADS) \
+	    $(PNR) -exit scripts/check_handoff.tcl > $(HANDOFF_DIR)/check_handoff_selftest.log 2>&1; then \
+	    echo "check_handoff passed a copy off the grid"; exit 1; \
+	elif grep -q '^MISS u_2 .* off the chip' $(HANDOFF_DIR)/check_handoff_selftest.log; then \
+	    grep -E '^MISS u_2|^u_2|^check handoff' $(HANDOFF_DIR)/check_handoff_selftest.log; \
+	    echo "check_handoff fails on the copy off the grid, as it must"; \
+	else \
+	    tail -5 $(HANDOFF_DIR)/check_handoff_selftest.log; \
+	    echo "check_handoff failed on the bad case for another reason"; exit 1; \
+	fi
+
+# Port slacks of each model at chip level against flat timing of the block
+compare-models:
+	@failed=0; \
+	for model in $(HANDOFF_MODELS); do \
+	    rm -f $(HANDOFF_DIR)/compare_$${model}_*.log; \
+	    for side in flat model; do \
+	        log=$(HANDOFF_DIR)/compare_$${model}_$$side.log; \
+	        COMPARE_SIDE=$$side COMPARE_MODE=$${model%_*} COMPARE_CORNER=$${model#*_} THREADS=$(HANDOFF_THREADS) \
+	            $(PNR) -exit scripts/compare_models.tcl > $$log 2>&1 || { failed=1; tail -3 $$log; break; }; \
+	    done; \
+	    grep -E '^(FAULT|func|shift|compare models)' $(HANDOFF_DIR)/compare_$${model}_model.log; \
+	done; \
+	test $$failed -eq 0
+
+# The stack script on a clean copy of the kit files against the stack in use
+check-stack:
+	scripts/check_stack.sh $(STACK_DIR) $(STACK_INPUTS)
