@@ -69,7 +69,7 @@
       "+test=registers",
       "+test=reset_fab",
       "+test=reset_se",
-      "+test=reset_both"
+      "+test=reset_both,gen_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,7 @@ package skj_reference_model;
   localparam bit [11:0] REG_LIVE_SLOTS    = 12'h02C;
   localparam bit [11:0] REG_READ_TAGS     = 12'h030;
   localparam bit [11:0] REG_ERROR_ADDR    = 12'h034;
+  localparam bit [11:0] REG_RELEASE       = 12'h038;
 
   localparam bit [31:0] ID_VALUE      = 32'h534B_0001;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0001;
@@ -350,6 +351,13 @@ package skj_reference_model;
     bit [3:0]  link_gen [NUM_SLOTS];
     real       free_by_ns [NUM_SLOTS];
     real       completed_ns [NUM_SLOTS];
+    real       event_ns [NUM_SLOTS];
+    bit        held [NUM_SLOTS];
+    bit        maybe_held [NUM_SLOTS];
+    real       held_ns [NUM_SLOTS];
+    bit [7:0]  clear_count;
+    int        clear_count_span;
+    real       clear_ns;
     bit        snapshot_free [NUM_SLOTS];
     bit [3:0]  snapshot_gen [NUM_SLOTS];
     int        snapshot_span [NUM_SLOTS];
@@ -383,6 +391,9 @@ package skj_reference_model;
       dispatches_checked = 0;
       allow_full_slots = 0;
       stale_completions = 0;
+      clear_count = 0;
+      clear_count_span = 1;
+      clear_ns = -1.0e9;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         allocated[s] = 0;
         completed[s] = 0;
@@ -394,6 +405,10 @@ package skj_reference_model;
         link_gen[s] = 0;
         free_by_ns[s] = 0.0;
         completed_ns[s] = 0.0;
+        event_ns[s] = -1.0e9;
+        held[s] = 0;
+        maybe_held[s] = 0;
+        held_ns[s] = -1.0e9;
         snapshot_free[s] = 0;
         snapshot_gen[s] = 0;
         snapshot_span[s] = 0;
@@ -684,14 +699,75 @@ package skj_reference_model;
         stale_completions++;
         log_error(KIND_STALE, gen, slot, 0, 32'd0, now,
                   now + event_latency_cycles * fab_period_ns, uncertain);
+        if (!allocated[slot]) stale_release(slot, gen, now, uncertain);
         return 0;
       end
       count(COUNT_COMPLETIONS, now, 1);
       if (status != 4'd0) count(COUNT_KERNEL_ERRORS, now, 1);
       completed[slot] = 1;
       completed_ns[slot] = now;
+      event_ns[slot] = now;
       if (child_count[slot] == 0) retire(slot, now);
       return 1;
+    endfunction
+
+    // The abandoned launch's own completion carries the generation before the
+    // reset. An event that a clear may have dropped leaves the slot possibly
+    // held, and a certain one settles a slot that was only possibly held.
+    function void stale_release(bit [7:0] slot, bit [3:0] gen, real now, bit uncertain);
+      if (generation_span[slot] != 0 || gen != generation[slot] - 4'd1) return;
+      if (!held[slot] && !maybe_held[slot]) return;
+      if (held[slot]) maybe_held[slot] = uncertain;
+      else maybe_held[slot] = maybe_held[slot] && uncertain;
+      held[slot] = 0;
+      event_ns[slot] = now;
+      free_by_ns[slot] = now + free_latency_cycles * fab_period_ns;
+    endfunction
+
+    // Release write to RELEASE. Only the present clear count releases. Near a
+    // clear, or while the count is known only to two values, the outcome is
+    // open and every held slot becomes possibly held.
+    function void release_write(bit [7:0] value, real now);
+      bit [7:0] ahead;
+      bit       near_clear;
+      bit       possible;
+      bit       sure;
+      ahead = value - clear_count;
+      near_clear = now - clear_ns < event_latency_cycles * fab_period_ns;
+      possible = int'(ahead) <= clear_count_span || (near_clear && value == clear_count - 8'd1);
+      sure = ahead == 0 && clear_count_span == 0 && !near_clear;
+      if (!possible) return;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (held[s] || maybe_held[s]) begin
+          maybe_held[s] = !sure;
+          held[s] = 0;
+          free_by_ns[s] = now + free_latency_cycles * fab_period_ns;
+        end
+      end
+    endfunction
+
+    // A read of RELEASE while quiet gives the count exactly
+    function void resync_clear_count(bit [7:0] value);
+      clear_count = value;
+      clear_count_span = 0;
+    endfunction
+
+    function int held_slots();
+      int count;
+      count = 0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (held[s]) count++;
+      end
+      return count;
+    endfunction
+
+    // STATUS slots_held: 0 or 1 when the model knows it, 2 when either is allowed
+    function int slots_held_bit();
+      if (held_slots() > 0) return 1;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (maybe_held[s]) return 2;
+      end
+      return 0;
     endfunction
 
     function void retire(int first, real now);
@@ -730,7 +806,7 @@ package skj_reference_model;
     endfunction
 
     function int outstanding();
-      return live_slots() + pending.size();
+      return live_slots() + held_slots() + pending.size();
     endfunction
 
     // A failed launch is handled by the materializer in ring order, so it has
@@ -892,13 +968,16 @@ package skj_reference_model;
         differences = field_differences(state, expected);
         if (differences != "") problem = $sformatf("launch %0d fields differ:%s", id, differences);
         if (!snapshot_free[slot]) begin
-          problem = $sformatf("%s; held launch %0d used slot %0d, which was live", problem, id, slot);
+          problem = $sformatf("%s; held launch %0d used slot %0d, which was not free", problem, id, slot);
         end else if (!generation_fits(gen, snapshot_gen[slot], snapshot_span[slot])) begin
           problem = $sformatf("%s; held launch %0d has generation %0d on slot %0d, expected %0d (+%0d)",
                               problem, id, gen, slot, snapshot_gen[slot], snapshot_span[slot]);
         end else if (!allocated[slot]) begin
           generation[slot] = gen + 4'd1;
           generation_span[slot] = 0;
+          held[slot] = 1;
+          maybe_held[slot] = 0;
+          held_ns[slot] = fabric_reset_ns;
         end
         return problem;
       end
@@ -945,6 +1024,10 @@ package skj_reference_model;
                             completed[slot] ? $sformatf("completed, waiting for %0d linked children", child_count[slot])
                                             : "not completed");
       end else begin
+        if (held[slot]) begin
+          problem = $sformatf("%s%slaunch %0d got slot %0d, which is held since the reset at %0.3f ns for the completion of generation %0d",
+                              problem, problem == "" ? "" : "; ", id, slot, held_ns[slot], generation[slot] - 4'd1);
+        end
         if (generation_span[slot] != 0) begin
           if (!generation_fits(gen, generation[slot], generation_span[slot])) begin
             problem = $sformatf("%s%slaunch %0d slot %0d generation %0d, expected %0d to %0d", problem,
@@ -957,7 +1040,7 @@ package skj_reference_model;
         end
         bound = launch.last_read_ns;
         for (int lower = 0; lower < slot; lower++) begin
-          if (!allocated[lower] && free_by_ns[lower] <= bound) begin
+          if (!allocated[lower] && !held[lower] && !maybe_held[lower] && free_by_ns[lower] <= bound) begin
             problem = $sformatf("%s%slaunch %0d got slot %0d although slot %0d was free since %0.1f ns",
                                 problem, problem == "" ? "" : "; ", id, slot, lower, free_by_ns[lower]);
             break;
@@ -969,7 +1052,9 @@ package skj_reference_model;
       completed[slot]         = 0;
       child_count[slot]       = 0;
       generation[slot]        = gen;
-      generation_span[slot] = 0;
+      generation_span[slot]   = 0;
+      held[slot]              = 0;
+      maybe_held[slot]        = 0;
       link_valid[slot]        = launch.linked;
       link_slot[slot]         = launch.parent_slot;
       link_gen[slot]          = launch.parent_gen;
@@ -1029,21 +1114,39 @@ package skj_reference_model;
     // Resets
     // -------------------------------------------------------------------------
     // Launch state clear by either reset alone. Slots live in the model have
-    // their generation advanced. Slots free in the model may have been taken
-    // by a launch not yet seen at the dispatch port, so their generation is
-    // known only to one of two values until the slot is next used.
+    // their generation advanced, and those not completed are held. Slots free
+    // in the model may have been taken by a launch not yet seen at the
+    // dispatch port, so their generation is known only to one of two values
+    // until the slot is next used. Such a slot is possibly held, and so is a
+    // slot whose last completion event the clear may have dropped.
     function void clear_launch_state(real now, bit fabric);
-      int maybe_allocated;
+      int  maybe_allocated;
+      bit  maybe_taken;
+      real window;
       maybe_allocated = pending_good();
+      maybe_taken = 0;
+      foreach (pending[k]) begin
+        if (!launches[pending[k]].fails() && launches[pending[k]].reads_done()) maybe_taken = 1;
+      end
+      window = now - event_latency_cycles * fab_period_ns;
+      clear_count = clear_count + 8'd1;
+      clear_ns = now;
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        snapshot_free[s]   = !allocated[s];
+        snapshot_free[s]   = !allocated[s] && !held[s];
         snapshot_gen[s]    = generation[s];
-        snapshot_span[s] = generation_span[s];
+        snapshot_span[s]   = generation_span[s];
         if (allocated[s]) begin
           generation[s] = generation[s] + 4'd1;
           generation_span[s] = 0;
-        end else if (maybe_allocated > 0 && generation_span[s] < 15) begin
-          generation_span[s]++;
+          held[s] = !completed[s];
+          maybe_held[s] = completed[s] && event_ns[s] >= window;
+          held_ns[s] = now;
+        end else if (!held[s]) begin
+          if (maybe_allocated > 0 && generation_span[s] < 15) generation_span[s]++;
+          if (maybe_taken || event_ns[s] >= window) begin
+            maybe_held[s] = 1;
+            held_ns[s] = now;
+          end
         end
         allocated[s] = 0;
         completed[s] = 0;
@@ -1103,7 +1206,11 @@ package skj_reference_model;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         generation[s] = 0;
         generation_span[s] = 0;
+        held[s] = 0;
+        maybe_held[s] = 0;
       end
+      clear_count = 0;
+      clear_count_span = 1;
       reset_registers();
       se_reset_seen = 1;
     endfunction
@@ -1135,6 +1242,7 @@ package skj_reference_model;
         REG_KERNEL_ERRORS: clear_counter(COUNT_KERNEL_ERRORS);
         REG_ERROR_LOG:  error_log.clear();
         REG_ERROR_ADDR: error_address.clear();
+        REG_RELEASE:    release_write(data[7:0], now);
         default: ;
       endcase
     endfunction
@@ -1220,8 +1328,9 @@ package skj_reference_model;
 
     // Checks a register read taken while the block is quiet.
     function string check_register(bit [11:0] address, bit [31:0] value);
-      int    counter;
-      string candidates;
+      int       counter;
+      string    candidates;
+      bit [7:0] ahead;
       counter = -1;
       case (address & 12'hFFC)
         REG_ID: if (value != ID_VALUE) return $sformatf("ID reads %08h, expected %08h", value, ID_VALUE);
@@ -1236,7 +1345,11 @@ package skj_reference_model;
           end
           if (value[1] != 1'b0) return "STATUS shows a launch clear while quiet";
           if (value[2] != 1'b1) return "STATUS does not show launch idle while quiet";
-          if (value[31:3] != 0) return $sformatf("STATUS reads %08h, unlisted bits set", value);
+          if (slots_held_bit() < 2 && value[3] != 1'(slots_held_bit())) begin
+            return $sformatf("STATUS slots-held bit reads %0d, expected %0d (%0d slots held)", value[3],
+                             slots_held_bit(), held_slots());
+          end
+          if (value[31:4] != 0) return $sformatf("STATUS reads %08h, unlisted bits set", value);
         end
         REG_LAUNCHES:      counter = COUNT_LAUNCHES;
         REG_FAILED:        counter = COUNT_FAILED;
@@ -1261,6 +1374,13 @@ package skj_reference_model;
         REG_ERROR_ADDR: begin
           if (!error_address.accepts(value, candidates)) begin
             return $sformatf("ERROR_ADDR reads %08h, expected one of:%s", value, candidates);
+          end
+        end
+        REG_RELEASE: begin
+          ahead = value[7:0] - clear_count;
+          if (value[31:8] != 0 || int'(ahead) > clear_count_span) begin
+            return $sformatf("RELEASE reads %08h, expected a clear count of %0d%s", value, clear_count,
+                             clear_count_span == 0 ? "" : $sformatf(" to %0d", clear_count + 8'(clear_count_span)));
           end
         end
         default: begin

@@ -1175,18 +1175,19 @@ module skipjack_kle_tb;
   endtask
 
   task automatic registers_step(string where);
-    bit [11:0] offsets [16];
+    bit [11:0] offsets [17];
     bit [31:0] value;
     string     problem;
     offsets = '{REG_ID, REG_CONTROL, REG_STATUS, REG_LAUNCHES, REG_FAILED, REG_BAD_PACKETS,
                 REG_COMPLETIONS, REG_STALE, REG_REG_DROPS, REG_KERNEL_ERRORS, REG_ERROR_LOG,
-                REG_LIVE_SLOTS, REG_READ_TAGS, REG_ERROR_ADDR, 12'h038, 12'hFFC};
+                REG_LIVE_SLOTS, REG_READ_TAGS, REG_ERROR_ADDR, REG_RELEASE, 12'h03C, 12'hFFC};
     foreach (offsets[k]) ahb_queue(AHB_READ, {20'd0, offsets[k]}, 32'd0);
     ahb_wait();
     foreach (offsets[k]) begin
       value = ahb_read_data.pop_front();
       problem = model.check_register(offsets[k], value);
       if (problem != "") fail($sformatf("%s: %s", where, problem));
+      else if (offsets[k] == REG_RELEASE) model.resync_clear_count(value[7:0]);
     end
   endtask
 
@@ -2322,6 +2323,10 @@ module skipjack_kle_tb;
     reg_write(REG_STATUS, 32'hFFFF_FFFE);
     check_registers("read-only writes");
 
+    // RELEASE takes only the present clear count
+    reg_write(REG_RELEASE, 32'hFFFF_FFFF);
+    check_registers("RELEASE written with another count");
+
     // CONTROL fields, unlisted bits and the read attributes on the AR port
     reg_write(REG_CONTROL, 32'hFFFF_F571);
     check_registers("CONTROL written");
@@ -2382,7 +2387,7 @@ module skipjack_kle_tb;
     check_registers("ERROR_LOG cleared");
 
     // Unmapped offsets and the ignored upper address bits
-    ahb_queue(AHB_WRITE, 32'h0000_0038, 32'hFFFF_FFFF);
+    ahb_queue(AHB_WRITE, 32'h0000_003C, 32'hFFFF_FFFF);
     ahb_queue(AHB_WRITE, 32'h0000_0F00, 32'hFFFF_FFFF);
     ahb_queue(AHB_WRITE, 32'hABCD_E004, 32'h0000_0731);
     ahb_queue(AHB_READ,  32'h5555_5000, 32'h0);
@@ -2714,12 +2719,28 @@ module skipjack_kle_tb;
     else pulse_se_reset(offset_ns);
   endtask
 
+  // Slots whose dispatch or completion the clear dropped come back only
+  // through RELEASE. The count is written back once every kernel from before
+  // the reset has ended and the block is quiet.
+  task automatic release_held_slots(string what);
+    bit [31:0] value;
+    string     problem;
+    reg_read(REG_STATUS, value);
+    if (value[1] !== 1'b0) fail($sformatf("%s: STATUS shows a launch clear before the release", what));
+    reg_read(REG_RELEASE, value);
+    problem = model.check_register(REG_RELEASE, value);
+    if (problem != "") fail($sformatf("%s: %s", what, problem));
+    else model.resync_clear_count(value[7:0]);
+    reg_write(REG_RELEASE, value);
+  endtask
+
   // A fresh launch must run normally after every reset
   task automatic after_reset_check(bit fabric, string what);
     int base;
     disp_hold = 1'b0;
     pkt_pause = 1'b0;
     ar_hold_low = 1'b0;
+    release_held_slots(what);
     base = dispatch_count;
     void'(send_root(plain_options(), plan_of(10)));
     wait_quiet(what);
@@ -2948,7 +2969,7 @@ module skipjack_kle_tb;
     int              fresh_id;
     bench_kernel     held;
 
-    // A new launch reuses the slot, and the old completion is stale
+    // A new launch passes over the held slot, and the old completion releases it
     hold_launch_across_reset(50, held);
     plan = plan_of(5);
     plan.hold = 1'b1;
@@ -2962,6 +2983,7 @@ module skipjack_kle_tb;
     void'(release_group(52, 1'b0));
     wait_quiet("new launch completed");
     check_registers("new launch completed");
+    release_held_slots("new launch completed");
 
     // A child naming the old kernel is dropped and runs as a root
     hold_launch_across_reset(54, held);
@@ -2982,6 +3004,7 @@ module skipjack_kle_tb;
     void'(release_group(54, 1'b0));
     wait_quiet("old kernel after the child");
     check_registers("old kernel after the child");
+    release_held_slots("old kernel after the child");
   endtask
 
   // Dispatcher stalls until its own child packets are taken, while a
@@ -3207,6 +3230,229 @@ module skipjack_kle_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: gen_wrap
+  // ---------------------------------------------------------------------------
+  // Each short launch retires before the next is written, so every one takes
+  // the lowest free slot
+  task automatic short_launch(string what, output bench_kernel kernel);
+    int id;
+    id = send_root(plain_options(), plan_of(4));
+    wait_running(id, 2000);
+    kernel = kernel_of[id];
+    wait_quiet(what);
+  endtask
+
+  task automatic held_launch(int group, output bench_kernel kernel);
+    kernel_plan_t plan;
+    int           id;
+    plan = plan_of(4);
+    plan.hold = 1'b1;
+    plan.group = group;
+    id = send_root(plain_options(), plan);
+    wait_running(id, 2000);
+    kernel = kernel_of[id];
+  endtask
+
+  task automatic slot_counters(output bit [31:0] completions, output bit [31:0] stale, output bit [31:0] live,
+                               output bit [31:0] status);
+    reg_read(REG_COMPLETIONS, completions);
+    reg_read(REG_STALE, stale);
+    reg_read(REG_LIVE_SLOTS, live);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  function automatic void drop_kernel(bench_kernel kernel);
+    for (int k = 0; k < running.size(); k++) begin
+      if (running[k] == kernel) begin
+        running.delete(k);
+        break;
+      end
+    end
+  endfunction
+
+  task automatic run_gen_wrap();
+    kernel_plan_t    plan;
+    packet_options_t options;
+    bench_kernel     old_kernel;
+    bench_kernel     new_kernel;
+    bench_kernel     lost_kernel;
+    bench_kernel     parent;
+    bench_kernel     child;
+    bench_kernel     kernel;
+    bench_kernel     first;
+    bench_kernel     second;
+    bit [31:0]       completions [3];
+    bit [31:0]       stale [3];
+    bit [31:0]       live [3];
+    bit [31:0]       status [3];
+    bit [31:0]       value;
+    bit [31:0]       old_count;
+    int              parent_id;
+    int              reuses;
+    int              shorts;
+    short_reads(1'b1);
+
+    // Abandoned launch in slot 0, a few generations up
+    for (int k = 0; k < 5; k++) short_launch("warm-up", kernel);
+    held_launch(80, old_kernel);
+    wait_quiet("abandoned launch running");
+    check_registers("abandoned launch running");
+
+    pulse_fab_reset(0.3);
+    wait_quiet("held slot after rst_fab_n");
+    check_registers("held slot after rst_fab_n");
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b1) begin
+      fail($sformatf("STATUS slots_held reads 0 after rst_fab_n with slot %0d of launch %0d not completed",
+                     old_kernel.slot, old_kernel.id));
+    end
+
+    // Without the held slot, slot 0 would come back to the old generation
+    // at the last of these
+    shorts = 31;
+    reuses = 0;
+    for (int k = 0; k < shorts; k++) begin
+      short_launch($sformatf("short launch %0d after rst_fab_n", k), kernel);
+      if (kernel.slot == old_kernel.slot) reuses++;
+    end
+    if (reuses > 0) begin
+      fail($sformatf("%0d of %0d short launches took slot %0d, held for the completion of launch %0d", reuses,
+                     shorts, old_kernel.slot, old_kernel.id));
+    end
+    held_launch(81, new_kernel);
+    $display("NOTE abandoned launch %0d in slot %0d generation %0d, new launch %0d in slot %0d generation %0d",
+             old_kernel.id, old_kernel.slot, old_kernel.gen, new_kernel.id, new_kernel.slot, new_kernel.gen);
+    if (new_kernel.slot == old_kernel.slot && new_kernel.gen == old_kernel.gen) begin
+      fail($sformatf("generation wrap: launch %0d took slot %0d at generation %0d while the completion of launch %0d with the same slot and generation is still due",
+                     new_kernel.id, new_kernel.slot, new_kernel.gen, old_kernel.id));
+    end
+    wait_quiet("new launch running");
+    check_registers("new launch running");
+    slot_counters(completions[0], stale[0], live[0], status[0]);
+    if (live[0] != 1) fail($sformatf("LIVE_SLOTS reads %0d with launch %0d running", live[0], new_kernel.id));
+    if (status[0][3] !== 1'b1) fail("STATUS slots_held reads 0 before the old completion arrives");
+
+    // Old completion last, which must be stale and release the slot
+    release_kernel(old_kernel);
+    wait_quiet("old completion");
+    slot_counters(completions[1], stale[1], live[1], status[1]);
+    if (completions[1] != completions[0] || stale[1] != stale[0] + 1 || live[1] != 1) begin
+      fail($sformatf("old completion of launch %0d (slot %0d, generation %0d) was not dropped: COMPLETIONS %0d to %0d, STALE %0d to %0d, LIVE_SLOTS %0d with launch %0d running in slot %0d generation %0d",
+                     old_kernel.id, old_kernel.slot, old_kernel.gen, completions[0], completions[1], stale[0],
+                     stale[1], live[1], new_kernel.id, new_kernel.slot, new_kernel.gen));
+    end
+    if (status[1][3] !== 1'b0) fail($sformatf("STATUS slots_held still reads 1 after the old completion of launch %0d", old_kernel.id));
+    reg_read(REG_ERROR_LOG, value);
+    if (value != model.log_value(KIND_STALE, old_kernel.gen, old_kernel.slot)) begin
+      fail($sformatf("ERROR_LOG reads %08h after the old completion, expected %08h", value,
+                     model.log_value(KIND_STALE, old_kernel.gen, old_kernel.slot)));
+    end
+    check_registers("old completion");
+
+    // The new launch's own completion is accepted
+    release_kernel(new_kernel);
+    wait_quiet("new launch completed");
+    slot_counters(completions[2], stale[2], live[2], status[2]);
+    if (completions[2] != completions[1] + 1 || stale[2] != stale[1] || live[2] != 0) begin
+      fail($sformatf("completion of launch %0d (slot %0d, generation %0d) was not accepted: COMPLETIONS %0d to %0d, STALE %0d to %0d, LIVE_SLOTS %0d",
+                     new_kernel.id, new_kernel.slot, new_kernel.gen, completions[1], completions[2], stale[1],
+                     stale[2], live[2]));
+    end
+    check_registers("new launch completed");
+
+    // The released slot is the lowest free one, at its present generation
+    short_launch("released slot reused", kernel);
+    if (kernel.slot != old_kernel.slot || kernel.gen != old_kernel.gen + 4'd1) begin
+      fail($sformatf("launch %0d took slot %0d generation %0d, expected the released slot %0d at generation %0d",
+                     kernel.id, kernel.slot, kernel.gen, old_kernel.slot, old_kernel.gen + 4'd1));
+    end
+
+    // A launch that never completes and a parent waiting for its child,
+    // across rst_se_n. The dispatcher resets the first kernel.
+    reg_read(REG_RELEASE, old_count);
+    held_launch(82, lost_kernel);
+    plan = plan_of(4);
+    plan.children = 1;
+    plan.depth = 1;
+    plan.child_delay = 1;
+    plan.child_hold = 1'b1;
+    plan.group = 83;
+    parent_id = send_root(plain_options(), plan);
+    wait_running(parent_id, 2000);
+    parent = kernel_of[parent_id];
+    wait_quiet("waiting parent");
+    child = null;
+    foreach (running[k]) begin
+      if (running[k].parent_id == parent_id) child = running[k];
+    end
+    if (child == null) give_up($sformatf("no child of launch %0d", parent_id));
+    check_registers("waiting parent");
+    pulse_se_reset(0.3);
+    drop_kernel(lost_kernel);
+    wait_quiet("held slots after rst_se_n");
+    check_registers("held slots after rst_se_n");
+
+    // The completed parent's slot is free at once
+    short_launch("waiting parent's slot reused", kernel);
+    if (kernel.slot != parent.slot || kernel.gen != parent.gen + 4'd1) begin
+      fail($sformatf("launch %0d took slot %0d generation %0d, expected the waiting parent's slot %0d at generation %0d",
+                     kernel.id, kernel.slot, kernel.gen, parent.slot, parent.gen + 4'd1));
+    end
+
+    // Events that name a held slot at its present generation change nothing
+    options = plain_options();
+    options.has_parent = 1'b1;
+    options.parent_slot = lost_kernel.slot;
+    options.parent_gen = lost_kernel.gen + 4'd1;
+    void'(send_root(options, plan_of(4)));
+    wait_quiet("registration to a held slot");
+    check_registers("registration to a held slot");
+    inject_completion(lost_kernel.slot, lost_kernel.gen + 4'd1, 4'd0);
+    wait_quiet("completion at a held slot's generation");
+    check_registers("completion at a held slot's generation");
+
+    // The child's own completion releases its slot, and the lost slot stays
+    // held. Two launches that stay running then take the two free slots.
+    release_kernel(child);
+    wait_quiet("child completion after rst_se_n");
+    check_registers("child completion after rst_se_n");
+    held_launch(85, first);
+    held_launch(85, second);
+    if (first.slot != parent.slot || second.slot != child.slot) begin
+      fail($sformatf("launches %0d and %0d took slots %0d and %0d, expected the parent's slot %0d and the released slot %0d",
+                     first.id, second.id, first.slot, second.slot, parent.slot, child.slot));
+    end
+    void'(release_group(85, 1'b0));
+    wait_quiet("free slots taken");
+
+    // Neither STATUS nor a count from before the reset releases
+    reg_write(REG_STATUS, 32'h0000_0009);
+    reg_write(REG_RELEASE, old_count);
+    wait_fab(8);
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b1) begin
+      fail($sformatf("slot %0d of launch %0d released by a STATUS write or by the clear count %0d from before rst_se_n",
+                     lost_kernel.slot, lost_kernel.id, old_count));
+    end
+    short_launch("lost slot passed over", kernel);
+    if (kernel.slot == lost_kernel.slot) fail($sformatf("launch %0d took the held slot %0d", kernel.id, kernel.slot));
+    check_registers("stale release write");
+
+    // Release with the present count
+    release_held_slots("software release");
+    wait_fab(8);
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b0) fail("STATUS slots_held still reads 1 after the release write");
+    short_launch("lost slot reused", kernel);
+    if (kernel.slot != lost_kernel.slot || kernel.gen != lost_kernel.gen + 4'd1) begin
+      fail($sformatf("launch %0d took slot %0d generation %0d after the release, expected slot %0d at generation %0d",
+                     kernel.id, kernel.slot, kernel.gen, lost_kernel.slot, lost_kernel.gen + 4'd1));
+    end
+    check_registers("after the release");
+    short_reads(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
   task automatic run_fab_clock();
@@ -3229,6 +3475,40 @@ module skipjack_kle_tb;
     give_up($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
   endtask
 
+  function automatic real watchdog_of(string name);
+    case (name)
+      "workload":     return 20000.0;
+      "tag_fill":     return 40000.0;
+      "completion":   return 80000.0;
+      "chase":        return 40000.0;
+      "flagged":      return 40000.0;
+      "nested":       return 80000.0;
+      "backpressure": return 120000.0;
+      "errors":       return 80000.0;
+      "registers":    return 40000.0;
+      "reset_fab":    return 150000.0;
+      "reset_se":     return 150000.0;
+      "reset_both":   return 60000.0;
+      "gen_wrap":     return 40000.0;
+      default:        return 100000.0;
+    endcase
+  endfunction
+
+  // Sign-off takes at most twelve runs, so a +test list separated by commas
+  // runs one after another in one simulation
+  string run_names [$];
+
+  function automatic void split_runs(string list);
+    int first;
+    first = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        run_names.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+  endfunction
+
   initial begin
     int        seed_value;
     bit [31:0] value;
@@ -3238,21 +3518,9 @@ module skipjack_kle_tb;
     void'($value$plusargs("period_ns=%f", fab_period_ns));
     void'($value$plusargs("print_limit=%d", print_limit));
     reset_length_ns = (8.0 * fab_period_ns > 10.0) ? 8.0 * fab_period_ns : 10.0;
-    case (test_name)
-      "workload":     watchdog_ns = 20000.0;
-      "tag_fill":     watchdog_ns = 40000.0;
-      "completion":   watchdog_ns = 80000.0;
-      "chase":        watchdog_ns = 40000.0;
-      "flagged":      watchdog_ns = 40000.0;
-      "nested":       watchdog_ns = 80000.0;
-      "backpressure": watchdog_ns = 120000.0;
-      "errors":       watchdog_ns = 80000.0;
-      "registers":    watchdog_ns = 40000.0;
-      "reset_fab":    watchdog_ns = 150000.0;
-      "reset_se":     watchdog_ns = 150000.0;
-      "reset_both":   watchdog_ns = 60000.0;
-      default: ;
-    endcase
+    split_runs(test_name);
+    watchdog_ns = 0.0;
+    foreach (run_names[k]) watchdog_ns += watchdog_of(run_names[k]);
 
     rng = new(seed);
     model = new(seed, fab_period_ns);
@@ -3285,21 +3553,24 @@ module skipjack_kle_tb;
     if (model.read_tags < 1 || model.read_tags > 64) give_up($sformatf("READ_TAGS reads %0d", value));
     $display("NOTE run %s, seed %0d, READ_TAGS %0d, clk_fab %0.3f ns", test_name, seed, model.read_tags, fab_period_ns);
 
-    case (test_name)
-      "workload":     run_workload();
-      "tag_fill":     run_tag_fill();
-      "completion":   run_completion();
-      "chase":        run_chase();
-      "flagged":      run_flagged();
-      "nested":       run_nested();
-      "backpressure": run_backpressure();
-      "errors":       run_errors();
-      "registers":    run_registers();
-      "reset_fab":    run_reset_fab();
-      "reset_se":     run_reset_se();
-      "reset_both":   run_reset_both();
-      default:        fail($sformatf("no run named %s", test_name));
-    endcase
+    foreach (run_names[k]) begin
+      case (run_names[k])
+        "workload":     run_workload();
+        "tag_fill":     run_tag_fill();
+        "completion":   run_completion();
+        "chase":        run_chase();
+        "flagged":      run_flagged();
+        "nested":       run_nested();
+        "backpressure": run_backpressure();
+        "errors":       run_errors();
+        "registers":    run_registers();
+        "reset_fab":    run_reset_fab();
+        "reset_se":     run_reset_se();
+        "reset_both":   run_reset_both();
+        "gen_wrap":     run_gen_wrap();
+        default:        fail($sformatf("no run named %s", run_names[k]));
+      endcase
+    end
     $display("NOTE %0d launches accepted, %0d dispatches checked, %0d completions sent, %0d stale",
              model.launches_accepted, model.dispatches_checked, completions_sent, model.stale_completions);
     finish_run();
