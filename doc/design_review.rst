@@ -20,7 +20,7 @@ clock per chain, the shift budgets) were examined and showed no fault.
 
 The findings are given in the following table with their severity, their fix
 and the bench run, flow run or protocol model that covers them. The bench
-results are those of the twelve runs under Verilator and the four-state
+results are those of the thirteen runs under Verilator and the four-state
 simulator, seeds 1 to 10, on the RTL of the commit that this table was last
 changed in.
 
@@ -205,19 +205,19 @@ tags.
 |      | launch of its slot.                          |          | section 7.5, Interface Specification,    |                            |                    |
 |      |                                              |          | rule 7).                                 |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| C2   | After a single-domain reset, CONTROL comes   | Medium   | Open. Rule 6 of the Interface            | reset_fab, reset_se (the   | Open, listed in    |
-|      | back enabled, so software cannot hold new    |          | Specification stands. Allocation that    | wrap itself is not run)    | signoff/pending    |
-|      | packets in time, and a kernel that writes a  |          | rotates through the free slots, or wider |                            |                    |
-|      | child packet cannot complete while packets   |          | generations, would make the wrap take    |                            |                    |
-|      | are held. Slot 0 reaches an old generation   |          | thousands of launches.                   |                            |                    |
-|      | again after 16 short launches, and the old   |          |                                          |                            |                    |
-|      | kernel's completion then retires a new       |          |                                          |                            |                    |
+| C2   | After a single-domain reset, CONTROL comes   | Medium   | Fixed by a late RTL change. The slot of  | gen_wrap, reset_fab,       | Fixed. Passed      |
+|      | back enabled, so software cannot hold new    |          | every launch that had not completed is   | reset_se, launch protocol  |                    |
+|      | packets in time, and a kernel that writes a  |          | held across the reset until its old      | model                      |                    |
+|      | child packet cannot complete while packets   |          | completion arrives or software releases  |                            |                    |
+|      | are held. Slot 0 reaches an old generation   |          | it with the present clear count          |                            |                    |
+|      | again after 16 short launches, and the old   |          | (Specification, section 4.8.1). Reviewed |                            |                    |
+|      | kernel's completion then retires a new       |          | as H1 to H12.                            |                            |                    |
 |      | launch.                                      |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| C3   | No value of ``READ_TAGS`` in the accepted    | Medium   | Recorded as a deviation (Specification,  | trial synthesis            | Open, listed in    |
-|      | range brings the block near the planned      |          | section 5.2), with two known reductions  |                            | signoff/pending    |
-|      | 50,000 cells.                                |          | of state that does not depend on the tag |                            |                    |
-|      |                                              |          | count.                                   |                            |                    |
+| C3   | No value of ``READ_TAGS`` in the accepted    | Medium   | The planned size is corrected to the     | trial synthesis, unit      | Specification      |
+|      | range brings the block near the planned      |          | synthesized count, with a table of cells | synthesis                  | changed            |
+|      | 50,000 cells.                                |          | per unit (Specification, section 5.2).   |                            |                    |
+|      |                                              |          | The function is neither cut nor padded.  |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | C4   | The specification did not say when the       | Low      | The ``clk_se`` side clears its pointers  | reset_se                   | Specification      |
 |      | ``clk_se`` side clears its FIFO pointers in  |          | only after the fabric side acknowledged, |                            | changed. Passed    |
@@ -234,4 +234,81 @@ tags.
 | C6   | The bound of the read-2 queue was off by     | Low      | The bound is READ_TAGS + 1, and the      | tag_fill                   | Specification      |
 |      | one: a read 1 can take a freed tag while     |          | bypass register holds the extra request  |                            | changed. Passed    |
 |      | that tag's read 2 is still in stage 2.       |          | (Specification, section 4.4).            |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+
+==================================
+3. Review of the held slots
+==================================
+
+The fix of case C2 changed the architecture after the RTL freeze, so the
+changed parts of the Specification and the Interface Specification were
+reviewed again before the RTL changed, by a reader who had no part in the
+change and worked from the requirements and those two documents alone. The
+review found no sequence in which the block itself, without a software
+release, lets a completion or registration from before a reset act on a
+launch made after it. Its findings on the release and the text, with their
+fixes, are given in the following table.
+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| H1   | A dispatch that the formatter finishes after | High     | Rule 6 counts the dispatch presented on  | launch protocol model      | Specification      |
+|      | ``rst_fab_n`` is not yet taken by the        |          | the port when software takes the         |                            | changed. Passed    |
+|      | dispatcher, which can report every kernel    |          | dispatcher's set of kernels (Interface   |                            |                    |
+|      | from before the reset as ended. A release    |          | Specification, section 7).               |                            |                    |
+|      | then frees its slot, and after 15 reuses its |          |                                          |                            |                    |
+|      | completion retires a new launch.             |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H2   | A release decided before a second reset of   | High     | An 8-bit clear count advances at every   | gen_wrap, launch protocol  | Fixed. Passed      |
+|      | one domain can free the slots that the       |          | clear. The release is a write of the     | model (release without the |                    |
+|      | second reset holds, and software cannot make |          | count to RELEASE and is ignored when the | count check fails)         |                    |
+|      | its decision and its write atomic against a  |          | count has changed or a clear is active.  |                            |                    |
+|      | reset pin.                                   |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H3   | A release on a write-1-to-clear bit of       | Medium   | The release moved to RELEASE, and STATUS | gen_wrap (a STATUS write   | Fixed. Passed      |
+|      | STATUS, beside se_reset_seen, is set off by  |          | bit 3 is read-only.                      | of 0x9 releases nothing)   |                    |
+|      | the usual read and write back of STATUS.     |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H4   | Rule 6 did not tie the end of a kernel to    | Medium   | Rule 6 names the completion event taken  | none (rule for software)   | Specification      |
+|      | the completion port or to its packets.       |          | at the port, or never presented, and     |                            | changed            |
+|      |                                              |          | every packet accepted or never           |                            |                    |
+|      |                                              |          | presented.                               |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H5   | Launches that never reached the dispatch     | Medium   | Not changed. Freeing them at the clear   | none                       | Open, a weakness   |
+|      | FIFO are held too, so up to 255 slots can    |          | needs a per-slot record of the dispatch  |                            | of the design      |
+|      | wait for the release.                        |          | FIFO write. Held slots never exceed the  |                            |                    |
+|      |                                              |          | slots allocated at the clear, and        |                            |                    |
+|      |                                              |          | software counts them against rule 1      |                            |                    |
+|      |                                              |          | until the release.                       |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H6   | Software cannot read how many slots are      | Medium   | Not changed. STATUS bit 3 shows whether  | registers, gen_wrap        | Open, a weakness   |
+|      | held, so it cannot keep rule 1 exactly.      |          | any slot is held, and the held slots are |                            | of the design      |
+|      |                                              |          | at most the live slots at the reset.     |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H7   | The cycle-level effect of the clear on the   | Medium   | Section 4.8.1 of the Specification       | reset_fab, reset_se,       | Specification      |
+|      | tracker was not specified.                   |          | states what each clear edge does and     | gen_wrap                   | changed. Passed    |
+|      |                                              |          | that nothing else acts during the clear. |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H8   | The text did not say that a release is not a | Low      | A release makes no macro read, no parent | gen_wrap                   | Specification      |
+|      | retire, so a release built through the       |          | decrement and no generation change.      |                            | changed. Passed    |
+|      | retire path could decrement a reused parent. |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H9   | The reset tables were loose about the held   | Low      | The tables of the Specification,         | none                       | Specification      |
+|      | bits.                                        |          | sections 7.5 and 7.6, and of the         |                            | changed            |
+|      |                                              |          | Interface Specification, section 9, name |                            |                    |
+|      |                                              |          | the held bits.                           |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H10  | Two rows of the completion table overlapped, | Low      | The held row takes precedence. Releases  | gen_wrap                   | Specification      |
+|      | and every release is logged as a stale       |          | stay counted and logged as stale events, |                            | changed            |
+|      | event.                                       |          | since they are completions of abandoned  |                            |                    |
+|      |                                              |          | launches.                                |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H11  | The model-checking section described the old | Medium   | The launch protocol model covers held    | launch protocol model      | Fixed. Passed      |
+|      | mechanism.                                   |          | slots, the clear count and the release   |                            |                    |
+|      |                                              |          | with two resets per run (Specification,  |                            |                    |
+|      |                                              |          | section 11).                             |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| H12  | The figure of 16 reuses in about 60 cycles   | Low      | The figure is corrected.                 | none                       | Specification      |
+|      | cannot be reached, since each reuse needs a  |          |                                          |                            | changed            |
+|      | dispatch-to-retire round trip.               |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
