@@ -21,7 +21,7 @@ export FLOW_DIR STACK_DIR NETLIST SDC_FUNC
 #   $(call run_stage,NAME,SCRIPT,PREVIOUS_KEY,INPUTS)
 define run_stage
 	@mkdir -p $(FLOW_DIR)
-	@key=$$(cat $(3) $(2) flow/settings.tcl $(4) | sha256sum | cut -c1-32); \
+	@key=$$(cat $(3) $(2) flow/settings.tcl tools/layout_options.tcl $(4) | sha256sum | cut -c1-32); \
 	if [ -f $(FLOW_DIR)/$(1).odb ] && [ "$$key" = "$$(cat $(FLOW_DIR)/$(1).key 2>/dev/null)" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
@@ -82,7 +82,7 @@ place: scan_stitch
 	$(call run_stage,6_4_repair_timing,flow/place.tcl,$(FLOW_DIR)/5_2_scan_stitch.key,$(SDC_FUNC))
 
 cts: place
-	$(call run_stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_4_repair_timing.key,$(SDC_FUNC))
+	$(call run_stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_4_repair_timing.key,$(SDC_FUNC) flow/scan_order.tcl)
 
 route: cts
 	$(call run_stage,8_route,flow/route.tcl,$(FLOW_DIR)/7_cts.key,)

@@ -240,9 +240,12 @@ foreach chain $new_chains {
     $gate_input disconnect
     $gate_input connect $previous
     dict set cut_nets [$old_tail getName] 1
+    # The gate stands at its pin, since scan_en holds its output constant in
+    # functional mode and repair leaves such a net as it is. The wire from
+    # the chain's last flip-flop is repaired instead.
     set last [lindex $members end]
-    set box [$last getBBox]
-    $gate setLocation [$box xMin] [$box yMin]
+    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] found pin_x pin_y
+    $gate setLocation $pin_x [expr {$pin_y + [dbu $port_buffer_offset]}]
     puts $report [format "%-6d %-8s %7d  %-50s %s" $index $clock [llength $members] \
         [[lindex $members 0] getName] [$last getName]]
     incr index
