@@ -174,15 +174,15 @@ foreach {inst old_net} $macro_clock_pins {
     $buffer setPlacementStatus PLACED
     set input [$buffer findITerm A]
 
-    # The buffer stands a quarter of the way from the tree cell to the pin,
-    # so that it, and not the tree net, drives the long wire.
+    # The buffer stands halfway from the tree cell to the pin, so that the
+    # tree net and the buffer each drive half of the wire.
     set best ""
     set best_error 1e9
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {
         set driver [lindex $entry 1]
         lassign [$driver getAvgXY] found x y
-        $buffer setLocation [dbu [expr {[um $x] + 0.25 * ($pin_x - [um $x])}]] \
-                            [dbu [expr {[um $y] + 0.25 * ($pin_y - [um $y])}]]
+        $buffer setLocation [dbu [expr {[um $x] + 0.5 * ($pin_x - [um $x])}]] \
+                            [dbu [expr {[um $y] + 0.5 * ($pin_y - [um $y])}]]
         $input connect [$driver getNet]
         estimate_parasitics -placement
         set arrival [fast_arrival "$name/clk"]
@@ -194,8 +194,8 @@ foreach {inst old_net} $macro_clock_pins {
         $input disconnect
     }
     lassign [$best getAvgXY] found x y
-    $buffer setLocation [dbu [expr {[um $x] + 0.25 * ($pin_x - [um $x])}]] \
-                        [dbu [expr {[um $y] + 0.25 * ($pin_y - [um $y])}]]
+    $buffer setLocation [dbu [expr {[um $x] + 0.5 * ($pin_x - [um $x])}]] \
+                        [dbu [expr {[um $y] + 0.5 * ($pin_y - [um $y])}]]
     $input connect [$best getNet]
     puts [format "%-40s target %6.1f ps, from %s, timed %6.1f ps" $name $target \
         [[$best getInst] getName] $best_arrival]

@@ -174,7 +174,7 @@ set setup_margin      0.0
 
 set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer     BUFx12f_ASAP7_75t_SL
-set macro_clock_buffer    BUFx8_ASAP7_75t_SL
+set macro_clock_buffer    BUFx12f_ASAP7_75t_SL
 set clock_wire_layers     {M4 M5}
 set clock_routing_layers  M4-M5
 set clock_max_skew        25

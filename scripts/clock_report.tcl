@@ -104,8 +104,9 @@ proc tree_pins {port_name} {
 # Report
 # ------------------------------------------------------------------------------
 
-# Insertion is the late arrival of the rising edge at the register and macro
-# clock pins. Clock gates count as tree pins, not as sinks.
+# Insertion is the late arrival of the rising edge at the register clock
+# pins, and at the macro clock pins apart. Clock gates count as tree pins, not
+# as sinks.
 puts "mode $mode, corner $corner, parasitics $spef, clock slew limit $slew_limit ps"
 set over 0
 foreach clock_name {clk_fab clk_se} {
@@ -115,6 +116,8 @@ foreach clock_name {clk_fab clk_se} {
     set sink_slew  0.0
     set low  inf
     set high -inf
+    set macro_low  inf
+    set macro_high -inf
     set untimed 0
     set pins [tree_pins $clock_name]
     foreach name $pins {
@@ -146,12 +149,23 @@ foreach clock_name {clk_fab clk_se} {
                 incr untimed
                 continue
             }
-            set low  [expr {min($low, $arrival)}]
-            set high [expr {max($high, $arrival)}]
+            # Macros are clocked ahead of their registers on purpose, so
+            # they are reported apart from the register skew.
+            if {[string match */clk $name]} {
+                set macro_low  [expr {min($macro_low, $arrival)}]
+                set macro_high [expr {max($macro_high, $arrival)}]
+            } else {
+                set low  [expr {min($low, $arrival)}]
+                set high [expr {max($high, $arrival)}]
+            }
         }
     }
     puts [format "%-8s %-5s %-7s insertion %6.1f to %6.1f ps, skew %5.1f ps, %d sinks untimed" \
         $clock_name $mode $corner $low $high [expr {$high - $low}] $untimed]
+    if {$macro_low <= $macro_high} {
+        puts [format "%-8s %-5s %-7s macro insertion %6.1f to %6.1f ps" \
+            $clock_name $mode $corner $macro_low $macro_high]
+    }
     puts [format "%-8s %-5s %-7s worst clock pin slew %5.1f ps at %s" \
         $clock_name $mode $corner $sink_slew $worst_sink]
     puts [format "%-8s %-5s %-7s %d tree pins, worst slew %5.1f ps at %s" \
