@@ -88,6 +88,7 @@ EQUIV_LIBS := \
 	$(NLDM_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+	$(NLDM_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 	$(NLDM_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
