@@ -665,21 +665,9 @@ loses waits for a later cycle and is never dropped.
 11. Integration notes
 ========================
 
-The chip places eight copies of the block. Every copy sits in orientation N or
-mirrored about its vertical axis (FN), with its pins on the south edge. A
-mirrored copy has the port order reversed, east to west, and its buses in
-descending bit order from west to east.
-
-The chip grid feeds each copy on M7 at points of a 30 µm lattice. The origin
-of every copy must sit on the chip's 30 µm grid. The copy then expects VDD
-feed points at x = a + 30i and VSS feed points at x = a + 15 + 30i, both at
-y = 30j + 15, measured from the chip grid's origin, with the offset a of the
-Specification, section 9.4. The width, the height and the offset a are given
-by the layout run. The block's IR-drop limit (Specification, section 10.1)
-does not include the chip's own drop up to the feed points.
-
-Nothing of the block is drawn on M8, M9, V7 or V8. The port budgets, drivers
-and loads of the Specification, section 10.1, are the block's share of each
-path at the boundary. The hand-off consists of the GDS, a LEF abstract, a
-timing model, the netlist, the pin order and the stack script. Their file
-names and the scan chain lengths are given by the layout run.
+The chip places eight copies of the block, every one in orientation N with
+its pins on the south edge. A copy mirrored about its vertical axis would keep
+its supply straps on the feed lines but put every M3 and M5 pin half a track
+off the tracks of the other copies. The outline, the grids, the feed points,
+the clocks, the power figures and the hand-off views are given in the
+Integration Notes.

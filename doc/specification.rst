@@ -869,8 +869,12 @@ test enable tied to ``scan_en``, so the gated clocks run during shift.
 There are 16 chains, and no chain mixes clocks. Chains 0 to 13 are clocked by
 ``clk_fab`` and chains 14 and 15 by ``clk_se``. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by location after
-the first global placement. In the RTL ``scan_out`` is tied to 0, so chain
-contents are only seen in the netlist after stitching. The two modes of the
+the first global placement and ordered again once the clock tree is built:
+each chain then visits the leaves of the tree in a serpentine and every
+flip-flop of a leaf in a row, so that most links join flip-flops of one leaf
+and need no hold repair. Each ``scan_out`` is gated by ``scan_en``. In the RTL
+``scan_out`` is tied to 0, so chain contents are only seen in the netlist after
+stitching. The two modes of the
 block are given in the following table.
 
 ==========  ===========  =============  ===========================  ==================================
@@ -986,12 +990,14 @@ a = (W mod 30) / 2, the VDD straps lie at x = a + 30i µm and the VSS straps at
 x = a + 15 + 30i µm, and the feed points lie at y = 30j + 15 µm on them. Since
 W = 30k + 2a, mirroring a copy about its vertical axis moves x = a + 30i to
 a + 30(k - i), which is again a VDD position, and the VSS positions map to VSS
-in the same way. Every copy, mirrored or not, therefore meets the chip's feed
-points when its origin sits on the chip's 30 µm grid, with the chip's VDD
+in the same way. Every copy therefore meets the chip's feed points when its
+origin sits on the chip's 30 µm grid, with the chip's VDD
 lines at a (mod 30) from that grid. For the die width of 233.28 µm the offset
 is a = 11.64 µm: VDD lines lie at x = 11.64 to 221.64 µm (eight lines) and
 VSS lines at x = 26.64 to 206.64 µm (seven lines), each with feed points at
-y = 15 to 165 µm.
+y = 15 to 165 µm. The signal pins do not share this symmetry: the width is a
+whole number of M3 and M5 pitches, so a mirrored copy puts its pins half a
+track off, and the copies are placed unmirrored (Integration Notes, section 3).
 
 Straps take at most 25% of the M6 and M7 tracks. On M7 this allows a strap,
 with its spacing, to block at most 3.75 µm (58 tracks of 0.064 µm) of every
@@ -1006,8 +1012,15 @@ Both clock ports sit in the test group at the east end of the south edge. The
 near the dispatch and completion pins, where the formatter and the ``clk_se``
 halves of the FIFOs are placed. Port registers sit in the south band, and the
 skew at port registers is checked at sign-off. Clock gates are placed with the
-register banks that they drive. The clock-pin slew is measured on the final
-layout at every corner and mode by the project's own script.
+register banks that they drive, and no tree wire is longer than 50 µm. The
+clock-pin slew is measured on the final layout at every corner and mode by
+the project's own script.
+
+The macro clock pins are left off the tree while it is built. Each is then
+driven by a buffer from the tree net that clocks it about 40 ps ahead of the
+registers around it at the fast corner. The macros' inputs need about 50 ps of
+hold (section 6), which the lead covers, and their read paths, which limit
+setup, gain it.
 
 =============
 10. Sign-off
