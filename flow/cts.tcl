@@ -175,11 +175,19 @@ foreach {inst old_net} $macro_clock_pins {
     set input [$buffer findITerm A]
 
     # The buffer stands halfway from the tree cell to the pin, so that the
-    # tree net and the buffer each drive half of the wire.
+    # tree net and the buffer each drive half of the wire. The tree cell then
+    # drives the macro buffer's input and half the wire on top of its own
+    # loads, so a smaller one is sized up to the macro clock buffer while it
+    # is tried and once it is chosen: the slot store's fourth macro hung on a
+    # BUFx4 with five loads over 57 um, whose net reached 65 ps of slew at SS
+    # against the tree's aim of 45 ps.
     set best ""
     set best_error 1e9
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {
         set driver [lindex $entry 1]
+        set driver_inst [$driver getInst]
+        set driver_master [$driver_inst getMaster]
+        $driver_inst swapMaster $macro_master
         lassign [$driver getAvgXY] found x y
         $buffer setLocation [dbu [expr {[um $x] + 0.5 * ($pin_x - [um $x])}]] \
                             [dbu [expr {[um $y] + 0.5 * ($pin_y - [um $y])}]]
@@ -192,6 +200,13 @@ foreach {inst old_net} $macro_clock_pins {
             set best_arrival $arrival
         }
         $input disconnect
+        $driver_inst swapMaster $driver_master
+    }
+    set best_inst [$best getInst]
+    if {[[$best_inst getMaster] getName] ne $macro_clock_buffer} {
+        puts [format "%-40s tree cell %s sized from %s to %s" $name [$best_inst getName] \
+            [[$best_inst getMaster] getName] $macro_clock_buffer]
+        $best_inst swapMaster $macro_master
     }
     lassign [$best getAvgXY] found x y
     $buffer setLocation [dbu [expr {[um $x] + 0.5 * ($pin_x - [um $x])}]] \
