@@ -3039,6 +3039,7 @@ module skipjack_kle_tb;
   task automatic run_reset_fab();
     se_reset_kills_kernels = 1'b0;
     generation_wrap();
+    held_slot_sweep();
     reset_mid_traffic(1'b1, 3);
     reset_packet_beats(1'b1);
     reset_dispatch_beats(1'b1);
@@ -3073,6 +3074,88 @@ module skipjack_kle_tb;
     end
     wait_quiet("generations wrapped");
     check_registers("generations wrapped");
+    short_reads(1'b0);
+  endtask
+
+  // Every slot is live at rst_fab_n alone and held after it. Slot 255 is
+  // taken only while every lower slot is in use, so this step keeps 256
+  // launches in the block on purpose.
+  task automatic held_slot_sweep();
+    kernel_plan_t plan;
+    bench_kernel  abandoned [NUM_SLOTS];
+    bit [31:0]    value;
+    int           base;
+    int           waited;
+    int           limit;
+    model.allow_full_slots = 1'b1;
+    short_reads(1'b1);
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = 110;
+    base = dispatch_count;
+    for (int k = 0; k < NUM_SLOTS; k++) void'(send_root(plain_options(), plan));
+    wait_dispatches(base + NUM_SLOTS, 4000, "every slot live before rst_fab_n");
+    wait_quiet("every slot live before rst_fab_n");
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      abandoned[slot] = running_in_slot(110, slot);
+      if (abandoned[slot] == null) give_up($sformatf("no launch running in slot %0d before rst_fab_n", slot));
+    end
+
+    pulse_fab_reset(0.3);
+    wait_quiet("every slot held");
+    check_registers("every slot held");
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b1) fail("STATUS slots_held reads 0 after rst_fab_n with every slot live");
+
+    // No slot is free, so nothing may be dispatched
+    plan.group = 111;
+    base = dispatch_count;
+    for (int k = 0; k < NUM_SLOTS; k++) void'(send_root(plain_options(), plan));
+    wait_fab(400);
+    if (dispatch_count != base) begin
+      fail($sformatf("%0d launches dispatched while every slot was held, the first in slot %0d",
+                     dispatch_count - base, dispatch_slots[base]));
+    end
+
+    // Old completions, from slot 255 down
+    limit = model.event_latency_cycles + model.free_latency_cycles;
+    for (int slot = NUM_SLOTS - 1; slot >= NUM_SLOTS / 2; slot--) begin
+      base = dispatch_count;
+      release_kernel(abandoned[slot]);
+      waited = 0;
+      while (dispatch_count == base) begin
+        @(fab_tick);
+        waited++;
+        if (waited > limit) give_up($sformatf("held slot %0d was not given to a waiting launch within %0d cycles of its old completion",
+                                             slot, limit));
+      end
+      if (dispatch_slots[base] != slot) begin
+        fail($sformatf("launch %0d took slot %0d when only the held slot %0d had been returned",
+                       dispatch_ids[base], dispatch_slots[base], slot));
+      end
+    end
+    wait_fab(20);
+    if (dispatch_count != base + 1) fail("a launch was dispatched with every free slot taken");
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b1) fail($sformatf("STATUS slots_held reads 0 with slots 0 to %0d held", NUM_SLOTS / 2 - 1));
+
+    // Kernels of slots 0 to 127 never complete, RELEASE frees them
+    for (int slot = 0; slot < NUM_SLOTS / 2; slot++) drop_kernel(abandoned[slot]);
+    base = dispatch_count;
+    release_held_slots("held slots released");
+    wait_dispatches(base + NUM_SLOTS / 2, 4000, "launches after the release");
+    for (int k = 0; k < NUM_SLOTS / 2; k++) begin
+      if (dispatch_slots[base + k] != k) begin
+        fail($sformatf("launch %0d took slot %0d after the release, expected slot %0d", dispatch_ids[base + k],
+                       dispatch_slots[base + k], k));
+      end
+    end
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b0) fail("STATUS slots_held still reads 1 after the release write");
+    void'(release_group(111, 1'b0));
+    wait_quiet("held slots returned");
+    check_registers("held slots returned");
+    model.allow_full_slots = 1'b0;
     short_reads(1'b0);
   endtask
 
