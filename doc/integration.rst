@@ -50,9 +50,12 @@ origin, since 90 µm is a whole number of both pitches.
 
 A copy mirrored about its vertical axis keeps VDD on the VDD feed lines
 (section 4), but puts every M3 pin 18 nm and every M5 pin 24 nm off the
-tracks that the unmirrored copies use. No origin on the 30 µm feed grid
-brings both layers back on track, so every copy is placed unmirrored. The
-chip-level read-back of ``runs/handoff_views.rst`` shows both cases.
+tracks that the unmirrored copies use. A shift of the origin cannot bring
+both layers back on track, because it would have to be 18 nm modulo 36 nm
+and 24 nm modulo 48 nm at once, and the two pitches share a factor of 12 nm
+that does not divide the 6 nm between the offsets. Every copy is therefore
+placed unmirrored. The chip-level read-back of ``runs/handoff_views.rst``
+shows both cases.
 
 ===========
 4. Supply
