@@ -3,17 +3,17 @@ skipjack_kle,bench_chase_latency_cycles,3
 skipjack_kle,bench_completion_interval_cycles,1.291
 skipjack_kle,bench_launch_interval_cycles,3.797
 skipjack_kle,bench_read_tags,36
-skipjack_kle,cell_area_um2,12994.2
-skipjack_kle,core_area_um2,44181.4
-skipjack_kle,die_area_um2,46023.3
-skipjack_kle,excepted_endpoints,2984
+skipjack_kle,cell_area_um2,12674.7
+skipjack_kle,core_area_um2,43520.7
+skipjack_kle,die_area_um2,45349.6
+skipjack_kle,excepted_endpoints,2986
 skipjack_kle,exceptions,16
-skipjack_kle,hold_slack_ns,0.003928
+skipjack_kle,hold_slack_ns,0.003587
 skipjack_kle,launch_rate_ratio,0.94925
 skipjack_kle,max_delays_ns,11
 skipjack_kle,period_ns,1.25
-skipjack_kle,power_mw,59.6594
-skipjack_kle,setup_slack_ns,0.133474
-skipjack_kle,synth_cells,60834
-skipjack_kle,timed_endpoints,82533
-skipjack_kle,wire_length_um,703037
+skipjack_kle,power_mw,60.5829
+skipjack_kle,setup_slack_ns,0.134984
+skipjack_kle,synth_cells,64781
+skipjack_kle,timed_endpoints,83637
+skipjack_kle,wire_length_um,756965
