@@ -84,30 +84,39 @@ changed in.
 |      | not 65. A launch holds 134 tag-cycles, so 33 |          | after the trial synthesis                | tag_fill (read_tags),      | cycles at 36 tags, |
 |      | tags give 4.06 cycles against a goal of 4.   |          | (Specification, section 5.2).            | trial synthesis            | read_tags 36)      |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| R9   | A 12 µm channel between a pair of 64x256     | Medium   | Ring and staging channels are 24 µm      | placement run (utilization | Placed at 50.2%    |
+| R9   | A 12 µm channel between a pair of 64x256     | Medium   | Ring and staging channels are 24 µm      | placement run (utilization | Placed at 51.7%    |
 |      | macros must hold about 1,040 pin registers   |          | wide, without soft blockage.             | and congestion in the      | and routed with no |
-|      | and the hold buffers of 528 inputs, which    |          |                                          | channels), floorplan check | router violation   |
-|      | fill 95% of it.                              |          |                                          |                            |                    |
+|      | and the hold buffers of 528 inputs, which    |          |                                          | channels), floorplan check | router violation,  |
+|      | fill 95% of it.                              |          |                                          |                            | 57.6% final, in    |
+|      |                                              |          |                                          |                            | the release run    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| R10  | The IR drop was judged against 3% of the     | Medium   | The power corner of the locked limits is | full sign-off run (static  | Open. VSS drop     |
-|      | typical supply (0.70 V), while the target is |          | SS.                                      | IR drop)                   | 4.38% at the       |
-|      | set at SS (0.63 V), where 3% is 18.9 mV. A   |          |                                          |                            | tracker corner in  |
-|      | drop of 19.3 mV passes the first reading and |          |                                          |                            | the full sign-off  |
-|      | fails the second.                            |          |                                          |                            | run, VDD 2.07%.    |
-|      |                                              |          |                                          |                            | Listed in          |
-|      |                                              |          |                                          |                            | signoff/pending    |
+| R10  | The IR drop was judged against 3% of the     | Medium   | The power corner of the locked limits is | full sign-off run (static  | Fixed. VDD 1.92%   |
+|      | typical supply (0.70 V), while the target is |          | SS.                                      | IR drop)                   | and VSS 2.13% at   |
+|      | set at SS (0.63 V), where 3% is 18.9 mV. A   |          |                                          |                            | the tracker macro  |
+|      | drop of 19.3 mV passes the first reading and |          |                                          |                            | in the release     |
+|      | fails the second.                            |          |                                          |                            | run, against 3% at |
+|      |                                              |          |                                          |                            | SS                 |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | R11  | Widths restricted to odd multiples of 15 µm  | Medium   | The outline is taken directly from 50%   | floorplan check            | Floorplan check    |
-|      | give outlines 28% apart, so for cell areas   |          | at 1.2 to 1. The M7 strap offset a = (W  | (utilization), strap share | passed, strap      |
-|      | from about 9,300 to 14,400 µm² no outline    |          | mod 30) / 2 keeps mirrored copies on the | script                     | shares 20.8% (M6)  |
-|      | lies within a point of 50% utilization.      |          | feed points.                             |                            | and 4.7% (M7)      |
+|      | give outlines 28% apart, so for cell areas   |          | at 1.2 to 1. The M7 strap offset a = (W  | (utilization), strap share | passed, 49.9% for  |
+|      | from about 9,300 to 14,400 µm² no outline    |          | mod 30) / 2 keeps mirrored copies on the | script                     | the frozen area    |
+|      | lies within a point of 50% utilization.      |          | feed points.                             |                            | and 51.7% for the  |
+|      |                                              |          |                                          |                            | held-slot netlist. |
+|      |                                              |          |                                          |                            | Strap shares 20.4% |
+|      |                                              |          |                                          |                            | (M6) and 4.6%      |
+|      |                                              |          |                                          |                            | (M7). Mirrored     |
+|      |                                              |          |                                          |                            | copies keep their  |
+|      |                                              |          |                                          |                            | supplies but not   |
+|      |                                              |          |                                          |                            | their pin tracks   |
+|      |                                              |          |                                          |                            | (Integration       |
+|      |                                              |          |                                          |                            | Notes, section 3)  |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | R12  | The locked ceiling of 100,000 cells lets a   | Medium   | None. The ceiling is twice the planned   | trial synthesis (cell      | Accepted without   |
-|      | netlist of up to 150,000 cells, three times  |          | size on purpose, because synthesis       | count)                     | change. 61,114     |
-|      | the planned size, pass the size check.       |          | settings alone move the count by half.   |                            | cells at 36 tags,  |
-|      |                                              |          | The planned size is held by setting      |                            | above the plan at  |
-|      |                                              |          | ``READ_TAGS`` at the value nearest       |                            | every accepted     |
-|      |                                              |          | 50,000 cells, and the count is reported. |                            | value              |
+|      | netlist of up to 150,000 cells, three times  |          | size on purpose, because synthesis       | count)                     | change. The        |
+|      | the planned size, pass the size check.       |          | settings alone move the count by half.   |                            | planned size was   |
+|      |                                              |          | The planned size is held by setting      |                            | corrected to the   |
+|      |                                              |          | ``READ_TAGS`` at the value nearest       |                            | synthesized 64,781 |
+|      |                                              |          | 50,000 cells, and the count is reported. |                            | cells at 36 tags   |
 |      |                                              |          |                                          |                            | (Specification,    |
 |      |                                              |          |                                          |                            | section 5.2)       |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+

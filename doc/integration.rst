@@ -70,13 +70,83 @@ y = 15 + 30j µm (j = 0 to 5). A copy whose origin sits on the chip's 30 µm
 grid therefore needs the chip's VDD lines at 11.64 µm and its VSS lines at
 26.64 µm past a multiple of 30 µm.
 
-RELEASE_POWER_TABLE
+The power of the block at SS, in functional mode with the activity of the
+bench's workload run (2,045.6 ns of traffic at the full launch rate), is
+given in the following table. The supply is 0.63 V at SS, and one supply
+feeds every cell and macro, so both rails carry the same current.
+
+================================  ============  ========================================
+Item                              Value         Note
+================================  ============  ========================================
+Total                             60.6 mW       estimate, macros as below
+Supply current, VDD and VSS       96.2 mA       each rail
+Standard cells                    11.9 mW       clock tree 3.7, registers 5.1, logic 3.1
+Leakage, standard cells           2.8 mW        included above
+Nine SRAM macros                  48.6 mW       estimate
+Static drop in the block, VDD     1.92%         12.1 mV at the tracker macro
+Static drop in the block, VSS     2.13%         13.4 mV at the tracker macro
+================================  ============  ========================================
+
+Sign-off counts each SRAM macro at its Liberty power plus the 3 mW per
+macro of the Specification, section 10.1, because the macros' views hold
+typical figures only. The macros are given in the following table, in mW.
+
+=========================================  ==================  =======  ========
+Macro                                      Type                Liberty  Counted
+=========================================  ==================  =======  ========
+``u_packet_ring.u_ring_a.u_macro``         fakeram7_64x256     2.53     5.53
+``u_packet_ring.u_ring_b.u_macro``         fakeram7_64x256     2.41     5.41
+``u_line_staging.u_stage_lo.u_macro``      fakeram7_64x256     2.50     5.50
+``u_line_staging.u_stage_hi.u_macro``      fakeram7_64x256     2.39     5.39
+``u_slot_store.u_slot_0.u_macro``          fakeram_256x128     2.42     5.42
+``u_slot_store.u_slot_1.u_macro``          fakeram_256x128     2.44     5.44
+``u_slot_store.u_slot_2.u_macro``          fakeram_256x128     2.33     5.33
+``u_slot_store.u_slot_3.u_macro``          fakeram_256x128     2.34     5.34
+``u_tracker.u_tracker_mem.u_macro``        fakeram7_256x32     2.30     5.30
+=========================================  ==================  =======  ========
+
+The static drop is computed from ideal sources at the 48 VDD and 42 VSS feed
+points of section 4 and is held to 3% per rail at SS. The block uses 2.13%
+of it at most, so 0.87% of the supply is left inside the block's own limit.
+The drop of the chip grid up to the feed points is not part of the block's
+figure and comes on top of it. A chip budget for the static drop from the
+bumps to the cells must therefore leave at least 2.13% of the supply for the
+block.
 
 ===========
 5. Clocks
 ===========
 
-RELEASE_CLOCK_TABLE
+Both clocks enter at the east end of the south edge (``clk_fab`` at
+800 MHz, ``clk_se`` at 1.0 GHz) and are asynchronous to each other. Each
+drives a tree of its own with a root buffer at the centre of its sinks. The
+insertion delay from the port to the clock pins of the registers, in
+functional mode, is given in the following table with the spread between
+the earliest and the latest register, the timer's mean arrival at the
+registers, to which the port budgets of section 6 refer, and the worst slew
+at a clock pin.
+
+=======  ======  ==================  ======  ============  ===============
+Clock    Corner  Registers           Spread  Mean arrival  Worst pin slew
+=======  ======  ==================  ======  ============  ===============
+clk_fab  SS      409.8 to 449.4 ps   39.5    404.4 ps      51.7 ps
+clk_fab  TT      312.7 to 343.1 ps   30.4    310.7 ps      46.5 ps
+clk_fab  FF      259.5 to 288.3 ps   28.9    259.8 ps      44.3 ps
+clk_se   SS      340.3 to 351.3 ps   11.1    323.9 ps      33.8 ps
+clk_se   TT      261.8 to 268.9 ps   7.1     248.4 ps      24.3 ps
+clk_se   FF      217.7 to 224.7 ps   7.0     207.2 ps      20.5 ps
+=======  ======  ==================  ======  ============  ===============
+
+The nine SRAM macros are clocked ahead of the registers around them, at
+317.9 to 352.7 ps at SS, 248.3 to 271.0 ps at TT and 210.4 to 226.5 ps at
+FF. The register and macro figures are late arrivals with the constraints'
+derates of 5% on cells and wires (10% on the macros), from the project's
+clock report on the sign-off parasitics. The mean arrival is sign-off's
+figure, from which the port delays are counted (Specification, section
+10.1). In shift mode the insertion is
+the same, and the chip must run both clocks at 10 ns during shift. The
+chip's own clock skew between copies is not limited by the block, since
+every port is timed against the copy's own mean arrival.
 
 =================
 6. Port budgets
@@ -102,7 +172,23 @@ Other ports              all others    40% of period  40% of period
 Scan shift, every port   all           3.0 ns         3.0 ns
 =======================  ============  =============  =============
 
-RELEASE_MODEL_NOTE
+The timing models put every budget port's arcs against the clock port, and
+the chip adds its own tree up to that port. Timed with the budgets of this
+section, each model agrees with flat timing of the routed block within
+29.2 ps at SS, 21.2 ps at TT and 17.8 ps at FF, always on the optimistic
+side at the inputs. The flat timing launches an input from the late arrival
+of its register for setup and from its early arrival for hold, and the model
+has one arrival between them. The chip should therefore keep 30 ps of margin
+at the block's inputs at SS, or take its port timing from flat analysis with
+the netlist and parasitics of section 10.
+
+The reset ports are bounded by a maximum delay that leaves the clock latency
+out, and the models cannot state that. In functional mode they read those
+paths one insertion delay optimistic (365 ps at SS). In the shift model an
+arc from ``rst_fab_n`` through the asynchronous clears to ``axi_rready``
+makes that slack 3,439 ps lower than flat timing. The reset pins must be
+timed by the rules of section 7, not by the models. The models carry no
+derate of their own, so the chip's derates must apply to them.
 
 ===========
 7. Resets
@@ -135,7 +221,30 @@ gate, and ``test_mode`` makes both internal resets follow their pins. In
 functional mode every ``scan_out`` is held at 0. Shift is timed at 10 ns on
 both clocks with 3.0 ns on every port.
 
-RELEASE_SCAN_TABLE
+The chains hold 19,754 scan flip-flops. Their lengths and polarity, as the
+release run's scan shift check traced and flushed them in the routed
+netlist, are given in the following table. A chain inverts when its
+flip-flops and inverters add up to an odd number, because the kit's scan
+flip-flop has only an inverting output.
+
+===========  =======  ======  =========
+Chains       Clock    Length  Inverting
+===========  =======  ======  =========
+0 to 3       clk_fab  1,360   no
+4            clk_fab  1,361   yes
+5 to 8       clk_fab  1,360   no
+9            clk_fab  1,361   yes
+10 to 12     clk_fab  1,360   no
+13           clk_fab  1,361   yes
+14           clk_se   355     yes
+15           clk_se   356     no
+===========  =======  ======  =========
+
+``build/flow/scan_chains.txt`` lists every chain's flip-flops in order. A
+full flush of the longest chain takes 1,361 shift cycles, 13.6 µs at 10 ns.
+The shift check holds both reset pins high and ``test_mode`` at 1 while it
+shifts, and no other setting was simulated. Capture is not simulated
+(Netlist Checks, section 6).
 
 ===================
 9. Software rules

@@ -30,4 +30,14 @@ READ_TAGS 32  placement      119.8  0          --    27 edges  --   11,390  64,3
 READ_TAGS 36  routed         125.0  0          -1.2  1 edge    0    13,027  83,009  ``signoff_first_full.rst``
 READ_TAGS 36  routed, ECO    125.0  0          1.6   1 edge    0    13,074  83,809  ``signoff_first_full.rst``
 READ_TAGS 36  routed, run 2  133.5  0          3.9   1 edge    0    12,994  83,059  ``signoff_first_full.rst``
+Closure f     routed, flow   123.8  0          8.1   --        --   --      --      ``closure_hold_ir.rst``
+Run 3         routed         140.6  0          5.1   --        0    12,675  73,349  ``signoff_closure.rst``
+Run 4         routed         141.0  0          5.2   4 edges   0    12,671  73,448  ``signoff_closure.rst``
+Release 1.0   routed         135.0  0          3.6   6 edges   0    12,675  73,491  ``release_1_0.rst``
 ============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
+
+The closure flow runs a to e were judged by their hold cells and drop
+estimates alone, which ``closure_hold_ir.rst`` gives. Closure f gives the
+flow's own timing after its ECO stage, and its drop was judged by sign-off's
+power and drop checks. Run 3 ended SIGNOFF FAIL on three checks, and run 4
+and the release run ended SIGNOFF PASS. The overflow of run 3 was not read.

@@ -11,9 +11,10 @@ Hand-off views of the routed block
 ========
 
 ``make handoff`` writes the views of the routed block into ``HANDOFF_DIR``
-(``build/handoff`` by default). The run took a copy of the final layout whose
-``final.def`` has the SHA-256 ``371a95b4631a6160...``, and the views listed in
-the following table were written from it.
+(``build/handoff`` by default). The figures below come from the views of the
+release layout (``release_1_0.rst``), whose ``final.def`` has the SHA-256
+``138aea2a79eb0b79...``, and the views listed in the following table were
+written from it.
 
 =====================================  ==================================================================
 File                                   Contents
@@ -36,11 +37,10 @@ y = 0, 652 on M3 and 651 on M5. VDD has eight straps on M7 at x = 11.64 to
 221.64 um and VSS seven at x = 26.64 to 206.64 um, as the feed rule of the
 Specification, section 9.4, places them.
 
-The parasitics of the last full sign-off came from an earlier layout (85,605
-nets extracted, against 75,444 in this one). The three files were therefore
-extracted anew from the copy, with the kit's rules after the stack's RC
-values, as the ECO stage extracts. The rules hold one process model, so the
-three corners share one extraction.
+The three parasitics files are extracted from the routed database by the
+views run, with the kit's rules after the stack's RC values, as the ECO stage
+extracts. The rules hold one process model, so the three corners share one
+extraction.
 
 Each model is written in a run of its own, from the routed database, the
 corner's Liberty and the parasitics. The constraints are read without their
@@ -66,12 +66,10 @@ The run times on four threads are given in the following table.
 =======================================  ============
 Step                                     Time (s)
 =======================================  ============
-Abstract, netlists and extraction        6
-Functional model at SS, TT and FF        9, 10, 9
-Shift model at SS                        10
-``make handoff`` in all                  50
-``make compare-models`` (eight runs)     21
-``make check-handoff``, ``check-stack``  under 1 each
+Abstract, netlists and extraction        5
+Functional model at SS, TT and FF        8, 8, 7
+Shift model at SS                        7
+``make check-handoff``, ``check-stack``  under 2 each
 =======================================  ============
 
 2. Chip-level read-back
@@ -80,14 +78,14 @@ Shift model at SS                        10
 ``make check-handoff`` reads the seven-layer technology LEF, the cell LEFs,
 the abstract and the four models into a chip of 1,080 x 420 um with the
 stack's tracks. Eight copies stand in two rows at y = 0 and 210 um, in
-columns 270 um apart at x = 0, 270, 540 and 810 um, with the second and the
-fourth column mirrored (MY). The chip's VDD lines lie at x = 11.64 + 30i um
-and its VSS lines 15 um east of them. The check also holds the abstract's
-pins against the pin order and each model.
+columns 270 um apart at x = 0, 270, 540 and 810 um. The chip's VDD lines lie
+at x = 11.64 + 30i um and its VSS lines 15 um east of them. The check also
+holds the abstract's pins against the pin order and each model.
 
-The check fails on the mirrored copies. Every supply strap meets its line,
-and the abstract, the pin order and the models agree, but each mirrored copy
-has all of its signal pins off track::
+With the second and the fourth column mirrored (MY,
+``tests/cases/handoff_mirrored.txt``), the check fails. Every supply strap
+meets its line, and the abstract, the pin order and the models agree, but
+each mirrored copy has all of its signal pins off track::
 
     1303 signal pins in the abstract, 1303 in the pin order, 0 out of order
     model skipjack_kle_func_SS: 1303 pins, 0 abstract pins missing, 0 not in the abstract
@@ -104,9 +102,9 @@ off in both cases. A move along the 30 um supply grid cannot take this back,
 since 30 um is a whole number of M5 pitches and a multiple of 12 nm on M3.
 So on the supply grid a mirrored and an unmirrored copy never share one set
 of chip tracks, whatever the tracks' offsets. The feed rule keeps the
-supplies symmetric, but the pin tracks are not. Mirrored copies stay open
-until the block changes (for example pins on one layer and a die width that
-is an odd number of half pitches of it) or the chip uses one orientation.
+supplies symmetric, but the pin tracks are not. The copies are therefore
+placed unmirrored (Integration Notes, section 3), which is the default of
+the check.
 
 With all eight copies unmirrored at the same positions, the check passes::
 
@@ -128,9 +126,9 @@ The three placements gave the results in the following table.
 ==============================  ==========================  ======================================  ======
 Placement                       Supply shapes off the grid  Signal pins off track                   Result
 ==============================  ==========================  ======================================  ======
-Two columns mirrored            0                           1,303 on each mirrored copy             FAIL
 All copies unmirrored           0                           0                                       pass
-u_2 moved 5 um east (bad case)  15 on u_2                   1,303 on u_2 and on each mirrored copy  FAIL
+Two columns mirrored            0                           1,303 on each mirrored copy             FAIL
+u_2 moved 5 um east (bad case)  15 on u_2                   1,303 on u_2                            FAIL
 ==============================  ==========================  ======================================  ======
 
 3. Timing models against flat timing
@@ -139,8 +137,8 @@ u_2 moved 5 um east (bad case)  15 on u_2                   1,303 on u_2 and on 
 ``make compare-models`` times the routed block flat, from the same
 constraints and parasitics as the model, and then the model alone in a chip
 netlist with the same constraints. The model's clock pins sit at the clock
-ports, so its slacks are moved by the flat mean clock arrival (405.59 ps for
-``clk_fab`` and 318.19 ps for ``clk_se`` at SS). That puts the port budgets
+ports, so its slacks are moved by the flat mean clock arrival (406.31 ps for
+``clk_fab`` and 318.94 ps for ``clk_se`` at SS). That puts the port budgets
 at the mean arrival, as the constraints define them. Each port's worst setup
 and hold slack is compared, and a difference is the model's slack less the
 flat one. No port is missing from any model, and every port that is timed
@@ -153,30 +151,29 @@ The largest differences are given in the following table, in ps.
 =====  ======  ===================  ==================  =========================
 Mode   Corner  Setup, budget ports  Hold, budget ports  Setup, reset ports
 =====  ======  ===================  ==================  =========================
-func   SS      +28.38               +28.38              +364.80 (``rst_fab_n``)
-func   TT      +20.75               +20.76              +283.62 (``rst_fab_n``)
-func   FF      +17.29               +17.28              +239.42 (``rst_fab_n``)
-shift  SS      +28.38               +28.38              -3,442.96 (``rst_fab_n``)
+func   SS      +29.24               +29.24              +365.15 (``rst_fab_n``)
+func   TT      +21.22               +21.22              +283.73 (``rst_fab_n``)
+func   FF      +17.79               +17.79              +239.44 (``rst_fab_n``)
+shift  SS      +29.24               +29.24              -3,439.06 (``rst_fab_n``)
 =====  ======  ===================  ==================  =========================
 
 At the inputs the model is optimistic at both checks by the same amount,
-21.6 to 28.4 ps at SS. The flat timing launches the input budgets from the
+up to 29.2 ps at SS. The flat timing launches the input budgets from the
 reference register's late arrival for setup and from its early arrival for
-hold, and the model has only the mean. At SS the reference register of
-``clk_fab`` sees 377.22 ps early and 433.97 ps late, 28.37 ps either side of
-the mean, and that of ``clk_se`` 21.6 ps either side. The outputs agree
-within 10.6 ps at every corner.
+hold, and the model has only the mean. The outputs agree within 10.7 ps at
+SS, 7.5 ps at TT and 6.2 ps at FF.
 
 The reset ports have only a maximum delay that leaves the clock latency out.
 The model's checks hold the latency in them, so in functional mode the model
 reads those paths about one insertion delay optimistic. In shift mode the
 model has an arc from ``rst_fab_n`` through the asynchronous clears to
-``axi_rready`` (474 ps), which the flat timing does not follow, and its slack
-against the 10,000 ps bound is 3,443 ps lower.
+``axi_rready``, which the flat timing does not follow, and its slack
+against the 10,000 ps bound is 3,439 ps lower.
 
 The models' arcs carry no derate of their own, so the chip's derates must
-apply to them. With the model cell's derate set to 1.0, the setup
-difference at ``axi_rready`` rose from +9.3 to +52.8 ps at SS.
+apply to them. On an earlier layout, with the model cell's derate set to
+1.0, the setup difference at ``axi_rready`` rose from +9.3 to +52.8 ps at
+SS. That trial was not repeated on the release layout.
 
 4. Stack script
 ===============
@@ -198,14 +195,13 @@ reads, in a temporary folder, and compares what it writes with
 
 The following items were not checked or remain open:
 
-* Mirrored copies have every signal pin off the chip's tracks (section 2).
-  No remedy is chosen.
-* The power-aware netlist has not been run through LVS.
+* Mirrored copies have every signal pin off the chip's tracks (section 2),
+  so every copy is placed unmirrored.
+* The power-aware netlist has not been run through LVS at chip level.
 * The abstract has not been routed to at chip level, so pin access through
   its full-die blockage is untried.
 * The flat timing of section 3 is the router's, and was not compared with
   the sign-off timer. The three corners' parasitics are one extraction.
 * Shift models at TT and FF were not built.
 * The abstract's pin positions were checked against the pin order and the
-  tracks, not against the DEF. One pin (``ahb_haddr[0]`` at 214.029 um on
-  M3) was compared by hand and agrees.
+  tracks, not against the DEF.
