@@ -290,9 +290,10 @@ fixes, are given in the following table.
 |      |                                              |          | software counts them against rule 1      |                            |                    |
 |      |                                              |          | until the release.                       |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| H6   | Software cannot read how many slots are      | Medium   | Not changed. STATUS bit 3 shows whether  | registers, gen_wrap        | Open, a weakness   |
-|      | held, so it cannot keep rule 1 exactly.      |          | any slot is held, and the held slots are |                            | of the design      |
-|      |                                              |          | at most the live slots at the reset.     |                            |                    |
+| H6   | Software cannot read how many slots are      | Medium   | HELD_SLOTS at 0x3C gives the number of   | held_slots                 | Fixed in release   |
+|      | held, so it cannot keep rule 1 exactly.      |          | held slots, from release 1.1 (Interface  |                            | 1.1. Passed        |
+|      |                                              |          | Specification, sections 7 and 8.9).      |                            |                    |
+|      |                                              |          | Rules 1 and 6 use it.                    |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | H7   | The cycle-level effect of the clear on the   | Medium   | Section 4.8.1 of the Specification       | reset_fab, reset_se,       | Specification      |
 |      | tracker was not specified.                   |          | states what each clear edge does and     | gen_wrap                   | changed. Passed    |
@@ -320,4 +321,50 @@ fixes, are given in the following table.
 | H12  | The figure of 16 reuses in about 60 cycles   | Low      | The figure is corrected.                 | none                       | Specification      |
 |      | cannot be reached, since each reuse needs a  |          |                                          |                            | changed            |
 |      | dispatch-to-retire round trip.               |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+
+====================================
+4. Review of the held-slot count
+====================================
+
+The HELD_SLOTS register of release 1.1 was reviewed before its RTL patch was
+written, by a reader who worked from the requirements of the change and the
+changed sections of the two specifications alone. The reader worked a clear
+during retires, a release write against an old completion, a second reset
+before the release, the count at 256 and at 0, a read in the first cycle after
+each reset, and a completion and an allocation just before a clear. Every
+finding, with its fix, is given in the following table.
+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| K1   | With both resets, an edge with gen_clear and | Medium   | gen_clear takes precedence over the      | reset_both, held_slots     | Specification      |
+|      | fab_clear asserted together was not said to  |          | holding of a clear: every slot ends free |                            | changed. Passed    |
+|      | free an allocated slot, so a slot could read |          | with generation 0 and its held bit at 0  |                            |                    |
+|      | as held while HELD_SLOTS reads 0.            |          | (Specification, section 4.8.1).          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| K2   | The register map gave HELD_SLOTS a reset     | Medium   | The reset value is live (section 8.9).   | held_slots (first read     | Specification      |
+|      | value of 0, and the first read after         |          | The first clear edge comes while the     | after each reset)          | changed. Passed    |
+|      | rst_fab_n could be read as 0, the slots from |          | internal reset is asserted, so the first |                            |                    |
+|      | before, or all held slots.                   |          | read after rst_fab_n returns every held  |                            |                    |
+|      |                                              |          | slot. After rst_se_n the count rises at  |                            |                    |
+|      |                                              |          | the first clear edge.                    |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| K3   | A read right after a RELEASE write that acts | Medium   | Rule 6 reads HELD_SLOTS two or more      | held_slots (reads on the   | Specification      |
+|      | still returns the old count, and rule 6 took |          | edges after the data phase of the write, | two edges after a release) | changed. Passed    |
+|      | any non-zero read as slots still held.       |          | and section 8.9 states the two reads     |                            |                    |
+|      |                                              |          | that still return the old count.         |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| K4   | The count of incomplete slots fell with each | Low      | The count falls with each completion     | held_slots (completion     | Specification      |
+|      | accepted completion, which the port table    |          | that the tracker applies (Specification, | before the clear edge)     | changed. Passed    |
+|      | uses for a handshake that a clear can still  |          | section 4.8.1).                          |                            |                    |
+|      | drop.                                        |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| K5   | Release 1.0 reads 0 at 0x3C, which rule 6    | Low      | Rules 1 and 6 use HELD_SLOTS from        | none (rule for software)   | Specification      |
+|      | takes to mean that no slot is held.          |          | release 1.1, and software for release    |                            | changed            |
+|      |                                              |          | 1.0 counts the held slots itself. The ID |                            |                    |
+|      |                                              |          | register is not changed, so that the ECO |                            |                    |
+|      |                                              |          | changes the one register only, and the   |                            |                    |
+|      |                                              |          | chip team knows the release it           |                            |                    |
+|      |                                              |          | integrates.                              |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+

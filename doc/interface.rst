@@ -290,8 +290,8 @@ dispatcher must keep.
 1. The launches in the block must stay below 256. They are the launches that
    hold a slot (waiting for dispatch, running, or completed and waiting for
    children, as counted in LIVE_SLOTS), the slots held after a reset of one
-   domain (rule 6), and the launches whose packets have been written but not
-   yet given a slot. A set of 256 waiting parents whose
+   domain (rule 6, as counted in HELD_SLOTS), and the launches whose packets
+   have been written but not yet given a slot. A set of 256 waiting parents whose
    children still wait for a slot can never be freed by the block.
 2. A kernel's completion event is sent only after the packet stream has
    accepted beat 1 of every packet that the kernel wrote. A registration that
@@ -310,7 +310,8 @@ dispatcher must keep.
    abandoned launch arrives (Specification, section 4.8.1). Launches whose
    dispatch or completion event the clear dropped never send that event, so
    their slots stay held until software releases them, and software counts
-   them against rule 1 until then. A release follows these steps.
+   them against rule 1 until then, reading their number in HELD_SLOTS. A
+   release follows these steps.
 
    a. Once STATUS clear_active reads 0, software reads the clear count from
       RELEASE.
@@ -324,9 +325,15 @@ dispatcher must keep.
       software writes the count read in step a to RELEASE.
 
    A later clear changes the count, and the block then ignores the write.
-   Software reads STATUS slots_held afterwards to see whether the write acted.
-   A completion that arrived after an early release could match a new launch
-   once its slot has been reused 15 times.
+   Software reads HELD_SLOTS afterwards, in a transfer whose address phase
+   ends two or more ``clk_fab`` edges after the edge that ends the data phase
+   of the write (section 8.9). A value of 0 shows that no slot is held, and
+   any other value is the number of slots that still count against rule 1,
+   held by the later clear or not yet released. The steps then start again
+   from step a. These uses of HELD_SLOTS hold from release 1.1 of the block.
+   Software for release 1.0, which has no such register, counts the held
+   slots itself. A completion that arrived after an early release could
+   match a new launch once its slot has been reused 15 times.
 7. When both resets are low at any common instant, the dispatcher and every
    running kernel are reset as well, because an overlap may clear the
    generations (Specification, section 7.5). A completion from before the
@@ -404,6 +411,9 @@ cleared by any write to it, whatever the write data.
 | 0x38   | RELEASE       | RW       | See 8.8       | Clear count, release of held slots           |
 |        |               |          |               | (section 8.8)                                |
 +--------+---------------+----------+---------------+----------------------------------------------+
+| 0x3C   | HELD_SLOTS    | RO       | See 8.9       | Held slots, 0 to 256, in bits 8:0            |
+|        |               |          |               | (section 8.9)                                |
++--------+---------------+----------+---------------+----------------------------------------------+
 
 8.3 CONTROL
 ===========
@@ -432,8 +442,9 @@ Bits     Field             Access  Reset         Meaning
 3        slots_held        RO      live          1 while any slot is held after a reset of one domain (rule 6)
 =======  ================  ======  ============  ==================================================================
 
-The bits marked live, bit 3, and LIVE_SLOTS, return the state sampled at the
-edge that ends the address phase, one cycle before the data phase. Right after
+The bits marked live, bit 3, LIVE_SLOTS and HELD_SLOTS return the state
+sampled at the edge that ends the address phase, one cycle before the data
+phase. Right after
 ``rst_fab_n`` bit 1 reads 1 until the clear handshake ends, and bit 2 reads 1.
 
 8.5 Counters
@@ -520,6 +531,41 @@ The count is kept through ``rst_fab_n`` alone, since it lives in the tracker
 and not in the registers, and it is read like the live bits of STATUS. It
 advances by one at every clear of the launch state, so a value read before a
 later clear no longer matches.
+
+8.9 HELD_SLOTS
+==============
+
+HELD_SLOTS gives the number of slots that are held after a reset of one domain
+(Specification, section 4.8.1). It is read like LIVE_SLOTS, and its fields are
+given in the following table.
+
+=======  ===========  ======  ==========  ==================================================================
+Bits     Field        Access  Reset       Meaning
+=======  ===========  ======  ==========  ==================================================================
+8:0      held_slots   RO      live        Number of held slots, 0 to 256
+=======  ===========  ======  ==========  ==================================================================
+
+The count follows the held bits exactly. It rises at the first edge of a clear
+of one domain by the number of launches that were allocated and whose
+completion the tracker had applied by then, falls by one when the completion
+of an abandoned launch frees its slot, and falls to 0 when a release write
+acts. Both resets together clear it. Like the clear count, it lives in the
+tracker and is kept through ``rst_fab_n`` alone. After ``rst_fab_n`` the first
+edge of the clear comes while the internal reset is still asserted, so the
+first read returns every held slot, those that the reset held included. After
+``rst_se_n`` alone the count rises at the first edge of the clear that the
+reset starts on the fabric side (Specification, section 7.4), and a read
+before that edge returns the count from before the reset.
+
+A release write clears the held bits at the edge after the one that ends its
+data phase. A read whose address phase ends at the edge that ends the write's
+data phase, or at the next edge, therefore still returns the old count, and
+reads from the second edge on return 0. STATUS bit 3 follows the held bits
+one cycle later than HELD_SLOTS, and otherwise reads 1 exactly when
+HELD_SLOTS is not 0.
+
+HELD_SLOTS is present from release 1.1 of the block. In release 1.0 the offset
+is unmapped and reads 0.
 
 ==========================
 9. Resets at the ports

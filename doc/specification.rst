@@ -479,8 +479,11 @@ completion FIFO in that cycle is dropped without a count. At each edge with
 with its generation advanced, and the child counts, the completed bits, the
 retire queue, the pick register and the allocation write register are
 cleared. Held bits and the generations of slots that are not allocated are
-kept, unless ``gen_clear`` is asserted, which clears both. A further reset of
-one domain therefore leaves a held slot held with its generation unchanged.
+kept, unless ``gen_clear`` is asserted, which clears both. At an edge with
+``gen_clear`` asserted every slot, allocated or not, ends free with generation
+0 and its held bit at 0, since ``gen_clear`` takes precedence over the holding
+of a clear. A further reset of one domain therefore leaves a held slot held
+with its generation unchanged.
 
 The 8-bit clear count advances by one at the first edge of every ``fab_clear``
 and is kept through a reset of one domain. It is read in the RELEASE register
@@ -503,6 +506,28 @@ generation change and no count in COMPLETIONS or KERNEL_ERRORS, and the status
 of a releasing event is ignored. A released slot can be offered from two
 cycles later, as after a retire. The slots_held bit of STATUS reads 1 while any
 slot is held.
+
+The number of held slots is kept in a 9-bit count and read in the HELD_SLOTS
+register (Interface Specification, section 8.9). A second 9-bit count follows
+the slots that are allocated and not completed, since those are the slots that
+the next clear of one domain holds. It rises with each allocation, falls with
+each completion that the tracker applies (neither stale nor dropped by a
+clear), and is cleared at every edge with ``fab_clear`` asserted. The held count is updated at each edge by the first of the following
+cases that applies.
+
+==========================================  =============================================
+Case                                        Held count
+==========================================  =============================================
+``gen_clear`` asserted                      Cleared to 0
+``fab_clear`` asserted                      Raised by the count of incomplete slots
+A release write acts                        Cleared to 0
+A stale completion frees a held slot        Lowered by one
+==========================================  =============================================
+
+At most one held slot is freed by a completion in a cycle, and a held slot is
+never allocated, so the held count always equals the number of held bits. Both
+counts and the sample register of HELD_SLOTS are in the ``clk_fab`` domain, so
+the register adds no clock-domain crossing.
 
 A held slot is never given to a new launch, so its generation cannot wrap
 while the abandoned launch may still complete, however often the other slots
@@ -842,6 +867,8 @@ Slot generations                   Advanced if allocated  Advanced if allocated 
 Slot held bits                     Set if allocated and   Set if allocated and   Cleared
                                    not completed, else    not completed, else
                                    kept                   kept
+Held slot count                    Raised by the slots    Raised by the slots    Cleared
+                                   that become held       that become held
 Clear count                        Advanced               Advanced               0 or 1
 Fabric FIFO pointers               Cleared after ack      Cleared                Cleared
 Formatter hold register            Kept, finished         Cleared                Cleared
