@@ -2,7 +2,18 @@
 # flow/handoff.mk -- hand-off views of the routed block and their checks
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR     ?= $(BUILD)/handoff
+# The views are built from release 1.1, the HELD_SLOTS ECO layout, and from
+# release 1.0 with HANDOFF_RELEASE=1.0, each into its own folder.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_FLOW_DIR := $(FLOW_DIR)
+HANDOFF_DIR      ?= $(BUILD)/handoff_1_0
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_FLOW_DIR := $(BUILD)/eco/flow
+HANDOFF_DIR      ?= $(BUILD)/handoff
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
 HANDOFF_THREADS ?= 4
 # mode_corner of each timing model
 HANDOFF_MODELS  := func_SS func_TT func_FF shift_SS
@@ -10,7 +21,7 @@ STACK_FILES     := asap7_tech_7layer.lef asap7.lyt asap7.lyp asap7.lydrc setRC.t
 
 export HANDOFF_DIR
 
-.PHONY: handoff check-handoff check-handoff-selftest compare-models check-stack
+.PHONY: handoff check-handoff check-handoff-selftest compare-models check-stack compare-abstracts compare-abstracts-selftest
 
 # ==============================================================================
 # Views
@@ -20,18 +31,19 @@ export HANDOFF_DIR
 # several corners loaded mixes their clock-to-output times.
 handoff:
 	@for view in final.odb final.gds; do \
-	    test -f $(FLOW_DIR)/$$view || { echo "handoff: no $(FLOW_DIR)/$$view"; exit 1; }; \
+	    test -f $(HANDOFF_FLOW_DIR)/$$view || { echo "handoff: no $(HANDOFF_FLOW_DIR)/$$view"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF_DIR)/stack
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
 	$(STRAP_CHECK) --gds $(HANDOFF_DIR)/$(TOP).gds
 	@start=$$(date +%s); \
-	THREADS=$(HANDOFF_THREADS) $(PNR) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	FLOW_DIR=$(HANDOFF_FLOW_DIR) THREADS=$(HANDOFF_THREADS) $(PNR) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/views.log; echo "handoff: views failed"; exit 1; }; \
 	echo "handoff: abstract, netlists and parasitics in $$(( $$(date +%s) - start )) s"
 	@for model in $(HANDOFF_MODELS); do \
 	    start=$$(date +%s); \
-	    HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model#*_} THREADS=$(HANDOFF_THREADS) \
+	    FLOW_DIR=$(HANDOFF_FLOW_DIR) HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model#*_} THREADS=$(HANDOFF_THREADS) \
 	        $(PNR) -exit flow/handoff_liberty.tcl > $(HANDOFF_DIR)/liberty_$$model.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/liberty_$$model.log; echo "handoff: model $$model failed"; exit 1; }; \
 	    echo "handoff: model $$model in $$(( $$(date +%s) - start )) s"; \
@@ -71,7 +83,7 @@ compare-models:
 	    rm -f $(HANDOFF_DIR)/compare_$${model}_*.log; \
 	    for side in flat model; do \
 	        log=$(HANDOFF_DIR)/compare_$${model}_$$side.log; \
-	        COMPARE_SIDE=$$side COMPARE_MODE=$${model%_*} COMPARE_CORNER=$${model#*_} THREADS=$(HANDOFF_THREADS) \
+	        FLOW_DIR=$(HANDOFF_FLOW_DIR) COMPARE_SIDE=$$side COMPARE_MODE=$${model%_*} COMPARE_CORNER=$${model#*_} THREADS=$(HANDOFF_THREADS) \
 	            $(PNR) -exit scripts/compare_models.tcl > $$log 2>&1 || { failed=1; tail -3 $$log; break; }; \
 	    done; \
 	    grep -E '^(FAULT|func|shift|compare models)' $(HANDOFF_DIR)/compare_$${model}_model.log; \
@@ -81,3 +93,29 @@ compare-models:
 # The stack script on a clean copy of the kit files against the stack in use
 check-stack:
 	scripts/check_stack.sh $(STACK_DIR) $(STACK_INPUTS)
+
+# ==============================================================================
+# Release 1.1 against release 1.0
+# ==============================================================================
+
+# The 1.1 abstract and layout must keep every pin and the outline of 1.0, so
+# that the chip floorplan needs no change. Both hand-offs must be built.
+ABSTRACT_OLD := $(BUILD)/handoff_1_0
+ABSTRACT_NEW := $(BUILD)/handoff
+
+compare-abstracts:
+	python3 scripts/compare_abstracts.py $(ABSTRACT_OLD)/$(TOP).lef $(ABSTRACT_NEW)/$(TOP).lef \
+	    $(ABSTRACT_OLD)/$(TOP).def $(ABSTRACT_NEW)/$(TOP).def
+
+# The comparison must fail on an abstract with one pin shape moved by one
+# M3 track.
+compare-abstracts-selftest:
+	@mkdir -p $(BUILD)/compare_abstracts_selftest
+	@awk '/^ *PIN /{pin++} pin==5 && /RECT/ && !done {$$2 = $$2 + 0.072; $$4 = $$4 + 0.072; done=1} {print}' \
+	    $(ABSTRACT_OLD)/$(TOP).lef > $(BUILD)/compare_abstracts_selftest/moved.lef
+	@if python3 scripts/compare_abstracts.py $(ABSTRACT_OLD)/$(TOP).lef $(BUILD)/compare_abstracts_selftest/moved.lef \
+	    $(ABSTRACT_OLD)/$(TOP).def $(ABSTRACT_OLD)/$(TOP).def; then \
+	    echo "compare_abstracts passed a moved pin"; exit 1; \
+	else \
+	    echo "compare_abstracts fails on the moved pin, as it must"; \
+	fi
