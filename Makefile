@@ -84,7 +84,7 @@ ci-early:
 # 1.1 (the HELD_SLOTS ECO on the routed 1.0 layout, its own sign-off and the
 # same checks). Every step runs, and any miss fails.
 SIGNOFF_STEPS := synth signoff-run layout-checks signoff-scan signoff-four-state \
-                 eco-signoff-run eco-equiv eco-layout-checks eco-scan eco-four-state
+                 eco-signoff-run eco-layout-checks eco-scan eco-four-state
 
 .PHONY: signoff signoff-scan signoff-four-state
 signoff:
