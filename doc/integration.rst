@@ -262,7 +262,9 @@ dispatcher with both block resets, and keep ``ahb_hready`` high during reset.
 ==============
 
 ``make handoff`` builds the views of the following table into
-``build/handoff`` from the final routed database, after ``make signoff``.
+``build/handoff`` from the routed database of release 1.1, after ``make
+signoff``. ``make handoff HANDOFF_RELEASE=1.0`` builds those of release 1.0
+into ``build/handoff_1_0``.
 
 ================  ==============================================================
 View              Contents
@@ -276,3 +278,37 @@ Constraints       Functional and shift constraints as signed off
 Pin order         ``flow/pin_order.txt``, checked against the abstract
 Stack             The stack script and the technology files it derives
 ================  ==============================================================
+
+=================
+11. Release 1.1
+=================
+
+Release 1.1 adds one register, HELD_SLOTS at offset 0x3C, which gives the
+number of slots held after a reset of one domain (Interface Specification,
+section 8.9). It is made as an ECO on the routed layout of release 1.0, so
+nothing else changes for the chip. The views of the two releases compare as
+given in the following table.
+
+=====================  ============================================================================
+View                   Release 1.1 against release 1.0
+=====================  ============================================================================
+Outline, die area      The same
+Pins and pin order     The same: all 1,305 pins of the abstract and of the layout have the same
+                       shapes and places (``make compare-abstracts``), and sign-off's frozen check
+                       keeps ports, pin shapes, pin order, outline and every release cell's place
+Supply straps          The same
+Timing models          Regenerated. The read data of ``ahb_hrdata[8:0]`` passes one more gate,
+                       and the largest model-against-flat difference at a budget port is 27.9 ps
+                       at SS (29.2 ps in release 1.0)
+Netlist, parasitics    Regenerated, with the added cells and the rerouted nets
+Scan chains            Chains 2, 3, 4, 6 and 7 are longer by the 37 new flip-flops
+                       (``build/eco/flow/scan_chains.txt``)
+Software               HELD_SLOTS is readable, and rules 1 and 6 use it on release 1.1 only
+=====================  ============================================================================
+
+The copies at chip level pass the hand-off read-back with the 1.1 views: the
+eight unmirrored copies put every supply shape on the grid and every signal
+pin on track, and the model comparison passes at every corner
+(``make check-handoff compare-models``). The reset pins keep the model
+differences of release 1.0, 365.9 ps at SS in the functional model and
+-3,439.2 ps in the shift model, which chapter 6 lists.

@@ -107,3 +107,33 @@ signoff-eco:
 	done; \
 	echo "release 1.1: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ==============================================================================
+# Mutants of the added lines
+# ==============================================================================
+
+# Sign-off's mutant draw covers every module and seldom lands on the few added
+# lines, so each of these four changes of the held-slot count is run through
+# the held-slot step, which must fail on every one.
+ECO_MUTANTS := eco/mutants.txt
+
+.PHONY: eco-mutants
+eco-mutants: eco-src $(ECO_MUTANTS)
+	@failed=0; \
+	while IFS='|' read -r name file expr <&3; do \
+	    name=$$(echo $$name); file=$$(echo $$file); expr=$$(echo "$$expr" | sed 's/^ *//'); \
+	    case "$$name" in ''|\#*) continue;; esac; \
+	    dir=$(ECO_DIR)/mutants/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	    cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $$dir/; \
+	    sed -i "$$expr" $$dir/rtl/$$file; \
+	    if cmp -s $(ECO_SRC)/rtl/$$file $$dir/rtl/$$file; then echo "$$name: the change matches nothing"; exit 1; fi; \
+	    if $(MAKE) --no-print-directory bench BUILD=$$dir/build BENCH_RUNS="reset_fab,held_slots" \
+	        BENCH_FILES="$$dir/model/skj_reference_model.sv $$dir/tb/skipjack_kle_tb.sv" \
+	        BENCH_RTL="$$(ls $$dir/rtl/*.v | sort | tr '\n' ' ') $$(ls $$dir/tb/macros/*.v | sort | tr '\n' ' ')" \
+	        > $$dir/bench.log 2>&1; then \
+	        echo "$$name: NOT caught"; failed=$$((failed + 1)); \
+	    else \
+	        echo "$$name: caught, $$(grep -m1 'BENCH FAIL' $$dir/build/bench/verilator/*.log | sed 's/.*BENCH FAIL/BENCH FAIL/')"; \
+	    fi; \
+	done 3< $(ECO_MUTANTS); \
+	[ $$failed -eq 0 ]
