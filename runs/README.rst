@@ -34,6 +34,7 @@ Closure f     routed, flow   123.8  0          8.1   --        --   --      --  
 Run 3         routed         140.6  0          5.1   --        0    12,675  73,349  ``signoff_closure.rst``
 Run 4         routed         141.0  0          5.2   4 edges   0    12,671  73,448  ``signoff_closure.rst``
 Release 1.0   routed         135.0  0          3.6   6 edges   0    12,675  73,491  ``release_1_0.rst``
+Release 1.1   routed, ECO    51.4   0          3.6   --        0    12,716  73,764  ``release_1_1_eco.rst``
 ============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
