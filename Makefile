@@ -12,7 +12,6 @@ all: place
 
 help:
 	@echo "targets: stack synth floorplan place route gds views bench model ci signoff clean"
-	@echo "release 1.1: eco-src eco-synth eco-route eco-gds eco-signoff-run eco-equiv signoff-eco"
 
 include tools/tools.mk
 include flow/flow.mk
@@ -20,7 +19,6 @@ include tb/tb.mk
 include model/model.mk
 include tb/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # ==============================================================================
 # Landing checks
@@ -29,7 +27,7 @@ include eco/eco.mk
 # Each step runs even when an earlier one failed, so that the log shows every
 # miss, and the summary line counts them.
 CI_DIR       := $(BUILD)/ci
-CI_STEPS     := ci-function ci-synth ci-place ci-equiv ci-early ci-eco-patch ci-eco-function
+CI_STEPS     := ci-function ci-synth ci-place ci-equiv ci-early
 CI_NETLIST   := $(CI_DIR)/placed.v
 
 .PHONY: ci $(CI_STEPS)
@@ -54,12 +52,6 @@ ci-function:
 
 ci-synth: synth
 
-# The ECO patch must apply to main's rtl/, tb/ and model/ exactly, and the
-# patched copy must pass sign-off's function checks.
-ci-eco-patch: eco-src
-
-ci-eco-function: eco-function
-
 # ci-place, in flow/flow.mk, runs the flow through placement with the
 # constraint, macro, supply and floorplan checks.
 
@@ -78,13 +70,11 @@ ci-early:
 # Sign-off
 # ==============================================================================
 
-# From a clean checkout: release 1.0 (synthesis, the flow to GDS with its
-# timing ECO stage, the sign-off command in both modes at every corner, and
-# the project's own checks of what the command does not measure), then release
-# 1.1 (the HELD_SLOTS ECO on the routed 1.0 layout, its own sign-off and the
-# same checks). Every step runs, and any miss fails.
-SIGNOFF_STEPS := synth signoff-run layout-checks signoff-scan signoff-four-state \
-                 eco-signoff-run eco-layout-checks eco-scan eco-four-state
+# From a clean checkout: synthesis, the flow to GDS with its timing ECO stage,
+# the sign-off command in both modes at every corner, and the project's own
+# checks of what the command does not measure. Every step runs, and any miss
+# fails.
+SIGNOFF_STEPS := synth signoff-run layout-checks signoff-scan signoff-four-state
 
 .PHONY: signoff signoff-scan signoff-four-state
 signoff:

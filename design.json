@@ -67,7 +67,7 @@
       "+test=backpressure",
       "+test=errors",
       "+test=registers",
-      "+test=reset_fab",
+      "+test=reset_fab,held_slots",
       "+test=reset_se",
       "+test=reset_both,gen_wrap"
     ]

@@ -2,18 +2,8 @@
 # flow/handoff.mk -- hand-off views of the routed block and their checks
 # ------------------------------------------------------------------------------
 
-# The views are built from release 1.1, the HELD_SLOTS ECO layout, and from
-# release 1.0 with HANDOFF_RELEASE=1.0, each into its own folder.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_FLOW_DIR := $(FLOW_DIR)
-HANDOFF_DIR      ?= $(BUILD)/handoff_1_0
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_FLOW_DIR := $(BUILD)/eco/flow
 HANDOFF_DIR      ?= $(BUILD)/handoff
-else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
-endif
 HANDOFF_THREADS ?= 4
 # mode_corner of each timing model
 HANDOFF_MODELS  := func_SS func_TT func_FF shift_SS

@@ -24,6 +24,7 @@ package skj_reference_model;
   localparam bit [11:0] REG_READ_TAGS     = 12'h030;
   localparam bit [11:0] REG_ERROR_ADDR    = 12'h034;
   localparam bit [11:0] REG_RELEASE       = 12'h038;
+  localparam bit [11:0] REG_HELD_SLOTS    = 12'h03C;
 
   localparam bit [31:0] ID_VALUE      = 32'h534B_0001;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0001;
@@ -308,6 +309,15 @@ package skj_reference_model;
     int  counter;
   } skj_count_event;
 
+  // Bounds of HELD_SLOTS from one change of the held slots on. The block
+  // shows a change only settle_ns after the model applies it.
+  typedef struct {
+    real time_ns;
+    real settle_ns;
+    int  low;
+    int  high;
+  } skj_held_change;
+
   // ---------------------------------------------------------------------------
   // Reference model
   // ---------------------------------------------------------------------------
@@ -320,6 +330,13 @@ package skj_reference_model;
     int  free_latency_cycles  = 40;
     real held_dispatch_ns     = 10.0;
     real fabric_reset_ns      = -1.0e9;
+
+    // Cycles from a change of the held slots at the ports to the first
+    // HELD_SLOTS read that must show it, counted to the end of its data phase
+    int  held_fabric_cycles     = 8;
+    int  held_dispatch_cycles   = 12;
+    int  held_completion_cycles = 20;
+    int  held_release_cycles    = 4;
 
     bit [63:0] seed;
     real       fab_period_ns;
@@ -361,6 +378,8 @@ package skj_reference_model;
     bit        snapshot_free [NUM_SLOTS];
     bit [3:0]  snapshot_gen [NUM_SLOTS];
     int        snapshot_span [NUM_SLOTS];
+    int        maybe_held_limit;
+    skj_held_change held_changes [$];
 
     // registers
     bit [31:0]      control;
@@ -394,6 +413,7 @@ package skj_reference_model;
       clear_count = 0;
       clear_count_span = 1;
       clear_ns = -1.0e9;
+      maybe_held_limit = 0;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         allocated[s] = 0;
         completed[s] = 0;
@@ -415,6 +435,7 @@ package skj_reference_model;
       end
       reset_registers();
       se_reset_seen_known = 0;
+      note_held(0.0, 0);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -717,11 +738,16 @@ package skj_reference_model;
     function void stale_release(bit [7:0] slot, bit [3:0] gen, real now, bit uncertain);
       if (generation_span[slot] != 0 || gen != generation[slot] - 4'd1) return;
       if (!held[slot] && !maybe_held[slot]) return;
-      if (held[slot]) maybe_held[slot] = uncertain;
-      else maybe_held[slot] = maybe_held[slot] && uncertain;
+      if (held[slot]) begin
+        maybe_held[slot] = uncertain;
+        if (uncertain) maybe_held_limit++;
+      end else begin
+        maybe_held[slot] = maybe_held[slot] && uncertain;
+      end
       held[slot] = 0;
       event_ns[slot] = now;
       free_by_ns[slot] = now + free_latency_cycles * fab_period_ns;
+      note_held(now, held_completion_cycles);
     endfunction
 
     // Release write to RELEASE. Only the present clear count releases. Near a
@@ -732,18 +758,24 @@ package skj_reference_model;
       bit       near_clear;
       bit       possible;
       bit       sure;
+      int       low;
+      int       high;
       ahead = value - clear_count;
       near_clear = now - clear_ns < event_latency_cycles * fab_period_ns;
       possible = int'(ahead) <= clear_count_span || (near_clear && value == clear_count - 8'd1);
       sure = ahead == 0 && clear_count_span == 0 && !near_clear;
       if (!possible) return;
+      held_bounds(low, high);
       for (int s = 0; s < NUM_SLOTS; s++) begin
         if (held[s] || maybe_held[s]) begin
           maybe_held[s] = !sure;
           held[s] = 0;
+          event_ns[s] = now;
           free_by_ns[s] = now + free_latency_cycles * fab_period_ns;
         end
       end
+      maybe_held_limit = sure ? 0 : high;
+      note_held(now, held_release_cycles);
     endfunction
 
     // A read of RELEASE while quiet gives the count exactly
@@ -759,6 +791,82 @@ package skj_reference_model;
         if (held[s]) count++;
       end
       return count;
+    endfunction
+
+    // HELD_SLOTS now. Slots only possibly held add at most the number of
+    // launches and events that could have held them.
+    function void held_bounds(output int low, output int high);
+      int maybe;
+      low = held_slots();
+      maybe = 0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (maybe_held[s] && !held[s]) maybe++;
+      end
+      high = low + ((maybe < maybe_held_limit) ? maybe : maybe_held_limit);
+    endfunction
+
+    function void note_held(real now, int cycles);
+      skj_held_change change;
+      change.time_ns = now;
+      change.settle_ns = cycles * fab_period_ns;
+      held_bounds(change.low, change.high);
+      held_changes.push_back(change);
+      while (held_changes.size() > 1 && held_changes[1].time_ns < now - 1000.0 * fab_period_ns) begin
+        void'(held_changes.pop_front());
+      end
+    endfunction
+
+    // HELD_SLOTS for a read whose data phase ended at the given time. While a
+    // change may not show yet, the values before it are accepted as well.
+    // STATUS bit 3 follows one cycle later, given as lag.
+    function void held_range(real at_ns, int lag_cycles, output int low, output int high);
+      int last;
+      int first;
+      last = -1;
+      foreach (held_changes[k]) begin
+        if (held_changes[k].time_ns <= at_ns) last = k;
+      end
+      if (last < 0) begin
+        held_bounds(low, high);
+        return;
+      end
+      first = last;
+      for (int k = 0; k <= last; k++) begin
+        if (held_changes[k].time_ns + held_changes[k].settle_ns + lag_cycles * fab_period_ns > at_ns) begin
+          first = (k > 0) ? k - 1 : 0;
+          break;
+        end
+      end
+      low = held_changes[last].low;
+      high = held_changes[last].high;
+      for (int k = first; k < last; k++) begin
+        if (held_changes[k].low < low) low = held_changes[k].low;
+        if (held_changes[k].high > high) high = held_changes[k].high;
+      end
+    endfunction
+
+    function string held_expected(int low, int high);
+      if (low == high) return $sformatf("%0d", low);
+      return $sformatf("%0d to %0d", low, high);
+    endfunction
+
+    // A HELD_SLOTS or STATUS read taken at any time, checked on the held slots
+    function string check_held_read(bit [11:0] address, bit [31:0] value, real at_ns);
+      int low;
+      int high;
+      if ((address & 12'hFFC) == REG_STATUS) begin
+        held_range(at_ns, 1, low, high);
+        if (value[31:4] != 0) return $sformatf("STATUS reads %08h, unlisted bits set", value);
+        if ((low > 0 && value[3] != 1'b1) || (high == 0 && value[3] != 1'b0)) begin
+          return $sformatf("STATUS slots-held bit reads %0d with %s slots held", value[3], held_expected(low, high));
+        end
+        return "";
+      end
+      held_range(at_ns, 0, low, high);
+      if (value[31:9] != 0 || int'(value) < low || int'(value) > high) begin
+        return $sformatf("HELD_SLOTS reads %0d, expected %s", value, held_expected(low, high));
+      end
+      return "";
     endfunction
 
     // STATUS slots_held: 0 or 1 when the model knows it, 2 when either is allowed
@@ -935,6 +1043,7 @@ package skj_reference_model;
       string      problem;
       int         front;
       real        bound;
+      bit         settled_held;
 
       slot = state[7:0];
       gen  = state[11:8];
@@ -973,11 +1082,13 @@ package skj_reference_model;
           problem = $sformatf("%s; held launch %0d has generation %0d on slot %0d, expected %0d (+%0d)",
                               problem, id, gen, slot, snapshot_gen[slot], snapshot_span[slot]);
         end else if (!allocated[slot]) begin
+          if (maybe_held[slot] && maybe_held_limit > 0) maybe_held_limit--;
           generation[slot] = gen + 4'd1;
           generation_span[slot] = 0;
           held[slot] = 1;
           maybe_held[slot] = 0;
           held_ns[slot] = fabric_reset_ns;
+          note_held(now, 0);
         end
         return problem;
       end
@@ -1048,6 +1159,7 @@ package skj_reference_model;
         end
       end
 
+      settled_held            = held[slot] || maybe_held[slot];
       allocated[slot]         = 1;
       completed[slot]         = 0;
       child_count[slot]       = 0;
@@ -1055,6 +1167,7 @@ package skj_reference_model;
       generation_span[slot]   = 0;
       held[slot]              = 0;
       maybe_held[slot]        = 0;
+      if (settled_held) note_held(now, 0);
       link_valid[slot]        = launch.linked;
       link_slot[slot]         = launch.parent_slot;
       link_gen[slot]          = launch.parent_gen;
@@ -1119,6 +1232,8 @@ package skj_reference_model;
     // dispatch port, so their generation is known only to one of two values
     // until the slot is next used. Such a slot is possibly held, and so is a
     // slot whose last completion event the clear may have dropped.
+    // At most one slot is held for each launch that may have been taken and
+    // for each slot whose event the clear may have dropped.
     function void clear_launch_state(real now, bit fabric);
       int  maybe_allocated;
       bit  maybe_taken;
@@ -1126,7 +1241,10 @@ package skj_reference_model;
       maybe_allocated = pending_good();
       maybe_taken = 0;
       foreach (pending[k]) begin
-        if (!launches[pending[k]].fails() && launches[pending[k]].reads_done()) maybe_taken = 1;
+        if (!launches[pending[k]].fails() && launches[pending[k]].reads_done()) begin
+          maybe_taken = 1;
+          maybe_held_limit++;
+        end
       end
       window = now - event_latency_cycles * fab_period_ns;
       clear_count = clear_count + 8'd1;
@@ -1140,6 +1258,7 @@ package skj_reference_model;
           generation_span[s] = 0;
           held[s] = !completed[s];
           maybe_held[s] = completed[s] && event_ns[s] >= window;
+          if (maybe_held[s]) maybe_held_limit++;
           held_ns[s] = now;
         end else if (!held[s]) begin
           if (maybe_allocated > 0 && generation_span[s] < 15) generation_span[s]++;
@@ -1147,6 +1266,7 @@ package skj_reference_model;
             maybe_held[s] = 1;
             held_ns[s] = now;
           end
+          if (event_ns[s] >= window) maybe_held_limit++;
         end
         allocated[s] = 0;
         completed[s] = 0;
@@ -1182,6 +1302,7 @@ package skj_reference_model;
       fabric_reset_ns = now;
       clear_launch_state(now, 1);
       reset_registers();
+      note_held(now, held_fabric_cycles);
     endfunction
 
     // Registers survive rst_se_n. Events seen at the ports shortly before it
@@ -1197,6 +1318,7 @@ package skj_reference_model;
       error_address.soften(window);
       clear_launch_state(now, 0);
       se_reset_seen = 1;
+      note_held(now, held_dispatch_cycles);
     endfunction
 
     function void both_reset(real now);
@@ -1211,8 +1333,10 @@ package skj_reference_model;
       end
       clear_count = 0;
       clear_count_span = 1;
+      maybe_held_limit = 0;
       reset_registers();
       se_reset_seen = 1;
+      note_held(now, held_fabric_cycles);
     endfunction
 
     function void reset_released(real now);
@@ -1331,6 +1455,8 @@ package skj_reference_model;
       int       counter;
       string    candidates;
       bit [7:0] ahead;
+      int       low;
+      int       high;
       counter = -1;
       case (address & 12'hFFC)
         REG_ID: if (value != ID_VALUE) return $sformatf("ID reads %08h, expected %08h", value, ID_VALUE);
@@ -1374,6 +1500,12 @@ package skj_reference_model;
         REG_ERROR_ADDR: begin
           if (!error_address.accepts(value, candidates)) begin
             return $sformatf("ERROR_ADDR reads %08h, expected one of:%s", value, candidates);
+          end
+        end
+        REG_HELD_SLOTS: begin
+          held_bounds(low, high);
+          if (value[31:9] != 0 || int'(value) < low || int'(value) > high) begin
+            return $sformatf("HELD_SLOTS reads %0d, expected %s", value, held_expected(low, high));
           end
         end
         REG_RELEASE: begin

@@ -133,6 +133,7 @@ module skipjack_kle #(
     wire [7:0]   release_count;
     wire [7:0]   clear_count;
     wire         slots_held;
+    wire [8:0]   held_slots;
 
     skj_registers #(
         .READ_TAGS (READ_TAGS)
@@ -172,6 +173,7 @@ module skipjack_kle #(
         .live_slots              (live_slots),
         .clear_count             (clear_count),
         .slots_held              (slots_held),
+        .held_slots              (held_slots),
         .release_write           (release_write),
         .release_count           (release_count),
         .cfg_enable              (cfg_enable),
@@ -513,7 +515,8 @@ module skipjack_kle #(
         .release_write           (release_write),
         .release_count           (release_count),
         .clear_count             (clear_count),
-        .slots_held              (slots_held)
+        .slots_held              (slots_held),
+        .held_slots              (held_slots)
     );
 
     // ==========================================================================

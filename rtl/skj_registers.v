@@ -42,6 +42,7 @@ module skj_registers #(
     input  wire [8:0]   live_slots,
     input  wire [7:0]   clear_count,
     input  wire         slots_held,
+    input  wire [8:0]   held_slots,
     output wire         release_write,
     output wire [7:0]   release_count,
 
@@ -65,6 +66,7 @@ module skj_registers #(
     localparam WORD_READ_TAGS     = 12;
     localparam WORD_ERROR_ADDR    = 13;
     localparam WORD_RELEASE       = 14;
+    localparam WORD_HELD_SLOTS    = 15;
 
     localparam [31:0] BLOCK_ID = 32'h534B_0001;
 
@@ -316,6 +318,7 @@ module skj_registers #(
             WORD_READ_TAGS:     read_data = READ_TAGS;
             WORD_ERROR_ADDR:    read_data = error_address;
             WORD_RELEASE:       read_data = {24'd0, clear_count_q};
+            WORD_HELD_SLOTS:    read_data = {23'd0, held_slots};
             default:            read_data = 32'd0;
         endcase
     end

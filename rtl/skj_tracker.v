@@ -46,7 +46,8 @@ module skj_tracker (
     input  wire        release_write,
     input  wire [7:0]  release_count,
     output wire [7:0]  clear_count,
-    output wire        slots_held
+    output wire        slots_held,
+    output wire [8:0]  held_slots
 );
 
     localparam SLOTS         = 256;
@@ -112,6 +113,7 @@ module skj_tracker (
     wire [SLOTS-1:0]   dec_trigger;
     wire [SLOTS-1:0]   free_now;
     wire [SLOTS-1:0]   held;
+    wire [SLOTS-1:0]   held_leave;
 
     wire        alloc_apply = write_fresh && !fab_clear;
 
@@ -239,6 +241,7 @@ module skj_tracker (
 
                 assign generation[4*INDEX +: 4]  = slot_generation;
                 assign held[INDEX]               = slot_held;
+                assign held_leave[INDEX]         = slot_held && (gen_clear || (!fab_clear && (old_here || release_all)));
                 assign reg_hit[INDEX]            = reg_here;
                 assign cmpl_hit[INDEX]           = cmpl_here;
                 assign cmpl_trigger[INDEX]       = cmpl_here && idle_next;
@@ -487,5 +490,56 @@ module skj_tracker (
     assign evt_reg_drop_slot       = drop_slot_q;
     assign evt_reg_drop_generation = drop_gen_q;
     assign live_slots              = live_count;
+
+    // ==========================================================================
+    // Held slot count
+    // ==========================================================================
+
+    // The count is built from registered events and so runs one cycle behind
+    // the held bits, whose next state settles late in the cycle. It therefore
+    // reads as LIVE_SLOTS does, without a sample register. The slots that a
+    // clear of one domain holds are those allocated and not completed, which
+    // are counted ahead of the clear, also one cycle behind.
+    reg [GROUPS-1:0] group_return;
+    reg              alloc_seen;
+    reg              gen_clear_seen;
+    reg              release_seen;
+    reg [8:0]        incomplete_count;
+    reg [8:0]        held_count;
+
+    // A group's flag is set whenever one of its held slots leaves the held
+    // state. Only a return by an old completion moves the count through it,
+    // since a clear and a release set the count themselves and come first.
+    integer returning;
+    always @(posedge clk_fab) begin
+        for (returning = 0; returning < GROUPS; returning = returning + 1) begin
+            group_return[returning] <= |held_leave[16*returning +: 16];
+        end
+        alloc_seen     <= alloc_apply;
+        gen_clear_seen <= gen_clear;
+        release_seen   <= release_all;
+    end
+
+    always @(posedge clk_fab) begin
+        if (clear_seen) begin
+            incomplete_count <= 9'd0;
+        end else begin
+            incomplete_count <= incomplete_count + {8'd0, alloc_seen} - {8'd0, completion_q};
+        end
+    end
+
+    always @(posedge clk_fab) begin
+        if (gen_clear_seen) begin
+            held_count <= 9'd0;
+        end else if (clear_seen) begin
+            held_count <= held_count + incomplete_count;
+        end else if (release_seen) begin
+            held_count <= 9'd0;
+        end else if (|group_return) begin
+            held_count <= held_count - 9'd1;
+        end
+    end
+
+    assign held_slots = held_count;
 
 endmodule

@@ -518,6 +518,7 @@ module skipjack_kle_tb;
   int         r_latency_min         = 64;
   int         r_latency_max         = 64;
   bit         r_withhold            = 1'b0;
+  int         r_hold_from           = 32'h7FFF_FFFF;
   int         ar_ready_percent      = 100;
   bit         ar_hold_low           = 1'b0;
   int         ar_low_left           = 0;
@@ -653,6 +654,12 @@ module skipjack_kle_tb;
     if (ar_low_on_r_percent > 0 && ar_low_left == 0 && rng.chance(ar_low_on_r_percent)) ar_low_left = 6;
   endfunction
 
+  // Reads of launches accepted from r_hold_from on are kept back
+  function automatic bit read_kept_back(read_item_t item);
+    if (item.launch < 0 || !model.launches.exists(item.launch)) return 1'b0;
+    return model.launches[item.launch].accept_order >= r_hold_from;
+  endfunction
+
   function automatic void choose_response();
     int  picks [$];
     bit  others;
@@ -668,7 +675,8 @@ module skipjack_kle_tb;
     others = 1'b0;
     foreach (read_queue[k]) if (!read_queue[k].late) others = 1'b1;
     foreach (read_queue[k]) begin
-      if (read_queue[k].due_edge <= fab_edge + 1 && (!read_queue[k].late || !others)) picks.push_back(k);
+      if (read_queue[k].due_edge <= fab_edge + 1 && (!read_queue[k].late || !others) &&
+          !read_kept_back(read_queue[k])) picks.push_back(k);
     end
     if (picks.size() == 0) return;
     pick = (r_mode == R_FIXED) ? picks[0] : picks[rng.range(0, picks.size() - 1)];
@@ -772,6 +780,9 @@ module skipjack_kle_tb;
   int           ahb_issued         = 0;
   int           ahb_completed      = 0;
   int           ahb_wait_states    = 0;
+  bit           ahb_read_timing    = 1'b0;
+  real          ahb_read_times [$];
+  real          ahb_write_ns       = 0.0;
 
   function automatic void ahb_agent();
     ahb_request_t request;
@@ -782,9 +793,11 @@ module skipjack_kle_tb;
     if (ahb_data_active) begin
       if (ahb_data_request.kind == AHB_READ) begin
         ahb_read_data.push_back(ahb_hrdata);
+        if (ahb_read_timing) ahb_read_times.push_back($realtime);
       end else begin
         model.register_write(ahb_data_request.address[11:0], ahb_data_request.data, $realtime);
         control_edge = fab_edge;
+        ahb_write_ns = $realtime;
       end
       ahb_completed++;
     end
@@ -810,14 +823,21 @@ module skipjack_kle_tb;
     end
   endfunction
 
-  // Transfers cut by the interface reset are dropped
+  // Transfers cut by the interface reset are dropped, and a timed read is
+  // marked with a negative time
   function automatic void ahb_bus_reset();
     if (ahb_data_active) begin
-      if (ahb_data_request.kind == AHB_READ) ahb_read_data.push_back(32'd0);
+      if (ahb_data_request.kind == AHB_READ) begin
+        ahb_read_data.push_back(32'd0);
+        if (ahb_read_timing) ahb_read_times.push_back(-1.0);
+      end
       ahb_completed++;
     end
     if (ahb_address_active) begin
-      if (ahb_address_request.kind == AHB_READ) ahb_read_data.push_back(32'd0);
+      if (ahb_address_request.kind == AHB_READ) begin
+        ahb_read_data.push_back(32'd0);
+        if (ahb_read_timing) ahb_read_times.push_back(-1.0);
+      end
       ahb_completed++;
     end
     ahb_address_active = 1'b0;
@@ -3536,6 +3556,331 @@ module skipjack_kle_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: held_slots
+  // ---------------------------------------------------------------------------
+  localparam int HELD_NO_EVENT   = 0;
+  localparam int HELD_FAB        = 1;
+  localparam int HELD_SE         = 2;
+  localparam int HELD_BOTH       = 3;
+  localparam int HELD_WRITE      = 4;
+  localparam int HELD_COMPLETION = 5;
+
+  bench_kernel held_target;
+  bit [31:0]   held_release_value = '0;
+  int          held_first         = 0;
+  int          held_last          = 0;
+
+  // A launch between its last read and its dispatch may hold a slot that
+  // the model cannot name. Launches are dispatched in ring order, so every
+  // launch older than the held-back reads must be gone as well.
+  function automatic bit launch_near_dispatch();
+    skj_launch launch;
+    foreach (model.pending[k]) begin
+      launch = model.launches[model.pending[k]];
+      if (!launch.fails() && (launch.reads_done() || launch.accept_order < r_hold_from)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Completions pause and the reads of new launches are kept back while
+  // packets still flow, so that the next clear holds exactly the launches
+  // seen running
+  task automatic calm_before_reset(string what);
+    int waited;
+    cmpl_pause = 1'b1;
+    r_hold_from = model.launches_accepted;
+    wait_fab(model.event_latency_cycles + 20);
+    waited = 0;
+    while (launch_near_dispatch() || cmpl_presenting) begin
+      @(fab_tick);
+      waited++;
+      if (waited > 2000) give_up($sformatf("%s: launches still on their way to dispatch", what));
+    end
+  endtask
+
+  task automatic start_held_kernels(int group, int count);
+    kernel_plan_t plan;
+    int           ids [$];
+    plan = plan_of(5);
+    plan.hold = 1'b1;
+    plan.group = group;
+    for (int k = 0; k < count; k++) ids.push_back(send_root(plain_options(), plan));
+    foreach (ids[k]) wait_running(ids[k], 4000);
+  endtask
+
+  function automatic int held_kernels(int group);
+    int count;
+    count = 0;
+    foreach (running[k]) begin
+      if (running[k].hold && running[k].plan.group == group) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void drop_group(int group);
+    for (int k = running.size() - 1; k >= 0; k--) begin
+      if (running[k].plan.group == group) running.delete(k);
+    end
+  endfunction
+
+  task automatic held_event(int kind);
+    case (kind)
+      HELD_FAB: pulse_fab_reset(0.3);
+      HELD_SE:  pulse_se_reset(0.3);
+      HELD_BOTH: begin
+        stream_remaining = 0;
+        pulse_both_resets(0.3);
+        expect_pkt_ready(25, "both resets");
+        expect_cmpl_ready(40, "both resets");
+      end
+      HELD_COMPLETION: release_kernel(held_target);
+      default: ;
+    endcase
+  endtask
+
+  // Reads alternate between HELD_SLOTS and STATUS, and each is checked
+  // against the model at the edge that ends its data phase. The event falls
+  // after the first quarter of them. Reads left waiting in a fabric reset
+  // start in its last cycle, so the first of them is the first data phase
+  // after it. An exact row needs the model to be exact at its last read, and
+  // after a fabric reset also at its first read.
+  task automatic held_reads(int count, int kind, bit exact, string what);
+    bit [11:0] offsets [$];
+    bit [31:0] values [$];
+    real       times [$];
+    real       event_ns;
+    real       rise_ns;
+    int        low;
+    int        high;
+    int        status_low;
+    int        status_high;
+    int        first_after;
+    int        changed_at;
+    int        cut;
+    string     problem;
+    string     label;
+
+    for (int k = 0; k < count; k++) begin
+      offsets.push_back((k % 2 == 0) ? REG_HELD_SLOTS : REG_STATUS);
+    end
+    ahb_read_times.delete();
+    ahb_read_timing = 1'b1;
+    foreach (offsets[k]) begin
+      if (kind == HELD_WRITE && k == count / 4) ahb_queue(AHB_WRITE, REG_RELEASE, held_release_value);
+      ahb_queue(AHB_READ, {20'd0, offsets[k]}, 32'h0);
+    end
+    event_ns = -1.0;
+    rise_ns = -1.0;
+    if (kind != HELD_NO_EVENT && kind != HELD_WRITE) begin
+      wait_fab(count / 4);
+      fork
+        held_event(kind);
+        begin
+          if (kind == HELD_FAB || kind == HELD_BOTH) begin
+            #(0.3 + reset_length_ns - 0.5);
+            ahb_start_in_reset = 1'b1;
+          end
+        end
+        begin
+          case (kind)
+            HELD_SE: begin
+              wait (rst_se_n === 1'b0);
+              event_ns = $realtime;
+              wait (rst_se_n === 1'b1);
+              rise_ns = $realtime;
+            end
+            HELD_COMPLETION: begin
+              int sent;
+              sent = completions_sent;
+              wait (completions_sent != sent);
+              event_ns = $realtime;
+            end
+            default: begin
+              wait (rst_fab_n === 1'b0);
+              event_ns = $realtime;
+              wait (rst_fab_n === 1'b1);
+              rise_ns = $realtime;
+            end
+          endcase
+        end
+      join
+    end
+    ahb_wait();
+    ahb_start_in_reset = 1'b0;
+    ahb_read_timing = 1'b0;
+    if (kind == HELD_WRITE) event_ns = ahb_write_ns;
+    foreach (offsets[k]) begin
+      values.push_back(ahb_read_data.pop_front());
+      times.push_back(ahb_read_times.pop_front());
+    end
+
+    // Every read against the model
+    first_after = -1;
+    cut = 0;
+    foreach (offsets[k]) begin
+      if (times[k] < 0.0) begin
+        cut++;
+        continue;
+      end
+      label = "";
+      if (first_after < 0 && rise_ns >= 0.0 && times[k] > rise_ns) begin
+        first_after = k;
+        label = ", first after the reset";
+      end
+      problem = model.check_held_read(offsets[k], values[k], times[k]);
+      if (problem != "") fail($sformatf("%s: read %0d at %0.3f ns%s: %s", what, k, times[k], label, problem));
+    end
+    if (rise_ns >= 0.0 && first_after < 0) fail($sformatf("%s: no read completed after the reset", what));
+
+    // STATUS bit 3 against the HELD_SLOTS read one cycle before it
+    for (int k = 0; k + 1 < count; k += 2) begin
+      if (times[k] < 0.0 || times[k + 1] < 0.0) continue;
+      model.held_range(times[k], 0, low, high);
+      model.held_range(times[k + 1], 1, status_low, status_high);
+      if (low == high && status_low == low && status_high == low && values[k + 1][3] != (values[k] != 0)) begin
+        fail($sformatf("%s: STATUS bit 3 reads %0d in read %0d right after HELD_SLOTS reads %0d", what,
+                       values[k + 1][3], k + 1, values[k]));
+      end
+    end
+
+    // The rows meant to be exact must be so for the model too
+    if (exact) begin
+      model.held_range(times[count - 2], 0, low, high);
+      if (low != high) fail($sformatf("%s: model gives %0d to %0d held slots at the end of the row", what, low, high));
+      if (first_after >= 0 && kind != HELD_SE) begin
+        model.held_range(times[first_after], (first_after % 2 == 1) ? 1 : 0, low, high);
+        if (low != high) fail($sformatf("%s: model gives %0d to %0d held slots at the first read after the reset", what, low, high));
+      end
+    end
+
+    // The first HELD_SLOTS read that shows the final value, from the event
+    held_first = -1;
+    held_last = int'(values[count - 2]);
+    changed_at = -1;
+    for (int k = 0; k < count; k += 2) begin
+      if (times[k] < 0.0) continue;
+      if (held_first < 0) held_first = int'(values[k]);
+      if (changed_at < 0 && event_ns >= 0.0 && times[k] > event_ns && int'(values[k]) == held_last) changed_at = k;
+    end
+    model.held_range(times[count - 2], 0, low, high);
+    label = (low == high) ? "" : $sformatf(", model %0d to %0d at the end", low, high);
+    if (changed_at >= 0 && held_first != held_last) begin
+      $display("NOTE %s: HELD_SLOTS %0d to %0d, shown by a read ending %0.1f cycles after the event, %0d reads cut%s",
+               what, held_first, held_last, (times[changed_at] - event_ns) / fab_period_ns, cut, label);
+    end else begin
+      $display("NOTE %s: HELD_SLOTS %0d to %0d%s", what, held_first, held_last, label);
+    end
+  endtask
+
+  // Launches held across rst_fab_n alone, counted exactly, then returned
+  // by their old completions in traffic
+  task automatic held_fabric_round();
+    start_held_kernels(120, 12);
+    held_reads(16, HELD_NO_EVENT, 1'b1, "traffic before rst_fab_n");
+    calm_before_reset("rst_fab_n");
+    held_reads(40, HELD_FAB, 1'b1, "rst_fab_n in traffic");
+    if (held_last < 12) fail($sformatf("HELD_SLOTS reads %0d after rst_fab_n with 12 held launches running", held_last));
+    r_hold_from = 32'h7FFF_FFFF;
+    wait_fab(20);
+    cmpl_pause = 1'b0;
+    held_reads(48, HELD_NO_EVENT, 1'b0, "old completions after rst_fab_n");
+    wait_fab(400);
+    held_reads(8, HELD_NO_EVENT, 1'b1, "old completions returned");
+    held_target = null;
+    foreach (running[k]) begin
+      if (running[k].hold && running[k].plan.group == 120) held_target = running[k];
+    end
+    if (held_target == null) give_up("no held launch left to complete");
+    held_reads(40, HELD_COMPLETION, 1'b1, "one old completion");
+    for (int k = 0; k < 5; k++) void'(release_one(120));
+    wait_fab(100);
+    held_reads(8, HELD_NO_EVENT, 1'b1, "six old completions");
+  endtask
+
+  // Launches held across rst_se_n alone, and a release write of the count
+  // from before it, which must leave them held
+  task automatic held_dispatch_round();
+    bit [31:0] old_count;
+    string     problem;
+    reg_read(REG_RELEASE, old_count);
+    problem = model.check_register(REG_RELEASE, old_count);
+    if (problem != "") fail($sformatf("clear count before rst_se_n: %s", problem));
+    else model.resync_clear_count(old_count[7:0]);
+    start_held_kernels(121, 8);
+    calm_before_reset("rst_se_n");
+    held_reads(48, HELD_SE, 1'b1, "rst_se_n in traffic");
+    r_hold_from = 32'h7FFF_FFFF;
+    cmpl_pause = 1'b0;
+    held_reads(48, HELD_NO_EVENT, 1'b0, "old completions after rst_se_n");
+    wait_fab(400);
+    held_release_value = old_count;
+    held_reads(16, HELD_WRITE, 1'b1, "RELEASE of the count from before rst_se_n");
+    if (held_last == 0 || held_last != held_first) begin
+      fail($sformatf("HELD_SLOTS %0d to %0d after a RELEASE write of the count from before rst_se_n",
+                     held_first, held_last));
+    end
+  endtask
+
+  // Both resets together clear every held slot, from traffic
+  task automatic held_both_round();
+    kernel_plan_t plan;
+    held_reads(16, HELD_NO_EVENT, 1'b1, "traffic before both resets");
+    if (held_last != held_kernels(120) + held_kernels(121)) begin
+      fail($sformatf("HELD_SLOTS reads %0d with %0d launches held", held_last, held_kernels(120) + held_kernels(121)));
+    end
+    held_reads(40, HELD_BOTH, 1'b1, "both resets in traffic");
+    if (held_last != 0) fail($sformatf("HELD_SLOTS reads %0d after both resets", held_last));
+    wait_fab(30);
+    check_registers("held slots after both resets");
+    plan = plan_of(40);
+    start_stream(300, 20, plan, 20, 80, 48);
+  endtask
+
+  // rst_fab_n alone with completions and dispatches in flight, which the
+  // model can only bound, then the release of the present count
+  task automatic held_traffic_round();
+    bit [31:0] count;
+    string     problem;
+    start_held_kernels(122, 6);
+    wait_fab(200);
+    held_reads(40, HELD_FAB, 1'b0, "rst_fab_n with completions in flight");
+    if (held_last < 6) fail($sformatf("HELD_SLOTS reads %0d after rst_fab_n with 6 held launches running", held_last));
+    wait_fab(200);
+    held_reads(16, HELD_NO_EVENT, 1'b0, "traffic after rst_fab_n");
+    stream_remaining = 0;
+    drop_group(122);
+    wait_quiet("held slots before the release");
+    check_registers("held slots before the release");
+    reg_read(REG_RELEASE, count);
+    problem = model.check_register(REG_RELEASE, count);
+    if (problem != "") fail($sformatf("clear count before the release: %s", problem));
+    else model.resync_clear_count(count[7:0]);
+    held_release_value = count;
+    held_reads(16, HELD_WRITE, 1'b1, "RELEASE of the present count");
+    if (held_first < 6 || held_last != 0) fail($sformatf("HELD_SLOTS %0d to %0d around the release write", held_first, held_last));
+  endtask
+
+  task automatic run_held_slots();
+    kernel_plan_t plan;
+    se_reset_kills_kernels = 1'b0;
+    wait_quiet("held slots setup");
+    release_held_slots("held slots setup");
+    r_mode = R_RANDOM;
+    r_latency_min = 20;
+    r_latency_max = 80;
+    disp_ready_percent = 100;
+    plan = plan_of(40);
+    start_stream(600, 20, plan, 20, 80, 48);
+    held_fabric_round();
+    held_dispatch_round();
+    held_both_round();
+    held_traffic_round();
+    short_reads(1'b0);
+    wait_quiet("held slots end");
+    check_registers("held slots end");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
   task automatic run_fab_clock();
@@ -3573,6 +3918,7 @@ module skipjack_kle_tb;
       "reset_se":     return 150000.0;
       "reset_both":   return 60000.0;
       "gen_wrap":     return 40000.0;
+      "held_slots":   return 40000.0;
       default:        return 100000.0;
     endcase
   endfunction
@@ -3651,6 +3997,7 @@ module skipjack_kle_tb;
         "reset_se":     run_reset_se();
         "reset_both":   run_reset_both();
         "gen_wrap":     run_gen_wrap();
+        "held_slots":   run_held_slots();
         default:        fail($sformatf("no run named %s", run_names[k]));
       endcase
     end
