@@ -83,7 +83,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/skipjack_kle_func.sdc"
+      "constraints/skipjack_kle_1ghz_func.sdc"
     ]
   },
   "goal": null,

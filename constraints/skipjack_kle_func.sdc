@@ -140,10 +140,14 @@ set_output_delay {*}$se  -min   0 $scan_se_out
 
 # The two clocks are asynchronous. Every path between them ends on a
 # synchronizer or on FIFO storage that a synchronized Gray pointer qualifies.
-# One clk_se period bounds the skew between the bits of a Gray pointer and
-# keeps the FIFO words settled before the synchronized pointer exposes them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_se]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_se]  -to [get_clocks clk_fab]
+# The bound applies to each bit alone, so two changes of a Gray pointer one
+# source period apart stay in order only while the bound and the register
+# spread of both clocks fit in that period. With the shorter period (1,000 ps)
+# and up to 100 ps of spread at each end, the bound is 800 ps in both
+# directions. It also keeps the FIFO words settled before the synchronized
+# pointer exposes them.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_se]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_se]  -to [get_clocks clk_fab]
 # Hold between unrelated clocks has no meaning. The synchronizers absorb any
 # arrival time.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_se]

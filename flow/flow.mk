@@ -5,7 +5,7 @@
 FLOW_DIR       := $(BUILD)/flow
 STACK_DIR      := $(BUILD)/stack
 NETLIST        ?= $(BUILD)/synth/$(TOP).v
-SDC_FUNC       ?= constraints/$(TOP)_func.sdc
+SDC_FUNC       ?= constraints/$(TOP)_1ghz_func.sdc
 FLOW_THREADS   := 8
 OPENROAD       ?= openroad
 

@@ -1,18 +1,6 @@
 # ------------------------------------------------------------------------------
-# skipjack_kle.common.toml -- modes, macros and rules of both releases
+# skipjack_kle.common.toml -- macros and rules of both grades
 # ------------------------------------------------------------------------------
-
-# ==============================================================================
-# Modes
-# ==============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/skipjack_kle_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/skipjack_kle_shift.sdc"]
 
 # ==============================================================================
 # Macros and platform

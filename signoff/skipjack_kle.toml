@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# skipjack_kle.toml -- sign-off configuration of the launch engine
+# skipjack_kle.toml -- sign-off of the launch engine, 800 MHz grade
 # ------------------------------------------------------------------------------
 
 include = ["signoff/skipjack_kle.limits.toml", "signoff/skipjack_kle.common.toml", "flow/power_sources.toml"]
@@ -8,6 +8,14 @@ design  = "design.json"
 # A trial layout in another build folder is judged with -D layout=FOLDER.
 [vars]
 layout = "build"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/skipjack_kle_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/skipjack_kle_shift.sdc"]
 
 [files]
 synth = "build/synth/skipjack_kle.v"
