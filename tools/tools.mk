@@ -26,7 +26,7 @@ FORCE:
 READ_TAGS     ?= 36
 SYNTH_THREADS ?= 8
 SYNTH_DIR     := $(BUILD)/synth
-SYNTH_SDC     := constraints/$(TOP)_func.sdc
+SYNTH_SDC     := constraints/$(TOP)_1ghz_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: synth
@@ -118,27 +118,3 @@ equiv: $(EQUIV_NETLIST)
 	    -e "/^#/d" \
 	    tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
-
-# ==============================================================================
-# ECO logic
-# ==============================================================================
-
-# Logic that the release 1.1 ECO adds to the routed release 1.0 netlist,
-# synthesized alone against its own constraints.
-ECO_LOGIC_TOP     := skj_held_slots_logic
-ECO_LOGIC_DIR     := $(BUILD)/eco/logic
-ECO_LOGIC_RTL     := eco/held_slots_logic.v
-ECO_LOGIC_SDC     := eco/held_slots_logic.sdc
-ECO_LOGIC_NETLIST := $(ECO_LOGIC_DIR)/$(ECO_LOGIC_TOP).v
-
-.PHONY: eco-logic
-eco-logic: $(ECO_LOGIC_NETLIST)
-
-$(ECO_LOGIC_NETLIST): tools/synth.tcl $(ECO_LOGIC_RTL) $(ECO_LOGIC_SDC)
-	rm -rf $(ECO_LOGIC_DIR)
-	mkdir -p $(ECO_LOGIC_DIR)
-	SYNTH_TOP=$(ECO_LOGIC_TOP) READ_TAGS=$(READ_TAGS) SYNTH_SDC=$(ECO_LOGIC_SDC) SYNTH_OUT=$(ECO_LOGIC_DIR) \
-	SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES=$(ECO_LOGIC_RTL) \
-	$(SYNTH) tools/synth.tcl > $(ECO_LOGIC_DIR)/synth.log 2>&1 \
-	    || { tail -5 $(ECO_LOGIC_DIR)/synth.log; rm -f $@; exit 1; }
-	@cat $(ECO_LOGIC_DIR)/$(ECO_LOGIC_TOP).cells.rpt
