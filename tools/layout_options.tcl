@@ -13,3 +13,9 @@ proc tree_limit_options {skew slew} {
 proc hold_repair_options {} {
     return {-hold_missed_only}
 }
+
+# laypnr evens out a built tree with a command of its own, which OpenROAD
+# lacks. The rounds are judged by skew alone.
+proc even_clock_trees {skew} {
+    repair_clock_tree -max_skew $skew -judge_by skew
+}
