@@ -72,7 +72,7 @@ Port               Dir  Width  Clock    Meaning
 ``ahb_hrdata``     out  32     clk_fab  Read data
 ``ahb_hreadyout``  out  1      clk_fab  Data phase ends
 ``ahb_hresp``      out  1      clk_fab  Always 0 (OKAY)
-``clk_fab``        in   1      none     Fabric clock, 1.25 ns
+``clk_fab``        in   1      none     Fabric clock, 1.25 ns or 1.000 ns by grade
 ``clk_se``         in   1      none     Dispatch clock, 1.00 ns, asynchronous to ``clk_fab``
 ``rst_fab_n``      in   1      async    Fabric reset, active low, also the AXI and AHB interface reset
 ``rst_se_n``       in   1      async    Dispatch-side reset, active low
@@ -94,8 +94,9 @@ A packet is two beats. Beat 0 carries ``pkt_last`` = 0 and beat 1 carries
 between the beats. ``pkt_ready`` is 0 in the following cases, and the source
 then keeps its beat until it is taken.
 
-* ``rst_fab_n`` is low, or a launch clear of either reset is in progress
-  (section 9).
+* ``rst_fab_n`` or ``rst_se_n`` is low, or a launch clear of either reset is
+  in progress (section 9). After ``rst_se_n`` falls, ``pkt_ready`` falls at
+  the next ``clk_fab`` edge.
 * The enable bit of CONTROL is 0.
 * The ring has fewer than three free entries. The ingress then holds no
   packet that could wait for a ring entry, so a child registration always
@@ -547,7 +548,7 @@ Bits     Field        Access  Reset       Meaning
 
 The count follows the held bits exactly. It rises at the first edge of a clear
 of one domain by the number of launches that were allocated and whose
-completion the tracker had applied by then, falls by one when the completion
+completion the tracker had not applied by then, falls by one when the completion
 of an abandoned launch frees its slot, and falls to 0 when a release write
 acts. Both resets together clear it. Like the clear count, it lives in the
 tracker and is kept through ``rst_fab_n`` alone. After ``rst_fab_n`` the first
@@ -579,13 +580,14 @@ times are given in the Specification, section 7.5.
 +--------------------+--------------------------------------+--------------------------------------+
 | Port               | ``rst_fab_n`` alone                  | ``rst_se_n`` alone                   |
 +====================+======================================+======================================+
-| ``pkt_ready``      | Falls with the pin. Rises when the   | Falls at the start of the clear and  |
-|                    | clear has ended                      | rises when it ends                   |
+| ``pkt_ready``      | Falls with the pin. Rises when the   | Falls at the first ``clk_fab`` edge  |
+|                    | clear has ended                      | after the pin and rises when the     |
+|                    |                                      | clear ends                           |
 +--------------------+--------------------------------------+--------------------------------------+
-| Packet in progress | A beat 0 taken before the reset is   | The same as for ``rst_fab_n``        |
-|                    | discarded. A beat 1 offered after it |                                      |
-|                    | is discarded as a stray beat and     |                                      |
-|                    | counted once                         |                                      |
+| Packet in progress | A beat 0 taken before the reset is   | The same as for ``rst_fab_n``. A     |
+|                    | discarded. A beat 1 offered after it | beat taken at the first ``clk_fab``  |
+|                    | is discarded as a stray beat and     | edge after the pin is discarded      |
+|                    | counted once                         | without a count                      |
 +--------------------+--------------------------------------+--------------------------------------+
 | ``axi_arvalid``    | Falls with the pin. The pending read | A pending read stays valid until     |
 |                    | is withdrawn                         | ``axi_arready`` takes it. No new     |

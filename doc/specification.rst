@@ -20,18 +20,20 @@ nested launches until every child of a parent has finished. The chip carries
 eight copies, one per compute die partition.
 
 The block is one flat level, ``skipjack_kle``, on ASAP7 with M8, M9, V7 and V8
-removed from the stack. Signals and the power grid use M1 to M7.
+removed from the stack. Signals and the power grid use M1 to M7. The fabric
+clock comes in two grades, 800 MHz and 1.0 GHz, and one layout is signed off
+for both (section 7.1).
 
 1.1 Main sizes
 ==============
 
 The main sizes of the block are given in the following table.
 
-==============================  ==========================================================
+==============================  =================================================================================
 Item                            Value
-==============================  ==========================================================
-Fabric clock (``clk_fab``)      1.25 ns (800 MHz), all logic except the dispatch side
-Dispatch clock (``clk_se``)     1.00 ns (1.0 GHz), asynchronous to ``clk_fab``
+==============================  =================================================================================
+Fabric clock (``clk_fab``)      1.25 ns (800 MHz) or 1.000 ns (1.0 GHz) by grade, all logic but the dispatch side
+Dispatch clock (``clk_se``)     1.00 ns (1.0 GHz) in both grades, asynchronous to ``clk_fab``
 Scan shift clock                10 ns on both clock ports
 Outstanding read tags           ``READ_TAGS`` = 36, set from the trial synthesis (section 5.2)
 Packet ring                     64 packets
@@ -42,10 +44,10 @@ Completion FIFO                 8 entries of 32 bits
 SRAM macros                     9 (section 6)
 Cells                           64,781 synthesized at 36 tags (section 5.2)
 Scan chains                     16
-Launch interval                 max(4, 134 / ``READ_TAGS``) ``clk_fab`` cycles
+Launch interval                 max(4, 134 / ``READ_TAGS``) ``clk_fab`` cycles at a 64-cycle read round trip
 Completion rate                 one event every 2 ``clk_se`` cycles (2.0 ns)
 Top routing and supply layer    M7
-==============================  ==========================================================
+==============================  =================================================================================
 
 =========================
 2. Units and data flow
@@ -553,10 +555,12 @@ Only the following signals cross between ``clk_fab`` and ``clk_se``.
 * The two clear handshakes of section 7 carry one request and one acknowledge
   in each direction.
 * ``rst_se_n`` is sampled in ``clk_fab`` to detect that both resets are
-  asserted together.
+  asserted together, and the synchronizer output (``se_rst_fab``) clears the
+  ingress from the pin on.
 
 Both FIFOs use Gray-coded pointers, and every pointer and handshake bit
-passes a 2-flop ``skj_sync``. The register fields are used on ``clk_fab`` only. The dispatch
+passes a 2-flop ``skj_sync``. The paths into the synchronizers are bounded as
+given in section 7.1.2. The register fields are used on ``clk_fab`` only. The dispatch
 FIFO holds whole dispatches instead of 256-bit beats, so that a fabric reset
 between the two beats cannot leave half a dispatch on either side (Design
 Review, case S3).
@@ -576,6 +580,16 @@ reads holds 134 tag-cycles. With ``READ_TAGS`` tags the launch interval is
 max(4, 134 / ``READ_TAGS``) ``clk_fab`` cycles. A flagged launch makes three
 reads and holds 201 tag-cycles, which gives max(4, 201 / ``READ_TAGS``).
 
+The launch goal counts the 64-cycle round trip in both grades. At 800 MHz
+these 64 cycles are 80 ns. If the memory system keeps a round trip of 80 ns
+on the parts of the 1.0 GHz grade, the round trip there is 80 cycles. A read
+then holds its tag for 83 cycles and an unflagged launch holds 166
+tag-cycles, so 36 tags give one launch every 4.61 cycles (4.61 ns). At
+800 MHz the same 80 ns give one launch every 4 cycles (5.0 ns). The 1.0 GHz
+grade then still launches faster in time, but its interval is 15% over the
+4-cycle goal. The figure of 4.61 cycles is derived and not measured, because
+the testbench answers every read in 64 cycles in both grades.
+
 5.2 Choice of READ_TAGS
 =======================
 
@@ -589,6 +603,13 @@ read-2 priority. The lower bound is therefore 36. The accepted range of
 ``READ_TAGS`` ends at 48, and tags above 34 do not shorten the unflagged
 interval. The final value is the one in 36 to 48 whose synthesized
 cell count lies nearest to 50,000.
+
+Retuning ``READ_TAGS`` for an 80-cycle round trip at 1.0 GHz (section 5.1)
+is open. With the same 7% of the tag budget kept for arbitration as above,
+it needs 45 tags (180 tag-cycles per 4-cycle interval against 166), within
+the accepted range of 24 to 48. At 42 tags only 1.2% would be left (Design
+Review, finding G8). ``READ_TAGS`` and the testbench's 64-cycle
+round trip do not change in this release.
 
 The trial synthesis gave 60,287 cells at 32 tags and 61,114, 62,195, 62,964
 and 63,886 cells at 36, 40, 44 and 48 tags, so ``READ_TAGS`` is 36. Each tag
@@ -642,9 +663,9 @@ The occupancy of each single-port macro, and of the other resources that
 several requests use, at one unflagged launch every 4 ``clk_fab`` cycles is
 given in the following table. No macro port may exceed 75%, to leave room for arbitration.
 
-=============================  ======================================================  ===============
+=============================  ======================================================  ============================
 Resource                       Work per launch                                         Busy
-=============================  ======================================================  ===============
+=============================  ======================================================  ============================
 Ring macro A                   Beat 0 write, pickup read, materializer read            3 of 4 (75%)
 Ring macro B                   Beat 1 write, materializer read                         2 of 4 (50%)
 Staging macro, low             Read 1 write, materializer read                         2 of 4 (50%)
@@ -655,8 +676,9 @@ AR register                    Two loads                                        
 R intake                       Two beats                                               2 of 4 (50%)
 Tags, 36 of them               134 tag-cycles                                          134 of 144 (93%)
 Tags, 48 of them               134 tag-cycles                                          134 of 192 (70%)
-Dispatch port (``clk_se``)     Two beats in 5 ns                                       2 of 5 (40%)
-=============================  ======================================================  ===============
+Dispatch port (``clk_se``)     Two beats in 4 ``clk_fab`` cycles (5 ns or 4 ns)        2 of 5 (40%) at 800 MHz,
+                                                                                       2 of 4 (50%) at 1.0 GHz
+=============================  ======================================================  ============================
 
 A child launch costs the tracker macro the same two accesses as a root,
 because registrations and decrements act on the flip-flop counts. Ring macro A
@@ -672,13 +694,14 @@ sign-off goal, and this port is the first to limit it.
 The tracker must take one completion every 2 ``clk_se`` cycles (2.0 ns),
 sustained in bursts of 128 events of childless launches, of siblings under one
 parent and of siblings under 16 or more parents. In ``clk_fab`` terms this is
-one event every 1.6 cycles, which also meets one event every 2 ``clk_fab``
-cycles (2.5 ns). Each such completion retires its slot and
-costs one tracker macro read, and the last sibling under a parent adds one
-more read for the parent. The macro port is then busy 1 of every 1.6 cycles
-(62.5%). With launches continuing at one every 4 cycles the allocation writes
-add 0.4 accesses, and the port is 87.5% busy for the length of the burst. This
-exceeds the 75% rule for up to 128 events (about 256 ns). Retire reads win the
+one event every 1.6 cycles at 800 MHz and every 2 cycles at 1.0 GHz. Each
+such completion retires its slot and costs one tracker macro read, and the
+last sibling under a parent adds one more read for the parent. At 800 MHz the
+macro port is then busy 1 of every 1.6 cycles (62.5%). With launches
+continuing at one every 4 cycles the allocation writes add 0.4 accesses, and
+the port is 87.5% busy for the length of the burst. This exceeds the 75% rule
+for up to 128 events (about 256 ns). At 1.0 GHz the same burst keeps the port
+50% busy, and 75% with the allocation writes. Retire reads win the
 port, so allocation waits and the launch rate dips during such a burst. No
 bench figure measures this combined case.
 
@@ -688,7 +711,8 @@ bench figure measures this combined case.
 A child packet can only be written after its parent kernel runs, so a chain of
 nested launches advances by one level per packet-to-dispatch latency of the
 block plus the kernel's own time. The latency is about 150 ``clk_fab`` cycles
-(about 190 ns) with the 64-cycle round trip. Its main parts are two AXI round
+(about 190 ns at 800 MHz and 150 ns at 1.0 GHz) with the 64-cycle round
+trip. Its main parts are two AXI round
 trips of 65 cycles, the 3-cycle chase, pickup and materialization, and the
 dispatch crossing. Read 3 of a flagged child is issued together with read 1
 and adds no time. The 150-cycle figure is an estimate from the stage counts and
@@ -737,10 +761,146 @@ beside every macro pin group to keep the macro paths short.
 7.1 Clocks
 ==========
 
-``clk_fab`` (1.25 ns) drives every unit except the formatter and the
-``clk_se`` halves of the crossings. ``clk_se`` (1.00 ns) is asynchronous to it.
-In scan shift both clock ports run at 10 ns. Every register bank of 32 bits or
-more that loads only on an enable is clocked through ``skj_clock_gate``.
+``clk_fab`` drives every unit except the formatter and the ``clk_se`` halves
+of the crossings. It comes in two grades, 800 MHz (1.25 ns) and 1.0 GHz
+(1.000 ns), which are the HBM3 rates of 6.4 and 8.0 Gb/s per pin divided by
+8. ``clk_se`` runs at 1.0 GHz (1.00 ns) in both grades and is asynchronous to
+``clk_fab``. One layout serves both grades. It is built against the
+constraints of the 1.0 GHz grade and signed off with those of each grade
+(section 10.1). In scan shift both clock ports run at 10 ns (100 MHz) in both
+grades. Every register bank of 32 bits or more that loads only on an enable
+is clocked through ``skj_clock_gate``.
+
+7.1.1 Port budgets
+------------------
+
+The ports of each interface are timed against the clock of that interface,
+with their delays counted from the mean arrival of the clock at the block's
+registers. The ``clk_fab`` interfaces keep in the 1.0 GHz grade the shares of
+the period that they have at 800 MHz, and the ``clk_se`` interfaces keep
+their times, since ``clk_se`` is the same in both grades. The budgets, which
+apply to the input and the output delay alike, are given in the following
+table.
+
+=========================  =====================================  ===========  ======  =======  =======
+Interface                  Ports                                  Clock        Share   800 MHz  1.0 GHz
+=========================  =====================================  ===========  ======  =======  =======
+Packet stream              ``pkt_*``                              ``clk_fab``  40%     500 ps   400 ps
+AXI read address           ``axi_ar*``                            ``clk_fab``  44%     550 ps   440 ps
+AXI read data              ``axi_r*``                             ``clk_fab``  40%     500 ps   400 ps
+AHB-Lite                   ``ahb_*``                              ``clk_fab``  54.4%   680 ps   544 ps
+Other ``clk_fab`` ports    Scan chains 0 to 13, ``scan_en``,      ``clk_fab``  40%     500 ps   400 ps
+                           ``test_mode``
+Dispatch                   ``disp_*``                             ``clk_se``   45%     450 ps   450 ps
+Completion                 ``cmpl_*``                             ``clk_se``   40%     400 ps   400 ps
+Other ``clk_se`` ports     Scan chains 14 and 15, ``scan_en``,    ``clk_se``   40%     400 ps   400 ps
+                           ``test_mode``
+=========================  =====================================  ===========  ======  =======  =======
+
+``scan_en`` and ``test_mode`` are timed against both clocks. The minimum
+delays are 0 on every port. The drivers, loads and shift budgets of the ports
+are given with the locked limits (section 10.1).
+
+7.1.2 Crossing bound
+--------------------
+
+Every path between the two clocks ends on a synchronizer or on FIFO storage
+that a synchronized Gray pointer qualifies (section 4.9). These paths are
+bounded by a maximum delay of 800 ps with the clock latency left out, in both
+directions and in both grades, and their hold is not checked. Releases 1.0
+and 1.1 used 1,000 ps.
+
+The maximum delay bounds the path of each bit alone, so two changes of a
+Gray pointer one source period apart can reach the synchronizer out of
+order, and the synchronizer can then sample a value that the pointer never
+held. Under the old bound of 1,000 ps, a change that takes the whole bound
+on one bit is overtaken by the next change when that takes 45 ps on another
+bit and the clock reaches the two launching registers 50.6 ps apart (Design
+Review, finding G5). This can happen at 1.0 GHz, and already at 800 MHz for
+the pointers launched on ``clk_se``.
+
+The pointer changes at most once per source period T. With d_max and d_min
+the longest and shortest delay of the pointer's bits, and s_launch and
+s_capture the register spreads of the launching and capturing clocks, the
+later change cannot overtake the earlier one while
+
+   d_max + s_launch + s_capture <= T + d_min.
+
+The bound takes the shorter source period of either grade, T = 1,000 ps
+(``clk_se`` in both grades and ``clk_fab`` at 1.0 GHz), with d_min of 0 or
+more and the spread targets of both clocks at SS (50 ps each, section 7.1.3).
+This allows d_max = 1,000 - 50 - 50 = 900 ps. The bound of 800 ps leaves a
+further 100 ps for the spread of the tree at the synchronizer and pointer
+registers, which can exceed the figure of the whole clock under OCV. The
+bound also keeps the FIFO entries settled before the synchronized pointer
+exposes them.
+
+7.1.3 Clock tree targets
+------------------------
+
+The targets of both clock trees at each corner are given in the following
+table. Register spread is the latest less the earliest arrival at the
+register clock pins of one clock, and insertion delay is the latest arrival
+there, both in functional mode with the constraints' derates. The project's
+clock report checks them on the final layout at every corner and mode, and
+fails where a spread is over its target.
+
+==========================  ===========================  ======  ======  ======
+Target                      Clock                        SS      TT      FF
+==========================  ===========================  ======  ======  ======
+Register spread             ``clk_fab`` and ``clk_se``   50 ps   38 ps   32 ps
+Insertion delay             ``clk_fab``                  450 ps  345 ps  290 ps
+Insertion delay             ``clk_se``                   360 ps  275 ps  230 ps
+Clock-pin slew              ``clk_fab`` and ``clk_se``           60 ps
+==========================  ===========================  ======  ======  ======
+
+The slew of 60 ps at TT is the sign-off limit. The tree builder aims at
+45 ps, which leaves room for the nets that the router takes round the
+macros.
+
+The size of the trees follows from the floorplan. Both clock ports sit in
+the test group at the east end of the south edge. A trunk runs from the port
+to a root buffer at the centre of the clock's sinks, and levels of BUFx12f,
+BUFx8 and BUFx4 (SLVT) fan out from there to leaf clusters of 24 sinks, with
+buffers at most 50 µm apart. The ``clk_fab`` sinks fill the whole core
+(228.96 x 190.08 µm in the die of 233.28 x 194.40 µm). The trunk to the
+centre and the path on to the farthest leaf each run about half the core's
+width plus half its height, so the path from the port to the farthest
+register is about 420 µm long and passes at least eight buffers before the
+leaf levels. The ``clk_se`` tree stays near the dispatch and completion pins
+and is shorter.
+
+The targets are set by the setup and hold that they cost.
+
+* Spread costs setup and hold one for one on the worst path. The target at
+  SS is 50 ps, 5% of the 1.0 GHz period. The targets at TT and FF scale with
+  the delay of the tree, which in the 800 MHz ``clk_fab`` tree was 0.764 and
+  0.642 of its delay at SS (343.1 and 288.3 ps against 449.4 ps).
+* Insertion costs through the 5% OCV derates on the part of the tree below
+  the last common buffer. This is about 10% of the insertion in setup, 45 ps
+  at SS for 450 ps, and about 29 ps in hold at FF, which hold repair covers.
+  The targets at SS hold the insertion near that of the 800 MHz trees
+  (449.4 and 351.3 ps), and those at TT and FF are scaled in the same way
+  and rounded to 5 ps.
+
+The 800 MHz trees of release 1.0 meet these targets. Their late arrivals at
+the register clock pins are given in the following table.
+
+=========  ======  ====================  =======
+Clock      Corner  Registers             Spread
+=========  ======  ====================  =======
+clk_fab    SS      409.8 to 449.4 ps     39.5 ps
+clk_fab    TT      312.7 to 343.1 ps     30.4 ps
+clk_fab    FF      259.5 to 288.3 ps     28.9 ps
+clk_se     SS      340.3 to 351.3 ps     11.1 ps
+clk_se     TT      261.8 to 268.9 ps     7.1 ps
+clk_se     FF      217.7 to 224.7 ps     7.0 ps
+=========  ======  ====================  =======
+
+The tree builder's own skew bound of 25 ps is a setting of the builder and
+not a target, because that tree, which closed timing, is over it at every
+corner (Design Review, finding G2). A target that the tree still misses
+after three attempts is listed as a miss with its figure.
 
 7.2 Internal resets
 ===================
@@ -759,6 +919,7 @@ Signal            Clock     Asserted while
 ``fab_clear``     clk_fab   ``fab_rst``, or a fabric-initiated handshake is open, or a dispatch-initiated clear is served
 ``fab_xclear``    clk_fab   The fabric side clears its FIFO pointers, after the ``clk_se`` side has acknowledged
 ``se_rst``        clk_se    ``rst_se_n`` is low, and for the synchronizer release after it
+``se_rst_fab``    clk_fab   ``rst_se_n`` is low, and for the synchronizer release after it
 ``se_clear``      clk_se    ``se_rst``, or a dispatch-initiated handshake is open
 ``se_freeze``     clk_se    A fabric-initiated clear is served
 ``se_xclear``     clk_se    The ``clk_se`` side clears its FIFO pointers, after the fabric side has stopped or acknowledged
@@ -776,6 +937,10 @@ The resets act on the units as follows.
   read pointer. It is not driven by ``fab_rst`` directly, so that the FIFO is
   never cleared while the ``clk_se`` side may still read it (Design Review,
   case S3).
+* ``se_rst_fab`` clears the ingress input register, skid buffer and framing,
+  so that a packet cut by ``rst_se_n`` is dropped before the launch clear
+  reaches ``clk_fab``. At 1.0 GHz the clear comes about 5.7 ns after the pin,
+  while a joined packet can reach the AR register in 5 cycles.
 * ``se_clear`` resets the formatter with its hold register and the completion
   intake.
 * ``se_xclear`` resets the dispatch FIFO read pointer and the completion FIFO
@@ -784,6 +949,10 @@ The resets act on the units as follows.
   ``cmpl_ready`` low. The dispatch in the hold register is kept and still
   presented.
 * ``gen_clear`` clears every slot generation to 0.
+
+The valid and ready outputs of each interface are gated by the reset pin as
+well as by the synchronizer output, so they fall in the same instant as the
+pin and rise only after the synchronizer releases.
 
 7.3 Fabric-initiated clear
 ==========================
@@ -833,17 +1002,18 @@ until it is accepted, and every busy tag becomes an orphan (section 4.3).
 7.5 Reset length and recovery
 =============================
 
-Each reset pin must be held low for at least 8 ``clk_fab`` cycles (10 ns) with
-both clocks running. When both pins are low for at least 10 ns together, every
-generation is cleared to 0. When they overlap for a shorter time, the
+Each reset pin must be held low for at least 10 ns with both clocks running,
+which is 8 ``clk_fab`` cycles at 800 MHz and 10 at 1.0 GHz. When both pins
+are low for at least 10 ns together, every generation is cleared to 0. When they overlap for a shorter time, the
 generations are either cleared or advanced and the held bits either cleared
 or set as for one reset (the outcome is free), so any
 overlap of the two resets must be treated as both together: the dispatcher
 and every running kernel are then reset as well (Interface Specification,
 section 7, rule 7). At power-up both pins must be low together for at least
-10 ns, which gives every generation a defined value. The 10 ns cover the synchronous resets of both domains (8
-``clk_fab`` and 10 ``clk_se`` edges) and the 2-flop sampling of ``rst_se_n``
-that ``gen_clear`` needs, with margin. The handshakes continue after the pin
+10 ns, which gives every generation a defined value. The 10 ns cover the
+synchronous resets of both domains (at least 8 ``clk_fab`` and 10 ``clk_se``
+edges) and the 2-flop sampling of ``rst_se_n`` that ``gen_clear`` needs, with
+margin. The handshakes continue after the pin
 rises and need no longer pulse.
 
 After ``rst_fab_n`` alone rises, the fabric side leaves its clear and
@@ -904,15 +1074,16 @@ and need no hold repair. Each ``scan_out`` is gated by ``scan_en``. In the RTL
 stitching. The two modes of the
 block are given in the following table.
 
-==========  ===========  =============  ===========================  ==================================
-Mode        scan_en      test_mode      Clocks                       Port budget
-==========  ===========  =============  ===========================  ==================================
-func        0            0              1.25 ns and 1.00 ns          By interface (section 10.1)
-shift       1            1              10 ns on both ports          3.0 ns on every port
-==========  ===========  =============  ===========================  ==================================
+==========  ===========  =============  ======================================  ==================================
+Mode        scan_en      test_mode      Clocks                                  Port budget
+==========  ===========  =============  ======================================  ==================================
+func        0            0              ``clk_fab`` 1.25 or 1.000 ns by grade,  By interface (section 7.1.1)
+                                        ``clk_se`` 1.00 ns
+shift       1            1              10 ns on both ports                     3.0 ns on every port
+==========  ===========  =============  ======================================  ==================================
 
 Capture runs the functional paths at the shift clock, which the ``func``
-timing at 1.25 ns covers, so capture is not a separate timing mode. The scan
+timing of either grade covers, so capture is not a separate timing mode. The scan
 shift is checked by a simulation through every chain of the stitched netlist.
 
 ============================
@@ -1039,9 +1210,10 @@ Both clock ports sit in the test group at the east end of the south edge. The
 near the dispatch and completion pins, where the formatter and the ``clk_se``
 halves of the FIFOs are placed. Port registers sit in the south band, and the
 skew at port registers is checked at sign-off. Clock gates are placed with the
-register banks that they drive, and no tree wire is longer than 50 µm. The
-clock-pin slew is measured on the final layout at every corner and mode by
-the project's own script.
+register banks that they drive, and no tree wire is longer than 50 µm. Both
+trees are built to the register spread, insertion delay and clock-pin slew
+targets of section 7.1.3, which the project's clock report checks on the
+final layout at every corner and mode.
 
 The macro clock pins are left off the tree while it is built. Each is then
 driven by a buffer from the tree net that clocks it about 40 ps ahead of the
@@ -1056,14 +1228,30 @@ setup, gain it.
 10.1 Locked limits
 ==================
 
-The sign-off limits are locked in ``signoff/skipjack_kle.limits.toml`` and are
-given in the following table. Timing is checked with extracted parasitics and
-5% OCV at SS (0.63 V, 100 C), and hold also at FF.
+The sign-off limits are locked in two files, one per grade of ``clk_fab``.
+Each grade is signed off on the same layout with its own configuration and
+functional constraints, and both with the same shift constraints, as given in
+the following table.
+
+=====================  ==========================================  ==========================================
+Item                   800 MHz grade                               1.0 GHz grade
+=====================  ==========================================  ==========================================
+Limits                 ``signoff/skipjack_kle.limits.toml``        ``signoff/skipjack_kle_1ghz.limits.toml``
+Configuration          ``signoff/skipjack_kle.toml``               ``signoff/skipjack_kle_1ghz.toml``
+Functional mode        ``constraints/skipjack_kle_func.sdc``       ``constraints/skipjack_kle_1ghz_func.sdc``
+Shift mode             ``constraints/skipjack_kle_shift.sdc``      ``constraints/skipjack_kle_shift.sdc``
+=====================  ==========================================  ==========================================
+
+The two limits files differ only in the ``clk_fab`` period and in the form of
+the ``clk_fab`` port budgets, which the 1.0 GHz file gives as shares of the
+period. The limits are given in the following table. Timing is checked with
+extracted parasitics and 5% OCV at SS (0.63 V, 100 C), and hold also at FF.
 
 ==============================  ==========================================================
 Limit                           Value
 ==============================  ==========================================================
-Functional clocks               ``clk_fab`` 1.25 ns, ``clk_se`` 1.00 ns
+Functional clocks               ``clk_fab`` 1.25 ns (800 MHz) or 1.000 ns (1.0 GHz),
+                                ``clk_se`` 1.00 ns in both
 Shift clocks                    10 ns on both
 Setup uncertainty               38 ps on ``clk_fab`` and in shift, 30 ps on ``clk_se``
 Hold uncertainty                10 ps
@@ -1073,21 +1261,22 @@ Cell count ceiling              100,000
 Bench goals                     Section 10.2
 ==============================  ==========================================================
 
-The port budgets of the functional mode are given in the following table.
-Every port has a driver of BUFx4_ASAP7_75t_L and a load of 10 fF. Ports that
-no interface names get 40% of the period, and in shift every port gets
-3.0 ns.
+The port budgets of section 7.1.1 stand in the two files as given in the
+following table, each for the input and the output delay alike. Every port
+has a driver of BUFx4_ASAP7_75t_L and a load of 10 fF in both files. Ports
+that no interface names get 40% of their clock's period, and in shift every
+port gets 3.0 ns.
 
-=======================  ============  ========  ========
-Interface                Ports         Input     Output
-=======================  ============  ========  ========
-Packet stream            ``pkt_*``     500 ps    500 ps
-AXI read address         ``axi_ar*``   550 ps    550 ps
-AXI read data            ``axi_r*``    500 ps    500 ps
-Dispatch                 ``disp_*``    450 ps    450 ps
-Completion               ``cmpl_*``    400 ps    400 ps
-AHB-Lite                 ``ahb_*``     680 ps    680 ps
-=======================  ============  ========  ========
+=======================  ============  ==================  ====================
+Interface                Ports         800 MHz file        1.0 GHz file
+=======================  ============  ==================  ====================
+Packet stream            ``pkt_*``     500 ps              40% of the period
+AXI read address         ``axi_ar*``   550 ps              44% of the period
+AXI read data            ``axi_r*``    500 ps              40% of the period
+Dispatch                 ``disp_*``    450 ps              450 ps
+Completion               ``cmpl_*``    400 ps              400 ps
+AHB-Lite                 ``ahb_*``     680 ps              54.4% of the period
+=======================  ============  ==================  ====================
 
 The ceiling of 100,000 cells is twice the planned size on purpose, because
 synthesis settings alone move the count by half. The choice of ``READ_TAGS``
@@ -1135,7 +1324,8 @@ checked by the project's own scripts on the final layout.
 * Strap track shares on M6 and M7, and the absence of shapes on M8, M9, V7 and
   V8.
 * SLVT share of cells, at most 28%.
-* Clock skew, insertion delay and clock-pin slew at every corner and mode.
+* Register spread, insertion delay and clock-pin slew at every corner and
+  mode, against the targets of section 7.1.3.
 * Scan shift simulation through every chain.
 * Four-state simulation in which no control output is unknown after reset.
 

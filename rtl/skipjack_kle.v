@@ -76,6 +76,7 @@ module skipjack_kle #(
     wire fab_xclear;
     wire gen_clear;
     wire evt_se_reset;
+    wire se_rst_fab;
     wire se_rst;
     wire se_clear;
     wire se_freeze;
@@ -92,15 +93,18 @@ module skipjack_kle #(
         .fab_xclear   (fab_xclear),
         .gen_clear    (gen_clear),
         .evt_se_reset (evt_se_reset),
+        .se_rst_fab   (se_rst_fab),
         .se_rst       (se_rst),
         .se_clear     (se_clear),
         .se_freeze    (se_freeze),
         .se_xclear    (se_xclear)
     );
 
-    // The synchronizer output asserts with the pin, so its inverse gates the
-    // fabric valid and ready outputs asynchronously.
-    wire fab_rst_n_async = ~fab_rst;
+    // The valid and ready outputs take the pin as well as the synchronizer
+    // output. The synchronizer asserts only after its flip-flop, and an edge
+    // that comes with the pin must already see the outputs low.
+    wire fab_rst_n_async = rst_fab_n & ~fab_rst;
+    wire se_rst_n_async  = rst_se_n & ~se_rst;
 
     // ==========================================================================
     // Registers
@@ -206,6 +210,7 @@ module skipjack_kle #(
     skj_ingress u_ingress (
         .clk_fab                (clk_fab),
         .fab_clear              (fab_clear),
+        .se_rst_fab             (se_rst_fab),
         .fab_rst_n_async        (fab_rst_n_async),
         .scan_en                (scan_en),
         .cfg_enable             (cfg_enable),
@@ -567,7 +572,7 @@ module skipjack_kle #(
 
     skj_formatter u_formatter (
         .clk_se         (clk_se),
-        .se_rst         (se_rst),
+        .se_rst_n_async (se_rst_n_async),
         .se_clear       (se_clear),
         .se_freeze      (se_freeze),
         .scan_en        (scan_en),

@@ -4,7 +4,7 @@
 
 module skj_formatter (
     input  wire         clk_se,
-    input  wire         se_rst,
+    input  wire         se_rst_n_async,
     input  wire         se_clear,
     input  wire         se_freeze,
     input  wire         scan_en,
@@ -86,7 +86,7 @@ module skj_formatter (
     end
 
     assign dfifo_rd_take = taken;
-    assign disp_valid    = hold_valid && !se_rst;
+    assign disp_valid    = hold_valid && se_rst_n_async;
     assign disp_data     = beat_data;
     assign disp_last     = hold_beat;
 
@@ -123,7 +123,7 @@ module skj_formatter (
         end
     end
 
-    assign cmpl_ready     = ready && !se_rst;
+    assign cmpl_ready     = ready && se_rst_n_async;
     assign cfifo_wr_valid = event_valid;
     assign cfifo_wr_data  = event_data;
 

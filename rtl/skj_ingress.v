@@ -6,6 +6,7 @@ module skj_ingress (
     // Clock, reset and test
     input  wire           clk_fab,
     input  wire           fab_clear,
+    input  wire           se_rst_fab,
     input  wire           fab_rst_n_async,
     input  wire           scan_en,
 
@@ -54,8 +55,13 @@ module skj_ingress (
     reg  [255:0] in_data;
     reg          in_last;
 
+    // A low rst_se_n drops the beats held here at once. The launch clear
+    // comes only after the handshake, and by then a beat 0 from before the
+    // pin and a beat 1 from after it could have been written as one packet.
+    wire frame_clear = fab_clear | se_rst_fab;
+
     always @(posedge clk_fab) begin
-        if (fab_clear) begin
+        if (frame_clear) begin
             in_ready_seen <= 1'b0;
             in_valid      <= 1'b0;
         end else begin
@@ -179,7 +185,7 @@ module skj_ingress (
     wire bad      = head_stray | head_bad | head_cut;
 
     always @(posedge clk_fab) begin
-        if (fab_clear) begin
+        if (frame_clear) begin
             dropping <= 1'b0;
         end else if (head_bad) begin
             dropping <= 1'b1;
@@ -206,7 +212,7 @@ module skj_ingress (
     wire [1:0] count_next  = buffer_count + {1'b0, buffer_push} - buffer_pops;
 
     always @(posedge clk_fab) begin
-        if (fab_clear) begin
+        if (frame_clear) begin
             buffer_count    <= 2'd0;
             buffer_write    <= 1'b0;
             buffer_read     <= 1'b0;

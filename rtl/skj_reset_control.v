@@ -14,6 +14,7 @@ module skj_reset_control (
     output wire fab_xclear,
     output wire gen_clear,
     output wire evt_se_reset,
+    output wire se_rst_fab,
 
     output wire se_rst,
     output wire se_clear,
@@ -40,9 +41,8 @@ module skj_reset_control (
     );
 
     // rst_se_n is also seen in clk_fab, to tell a reset of both domains
-    // together, which alone clears the generations.
-    wire se_rst_fab;
-
+    // together, which alone clears the generations, and to drop a packet
+    // that the pin cuts.
     skj_reset_sync u_se_reset_sync_fab (
         .clk       (clk_fab),
         .rst_n     (rst_se_n),
