@@ -61,15 +61,15 @@
       "+test=workload",
       "+test=tag_fill",
       "+test=completion",
-      "+test=chase",
-      "+test=flagged",
+      "+test=chase,flagged",
       "+test=nested",
       "+test=backpressure",
-      "+test=errors",
-      "+test=registers",
+      "+test=registers,errors",
       "+test=reset_fab,held_slots",
       "+test=reset_se",
-      "+test=reset_both,gen_wrap"
+      "+test=reset_both,gen_wrap",
+      "+period_ns=0.996 +test=completion,reset_se,reset_both",
+      "+period_ns=1.004 +test=reset_fab"
     ]
   },
   "spec": "doc/specification.rst",
@@ -83,7 +83,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/skipjack_kle_1ghz_func.sdc"
+      "constraints/skipjack_kle_func.sdc"
     ]
   },
   "goal": null,

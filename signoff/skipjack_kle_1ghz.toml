@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include = ["signoff/skipjack_kle_1ghz.limits.toml", "signoff/skipjack_kle.common.toml", "flow/power_sources.toml"]
-design  = "design.json"
+design  = "design_1ghz.json"
 
 # A trial layout in another build folder is judged with -D layout=FOLDER.
 [vars]

@@ -5,10 +5,11 @@
 BENCH_DIR     := $(BUILD)/bench
 BENCH_TOP     := skipjack_kle_tb
 BENCH_THREADS := 4
-BENCH_PERIOD  := 1.25
+# clk_fab period of the grade, 1.25 or 1.0 ns
+BENCH_PERIOD  ?= 1.25
 BENCH_SEED    ?= 1
 BENCH_RUNS    := workload tag_fill completion chase flagged nested backpressure \
-                 errors registers reset_fab reset_se reset_both gen_wrap
+                 errors registers reset_fab reset_se reset_both gen_wrap held_slots
 BENCH_FILES   := model/skj_reference_model.sv tb/skipjack_kle_tb.sv
 BENCH_RTL      = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v))
 
