@@ -7,7 +7,8 @@ Skipjack-KLE Documentation
 ##########################
 
 Skipjack-KLE is the kernel launch engine of a compute GPU, one flat block on
-ASAP7 with a seven-layer metal stack, running at 800 MHz. Its documents are
+ASAP7 with a seven-layer metal stack, in grades of 800 MHz and 1.0 GHz of its
+fabric clock. Its documents are
 listed in the following table.
 
 ============================  ==================================================================

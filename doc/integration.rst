@@ -13,7 +13,10 @@ Skipjack-KLE Integration Notes
 Skipjack-KLE is one flat hard block on the ASAP7 kit with M8, M9, V7 and V8
 removed from the stack. Signals and supplies use M1 to M7, and nothing of the
 block is drawn above M7. The chip carries eight copies, one per compute die
-partition. The figures in these notes come from the release run of
+partition. The fabric clock comes in two grades, 800 MHz and 1.0 GHz. One
+layout, with one set of pins and one outline, serves both grades, and the
+chip picks the grade by the constraints that it times the copies with
+(section 5). The figures in these notes come from the release run of
 ``runs/release_1_0.rst`` unless a row names another run, and every figure that
 rests on the SRAM macros' typical-only views is marked as an estimate.
 
@@ -117,14 +120,39 @@ block.
 5. Clocks
 ===========
 
-Both clocks enter at the east end of the south edge (``clk_fab`` at
-800 MHz, ``clk_se`` at 1.0 GHz) and are asynchronous to each other. Each
-drives a tree of its own with a root buffer at the centre of its sinks. The
-insertion delay from the port to the clock pins of the registers, in
-functional mode, is given in the following table with the spread between
-the earliest and the latest register, the timer's mean arrival at the
-registers, to which the port budgets of section 6 refer, and the worst slew
-at a clock pin.
+Both clocks enter at the east end of the south edge and are asynchronous to
+each other. ``clk_se`` runs at 1.0 GHz, and ``clk_fab`` at 800 MHz or
+1.0 GHz by grade. Both grades are signed off on the same layout, pins and
+outline, each with its own functional constraints, which are given with the
+other constraints of the two grades in the following table.
+
+=======================  ==========================================  ==========================================
+Item                     800 MHz grade                               1.0 GHz grade
+=======================  ==========================================  ==========================================
+``clk_fab`` period       1.25 ns                                     1.000 ns
+``clk_se`` period        1.00 ns                                     1.00 ns
+Functional constraints   ``constraints/skipjack_kle_func.sdc``       ``constraints/skipjack_kle_1ghz_func.sdc``
+Shift constraints        ``constraints/skipjack_kle_shift.sdc``      ``constraints/skipjack_kle_shift.sdc``
+Shift clocks             10 ns on both                               10 ns on both
+Setup uncertainty        38 ps ``clk_fab``, 30 ps ``clk_se``         38 ps ``clk_fab``, 30 ps ``clk_se``
+Hold uncertainty         10 ps                                       10 ps
+Crossing bound           800 ps                                      800 ps
+=======================  ==========================================  ==========================================
+
+The crossing bound is a maximum delay on every path between the two clocks,
+in both directions, with the clock latency left out, and the hold of those
+paths is not checked. It keeps two changes of a Gray pointer in order with
+the register spread of both clocks (Specification, section 7.1.2). Releases
+1.0 and 1.1 were signed off with 1,000 ps. The reset pins keep their maximum
+delay of 1,000 ps in both grades. The port budgets of both grades are given
+in section 6.
+
+The clock tree of the layout is held to the spread and insertion targets of
+the Specification, section 7.1.3. The insertion delay of the release 1.0
+tree from the port to the clock pins of the registers, in functional mode,
+is given in the following table with the spread between the earliest and
+the latest register, the timer's mean arrival at the registers, to which the
+port budgets of section 6 refer, and the worst slew at a clock pin.
 
 =======  ======  ==================  ======  ============  ===============
 Clock    Corner  Registers           Spread  Mean arrival  Worst pin slew
@@ -141,9 +169,13 @@ The nine SRAM macros are clocked ahead of the registers around them, at
 317.9 to 352.7 ps at SS, 248.3 to 271.0 ps at TT and 210.4 to 226.5 ps at
 FF. The register and macro figures are late arrivals with the constraints'
 derates of 5% on cells and wires (10% on the macros), from the project's
-clock report on the sign-off parasitics. The mean arrival is sign-off's
-figure, from which the port delays are counted (Specification, section
-10.1). In shift mode the insertion is
+clock report on the sign-off parasitics. The mean arrival, from which the
+port delays are counted (Specification, section 7.1.1), is taken on another
+basis. It is the mean over the rising-edge registers of each arrival midway
+between its early and its late value, with the macros and clock gates left
+out, and the register nearest it at every corner is the reference pin of the
+port delays. It therefore lies about 5% below the late arrivals of the table
+(Design Review, finding G9). In shift mode the insertion is
 the same, and the chip must run both clocks at 10 ns during shift. The
 chip's own clock skew between copies is not limited by the block, since
 every port is timed against the copy's own mean arrival.
@@ -153,29 +185,36 @@ every port is timed against the copy's own mean arrival.
 =================
 
 The block is timed with every input arriving and every output required at
-the budgets of the following table, measured from the mean clock arrival at
-the block's registers, with a BUFx4_ASAP7_75t_L driver and a 10 fF load on
-every port. The chip owns the rest of each path. Minimum input and output
-delays are 0, so the chip must deliver no input earlier than the mean clock
-arrival plus its own hold margin.
+the budgets of the following table, measured from the mean arrival of the
+port's clock at the block's registers, with a BUFx4_ASAP7_75t_L driver and a
+10 fF load on every port. Each budget applies to the input and the output
+delay alike. The ``clk_fab`` interfaces keep the same share of the period in
+both grades, and the ``clk_se`` interfaces keep their times. The chip owns
+the rest of each path. Minimum input and output delays are 0, so the chip
+must deliver no input earlier than the mean clock arrival plus its own hold
+margin.
 
-=======================  ============  =============  =============
-Interface                Ports         Input          Output
-=======================  ============  =============  =============
-Packet stream            ``pkt_*``     500 ps         500 ps
-AXI read address         ``axi_ar*``   550 ps         550 ps
-AXI read data            ``axi_r*``    500 ps         500 ps
-Dispatch                 ``disp_*``    450 ps         450 ps
-Completion               ``cmpl_*``    400 ps         400 ps
-AHB-Lite                 ``ahb_*``     680 ps         680 ps
-Other ports              all others    40% of period  40% of period
-Scan shift, every port   all           3.0 ns         3.0 ns
-=======================  ============  =============  =============
+=======================  ============  ===========  ======  =============  =============
+Interface                Ports         Clock        Share   800 MHz        1.0 GHz
+=======================  ============  ===========  ======  =============  =============
+Packet stream            ``pkt_*``     ``clk_fab``  40%     500 ps         400 ps
+AXI read address         ``axi_ar*``   ``clk_fab``  44%     550 ps         440 ps
+AXI read data            ``axi_r*``    ``clk_fab``  40%     500 ps         400 ps
+AHB-Lite                 ``ahb_*``     ``clk_fab``  54.4%   680 ps         544 ps
+Dispatch                 ``disp_*``    ``clk_se``   45%     450 ps         450 ps
+Completion               ``cmpl_*``    ``clk_se``   40%     400 ps         400 ps
+Other ports              all others    own clock    40%     500 or 400 ps  400 ps
+Scan shift, every port   all           both                 3.0 ns         3.0 ns
+=======================  ============  ===========  ======  =============  =============
+
+The other ports are the scan ports, timed against the clock of their chain,
+and ``scan_en`` and ``test_mode``, timed against both clocks. At 800 MHz they
+get 500 ps against ``clk_fab`` and 400 ps against ``clk_se``.
 
 The timing models put every budget port's arcs against the clock port, and
-the chip adds its own tree up to that port. Timed with the budgets of this
-section, each model agrees with flat timing of the routed block within
-29.2 ps at SS, 21.2 ps at TT and 17.8 ps at FF, always on the optimistic
+the chip adds its own tree up to that port. Timed with the 800 MHz budgets
+of this section, each model of release 1.0 agrees with flat timing of the
+routed block within 29.2 ps at SS, 21.2 ps at TT and 17.8 ps at FF, always on the optimistic
 side at the inputs. The flat timing launches an input from the late arrival
 of its register for setup and from its early arrival for hold, and the model
 has one arrival between them. The chip should therefore keep 30 ps of margin
@@ -196,7 +235,8 @@ derate of their own, so the chip's derates must apply to them.
 
 ``rst_fab_n`` (fabric side, also the AXI and AHB reset) and ``rst_se_n``
 (dispatch side) are active low and asserted asynchronously. Each must stay low
-for at least 8 ``clk_fab`` cycles (10 ns) with both clocks running. At power-up
+for at least 10 ns with both clocks running, which is 8 ``clk_fab`` cycles at
+800 MHz. At power-up
 both must be low together for at least 10 ns. Any overlap of the two counts as
 both together, and the dispatcher and every running kernel must then be reset
 too. After ``rst_fab_n`` alone ``pkt_ready`` may rise within 24 ``clk_fab``
