@@ -15,7 +15,12 @@ proc hold_repair_options {} {
 }
 
 # laypnr evens out a built tree with a command of its own, which OpenROAD
-# lacks. The rounds are judged by skew alone.
-proc even_clock_trees {skew} {
-    repair_clock_tree -max_skew $skew -judge_by skew
+# lacks. The rounds are judged by skew alone. On a routed design the command
+# routes and extracts again itself, with the rules given.
+proc even_clock_trees {skew {rules ""}} {
+    if {$rules eq ""} {
+        repair_clock_tree -max_skew $skew -judge_by skew
+    } else {
+        repair_clock_tree -max_skew $skew -judge_by skew -extract_args [list -ext_model_file $rules]
+    }
 }
