@@ -48,7 +48,7 @@ ci:
 
 # Sign-off's own checks of the RTL and the bench
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-synth: synth
 
@@ -64,17 +64,23 @@ ci-equiv:
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early:
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/6_4_repair_timing.def --out $(CI_DIR)/early
+	signoff run signoff/$(TOP)_1ghz.toml --early $(FLOW_DIR)/6_4_repair_timing.def --out $(CI_DIR)/early
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
 # From a clean checkout: synthesis, the flow to GDS with its timing ECO stage,
-# the sign-off command in both modes at every corner, and the project's own
-# checks of what the command does not measure. Every step runs, and any miss
-# fails.
-SIGNOFF_STEPS := synth signoff-run layout-checks signoff-scan signoff-four-state
+# the sign-off command of both grades in both modes at every corner, and the
+# project's own checks of what the command does not measure. Every step runs,
+# and any miss fails.
+SIGNOFF_STEPS := synth signoff-runs layout-checks signoff-scan signoff-four-state
+
+# Both grades judge the same layout side by side, and each records its
+# figures in runs/signoff.csv.
+.PHONY: signoff-runs
+signoff-runs:
+	$(MAKE) --no-print-directory -j2 signoff-run signoff-run-1ghz SIGNOFF_ARGS=--record
 
 .PHONY: signoff signoff-scan signoff-four-state
 signoff:

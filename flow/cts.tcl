@@ -76,6 +76,11 @@ clock_tree_synthesis \
     -distance_between_buffers $clock_buffer_distance \
     {*}[tree_limit_options $clock_max_skew $clock_max_slew]
 
+# The builder balances gated branches against free ones coarsely: the
+# registers behind the gate of the resolver's tag entry 6 came 51 ps after
+# those of the slot store at SS.
+even_clock_trees $clock_even_skew
+
 # ------------------------------------------------------------------------------
 # Macro clock pins on the tree
 # ------------------------------------------------------------------------------
@@ -149,20 +154,29 @@ foreach {inst old_net} $macro_clock_pins {
     set target [expr {$sum / $count - $macro_clock_lead}]
 
     # Tree nets that arrive early enough for the buffer and its wire are
-    # tried in turn, nearest first, each timed with the buffer in place.
+    # tried in turn, nearest first, each timed with the buffer in place. A
+    # deep tree can leave no net in the first window near a macro, so the
+    # reach and the window widen once.
     set ranked {}
-    foreach driver [tree_drivers $clock_net] {
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs([um $x] - $pin_x) + abs([um $y] - $pin_y)}]
-        set arrival [fast_arrival "[[$driver getInst] getName]/Y"]
-        set lead [expr {$target - $arrival - $macro_buffer_delay - $clock_wire_delay * $distance}]
-        if {$distance > $macro_clock_reach || $lead < 0 || $lead > $macro_clock_window} {
-            continue
+    foreach {reach window} [list $macro_clock_reach $macro_clock_window \
+                                 [expr {1.5 * $macro_clock_reach}] [expr {2.0 * $macro_clock_window}]] {
+        foreach driver [tree_drivers $clock_net] {
+            lassign [$driver getAvgXY] found x y
+            set distance [expr {abs([um $x] - $pin_x) + abs([um $y] - $pin_y)}]
+            set arrival [fast_arrival "[[$driver getInst] getName]/Y"]
+            set lead [expr {$target - $arrival - $macro_buffer_delay - $clock_wire_delay * $distance}]
+            if {$distance > $reach || $lead < 0 || $lead > $window} {
+                continue
+            }
+            lappend ranked [list $distance $driver]
         }
-        lappend ranked [list $distance $driver]
+        if {[llength $ranked]} {
+            break
+        }
+        puts [format "%-40s no tree net within %.0f um and %.0f ps" $name $reach $window]
     }
     if {![llength $ranked]} {
-        error "no clock tree net within $macro_clock_reach um of $name"
+        error "no clock tree net within $reach um of $name"
     }
 
     set buffer [odb::dbInst_create $block $macro_master "macro_clock_$name"]
@@ -174,13 +188,14 @@ foreach {inst old_net} $macro_clock_pins {
     $buffer setPlacementStatus PLACED
     set input [$buffer findITerm A]
 
-    # The buffer stands halfway from the tree cell to the pin, so that the
-    # tree net and the buffer each drive half of the wire. The tree cell then
-    # drives the macro buffer's input and half the wire on top of its own
-    # loads, so a smaller one is sized up to the macro clock buffer while it
-    # is tried and once it is chosen: the slot store's fourth macro hung on a
-    # BUFx4 with five loads over 57 um, whose net reached 65 ps of slew at SS
-    # against the tree's aim of 45 ps.
+    # The buffer stands part of the way from the tree cell to the pin, so that
+    # the tree net and the buffer share the wire. Halfway left two macro pins
+    # at 60.6 and 60.3 ps of slew at TT against the 60 ps limit, so it stands
+    # nearer the pin. The tree cell then drives the macro buffer's input and
+    # most of the wire on top of its own loads, so a smaller one is sized up
+    # to the macro clock buffer while it is tried and once it is chosen: the
+    # slot store's fourth macro hung on a BUFx4 with five loads over 57 um,
+    # whose net reached 65 ps of slew at SS against the tree's aim of 45 ps.
     set best ""
     set best_error 1e9
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {
@@ -189,8 +204,8 @@ foreach {inst old_net} $macro_clock_pins {
         set driver_master [$driver_inst getMaster]
         $driver_inst swapMaster $macro_master
         lassign [$driver getAvgXY] found x y
-        $buffer setLocation [dbu [expr {[um $x] + 0.5 * ($pin_x - [um $x])}]] \
-                            [dbu [expr {[um $y] + 0.5 * ($pin_y - [um $y])}]]
+        $buffer setLocation [dbu [expr {[um $x] + $macro_buffer_position * ($pin_x - [um $x])}]] \
+                            [dbu [expr {[um $y] + $macro_buffer_position * ($pin_y - [um $y])}]]
         $input connect [$driver getNet]
         estimate_parasitics -placement
         set arrival [fast_arrival "$name/clk"]
@@ -209,8 +224,8 @@ foreach {inst old_net} $macro_clock_pins {
         $best_inst swapMaster $macro_master
     }
     lassign [$best getAvgXY] found x y
-    $buffer setLocation [dbu [expr {[um $x] + 0.5 * ($pin_x - [um $x])}]] \
-                        [dbu [expr {[um $y] + 0.5 * ($pin_y - [um $y])}]]
+    $buffer setLocation [dbu [expr {[um $x] + $macro_buffer_position * ($pin_x - [um $x])}]] \
+                        [dbu [expr {[um $y] + $macro_buffer_position * ($pin_y - [um $y])}]]
     $input connect [$best getNet]
     puts [format "%-40s target %6.1f ps, from %s, timed %6.1f ps" $name $target \
         [[$best getInst] getName] $best_arrival]
@@ -244,6 +259,7 @@ report_corners clock_tree_synthesis
 # ------------------------------------------------------------------------------
 
 repair_design
+repair_scan_enable
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_cts
 estimate_parasitics -placement

@@ -91,6 +91,17 @@ if {$port_buffers} {
         -verbose              1
 }
 
+# ------------------------------------------------------------------------------
+# Clock trees on the routed wires
+# ------------------------------------------------------------------------------
+
+# Evened out on placement estimates, the clk_fab register spread still came
+# to 50.4 ps at SS against its target of 50 ps once routed, so the trees are
+# evened out once more on the extracted wires before the repair rounds. The
+# step needs the constraints loaded: without them it stopped with an
+# internal error.
+time_routed [file join $flow_dir 9_eco_start.spef]
+even_clock_trees $clock_even_skew $extraction_rules
 time_routed [file join $flow_dir 9_eco_start.spef]
 report_corners routed
 

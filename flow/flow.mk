@@ -166,15 +166,19 @@ picture:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff-run
+.PHONY: signoff-run signoff-run-1ghz
 
-# The whole sign-off on the final layout, both modes and every corner. It
-# needs up to 36 GB, so nothing else heavy may run beside it.
-SIGNOFF_OUT  ?= $(BUILD)/signoff_full
-SIGNOFF_ARGS ?=
+# The whole sign-off of each grade on the same final layout, both modes and
+# every corner. One run with its timing sessions took about 20 GB.
+SIGNOFF_OUT      ?= $(BUILD)/signoff_full
+SIGNOFF_OUT_1GHZ ?= $(BUILD)/signoff_1ghz
+SIGNOFF_ARGS     ?=
 
 signoff-run: gds
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+signoff-run-1ghz: gds
+	signoff run signoff/$(TOP)_1ghz.toml --out $(SIGNOFF_OUT_1GHZ) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------------------
 # Checks of the final layout
@@ -214,28 +218,44 @@ slvt-share-selftest:
 	    grep -E '^SLVT' $(FLOW_DIR)/slvt_share_selftest.log; echo "slvt_share fails on the bad case, as it must"; \
 	fi
 
-.PHONY: clock-report clock-report-selftest
+.PHONY: clock-report clock-report-selftest hold-classes
+
+# Hold cells of the final layout by the class of their endpoint
+hold-classes:
+	THREADS=$(FLOW_THREADS) $(PNR) -exit scripts/hold_classes.tcl
 
 # One session for each mode and corner, on the parasitics of the sign-off run
 SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
+# A session passes only when its log ends in the pass line, so a crash or a
+# missing input fails the report.
 clock-report:
 	@failed=0; \
 	for mode in func shift; do for corner in slow typical fast; do \
+	    log=$(FLOW_DIR)/clock_report_$${mode}_$$corner.log; \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner SPEF_DIR=$(SPEF_DIR) THREADS=$(FLOW_THREADS) \
-	        $(OPENROAD) -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$${mode}_$$corner.log 2>&1 \
-	        || failed=1; \
-	    grep -E '^(clk_|OVER|clock report|Error)' $(FLOW_DIR)/clock_report_$${mode}_$$corner.log; \
+	        $(OPENROAD) -exit scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(clk_|OVER|Error)' $$log; \
+	    tail -1 $$log | grep -q '^clock report: pass$$' || failed=1; \
 	done; done; \
-	test $$failed -eq 0
+	if [ $$failed -eq 0 ]; then echo "clock report: pass"; else echo "clock report: FAIL"; exit 1; fi
 
-# The report must fail where the constraints bound the clock slew at 10 ps.
+# The report must fail where the constraints bound the clock slew at 10 ps,
+# and where the spread targets are 5 ps.
 clock-report-selftest:
 	@if CLOCK_MODE=func CLOCK_CORNER=slow SPEF_DIR=$(SPEF_DIR) CLOCK_SDC_EXTRA=tests/cases/clock_slew_limit_10ps.sdc \
 	    THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_selftest.log 2>&1; then \
 	    echo "clock_report passed a slew over its limit"; exit 1; \
 	else \
 	    grep -m3 -E '^OVER|^clock report' $(FLOW_DIR)/clock_report_selftest.log; echo "clock_report fails on the bad case, as it must"; \
+	fi
+	@if CLOCK_MODE=func CLOCK_CORNER=slow SPEF_DIR=$(SPEF_DIR) CLOCK_TARGETS_EXTRA=tests/cases/clock_spread_target_5ps.txt \
+	    THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_spread_selftest.log 2>&1; then \
+	    echo "clock_report passed a spread over its target"; exit 1; \
+	elif ! grep -q '^clock report: FAIL.* spread .* over its target of 5 ps' $(FLOW_DIR)/clock_report_spread_selftest.log; then \
+	    tail -3 $(FLOW_DIR)/clock_report_spread_selftest.log; echo "clock_report failed, but not on the spread"; exit 1; \
+	else \
+	    grep -E '^clk_|^clock report' $(FLOW_DIR)/clock_report_spread_selftest.log; echo "clock_report fails on the bad case, as it must"; \
 	fi
 
 # The routed layout with every layer, cut to a small palette picture for the

@@ -38,7 +38,7 @@ handoff:
 	        || { tail -20 $(HANDOFF_DIR)/liberty_$$model.log; echo "handoff: model $$model failed"; exit 1; }; \
 	    echo "handoff: model $$model in $$(( $$(date +%s) - start )) s"; \
 	done
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc flow/pin_order.txt $(HANDOFF_DIR)/
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_1ghz_func.sdc constraints/$(TOP)_shift.sdc flow/pin_order.txt $(HANDOFF_DIR)/
 	cp flow/derive_stack.tcl $(addprefix $(STACK_DIR)/,$(STACK_FILES)) $(HANDOFF_DIR)/stack/
 	@ls -l $(HANDOFF_DIR)
 
@@ -85,13 +85,27 @@ check-stack:
 	scripts/check_stack.sh $(STACK_DIR) $(STACK_INPUTS)
 
 # ==============================================================================
-# Release 1.1 against release 1.0
+# Release 2.0 against release 1.1
 # ==============================================================================
 
-# The 1.1 abstract and layout must keep every pin and the outline of 1.0, so
-# that the chip floorplan needs no change. Both hand-offs must be built.
-ABSTRACT_OLD := $(BUILD)/handoff_1_0
-ABSTRACT_NEW := $(BUILD)/handoff
+# The 2.0 abstract and layout must keep every pin and the outline of release
+# 1.1, so that the chip floorplan needs no change. The 1.1 views are built from
+# its commit in a clone under the build folder, where no locked copy of the
+# limits and bench lies beside it, since that commit's bench differs from the
+# locked one.
+RELEASE_1_1_COMMIT := 774dc6b
+RELEASE_1_1_DIR    := $(BUILD)/release_1_1
+ABSTRACT_OLD       ?= $(RELEASE_1_1_DIR)/build/handoff
+ABSTRACT_NEW       ?= $(HANDOFF_DIR)
+
+.PHONY: release-1-1-views
+release-1-1-views:
+	rm -rf $(RELEASE_1_1_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_1_1_DIR)
+	git -C $(RELEASE_1_1_DIR) checkout --quiet $(RELEASE_1_1_COMMIT)
+	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory synth
+	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory eco-gds
+	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory handoff
 
 compare-abstracts:
 	python3 scripts/compare_abstracts.py $(ABSTRACT_OLD)/$(TOP).lef $(ABSTRACT_NEW)/$(TOP).lef \

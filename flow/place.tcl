@@ -57,6 +57,7 @@ save_stage 6_1_global_place
 # ------------------------------------------------------------------------------
 
 repair_design
+repair_scan_enable
 estimate_parasitics -placement
 report_stage repair_design
 save_stage 6_2_repair_design

@@ -236,7 +236,11 @@ close $report
 # Functional mode holds scan_en by case analysis, and repair does not buffer
 # such a net, so the tree is built here: groups of nearby loads, cut at the
 # median of their longer side, each under a buffer at its centre, level by
-# level up to the port. The buffers and nets are kept from later repair.
+# level up to the port. The buffers and nets are kept from later repair, so
+# the upper levels get a stronger buffer and fewer loads: with the leaf buffer
+# and 24 loads there, a net spanned a quarter of the core and the inputs of
+# the second level reached 360 ps of slew at SS against the 320 ps limit, and
+# with the stronger buffer alone still 322 ps at FF.
 proc split_groups {members limit} {
     if {[llength $members] <= $limit} {
         return [list $members]
@@ -260,17 +264,19 @@ foreach term [$scan_enable getITerms] {
     set box [[$term getInst] getBBox]
     lappend loads [list $term [um [$box xCenter]] [um [$box yCenter]]]
 }
-set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
+set leaf_master  [[ord::get_db] findMaster $scan_enable_buffer]
+set trunk_master [[ord::get_db] findMaster $scan_trunk_buffer]
 set level 0
 set buffers 0
 set kept {}
-while {[llength $loads] > $scan_enable_fanout} {
+set fanout $scan_enable_fanout
+while {[llength $loads] > $fanout} {
     incr level
     set next {}
     set group_index 0
-    foreach group [split_groups $loads $scan_enable_fanout] {
+    foreach group [split_groups $loads $fanout] {
         set name "scan_en_buffer_${level}_$group_index"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block [expr {$level == 1 ? $leaf_master : $trunk_master}] $name]
         set net [odb::dbNet_create $block "scan_en_net_${level}_$group_index"]
         set x 0.0
         set y 0.0
@@ -293,6 +299,7 @@ while {[llength $loads] > $scan_enable_fanout} {
         [lindex $member 0] connect $scan_enable
     }
     set loads $next
+    set fanout $scan_trunk_fanout
 }
 foreach object [concat $kept $scan_enable] {
     $object setDoNotTouch 1

@@ -153,7 +153,9 @@ set scan_chains           {clk_fab 14 clk_se 2}
 set reset_sync_pattern    *reset_sync*
 set sync_first_pattern    *.meta*
 set scan_enable_buffer    BUFx4_ASAP7_75t_L
+set scan_trunk_buffer     BUFx12f_ASAP7_75t_L
 set scan_enable_fanout    24
+set scan_trunk_fanout     8
 set scan_twin {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
@@ -178,6 +180,11 @@ set macro_clock_buffer    BUFx12f_ASAP7_75t_SL
 set clock_wire_layers     {M4 M5}
 set clock_routing_layers  M4-M5
 set clock_max_skew        25
+# The routed register spread of clk_fab was 51.5, 38.8 and 32.5 ps at SS, TT
+# and FF with the tree as built, each just over its target, and a builder
+# bound of 15 ps left the tree as it was. The trees are evened out after the
+# build to this skew.
+set clock_even_skew       20
 set clock_max_slew        45
 set clock_leaf_fanout     24
 # Upper tree nets ran up to 120 um, with 88 ps of slew at a tree buffer and
@@ -195,6 +202,7 @@ set clock_wire_delay      0.30
 set macro_clock_reach     80.0
 set macro_clock_window    40.0
 set macro_clock_tries     16
+set macro_buffer_position 0.7
 
 # Delay cells, barred elsewhere with the other weak cells, serve hold repair.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -270,6 +278,34 @@ proc um {dbu} {
 
 proc dbu {um} {
     return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Both modes hold scan_en by case analysis, so repair passes over the scan
+# enable tree, whose upper nets span up to half the core and reached 331 ps
+# of slew at FF against the 320 ps limit. The tree is repaired with scan_en
+# free, after placement and again once the scan output gates stand at their
+# pins, and kept from later repair.
+proc repair_scan_enable {} {
+    set tree {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match scan_en* [$net getName]]} {
+            lappend tree $net
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match scan_en_buffer_* [$inst getName]]} {
+            lappend tree $inst
+        }
+    }
+    foreach object $tree {
+        $object setDoNotTouch 0
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    foreach object $tree {
+        $object setDoNotTouch 1
+    }
 }
 
 # Setup at the slow corner, hold at both, skew and the share of SLVT cells
