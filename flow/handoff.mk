@@ -98,14 +98,19 @@ RELEASE_1_1_DIR    := $(BUILD)/release_1_1
 ABSTRACT_OLD       ?= $(RELEASE_1_1_DIR)/build/handoff
 ABSTRACT_NEW       ?= $(HANDOFF_DIR)
 
+# The flow's exported settings are left out, so that the release's own
+# defaults apply in its clone.
+RELEASE_1_1_MAKE   := env -u FLOW_DIR -u STACK_DIR -u NETLIST -u SDC_FUNC -u HANDOFF_DIR \
+                      $(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory
+
 .PHONY: release-1-1-views
 release-1-1-views:
 	rm -rf $(RELEASE_1_1_DIR)
 	git clone --quiet --no-checkout . $(RELEASE_1_1_DIR)
 	git -C $(RELEASE_1_1_DIR) checkout --quiet $(RELEASE_1_1_COMMIT)
-	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory synth
-	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory eco-gds
-	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory handoff
+	$(RELEASE_1_1_MAKE) synth
+	$(RELEASE_1_1_MAKE) eco-gds
+	$(RELEASE_1_1_MAKE) handoff
 
 compare-abstracts:
 	python3 scripts/compare_abstracts.py $(ABSTRACT_OLD)/$(TOP).lef $(ABSTRACT_NEW)/$(TOP).lef \
