@@ -397,35 +397,35 @@ the text, so the sign-off drop analysis at that workload covers it.
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
 +======+==============================================+==========+==========================================+============================+====================+
-| G1   | If the read round trip stays 80 ns, it is 80 | High     | The goal keeps the 64-cycle round trip.  | workload run at 1.0 GHz,   | Fixed in the plan; |
-|      | cycles at 1.0 GHz. A read then holds its tag |          | The Specification states 4.61 cycles as  | the derived figure in the  | run pending        |
-|      | for 83 cycles and a launch for 166           |          | a derived figure and lists the retuning  | Specification              |                    |
-|      | tag-cycles, and 36 tags give one launch      |          | of ``READ_TAGS`` as open (sections 5.1   |                            |                    |
-|      | every 4.61 cycles, 15% over the 4-cycle      |          | and 5.2).                                |                            |                    |
+| G1   | If the read round trip stays 80 ns, it is 80 | High     | The goal keeps the 64-cycle round trip.  | workload run at 1.0 GHz,   | Passed: 3.812      |
+|      | cycles at 1.0 GHz. A read then holds its tag |          | The Specification states 4.61 cycles as  | the derived figure in the  | cycles at 1.0 GHz  |
+|      | for 83 cycles and a launch for 166           |          | a derived figure and lists the retuning  | Specification              | with the 64-cycle  |
+|      | tag-cycles, and 36 tags give one launch      |          | of ``READ_TAGS`` as open (sections 5.1   |                            | trip; retuning     |
+|      | every 4.61 cycles, 15% over the 4-cycle      |          | and 5.2).                                |                            | open               |
 |      | goal. The bench answers every read in 64     |          |                                          |                            |                    |
 |      | cycles and cannot show it.                   |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G2   | A pass or fail rule on register spread at    | High     | Spread targets per corner, derived from  | clock report on the 2.0    | Fixed in the plan; |
-|      | the tree builder's bound of 25 ps would fail |          | the setup and hold that they cost        | layout                     | run pending        |
-|      | the tree of the 800 MHz grade at every       |          | (Specification, section 7.1.3). A target |                            |                    |
+| G2   | A pass or fail rule on register spread at    | High     | Spread targets per corner, derived from  | clock report on the 2.0    | Passed: 48.0, 33.0 |
+|      | the tree builder's bound of 25 ps would fail |          | the setup and hold that they cost        | layout                     | and 28.2 ps at SS, |
+|      | the tree of the 800 MHz grade at every       |          | (Specification, section 7.1.3). A target |                            | TT, FF             |
 |      | corner (39.5, 30.4 and 28.9 ps), although    |          | still missed after three attempts is     |                            |                    |
 |      | that tree closed timing.                     |          | listed as a miss with its figure.        |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G3   | A pending row of the grade was thought not   | Medium   | The first part does not hold, because    | lock check, the README's   | Fixed in the plan; |
-|      | to be covered by the locked pending list.    |          | the locked row ``*`` covers any row, as  | rebuild command            | run pending        |
-|      | The commit of release 1.1 fails the lock     |          | the lock check shows. Releases 1.0 and   |                            |                    |
+| G3   | A pending row of the grade was thought not   | Medium   | The first part does not hold, because    | lock check, the README's   | Passed: lock check |
+|      | to be covered by the locked pending list.    |          | the locked row ``*`` covers any row, as  | rebuild command            | compared 3 of 3    |
+|      | The commit of release 1.1 fails the lock     |          | the lock check shows. Releases 1.0 and   |                            | files              |
 |      | check when it is built beside the locked     |          | 1.1 are rebuilt from commit ``774dc6b``  |                            |                    |
 |      | files, since its bench differs.              |          | in a clone with no locked files beside   |                            |                    |
 |      |                                              |          | it.                                      |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G4   | At 1.0 GHz both clocks have a period of      | Medium   | Extra crossing and reset runs with       | crossing and reset runs at | Fixed in the plan; |
-|      | 1.000 ns in the bench, so every ``clk_se``   |          | ``+period_ns`` of 0.996 and 1.004 ns     | 0.996 and 1.004 ns         | run pending        |
+| G4   | At 1.0 GHz both clocks have a period of      | Medium   | Extra crossing and reset runs with       | crossing and reset runs at | Passed at both     |
+|      | 1.000 ns in the bench, so every ``clk_se``   |          | ``+period_ns`` of 0.996 and 1.004 ns     | 0.996 and 1.004 ns         | grades             |
 |      | edge falls at one fixed phase of             |          | ahead of sign-off's own, so that the     |                            |                    |
 |      | ``clk_fab``, and the synchronizers and Gray  |          | phase moves by 4 ps a cycle.             |                            |                    |
 |      | compares see that phase only.                |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G5   | The crossing bound of 1,000 ps holds the     | Medium   | A bound of 800 ps, derived from the      | sign-off's crossing and    | Fixed in the plan; |
-|      | path of each bit alone, so two changes of a  |          | source period less the register spread   | timing checks, the         | run pending        |
+| G5   | The crossing bound of 1,000 ps holds the     | Medium   | A bound of 800 ps, derived from the      | sign-off's crossing and    | Passed in both     |
+|      | path of each bit alone, so two changes of a  |          | source period less the register spread   | timing checks, the         | grades             |
 |      | Gray pointer one source period apart can     |          | of both clocks, in the constraints of    | derivation in the          |                    |
 |      | arrive out of order. A change that takes     |          | both grades (Specification, section      | Specification              |                    |
 |      | 1,000 ps on one bit is overtaken by one that |          | 7.1.2).                                  |                            |                    |
@@ -433,8 +433,8 @@ the text, so the sign-off drop analysis at that workload covers it.
 |      | spread is 50.6 ps, at 1.0 GHz and already at |          |                                          |                            |                    |
 |      | 800 MHz for pointers launched on ``clk_se``. |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G6   | The Interface Specification (section 8.9)    | Medium   | The interface text is corrected to the   | held_slots run, which      | Fixed in the text  |
-|      | raised the held count by the launches whose  |          | launches whose completion the tracker    | compares every HELD_SLOTS  |                    |
+| G6   | The Interface Specification (section 8.9)    | Medium   | The interface text is corrected to the   | held_slots run, which      | Fixed in the text; |
+|      | raised the held count by the launches whose  |          | launches whose completion the tracker    | compares every HELD_SLOTS  | held_slots passes  |
 |      | completion the tracker had applied, and the  |          | had not applied, as the Specification,   | read with the reference    |                    |
 |      | Specification (section 4.8.1) by those it    |          | the RTL and the reference model have it. | model; a reset with        |                    |
 |      | had not applied. With 10 slots allocated, 4  |          |                                          | completed parents waiting  |                    |
@@ -442,8 +442,8 @@ the text, so the sign-off drop analysis at that workload covers it.
 |      | the Specification gives 6 and the interface  |          |                                          | the bench                  |                    |
 |      | text 4.                                      |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G7   | The zero-wait AHB read loads the read data   | Medium   | No change to the protocol. Timing repair | sign-off setup at SS at    | Run pending        |
-|      | register at the edge that ends the address   |          | sizes the cone and gives it SLVT cells   | 1.0 GHz on the routed      |                    |
+| G7   | The zero-wait AHB read loads the read data   | Medium   | No change to the protocol. Timing repair | sign-off setup at SS at    | Passed: +14.4 ps   |
+|      | register at the edge that ends the address   |          | sizes the cone and gives it SLVT cells   | 1.0 GHz on the routed      | at SS, 1.0 GHz     |
 |      | phase. At 1.0 GHz the input path from        |          | where it needs them, within the 28%      | layout                     |                    |
 |      | ``ahb_haddr`` and ``ahb_hready`` has 345.5   |          | limit.                                   |                            |                    |
 |      | ps inside the block (1,000 less 544, 38, 50  |          |                                          |                            |                    |
@@ -457,8 +457,8 @@ the text, so the sign-off drop analysis at that workload covers it.
 |      | arbitration losses, for which section 5.2 of |          |                                          |                            |                    |
 |      | the Specification keeps about 7%.            |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G9   | The Integration Notes gave a mean clock      | Low      | The Integration Notes define it: the     | sign-off's port skew check | Fixed in the text  |
-|      | arrival (404.4 ps for ``clk_fab`` at SS)     |          | mean over the rising-edge registers of   | at every corner            |                    |
+| G9   | The Integration Notes gave a mean clock      | Low      | The Integration Notes define it: the     | sign-off's port skew check | Fixed in the text; |
+|      | arrival (404.4 ps for ``clk_fab`` at SS)     |          | mean over the rising-edge registers of   | at every corner            | port skew passes   |
 |      | below every register arrival of the same     |          | the arrival midway between early and     |                            |                    |
 |      | table (409.8 to 449.4 ps), so the reference  |          | late, without the macros and clock       |                            |                    |
 |      | of the port budgets was not defined.         |          | gates, while the table gives late        |                            |                    |

@@ -302,9 +302,9 @@ dispatcher with both block resets, and keep ``ahb_hready`` high during reset.
 ==============
 
 ``make handoff`` builds the views of the following table into
-``build/handoff`` from the routed database of release 1.1, after ``make
-signoff``. ``make handoff HANDOFF_RELEASE=1.0`` builds those of release 1.0
-into ``build/handoff_1_0``.
+``build/handoff`` from the routed database of release 2.0, after ``make
+signoff``. The views of releases 1.0 and 1.1 are built from commit
+``774dc6b`` (README, section Releases).
 
 ================  ==============================================================
 View              Contents
@@ -314,7 +314,7 @@ LEF abstract      Outline, signal pins, M7 supply straps as power pins, obstruct
 Timing models     Functional at SS, TT and FF, shift at SS, each from its own run
 Netlists          Routed netlist, and a power-aware copy for LVS
 Parasitics        One SPEF per corner
-Constraints       Functional and shift constraints as signed off
+Constraints       Functional constraints of both grades and shift constraints, as signed off
 Pin order         ``flow/pin_order.txt``, checked against the abstract
 Stack             The stack script and the technology files it derives
 ================  ==============================================================
@@ -342,7 +342,7 @@ Timing models          Regenerated. The read data of ``ahb_hrdata[8:0]`` passes 
                        at SS (29.2 ps in release 1.0)
 Netlist, parasitics    Regenerated, with the added cells and the rerouted nets
 Scan chains            Chains 2, 3, 4, 6 and 7 are longer by the 37 new flip-flops
-                       (``build/eco/flow/scan_chains.txt``)
+                       (``scan_chains.txt`` of the 1.1 layout)
 Software               HELD_SLOTS is readable, and rules 1 and 6 use it on release 1.1 only
 =====================  ============================================================================
 
@@ -352,3 +352,31 @@ pin on track, and the model comparison passes at every corner
 (``make check-handoff compare-models``). The reset pins keep the model
 differences of release 1.0, 365.9 ps at SS in the functional model and
 -3,439.2 ps in the shift model, which chapter 6 lists.
+
+=================
+12. Release 2.0
+=================
+
+Release 2.0 is a new layout of the release 1.1 function that serves both
+grades of ``clk_fab``. The chip floorplan needs no change. Its views compare
+with those of release 1.1 as given in the following table.
+
+=====================  ============================================================================
+View                   Release 2.0 against release 1.1
+=====================  ============================================================================
+Outline, die area      The same
+Pins and pin order     The same: all 1,305 pins of the abstract and of the layout have the same
+                       shapes and places as in the views built from release 1.1's commit
+                       (``make compare-abstracts``)
+Supply straps          The same grid and feed points
+Constraints            ``skipjack_kle_func.sdc`` for 800 MHz and ``skipjack_kle_1ghz_func.sdc``
+                       for 1.0 GHz, with the crossing bound at 800 ps in both (section 5)
+Timing models          Regenerated from the new layout. They hold no period, so one set
+                       serves both grades
+Netlist, parasitics    Regenerated. Every cell is placed anew
+Scan chains            Restitched: 16 chains, 14 on ``clk_fab`` and 2 on ``clk_se``
+Resets                 The valid and ready outputs now fall with the reset pins themselves
+                       (Specification, section 7.2), and these paths are timed under the
+                       reset pins' maximum delay of 1,000 ps
+=====================  ============================================================================
+

@@ -35,6 +35,13 @@ Run 3         routed         140.6  0          5.1   --        0    12,675  73,3
 Run 4         routed         141.0  0          5.2   4 edges   0    12,671  73,448  ``signoff_closure.rst``
 Release 1.0   routed         135.0  0          3.6   6 edges   0    12,675  73,491  ``release_1_0.rst``
 Release 1.1   routed, ECO    51.4   0          3.6   --        0    12,716  73,764  ``release_1_1_eco.rst``
+1.0 GHz       placement      57.4   0          --    2 edges   --   12,819  78,809  ``placement_1ghz.rst``
+1.0 GHz g1    routed         51.6   0          5.1   2 edges   0    12,981  77,400  ``signoff_1ghz_first.rst``
+1.0 GHz g4    routed         45.7   0          5.7   --        --   --      --      ``signoff_1ghz_first.rst``
+1.0 GHz g5    routed         61.8   0          3.9   --        --   --      --      ``signoff_1ghz_first.rst``
+1.0 GHz g6    routed         42.4   0          4.9   --        --   --      --      ``signoff_1ghz_first.rst``
+2.0, 800 MHz  routed         136.2  0          2.2   7 edges   0    12,839  75,241  ``release_2_0.rst``
+2.0, 1.0 GHz  routed         14.4   0          2.2   7 edges   0    12,839  75,241  ``release_2_0.rst``
 ============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
@@ -42,3 +49,9 @@ estimates alone, which ``closure_hold_ir.rst`` gives. Closure f gives the
 flow's own timing after its ECO stage, and its drop was judged by sign-off's
 power and drop checks. Run 3 ended SIGNOFF FAIL on three checks, and run 4
 and the release run ended SIGNOFF PASS. The overflow of run 3 was not read.
+
+The 1.0 GHz runs are timed against the 1.0 GHz constraints. Runs g4 to g6
+were judged by sign-off's timing and electrical checks alone, and their
+overflow, DRC and area were not read. Release 2.0 is one layout, judged in
+both grades by the run of ``release_2_0.rst``.
+
