@@ -85,32 +85,39 @@ check-stack:
 	scripts/check_stack.sh $(STACK_DIR) $(STACK_INPUTS)
 
 # ==============================================================================
-# Release 2.0 against release 1.1
+# Views of earlier releases
 # ==============================================================================
 
-# The 2.0 abstract and layout must keep every pin and the outline of release
-# 1.1, so that the chip floorplan needs no change. The 1.1 views are built from
-# its commit in a clone under the build folder, where no locked copy of the
-# limits and bench lies beside it, since that commit's bench differs from the
-# locked one.
+# A release keeps every pin and the outline of the one before it, so that the
+# chip floorplan needs no change. An earlier release's views are built from its
+# commit in a clone under the build folder, with its own flow and defaults, so
+# the flow's exported settings are left out of its make.
 RELEASE_1_1_COMMIT := 774dc6b
 RELEASE_1_1_DIR    := $(BUILD)/release_1_1
-ABSTRACT_OLD       ?= $(RELEASE_1_1_DIR)/build/handoff
+RELEASE_2_0_COMMIT := cbb640a
+RELEASE_2_0_DIR    := $(BUILD)/release_2_0
+ABSTRACT_OLD       ?= $(RELEASE_2_0_DIR)/build/handoff
 ABSTRACT_NEW       ?= $(HANDOFF_DIR)
 
-# The flow's exported settings are left out, so that the release's own
-# defaults apply in its clone.
-RELEASE_1_1_MAKE   := env -u FLOW_DIR -u STACK_DIR -u NETLIST -u SDC_FUNC -u HANDOFF_DIR \
-                      $(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory
+RELEASE_MAKE       := env -u FLOW_DIR -u STACK_DIR -u NETLIST -u SDC_FUNC -u HANDOFF_DIR \
+                      $(MAKE) --no-print-directory
 
-.PHONY: release-1-1-views
+.PHONY: release-1-1-views release-2-0-views
 release-1-1-views:
 	rm -rf $(RELEASE_1_1_DIR)
 	git clone --quiet --no-checkout . $(RELEASE_1_1_DIR)
 	git -C $(RELEASE_1_1_DIR) checkout --quiet $(RELEASE_1_1_COMMIT)
-	$(RELEASE_1_1_MAKE) synth
-	$(RELEASE_1_1_MAKE) eco-gds
-	$(RELEASE_1_1_MAKE) handoff
+	$(RELEASE_MAKE) -C $(RELEASE_1_1_DIR) synth
+	$(RELEASE_MAKE) -C $(RELEASE_1_1_DIR) eco-gds
+	$(RELEASE_MAKE) -C $(RELEASE_1_1_DIR) handoff
+
+release-2-0-views:
+	rm -rf $(RELEASE_2_0_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_2_0_DIR)
+	git -C $(RELEASE_2_0_DIR) checkout --quiet $(RELEASE_2_0_COMMIT)
+	$(RELEASE_MAKE) -C $(RELEASE_2_0_DIR) synth
+	$(RELEASE_MAKE) -C $(RELEASE_2_0_DIR) gds
+	$(RELEASE_MAKE) -C $(RELEASE_2_0_DIR) handoff
 
 compare-abstracts:
 	python3 scripts/compare_abstracts.py $(ABSTRACT_OLD)/$(TOP).lef $(ABSTRACT_NEW)/$(TOP).lef \
