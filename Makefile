@@ -16,6 +16,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
+include tb/campaign.mk
 include model/model.mk
 include tb/checks.mk
 include flow/handoff.mk
