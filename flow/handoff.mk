@@ -6,19 +6,23 @@ HANDOFF_FLOW_DIR := $(FLOW_DIR)
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 # mode_corner of each timing model
-HANDOFF_MODELS  := func_SS func_TT func_FF shift_SS
+HANDOFF_MODELS  := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+HANDOFF_SDCS    := func 1ghz_func shift
 STACK_FILES     := asap7_tech_7layer.lef asap7.lyt asap7.lyp asap7.lydrc setRC.tcl make_tracks.tcl
 
 export HANDOFF_DIR
 
-.PHONY: handoff check-handoff check-handoff-selftest compare-models check-stack compare-abstracts compare-abstracts-selftest
+.PHONY: handoff check-handoff check-handoff-selftest compare-models compare-models-selftest check-stack compare-abstracts compare-abstracts-selftest
 
 # ==============================================================================
 # Views
 # ==============================================================================
 
 # Each timing model is written in a run of its own, since one run with
-# several corners loaded mixes their clock-to-output times.
+# several corners loaded mixes their clock-to-output times. The constraints are
+# read less their driving cells, so that no driver of the block's own counts
+# into the arcs. The 1.0 GHz functional constraints give the same models as
+# the 800 MHz ones and serve only the comparison.
 handoff:
 	@for view in final.odb final.gds; do \
 	    test -f $(HANDOFF_FLOW_DIR)/$$view || { echo "handoff: no $(HANDOFF_FLOW_DIR)/$$view"; exit 1; }; \
@@ -27,15 +31,23 @@ handoff:
 	cp $(HANDOFF_FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(HANDOFF_FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
 	$(STRAP_CHECK) --gds $(HANDOFF_DIR)/$(TOP).gds
+	@for sdc in $(HANDOFF_SDCS); do \
+	    grep -v '^[[:space:]]*set_driving_cell\b' constraints/$(TOP)_$$sdc.sdc > $(HANDOFF_DIR)/$(TOP)_$${sdc}_views.sdc; \
+	done
 	@start=$$(date +%s); \
 	FLOW_DIR=$(HANDOFF_FLOW_DIR) THREADS=$(HANDOFF_THREADS) $(PNR) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/views.log; echo "handoff: views failed"; exit 1; }; \
 	echo "handoff: abstract, netlists and parasitics in $$(( $$(date +%s) - start )) s"
 	@for model in $(HANDOFF_MODELS); do \
 	    start=$$(date +%s); \
+	    work=$(HANDOFF_DIR)/models/$(TOP)_$$model; \
 	    FLOW_DIR=$(HANDOFF_FLOW_DIR) HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model#*_} THREADS=$(HANDOFF_THREADS) \
 	        $(PNR) -exit flow/handoff_liberty.tcl > $(HANDOFF_DIR)/liberty_$$model.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/liberty_$$model.log; echo "handoff: model $$model failed"; exit 1; }; \
+	    python3 flow/model_arcs.py $$work.written $(HANDOFF_DIR)/$(TOP)_$$model.lib \
+	        --session $$work.session --constraints $(HANDOFF_DIR)/$(TOP)_$${model%_*}_views.sdc \
+	        >> $(HANDOFF_DIR)/liberty_$$model.log 2>&1 \
+	        || { tail -5 $(HANDOFF_DIR)/liberty_$$model.log; echo "handoff: arcs of model $$model failed"; exit 1; }; \
 	    echo "handoff: model $$model in $$(( $$(date +%s) - start )) s"; \
 	done
 	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_1ghz_func.sdc constraints/$(TOP)_shift.sdc flow/pin_order.txt $(HANDOFF_DIR)/
@@ -66,17 +78,61 @@ check-handoff-selftest:
 	    echo "check_handoff failed on the bad case for another reason"; exit 1; \
 	fi
 
-# Port slacks of each model at chip level against flat timing of the block
+# Port slacks of each model at chip level against flat timing of the block,
+# under each set of constraints (constraints/model)
+COMPARE_RUNS := func/func_SS func/func_TT func/func_FF shift/shift_SS shift/shift_TT shift/shift_FF \
+                1ghz_func/func_SS 1ghz_func/func_TT 1ghz_func/func_FF
+
+# $(call compare_run,CONSTRAINTS,MODEL_CORNER,MODEL_FILE,COMPARE_DIR)
+define compare_run
+	for side in flat model; do \
+	    FLOW_DIR=$(HANDOFF_FLOW_DIR) COMPARE_SIDE=$$side COMPARE_CONSTRAINTS=$(1) COMPARE_CORNER=$$(echo $(2) | sed 's/.*_//') \
+	    COMPARE_MODEL=$(3) COMPARE_DIR=$(4) THREADS=$(HANDOFF_THREADS) \
+	        $(PNR) -exit scripts/compare_models.tcl > $(4)/$(1)_$(2)_$$side.log 2>&1 || break; \
+	done
+endef
+
 compare-models:
+	@mkdir -p $(HANDOFF_DIR)/compare
 	@failed=0; \
-	for model in $(HANDOFF_MODELS); do \
-	    rm -f $(HANDOFF_DIR)/compare_$${model}_*.log; \
-	    for side in flat model; do \
-	        log=$(HANDOFF_DIR)/compare_$${model}_$$side.log; \
-	        FLOW_DIR=$(HANDOFF_FLOW_DIR) COMPARE_SIDE=$$side COMPARE_MODE=$${model%_*} COMPARE_CORNER=$${model#*_} THREADS=$(HANDOFF_THREADS) \
-	            $(PNR) -exit scripts/compare_models.tcl > $$log 2>&1 || { failed=1; tail -3 $$log; break; }; \
-	    done; \
-	    grep -E '^(FAULT|func|shift|compare models)' $(HANDOFF_DIR)/compare_$${model}_model.log; \
+	for run in $(COMPARE_RUNS); do \
+	    constraints=$${run%/*}; model=$${run#*/}; \
+	    $(call compare_run,$${constraints},$${model},$(HANDOFF_DIR)/$(TOP)_$${model}.lib,$(HANDOFF_DIR)/compare); \
+	    log=$(HANDOFF_DIR)/compare/$${constraints}_$${model}_model.log; \
+	    test -f $$log || log=$(HANDOFF_DIR)/compare/$${constraints}_$${model}_flat.log; \
+	    grep -E '^(FAULT|MISS|func|shift|1ghz_func|compare models|Error)' $$log || tail -3 $$log; \
+	    grep -q '^compare models: pass' $$log || failed=$$((failed + 1)); \
+	done; \
+	echo "compare-models: $$failed of $(words $(COMPARE_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+# The comparison must fail on a copy of the functional SS model with one arc
+# moved to the optimistic side, once at a budget port and once at a reset pin,
+# and on that row alone. Each case file lists the moved arcs and the row.
+COMPARE_SELFTEST_CASES := model_budget_optimistic model_reset_optimistic
+COMPARE_SELFTEST_DIR   := $(HANDOFF_DIR)/compare_selftest
+
+compare-models-selftest:
+	@mkdir -p $(COMPARE_SELFTEST_DIR)
+	@failed=0; \
+	for case in $(COMPARE_SELFTEST_CASES); do \
+	    moves=$$(awk '$$1 == "move" {printf " --move %s %s %s %s", $$2, $$3, $$4, $$5}' tests/cases/$$case.txt); \
+	    expected=$$(awk '$$1 == "miss" {$$1 = ""; sub(/^ /, ""); print}' tests/cases/$$case.txt); \
+	    if [ -z "$$moves" ] || [ -z "$$expected" ]; then echo "$$case: no move or no miss in the case"; failed=1; continue; fi; \
+	    python3 flow/model_arcs.py $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(COMPARE_SELFTEST_DIR)/$$case.lib $$moves \
+	        || { failed=1; continue; }; \
+	    $(call compare_run,func,func_SS,$(COMPARE_SELFTEST_DIR)/$$case.lib,$(COMPARE_SELFTEST_DIR)); \
+	    log=$(COMPARE_SELFTEST_DIR)/func_func_SS_model.log; \
+	    cp $$log $(COMPARE_SELFTEST_DIR)/$$case.log; \
+	    if grep -q '^compare models: pass' $$log; then \
+	        echo "$$case: compare_models passed the moved arc"; failed=1; \
+	    elif [ "$$(grep -c '^MISS' $$log)" = 1 ] && grep -F "MISS $$expected: model" $$log | grep -q ' ps optimistic,'; then \
+	        grep -E '^(MISS|compare models)' $$log; \
+	        echo "$$case: compare_models fails on the moved arc, as it must"; \
+	    else \
+	        grep -E '^(FAULT|MISS|compare models|Error)' $$log | head -5; \
+	        echo "$$case: compare_models failed for another reason"; failed=1; \
+	    fi; \
 	done; \
 	test $$failed -eq 0
 

@@ -65,7 +65,9 @@ set models [dict create \
     SS       ${design_name}_func_SS \
     TT       ${design_name}_func_TT \
     FF       ${design_name}_func_FF \
-    SS_shift ${design_name}_shift_SS]
+    SS_shift ${design_name}_shift_SS \
+    TT_shift ${design_name}_shift_TT \
+    FF_shift ${design_name}_shift_FF]
 define_corners {*}[dict keys $models]
 dict for {corner name} $models {
     read_liberty -corner $corner [file join $handoff_dir $name.lib]

@@ -4,53 +4,117 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set handoff_dir $::env(HANDOFF_DIR)
-set corner      $::env(COMPARE_CORNER)
-set mode        $::env(COMPARE_MODE)
-set side        $::env(COMPARE_SIDE)
+set handoff_dir  $::env(HANDOFF_DIR)
+set corner       $::env(COMPARE_CORNER)
+set constraints  $::env(COMPARE_CONSTRAINTS)
+set side         $::env(COMPARE_SIDE)
+set compare_dir  [expr {[info exists ::env(COMPARE_DIR)] ? $::env(COMPARE_DIR) : [file join $handoff_dir compare]}]
+set model        [expr {[info exists ::env(COMPARE_MODEL)] ? $::env(COMPARE_MODEL) : ""}]
 
-set compare_dir [file join $handoff_dir compare]
-set flat_table  [file join $compare_dir ${mode}_$corner.flat]
+set flat_table  [file join $compare_dir ${constraints}_$corner.flat]
 set wrapper     [file join $compare_dir ${design_name}_chip.v]
-set views_sdc   [file join $handoff_dir ${design_name}_${mode}_views.sdc]
+set views_sdc   [file join $handoff_dir ${design_name}_${constraints}_views.sdc]
 set spef        [file join $handoff_dir $corner.spef]
-set model       [file join $handoff_dir ${design_name}_${mode}_$corner.lib]
 file mkdir $compare_dir
+
+# Register spread targets of the Specification, section 7.1.3, in ps. A model
+# may be pessimistic by this much at a budget port, and optimistic by no more
+# than the tolerance. A reset row may never be optimistic.
+set spread_target      [dict create SS 50.0 TT 38.0 FF 32.0]
+set budget_tolerance   2.0
+set reset_tolerance    0.0
 
 set libraries [dict create SS $slow_libs TT $typical_libs FF $fast_libs]
 foreach lib [dict get $libraries $corner] {
     read_liberty $lib
 }
 
-# Worst setup and hold slack of the paths from an input or to an output, each
-# with the clock of its budget, or "untimed" where no path reaches the port
-proc port_check {port side} {
-    if {[get_property $port direction] eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay $side]
-        set clock_property startpoint_clock
-    } else {
-        set paths [find_timing_paths -to $port -path_delay $side]
-        set clock_property endpoint_clock
+# ==============================================================================
+# Rows
+# ==============================================================================
+
+# Worst slack of the paths, or "untimed" where there are none
+proc worst_slack {paths} {
+    set worst untimed
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            error "[get_full_name [get_property $path startpoint]]: slack '$slack'"
+        }
+        if {$worst eq "untimed" || $slack < $worst} {
+            set worst $slack
+        }
     }
-    if {![llength $paths]} {
-        return {untimed -}
-    }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-        error "port [get_full_name $port]: $side slack '$slack'"
-    }
-    set clock [get_property $path $clock_property]
-    return [list [format %.2f $slack] [expr {$clock eq "" ? "-" : [get_name $clock]}]]
+    return [expr {$worst eq "untimed" ? $worst : [format %.2f $worst]}]
 }
 
+proc clock_name {path property} {
+    set clock [get_property $path $property]
+    return [expr {$clock eq "" ? "" : [get_name $clock]}]
+}
+
+# A budget row holds the paths that a clock launches at an input port or
+# captures at an output port, each with that clock. A port whose paths start
+# unclocked is a reset pin. It gets one row for each output that it reaches and
+# one for the registers and clock gates, from the paths of its maximum delay.
+# Its paths that stop at a pin with no check, behind case analysis, are left
+# out and listed.
 proc port_rows {} {
     set rows {}
-    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-        lappend rows [concat [get_full_name $port] [get_property $port direction] \
-            [port_check $port max] [port_check $port min]]
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        set worst {}
+        foreach check {max min} {
+            dict set worst $check [find_timing_paths -from $port -path_delay $check -group_path_count 1]
+        }
+        set unclocked 0
+        foreach path [dict get $worst max] {
+            if {[clock_name $path startpoint_clock] eq ""} {
+                set unclocked 1
+            }
+        }
+        if {$unclocked} {
+            set ends {}
+            foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+                if {[clock_name $path startpoint_clock] ne ""} {
+                    error "$name: paths both with and without a clock"
+                }
+                set end [get_property $path endpoint]
+                set end_name [get_full_name $end]
+                if {[string first / $end_name] < 0} {
+                    dict lappend ends $end_name $path
+                } elseif {$::side eq "model" || [get_property [get_property $end instance] is_sequential]} {
+                    dict lappend ends registers $path
+                } else {
+                    puts "note: $name ends at $end_name, a pin with no check, which is left out"
+                }
+            }
+            dict for {target paths} $ends {
+                lappend rows [list reset $name $target [worst_slack $paths] - untimed -]
+            }
+            continue
+        }
+        set row [list budget $name input]
+        foreach check {max min} {
+            set paths [dict get $worst $check]
+            lappend row [worst_slack $paths] [expr {[llength $paths] ? [clock_name [lindex $paths 0] startpoint_clock] : "-"}]
+        }
+        lappend rows $row
     }
-    return [lsort -index 0 $rows]
+    foreach port [all_outputs] {
+        set row [list budget [get_full_name $port] output]
+        foreach check {max min} {
+            set paths {}
+            foreach path [find_timing_paths -to $port -path_delay $check -group_path_count 1] {
+                if {[clock_name $path startpoint_clock] ne "" && [clock_name $path endpoint_clock] ne ""} {
+                    lappend paths $path
+                }
+            }
+            lappend row [worst_slack $paths] [expr {[llength $paths] ? [clock_name [lindex $paths 0] endpoint_clock] : "-"}]
+        }
+        lappend rows $row
+    }
+    return [lsort -index 1 $rows]
 }
 
 # ==============================================================================
@@ -71,7 +135,7 @@ if {$side eq "flat"} {
         puts $handle [format "arrival %s %.2f" $clock_name [mean_clock_arrival $clock_name]]
     }
     foreach row [port_rows] {
-        puts $handle "port $row"
+        puts $handle "row $row"
     }
     close $handle
 
@@ -101,7 +165,7 @@ if {$side eq "flat"} {
     puts $handle "  $design_name u_block (\n[join $connections ",\n"]\n  );"
     puts $handle "endmodule"
     close $handle
-    puts "flat timing of $mode at $corner written to $flat_table"
+    puts "flat timing of $constraints at $corner written to $flat_table"
     exit 0
 }
 
@@ -109,7 +173,7 @@ if {$side eq "flat"} {
 # The model at chip level
 # ==============================================================================
 
-foreach path [list $flat_table $wrapper $model] {
+foreach path [list $flat_table $wrapper $model $views_sdc] {
     if {![file readable $path]} {
         puts "FAULT cannot read $path"
         exit 1
@@ -121,8 +185,9 @@ link_design ${design_name}_chip
 
 # The model's clock pins are the only registers that the clock arrival code
 # finds, and they sit at the clock ports, so the budgets count from the ports.
-# Each slack is then moved by the flat mean arrival of its clock, which puts
-# the budgets at the mean arrival as in the flat timing.
+# Each budget slack is then moved by the flat mean arrival of its clock, which
+# puts the budgets at the mean arrival as in the flat timing. The reset rows
+# leave the clock latency out on both sides and are not moved.
 set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
@@ -132,93 +197,132 @@ set handle [open $flat_table]
 foreach line [split [read -nonewline $handle] "\n"] {
     switch -- [lindex $line 0] {
         arrival { dict set arrivals [lindex $line 1] [lindex $line 2] }
-        port    { dict set flat_rows [lindex $line 1] [lrange $line 2 end] }
+        row     { dict set flat_rows [lrange $line 2 3] [lrange $line 1 end] }
+        default { puts "FAULT unread line in $flat_table: $line"; exit 1 }
     }
 }
 close $handle
 
-proc at_mean_arrival_slack {slack clock direction side} {
+proc at_mean_arrival_slack {slack clock direction check} {
     if {$slack eq "untimed" || $clock eq "-"} {
         return $slack
     }
-    set later [expr {($direction eq "input") == ($side eq "max") ? -1 : 1}]
+    set later [expr {($direction eq "input") == ($check eq "max") ? -1 : 1}]
     return [format %.2f [expr {$slack + $later * [dict get $::arrivals $clock]}]]
+}
+
+set model_rows [dict create]
+foreach row [port_rows] {
+    lassign $row kind name target setup setup_clock hold hold_clock
+    if {$kind eq "budget"} {
+        set setup [at_mean_arrival_slack $setup $setup_clock $target max]
+        set hold  [at_mean_arrival_slack $hold $hold_clock $target min]
+    }
+    dict set model_rows [list $name $target] [list $kind $name $target $setup $setup_clock $hold $hold_clock]
 }
 
 # ==============================================================================
 # Comparison
 # ==============================================================================
 
-# Ports whose worst path has a clock budget are kept apart from those under a
-# bare maximum delay (the resets). The model cannot leave the clock latency out
-# of such a path, as the constraints ask.
 set faults 0
+set misses 0
+set bounds [dict create \
+    budget [list $budget_tolerance [expr {-[dict get $spread_target $corner]}]] \
+    reset  [list $reset_tolerance -inf]]
 set largest [dict create]
-foreach kind {budget max_delay} {
+foreach kind {budget reset} {
     foreach check {max min} {
-        dict set largest $kind $check {0.0 -}
+        dict set largest $kind $check optimistic {-inf -}
+        dict set largest $kind $check pessimistic {inf -}
     }
 }
-set report [file join $compare_dir ${mode}_$corner.rpt]
-set handle [open $report w]
-puts $handle [format "%-24s %-6s %9s %9s %7s   %9s %9s %7s" \
-    port dir flat_set model_set diff flat_hold model_hold diff]
 
-set model_rows [dict create]
-foreach row [port_rows] {
-    lassign $row name direction setup setup_clock hold hold_clock
-    dict set model_rows $name [list $direction \
-        [at_mean_arrival_slack $setup $setup_clock $direction max] $setup_clock \
-        [at_mean_arrival_slack $hold $hold_clock $direction min] $hold_clock]
-}
-dict for {name flat} $flat_rows {
-    if {![dict exists $model_rows $name]} {
-        puts "FAULT $name has no pin in the model"
+set report [file join $compare_dir ${constraints}_$corner.rpt]
+set handle [open $report w]
+puts $handle "$constraints constraints, model [file tail $model], $corner"
+puts $handle [format "%-6s %-24s %-12s %9s %9s %7s   %9s %9s %7s" \
+    kind port to flat_set model_set diff flat_hold model_hold diff]
+
+dict for {key flat} $flat_rows {
+    lassign $flat kind name target flat_setup - flat_hold -
+    if {![dict exists $model_rows $key]} {
+        puts "FAULT $name to $target: a row of the flat timing that the model lacks"
         incr faults
         continue
     }
-    lassign $flat direction flat_setup flat_setup_clock flat_hold flat_hold_clock
-    lassign [dict get $model_rows $name] model_direction model_setup model_setup_clock model_hold model_hold_clock
-    set line [format "%-24s %-6s" $name $direction]
-    foreach {check flat_value model_value clock} \
-        [list max $flat_setup $model_setup $flat_setup_clock min $flat_hold $model_hold $flat_hold_clock] {
+    lassign [dict get $model_rows $key] model_kind - - model_setup - model_hold -
+    if {$model_kind ne $kind} {
+        puts "FAULT $name: a $kind row in the flat timing and a $model_kind row in the model"
+        incr faults
+        continue
+    }
+    set line [format "%-6s %-24s %-12s" $kind $name $target]
+    lassign [dict get $bounds $kind] upper lower
+    foreach {check label flat_value model_value} [list max setup $flat_setup $model_setup min hold $flat_hold $model_hold] {
         if {$flat_value eq "untimed" && $model_value eq "untimed"} {
             append line [format " %9s %9s %7s  " - - -]
             continue
         }
         if {$flat_value eq "untimed" || $model_value eq "untimed"} {
-            puts "FAULT $name: $check check is $flat_value flat and $model_value in the model"
+            puts "FAULT $name to $target: $label is $flat_value flat and $model_value in the model"
             incr faults
             append line [format " %9s %9s %7s  " $flat_value $model_value ?]
             continue
         }
         set difference [expr {$model_value - $flat_value}]
         append line [format " %9.2f %9.2f %7.2f  " $flat_value $model_value $difference]
-        set kind [expr {$clock eq "-" ? "max_delay" : "budget"}]
-        if {abs($difference) > abs([lindex [dict get $largest $kind $check] 0])} {
-            dict set largest $kind $check [list $difference $name]
+        if {$difference > [lindex [dict get $largest $kind $check optimistic] 0]} {
+            dict set largest $kind $check optimistic [list $difference "$name to $target"]
+        }
+        if {$difference < [lindex [dict get $largest $kind $check pessimistic] 0]} {
+            dict set largest $kind $check pessimistic [list $difference "$name to $target"]
+        }
+        if {$difference > $upper} {
+            puts [format "MISS %s %s to %s: model %.2f ps optimistic, over the bound of %.1f ps" \
+                $label $name $target $difference $upper]
+            incr misses
+        } elseif {$difference < $lower} {
+            puts [format "MISS %s %s to %s: model %.2f ps pessimistic, over the bound of %.1f ps" \
+                $label $name $target [expr {-$difference}] [expr {-$lower}]]
+            incr misses
         }
     }
     puts $handle $line
 }
-dict for {name model} $model_rows {
-    if {![dict exists $flat_rows $name]} {
-        puts "FAULT the model has a pin $name that the block lacks"
+dict for {key model} $model_rows {
+    if {![dict exists $flat_rows $key]} {
+        puts "FAULT [join $key { to }]: a row of the model that the flat timing lacks"
         incr faults
     }
 }
 close $handle
 
-foreach kind {budget max_delay} {
+# ==============================================================================
+# Summary
+# ==============================================================================
+
+set compared 0
+dict for {kind checks} $largest {
     foreach {check label} {max setup min hold} {
-        lassign [dict get $largest $kind $check] difference name
-        puts [format "%-5s %-3s %-9s ports, largest %-5s difference %8.2f ps at %s" \
-            $mode $corner $kind $label $difference $name]
+        lassign [dict get $checks $check optimistic] high high_at
+        lassign [dict get $checks $check pessimistic] low low_at
+        if {$high_at eq "-"} {
+            puts [format "%-9s %-2s %-6s %-5s no rows timed" $constraints $corner $kind $label]
+            continue
+        }
+        incr compared
+        puts [format "%-9s %-2s %-6s %-5s largest %+8.2f ps at %-30s least %+8.2f ps at %s" \
+            $constraints $corner $kind $label $high $high_at $low $low_at]
     }
 }
-puts "[dict size $flat_rows] ports compared, report in $report"
-if {$faults} {
-    puts "compare models: FAIL, $faults faults"
+puts "[dict size $flat_rows] rows compared, report in $report"
+if {!$compared} {
+    puts "FAULT no row was timed on both sides"
+    incr faults
+}
+if {$faults || $misses} {
+    puts "compare models: FAIL, $misses misses, $faults faults"
     exit 1
 }
 puts "compare models: pass"
