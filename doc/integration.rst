@@ -211,23 +211,52 @@ The other ports are the scan ports, timed against the clock of their chain,
 and ``scan_en`` and ``test_mode``, timed against both clocks. At 800 MHz they
 get 500 ps against ``clk_fab`` and 400 ps against ``clk_se``.
 
-The timing models put every budget port's arcs against the clock port, and
-the chip adds its own tree up to that port. Timed with the 800 MHz budgets
-of this section, each model of release 1.0 agrees with flat timing of the
-routed block within 29.2 ps at SS, 21.2 ps at TT and 17.8 ps at FF, always on the optimistic
-side at the inputs. The flat timing launches an input from the late arrival
-of its register for setup and from its early arrival for hold, and the model
-has one arrival between them. The chip should therefore keep 30 ps of margin
-at the block's inputs at SS, or take its port timing from flat analysis with
-the netlist and parasitics of section 10.
+Six timing models are handed off, functional and shift at SS, TT and FF.
+One set serves both grades, because the models hold no period or budget.
+Every arc of a budget port counts from the block's clock port and already
+holds the block's clock tree, so the chip adds only its own tree up to that
+port. The arcs are set so that the chip, timing a model with the budgets of
+this section counted from the clock port plus the mean arrival of section 5,
+gets the slack of flat timing of the routed block. The flat timing launches
+an input from the late arrival of the register nearest the mean for setup and
+from its early arrival for hold, and each arc holds that offset. The delay
+arcs carry no derate of their own, so the chip's cell derates of 5% must
+apply to them, and the check arcs already hold the block's.
 
-The reset ports are bounded by a maximum delay that leaves the clock latency
-out, and the models cannot state that. In functional mode they read those
-paths one insertion delay optimistic (365 ps at SS). In the shift model an
-arc from ``rst_fab_n`` through the asynchronous clears to ``axi_rready``
-makes that slack 3,439 ps lower than flat timing. The reset pins must be
-timed by the rules of section 7, not by the models. The models carry no
-derate of their own, so the chip's derates must apply to them.
+The largest differences between a model and flat timing of the release
+layout, model slack less flat slack, are given in ps in the following table.
+They come from the run of the run record Timing Models against Flat Routed
+Timing, section 4, with the 800 MHz constraints. The 1.0 GHz constraints
+give the same figures. A positive difference is optimistic.
+
+=====  ======  ==================  ==================  ================  ==================
+Mode   Corner  Budget setup        Budget hold         Reset outputs     Reset synchronizers
+=====  ======  ==================  ==================  ================  ==================
+func   SS      +0.59 to -7.76      +0.43 to -6.34      +0.00 to -0.25    -9.00 to -12.62
+func   TT      +0.60 to -0.98      +0.30 to -1.80      -0.01 to -0.17    -5.58 to -9.09
+func   FF      +0.44 to -16.12     +0.10 to -7.65      +0.00 to -0.08    -5.49 to -9.18
+shift  SS      +0.60 to -7.76      +0.43 to -6.34      -0.01 to -0.26    -12.24 to -87.66
+shift  TT      +0.60 to -27.08     +0.30 to -24.25     -0.01 to -0.18    -8.70 to -67.72
+shift  FF      +0.44 to -16.12     +0.10 to -7.65      +0.00 to -0.16    -8.76 to -57.75
+=====  ======  ==================  ==================  ================  ==================
+
+No model is more than 2 ps optimistic at a budget port, or more pessimistic
+than the register spread target of its corner (Specification, section
+7.1.3), so the chip needs no margin of its own at the block's ports. In
+shift the last column covers every register and clock gate that the reset
+pins reach.
+
+The reset pins have arcs of their own in every model: a combinational arc to
+each output that the pin gates (``pkt_ready``, ``axi_arvalid`` and
+``axi_rready`` for ``rst_fab_n``, ``disp_valid`` and ``cmpl_ready`` for
+``rst_se_n``, and ``ahb_hreadyout`` in shift), and a check against each clock
+for the registers that it reaches. The models cannot state the maximum delay
+of the reset pins, which leaves the clock latency out, so the chip must apply
+it as the block's constraints do, 1,000 ps from each reset pin in both grades
+and 10,000 ps in shift. The check arcs hold the latest early clock arrival at
+any register of the block (395.9 ps for ``clk_fab`` at SS) and read right
+only under that maximum delay. Timed so, no reset row of a model is
+optimistic against flat timing.
 
 ===========
 7. Resets
