@@ -107,9 +107,10 @@ compare-models:
 	test $$failed -eq 0
 
 # The comparison must fail on a copy of the functional SS model with one arc
-# moved to the optimistic side, once at a budget port and once at a reset pin,
-# and on that row alone. Each case file lists the moved arcs and the row.
-COMPARE_SELFTEST_CASES := model_budget_optimistic model_reset_optimistic
+# moved, at a budget port to either side and at a reset pin to the optimistic
+# side, and on that row alone. Each case file lists the moved arcs, the row
+# and the side.
+COMPARE_SELFTEST_CASES := model_budget_optimistic model_budget_pessimistic model_reset_optimistic
 COMPARE_SELFTEST_DIR   := $(HANDOFF_DIR)/compare_selftest
 
 compare-models-selftest:
@@ -117,8 +118,9 @@ compare-models-selftest:
 	@failed=0; \
 	for case in $(COMPARE_SELFTEST_CASES); do \
 	    moves=$$(awk '$$1 == "move" {printf " --move %s %s %s %s", $$2, $$3, $$4, $$5}' tests/cases/$$case.txt); \
-	    expected=$$(awk '$$1 == "miss" {$$1 = ""; sub(/^ /, ""); print}' tests/cases/$$case.txt); \
-	    if [ -z "$$moves" ] || [ -z "$$expected" ]; then echo "$$case: no move or no miss in the case"; failed=1; continue; fi; \
+	    expected=$$(awk '$$1 == "miss" {$$1 = ""; sub(/^ +/, ""); print}' tests/cases/$$case.txt); \
+	    direction=$$(awk '$$1 == "side" {print $$2}' tests/cases/$$case.txt); \
+	    if [ -z "$$moves" ] || [ -z "$$expected" ] || [ -z "$$direction" ]; then echo "$$case: no move, miss or side in the case"; failed=1; continue; fi; \
 	    python3 flow/model_arcs.py $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(COMPARE_SELFTEST_DIR)/$$case.lib $$moves \
 	        || { failed=1; continue; }; \
 	    $(call compare_run,func,func_SS,$(COMPARE_SELFTEST_DIR)/$$case.lib,$(COMPARE_SELFTEST_DIR)); \
@@ -126,7 +128,7 @@ compare-models-selftest:
 	    cp $$log $(COMPARE_SELFTEST_DIR)/$$case.log; \
 	    if grep -q '^compare models: pass' $$log; then \
 	        echo "$$case: compare_models passed the moved arc"; failed=1; \
-	    elif [ "$$(grep -c '^MISS' $$log)" = 1 ] && grep -F "MISS $$expected: model" $$log | grep -q ' ps optimistic,'; then \
+	    elif [ "$$(grep -c '^MISS' $$log)" = 1 ] && grep -F "MISS $$expected: model" $$log | grep -q " ps $$direction,"; then \
 	        grep -E '^(MISS|compare models)' $$log; \
 	        echo "$$case: compare_models fails on the moved arc, as it must"; \
 	    else \

@@ -19,7 +19,7 @@ this record. Every figure below comes from these two runs.
 
 ``make handoff`` took 87 s, of which each of the six models took 11 to 14
 s. ``make compare-models`` took 44 s for its nine comparisons and ``make
-compare-models-selftest`` 15 s.
+compare-models-selftest`` 20 s for its three cases.
 
 2. Cause
 ========
@@ -154,12 +154,18 @@ same comparison failed on the spread bound in shift at TT::
    MISS hold scan_out[0] to output: model 42.21 ps pessimistic, over the bound of 38.0 ps
 
 Each case of ``make compare-models-selftest`` moves one arc of a copy of
-the functional SS model, and the comparison must fail on that row alone::
+the functional SS model, and the comparison must fail on that row alone, on
+the side that the case names::
 
    MISS setup axi_rdata[23] to input: model 3.01 ps optimistic, over the bound of 2.0 ps
    model_budget_optimistic: compare_models fails on the moved arc, as it must
+   MISS setup axi_rdata[23] to input: model 59.99 ps pessimistic, over the bound of 50.0 ps
+   model_budget_pessimistic: compare_models fails on the moved arc, as it must
    MISS setup rst_fab_n to pkt_ready: model 1.05 ps optimistic, over the bound of 0.0 ps
    model_reset_optimistic: compare_models fails on the moved arc, as it must
+
+A case that moved its arc by 0 ps was seen to end the self-test with a
+failure, as ``compare_models passed the moved arc``.
 
 ``make check-handoff`` passes with the six models.
 
