@@ -340,10 +340,13 @@ View              Contents
 ================  ==============================================================
 GDS               Merged layout on the seven-layer stack
 LEF abstract      Outline, signal pins, M7 supply straps as power pins, obstructions on M1 to M7
-Timing models     Functional at SS, TT and FF, shift at SS, each from its own run
+Timing models     Functional and shift at SS, TT and FF, each from its own run, with the
+                  arcs of section 6. The folder ``models`` holds each model as first
+                  written and the figures that its arcs were moved by
 Netlists          Routed netlist, and a power-aware copy for LVS
 Parasitics        One SPEF per corner
-Constraints       Functional constraints of both grades and shift constraints, as signed off
+Constraints       Functional constraints of both grades and shift constraints, as signed off,
+                  and each less its driving cells, as the models are written and compared
 Pin order         ``flow/pin_order.txt``, checked against the abstract
 Stack             The stack script and the technology files it derives
 ================  ==============================================================
