@@ -17,9 +17,10 @@ twice, once with the model scripts of release 2.0 and once with those of
 this record, and both sets of models were compared by the comparison of
 this record. Every figure below comes from these two runs.
 
-``make handoff`` took 87 s, of which each of the six models took 11 to 14
-s. ``make compare-models`` took 44 s for its nine comparisons and ``make
-compare-models-selftest`` 20 s for its three cases.
+In three runs beside other jobs on the machine, ``make handoff`` took 87 to
+102 s, of which each of the six models took 11 to 16 s, and ``make
+compare-models`` took 36 to 44 s for its nine comparisons. ``make
+compare-models-selftest`` took 20 s for its three cases.
 
 2. Cause
 ========
