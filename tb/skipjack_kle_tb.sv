@@ -282,14 +282,21 @@ module skipjack_kle_tb;
         grid_pointer = high_bits[63:16];
       end
 
-      // Keep every descriptor address apart from every other line in use
-      for (int attempt = 0; attempt < 8; attempt++) begin
+      // Keep every descriptor address apart from every other line in use.
+      // When no entry of the kernel object gives one, the kernel object takes
+      // new upper bits. The descriptor is the one of the entry the packet names.
+      for (int attempt = 0; attempt < 64; attempt++) begin
         descriptor = model.descriptor_address(kernel_object, 3'(entry));
         if (!model.address_known(descriptor) && descriptor[31:30] != REGION_KERNEL_OBJECT &&
             descriptor[31:30] != REGION_GRID) break;
-        entry = (entry + 1) % 8;
-        if (form == FORMAT_PROPERTIES && entry == 2) entry = 3;
+        if (attempt % 8 == 7) begin
+          kernel_object[47:32] = 16'(rng.next64());
+        end else begin
+          entry = (entry + 1) % 8;
+          if (form == FORMAT_PROPERTIES && entry == 2) entry = 3;
+        end
       end
+      descriptor = model.descriptor_address(kernel_object, 3'(entry));
 
       case (options.fault)
         FAULT_KERNEL_POINTER: begin
