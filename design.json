@@ -58,7 +58,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,workload_trip80",
       "+test=tag_fill",
       "+test=completion",
       "+test=chase,flagged",

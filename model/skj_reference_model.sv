@@ -441,9 +441,11 @@ package skj_reference_model;
     // -------------------------------------------------------------------------
     // Figures and their goals
     // -------------------------------------------------------------------------
-    function real launch_interval_design();
+    // A read holds its tag from the AR load to the pick two edges after its R
+    // handshake, three cycles more than its trip.
+    function real launch_interval_design(int trip_cycles);
       real by_tags;
-      by_tags = 134.0 / real'(read_tags);
+      by_tags = 2.0 * real'(trip_cycles + 3) / real'(read_tags);
       return (by_tags > 4.0) ? by_tags : 4.0;
     endfunction
 
@@ -455,10 +457,10 @@ package skj_reference_model;
 
     // A flagged launch holds two of the 64 staging indices for about 140
     // cycles, which bounds the flagged rate near 4.4 cycles above 45 tags.
-    function real flagged_interval_design();
+    function real flagged_interval_design(int trip_cycles);
       real by_tags;
       real by_staging;
-      by_tags = 201.0 / real'(read_tags);
+      by_tags = 3.0 * real'(trip_cycles + 3) / real'(read_tags);
       by_staging = 140.0 / 32.0;
       if (by_staging > by_tags) by_tags = by_staging;
       return (by_tags > 4.0) ? by_tags : 4.0;

@@ -501,6 +501,7 @@ module skipjack_kle_tb;
     longint     due_edge;
     bit         injected;
     bit         late;
+    int         fixed_trip;
   } read_item_t;
 
   read_item_t read_queue [$];
@@ -542,6 +543,14 @@ module skipjack_kle_tb;
   longint     control_edge          = 0;
   int         read3_owner           = -1;
   int         last_read1_order      = -1;
+
+  // Read trip, from the AR handshake to the R handshake
+  int         read_trip             = 64;
+  int         trip_cycles           = 64;
+  int         trip_reads            = 0;
+  int         trip_setting          = 0;
+  longint     trip_least            = 0;
+  longint     trip_greatest         = 0;
 
   function automatic bit next_arready();
     if (ar_hold_low) return 1'b0;
@@ -620,6 +629,8 @@ module skipjack_kle_tb;
       late_armed = 1'b0;
       late_pending = 1'b1;
     end
+    if (r_mode == R_FIXED && r_latency_min == trip_cycles && !r_withhold && !item.late) item.fixed_trip = trip_cycles;
+    else item.fixed_trip = 0;
     read_queue.push_back(item);
     reads_outstanding++;
     reads_issued++;
@@ -636,6 +647,7 @@ module skipjack_kle_tb;
       tag_free_edge[r_current.id] = fab_edge;
       reads_outstanding--;
       model.read_returned(r_current.address, $realtime);
+      if (r_current.fixed_trip > 0) note_trip(r_current.fixed_trip, fab_edge - r_current.ar_edge);
       if (r_current.late) begin
         late_pending = 1'b0;
         late_return_edge = fab_edge;
@@ -741,14 +753,43 @@ module skipjack_kle_tb;
     item.due_edge = fab_edge;
     item.injected = 1'b1;
     item.late     = 1'b0;
+    item.fixed_trip = 0;
     inject_queue.push_back(item);
   endfunction
 
   // Fixed 8-cycle reads shorten the steps that only need many slots filled
   function automatic void short_reads(bit on);
     r_mode = R_FIXED;
-    r_latency_min = on ? 8 : 64;
-    r_latency_max = on ? 8 : 64;
+    r_latency_min = on ? 8 : read_trip;
+    r_latency_max = on ? 8 : read_trip;
+  endfunction
+
+  // Reads answered a fixed number of clk_fab cycles after their AR handshake
+  function automatic void fixed_reads(int cycles);
+    r_mode = R_FIXED;
+    r_latency_min = cycles;
+    r_latency_max = cycles;
+    trip_cycles = cycles;
+  endfunction
+
+  function automatic void note_trip(int setting, longint trip);
+    if (trip_reads == 0 || trip < trip_least) trip_least = trip;
+    if (trip_reads == 0 || trip > trip_greatest) trip_greatest = trip;
+    trip_setting = setting;
+    trip_reads++;
+  endfunction
+
+  // The design rates count on every such read taking exactly its trip
+  function automatic void report_trip(string step);
+    if (trip_reads > 0) begin
+      $display("NOTE %s: read trip %0d to %0d clk_fab cycles over %0d reads, setting %0d", step, trip_least,
+               trip_greatest, trip_reads, trip_setting);
+      if (trip_least != trip_setting || trip_greatest != trip_setting) begin
+        fail($sformatf("read trip %0d to %0d clk_fab cycles in step %s, setting %0d", trip_least, trip_greatest,
+                       step, trip_setting));
+      end
+    end
+    trip_reads = 0;
   endfunction
 
   function automatic int free_tag_above(int start);
@@ -1563,13 +1604,47 @@ module skipjack_kle_tb;
     $display("FIGURE launch_interval_cycles %0.3f", interval);
     $display("NOTE launch interval goal ratio %0.3f (goal %0.3f cycles, design %0.3f cycles at READ_TAGS %0d)",
              interval / model.launch_interval_goal(), model.launch_interval_goal(),
-             model.launch_interval_design(), model.read_tags);
-    if (interval > model.launch_interval_design() * model.rate_tolerance()) begin
+             model.launch_interval_design(trip_cycles), model.read_tags);
+    if (interval > model.launch_interval_design(trip_cycles) * model.rate_tolerance()) begin
       fail($sformatf("launch interval %0.3f cycles exceeds the design rate %0.3f", interval,
-                     model.launch_interval_design()));
+                     model.launch_interval_design(trip_cycles)));
     end
     wait_quiet("workload");
+    if (trip_reads != 2 * total) fail($sformatf("%0d of %0d workload reads answered at the trip", trip_reads, 2 * total));
     check_registers("workload");
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload_trip80
+  // ---------------------------------------------------------------------------
+  // An 80 ns round trip at 1.0 GHz is 80 cycles. At this trip the tags, not
+  // the 4-cycle goal, set the interval, so only the design rate is checked.
+  task automatic run_workload_trip80();
+    kernel_plan_t plan;
+    int           total;
+    int           base;
+    real          interval;
+    fixed_reads(80);
+    $display("NOTE workload_trip80, READ_TAGS %0d, read trip %0d clk_fab cycles, clk_fab %0.3f ns", model.read_tags,
+             trip_cycles, fab_period_ns);
+    total = 320;
+    base = dispatch_count;
+    plan = plan_of(30);
+    start_stream(total, 0, plan, 20, 60, 200);
+    wait_dispatches(base + total, 8000, "workload_trip80");
+    interval = interval_cycles(base + 48, base + 304);
+    $display("FIGURE launch_interval_trip80_cycles %0.3f", interval);
+    $display("NOTE launch interval %0.3f cycles at the 80-cycle trip (design %0.3f cycles)", interval,
+             model.launch_interval_design(trip_cycles));
+    if (interval > model.launch_interval_design(trip_cycles) * model.rate_tolerance()) begin
+      fail($sformatf("launch interval %0.3f cycles at the 80-cycle trip exceeds the design rate %0.3f", interval,
+                     model.launch_interval_design(trip_cycles)));
+    end
+    wait_quiet("workload_trip80");
+    if (trip_reads != 2 * total) fail($sformatf("%0d of %0d reads answered at the 80-cycle trip", trip_reads, 2 * total));
+    check_registers("workload_trip80");
+    fixed_reads(read_trip);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1712,9 +1787,9 @@ module skipjack_kle_tb;
     wait_dispatches(base + 16 + 16 * children, 6000, "child stream");
     child_interval = interval_cycles(base + 48, base + 16 + 16 * children - 16);
     $display("NOTE child launch interval %0.3f clk_fab cycles under 16 parents", child_interval);
-    if (child_interval > model.launch_interval_design() * model.rate_tolerance()) begin
+    if (child_interval > model.launch_interval_design(trip_cycles) * model.rate_tolerance()) begin
       fail($sformatf("child stream interval %0.3f cycles exceeds the design rate %0.3f", child_interval,
-                     model.launch_interval_design()));
+                     model.launch_interval_design(trip_cycles)));
     end
     wait_quiet("child stream");
     check_registers("child stream");
@@ -1948,6 +2023,7 @@ module skipjack_kle_tb;
     int           base;
     int           total;
     real          interval;
+    fixed_reads(read_trip);
     plan = plan_of(20);
     base = dispatch_count;
     total = 200;
@@ -1955,10 +2031,10 @@ module skipjack_kle_tb;
     wait_dispatches(base + total, 8000, "flagged stream");
     interval = interval_cycles(base + 40, base + total - 8);
     $display("NOTE flagged launch interval %0.3f clk_fab cycles (design %0.3f)", interval,
-             model.flagged_interval_design());
-    if (interval > model.flagged_interval_design() * model.rate_tolerance()) begin
+             model.flagged_interval_design(trip_cycles));
+    if (interval > model.flagged_interval_design(trip_cycles) * model.rate_tolerance()) begin
       fail($sformatf("flagged launch interval %0.3f cycles exceeds the design rate %0.3f", interval,
-                     model.flagged_interval_design()));
+                     model.flagged_interval_design(trip_cycles)));
     end
     wait_quiet("flagged stream");
     check_registers("flagged stream");
@@ -3906,6 +3982,7 @@ module skipjack_kle_tb;
   function automatic real watchdog_of(string name);
     case (name)
       "workload":     return 20000.0;
+      "workload_trip80": return 20000.0;
       "tag_fill":     return 40000.0;
       "completion":   return 80000.0;
       "chase":        return 40000.0;
@@ -3945,6 +4022,7 @@ module skipjack_kle_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed_value)) seed = 64'(seed_value);
     void'($value$plusargs("period_ns=%f", fab_period_ns));
+    void'($value$plusargs("trip=%d", read_trip));
     void'($value$plusargs("print_limit=%d", print_limit));
     reset_length_ns = (8.0 * fab_period_ns > 10.0) ? 8.0 * fab_period_ns : 10.0;
     split_runs(test_name);
@@ -3954,6 +4032,7 @@ module skipjack_kle_tb;
     rng = new(seed);
     model = new(seed, fab_period_ns);
     factory = new(model, rng, seed);
+    fixed_reads(read_trip);
     for (int tag = 0; tag < 64; tag++) begin
       tag_busy[tag] = 1'b0;
       tag_free_edge[tag] = -1000;
@@ -3985,6 +4064,7 @@ module skipjack_kle_tb;
     foreach (run_names[k]) begin
       case (run_names[k])
         "workload":     run_workload();
+        "workload_trip80": run_workload_trip80();
         "tag_fill":     run_tag_fill();
         "completion":   run_completion();
         "chase":        run_chase();
@@ -4000,6 +4080,7 @@ module skipjack_kle_tb;
         "held_slots":   run_held_slots();
         default:        fail($sformatf("no run named %s", run_names[k]));
       endcase
+      report_trip(run_names[k]);
     end
     $display("NOTE %0d launches accepted, %0d dispatches checked, %0d completions sent, %0d stale",
              model.launches_accepted, model.dispatches_checked, completions_sent, model.stale_completions);

@@ -8,7 +8,7 @@ BENCH_THREADS := 4
 # clk_fab period of the grade, 1.25 or 1.0 ns
 BENCH_PERIOD  ?= 1.25
 BENCH_SEED    ?= 1
-BENCH_RUNS    := workload tag_fill completion chase flagged nested backpressure \
+BENCH_RUNS    := workload workload_trip80 tag_fill completion chase flagged nested backpressure \
                  errors registers reset_fab reset_se reset_both gen_wrap held_slots
 BENCH_FILES   := model/skj_reference_model.sv tb/skipjack_kle_tb.sv
 BENCH_RTL      = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v))
