@@ -18,31 +18,33 @@ area in um2, and cells leave out the nine macros. For routed runs, slack comes
 from sign-off (hold at FF), overflow counts gcell edges over the derated
 capacity, and DRC counts the markers of the kit's deck.
 
-============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
-Run           Stage reached  WNS    TNS        Hold  Overflow  DRC  Area    Cells   Record
-============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
-READ_TAGS 32  synthesis      -61.4  -127.8     --    --        --   9,669   60,287  ``trial_synthesis.rst``
-READ_TAGS 36  synthesis      -30.8  -85.9      --    --        --   9,850   61,114  ``trial_synthesis.rst``
-READ_TAGS 40  synthesis      -44.2  -909.5     --    --        --   10,037  62,195  ``trial_synthesis.rst``
-READ_TAGS 44  synthesis      -32.0  -11,334.9  --    --        --   10,238  62,964  ``trial_synthesis.rst``
-READ_TAGS 48  synthesis      -59.9  -1,552.0   --    --        --   10,436  63,886  ``trial_synthesis.rst``
-READ_TAGS 32  placement      119.8  0          --    27 edges  --   11,390  64,342  ``placement_first_netlist.rst``
-READ_TAGS 36  routed         125.0  0          -1.2  1 edge    0    13,027  83,009  ``signoff_first_full.rst``
-READ_TAGS 36  routed, ECO    125.0  0          1.6   1 edge    0    13,074  83,809  ``signoff_first_full.rst``
-READ_TAGS 36  routed, run 2  133.5  0          3.9   1 edge    0    12,994  83,059  ``signoff_first_full.rst``
-Closure f     routed, flow   123.8  0          8.1   --        --   --      --      ``closure_hold_ir.rst``
-Run 3         routed         140.6  0          5.1   --        0    12,675  73,349  ``signoff_closure.rst``
-Run 4         routed         141.0  0          5.2   4 edges   0    12,671  73,448  ``signoff_closure.rst``
-Release 1.0   routed         135.0  0          3.6   6 edges   0    12,675  73,491  ``release_1_0.rst``
-Release 1.1   routed, ECO    51.4   0          3.6   --        0    12,716  73,764  ``release_1_1_eco.rst``
-1.0 GHz       placement      57.4   0          --    2 edges   --   12,819  78,809  ``placement_1ghz.rst``
-1.0 GHz g1    routed         51.6   0          5.1   2 edges   0    12,981  77,400  ``signoff_1ghz_first.rst``
-1.0 GHz g4    routed         45.7   0          5.7   --        --   --      --      ``signoff_1ghz_first.rst``
-1.0 GHz g5    routed         61.8   0          3.9   --        --   --      --      ``signoff_1ghz_first.rst``
-1.0 GHz g6    routed         42.4   0          4.9   --        --   --      --      ``signoff_1ghz_first.rst``
-2.0, 800 MHz  routed         136.2  0          2.2   7 edges   0    12,839  75,241  ``release_2_0.rst``
-2.0, 1.0 GHz  routed         14.4   0          2.2   7 edges   0    12,839  75,241  ``release_2_0.rst``
-============  =============  =====  =========  ====  ========  ===  ======  ======  =======================
+============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
+Run           Stage reached  WNS     TNS        Hold  Overflow  DRC  Area    Cells   Record
+============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
+READ_TAGS 32  synthesis      -61.4   -127.8     --    --        --   9,669   60,287  ``trial_synthesis.rst``
+READ_TAGS 36  synthesis      -30.8   -85.9      --    --        --   9,850   61,114  ``trial_synthesis.rst``
+READ_TAGS 40  synthesis      -44.2   -909.5     --    --        --   10,037  62,195  ``trial_synthesis.rst``
+READ_TAGS 44  synthesis      -32.0   -11,334.9  --    --        --   10,238  62,964  ``trial_synthesis.rst``
+READ_TAGS 48  synthesis      -59.9   -1,552.0   --    --        --   10,436  63,886  ``trial_synthesis.rst``
+READ_TAGS 32  placement      119.8   0          --    27 edges  --   11,390  64,342  ``placement_first_netlist.rst``
+READ_TAGS 36  routed         125.0   0          -1.2  1 edge    0    13,027  83,009  ``signoff_first_full.rst``
+READ_TAGS 36  routed, ECO    125.0   0          1.6   1 edge    0    13,074  83,809  ``signoff_first_full.rst``
+READ_TAGS 36  routed, run 2  133.5   0          3.9   1 edge    0    12,994  83,059  ``signoff_first_full.rst``
+Closure f     routed, flow   123.8   0          8.1   --        --   --      --      ``closure_hold_ir.rst``
+Run 3         routed         140.6   0          5.1   --        0    12,675  73,349  ``signoff_closure.rst``
+Run 4         routed         141.0   0          5.2   4 edges   0    12,671  73,448  ``signoff_closure.rst``
+Release 1.0   routed         135.0   0          3.6   6 edges   0    12,675  73,491  ``release_1_0.rst``
+Release 1.1   routed, ECO    51.4    0          3.6   --        0    12,716  73,764  ``release_1_1_eco.rst``
+1.0 GHz       placement      57.4    0          --    2 edges   --   12,819  78,809  ``placement_1ghz.rst``
+1.0 GHz g1    routed         51.6    0          5.1   2 edges   0    12,981  77,400  ``signoff_1ghz_first.rst``
+1.0 GHz g4    routed         45.7    0          5.7   --        --   --      --      ``signoff_1ghz_first.rst``
+1.0 GHz g5    routed         61.8    0          3.9   --        --   --      --      ``signoff_1ghz_first.rst``
+1.0 GHz g6    routed         42.4    0          4.9   --        --   --      --      ``signoff_1ghz_first.rst``
+2.0, 800 MHz  routed         136.2   0          2.2   7 edges   0    12,839  75,241  ``release_2_0.rst``
+2.0, 1.0 GHz  routed         14.4    0          2.2   7 edges   0    12,839  75,241  ``release_2_0.rst``
+2.1, 36 tags  synthesis      -112.8  -5,146.5   --    --        --   10,436  66,238  ``trip_and_tags.rst``
+2.1, 45 tags  synthesis      -84.8   -9,416.5   --    --        --   10,898  68,179  ``trip_and_tags.rst``
+============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
 estimates alone, which ``closure_hold_ir.rst`` gives. Closure f gives the
@@ -50,7 +52,8 @@ flow's own timing after its ECO stage, and its drop was judged by sign-off's
 power and drop checks. Run 3 ended SIGNOFF FAIL on three checks, and run 4
 and the release run ended SIGNOFF PASS. The overflow of run 3 was not read.
 
-The 1.0 GHz runs are timed against the 1.0 GHz constraints. Runs g4 to g6
+The 1.0 GHz runs, and the synthesis runs of release 2.1 at 36 and 45 tags,
+are timed against the 1.0 GHz constraints. Runs g4 to g6
 were judged by sign-off's timing and electrical checks alone, and their
 overflow, DRC and area were not read. Release 2.0 is one layout, judged in
 both grades by the run of ``release_2_0.rst``.
