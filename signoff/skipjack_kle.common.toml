@@ -115,4 +115,10 @@ reason = "no register has writable bits there, and a write to a counter clears i
 # ==============================================================================
 
 [power]
-mode = "func"
+mode     = "func"
+workload = "test=workload,workload_trip80"
+# Power is taken from time 0 to the end of the 64-cycle workload step, the
+# span of the whole workload run of release 2.0, and leaves out the 80-cycle
+# step that follows it in the same run.
+from_ns  = 0
+to_ns    = "workload_end_ns"
