@@ -398,12 +398,12 @@ the text, so the sign-off drop analysis at that workload covers it.
 | ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
 +======+==============================================+==========+==========================================+============================+====================+
 | G1   | If the read round trip stays 80 ns, it is 80 | High     | The goal keeps the 64-cycle round trip.  | workload run at 1.0 GHz,   | Passed: 3.812      |
-|      | cycles at 1.0 GHz. A read then holds its tag |          | The Specification states 4.61 cycles as  | the derived figure in the  | cycles at 1.0 GHz  |
-|      | for 83 cycles and a launch for 166           |          | a derived figure and lists the retuning  | Specification              | with the 64-cycle  |
-|      | tag-cycles, and 36 tags give one launch      |          | of ``READ_TAGS`` as open (sections 5.1   |                            | trip; retuning     |
-|      | every 4.61 cycles, 15% over the 4-cycle      |          | and 5.2).                                |                            | open               |
-|      | goal. The bench answers every read in 64     |          |                                          |                            |                    |
-|      | cycles and cannot show it.                   |          |                                          |                            |                    |
+|      | cycles at 1.0 GHz. A read then holds its tag |          | The bench's read trip is a setting, and  | workload_trip80 in the     | cycles at 64;      |
+|      | for 83 cycles and a launch for 166           |          | the step ``workload_trip80`` measures    | same run                   | 4.645 cycles at    |
+|      | tag-cycles, and 36 tags give one launch      |          | the 80-cycle case against its            |                            | 80, over the goal, |
+|      | every 4.61 cycles, 15% over the 4-cycle      |          | tag-limited rate. The retuning of        |                            | open               |
+|      | goal. The bench answered every read in 64    |          | ``READ_TAGS`` stays open (Specification, |                            |                    |
+|      | cycles and could not show it.                |          | sections 5.1 and 5.2).                   |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | G2   | A pass or fail rule on register spread at    | High     | Spread targets per corner, derived from  | clock report on the 2.0    | Passed: 48.0, 33.0 |
 |      | the tree builder's bound of 25 ps would fail |          | the setup and hold that they cost        | layout                     | and 28.2 ps at SS, |
@@ -451,11 +451,11 @@ the text, so the sign-off drop analysis at that workload covers it.
 |      | select and setup take about 362 ps in LVT    |          |                                          |                            |                    |
 |      | cells before wire.                           |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G8   | Retuning ``READ_TAGS`` to 42 for an 80-cycle | Low      | The Specification states 45 tags for the | derived figure in the      | Fixed in the text, |
-|      | round trip leaves 1.2% of the tag budget     |          | retuning (180 tag-cycles against 166).   | Specification, section 5.2 | retuning open      |
-|      | (168 tag-cycles against 166) for the         |          | The retuning stays open.                 |                            |                    |
-|      | arbitration losses, for which section 5.2 of |          |                                          |                            |                    |
-|      | the Specification keeps about 7%.            |          |                                          |                            |                    |
+| G8   | Retuning ``READ_TAGS`` to 42 for an 80-cycle | Low      | The Specification states 45 tags for the | trips and tags table,      | Measured: 3.934    |
+|      | round trip leaves 1.2% of the tag budget     |          | retuning (180 tag-cycles against 166),   | Specification, section 5.2 | cycles at 42 tags, |
+|      | (168 tag-cycles against 166) for the         |          | and gives the measured intervals at      |                            | 3.738 at 45;       |
+|      | arbitration losses, for which section 5.2 of |          | trips of 64 to 88 cycles and 36 to 48    |                            | retuning open      |
+|      | the Specification keeps about 7%.            |          | tags. The retuning stays open.           |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | G9   | The Integration Notes gave a mean clock      | Low      | The Integration Notes define it: the     | sign-off's port skew check | Fixed in the text; |
 |      | arrival (404.4 ps for ``clk_fab`` at SS)     |          | mean over the rising-edge registers of   | at every corner            | port skew passes   |

@@ -587,8 +587,12 @@ then holds its tag for 83 cycles and an unflagged launch holds 166
 tag-cycles, so 36 tags give one launch every 4.61 cycles (4.61 ns). At
 800 MHz the same 80 ns give one launch every 4 cycles (5.0 ns). The 1.0 GHz
 grade then still launches faster in time, but its interval is 15% over the
-4-cycle goal. The figure of 4.61 cycles is derived and not measured, because
-the testbench answers every read in 64 cycles in both grades.
+4-cycle goal. The testbench runs this case in the 1.0 GHz grade as the step
+``workload_trip80``, which answers every read in 80 cycles and measures one
+launch every 4.645 cycles with 36 tags, 0.8% above the derived 4.61 and 16%
+over the goal. The
+bench checks it against that tag-limited rate, not against the goal, so the
+interval at an 80-cycle trip stays an open item of the 1.0 GHz grade.
 
 5.2 Choice of READ_TAGS
 =======================
@@ -608,8 +612,25 @@ Retuning ``READ_TAGS`` for an 80-cycle round trip at 1.0 GHz (section 5.1)
 is open. With the same 7% of the tag budget kept for arbitration as above,
 it needs 45 tags (180 tag-cycles per 4-cycle interval against 166), within
 the accepted range of 24 to 48. At 42 tags only 1.2% would be left (Design
-Review, finding G8). ``READ_TAGS`` and the testbench's 64-cycle
-round trip do not change in this release.
+Review, finding G8). The measured intervals at trips of 64 to 88 cycles and
+36 to 48 tags are given in the following table, from the workload step at
+1.000 ns with seed 1 (``runs/trip_and_tags.rst``).
+
+=========  ========  ========  ========  ========  ========
+Trip       36 tags   40 tags   42 tags   45 tags   48 tags
+=========  ========  ========  ========  ========  ========
+64         3.812     3.812     3.688     3.914     3.914
+72         4.184     3.781     3.840     3.758     3.852
+80         4.645     4.168     3.934     3.738     3.871
+88         5.098     4.535     4.305     4.012     3.848
+=========  ========  ========  ========  ========  ========
+
+Where the tags bind, the interval lies within 0.8% of the design rate. At an
+80-cycle trip 42 tags already meet the goal in this run, and 45 tags keep it
+up to an 88-cycle trip within 0.3%. One synthesis at 45 tags gave 68,179
+cells against 66,238 at 36 (+2.9%) and 20,832 flip-flops against 19,797.
+``READ_TAGS`` stays 36 in this release, and its retuning is left to the next
+one, which sizes the tags from this table.
 
 The trial synthesis gave 60,287 cells at 32 tags and 61,114, 62,195, 62,964
 and 63,886 cells at 36, 40, 44 and 48 tags, so ``READ_TAGS`` is 36. Each tag
