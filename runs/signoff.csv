@@ -2,7 +2,9 @@ name,figure,value
 skipjack_kle,bench_chase_latency_cycles,3
 skipjack_kle,bench_completion_interval_cycles,1.291
 skipjack_kle,bench_launch_interval_cycles,3.797
+skipjack_kle,bench_launch_interval_trip80_cycles,4.65
 skipjack_kle,bench_read_tags,36
+skipjack_kle,bench_workload_end_ns,2045.62
 skipjack_kle,cell_area_um2,12838.8
 skipjack_kle,core_area_um2,43520.7
 skipjack_kle,die_area_um2,45349.6
@@ -20,7 +22,9 @@ skipjack_kle,wire_length_um,773023
 skipjack_kle_1ghz,bench_chase_latency_cycles,3
 skipjack_kle_1ghz,bench_completion_interval_cycles,1.039
 skipjack_kle_1ghz,bench_launch_interval_cycles,3.812
+skipjack_kle_1ghz,bench_launch_interval_trip80_cycles,4.645
 skipjack_kle_1ghz,bench_read_tags,36
+skipjack_kle_1ghz,bench_workload_end_ns,1660.5
 skipjack_kle_1ghz,cell_area_um2,12838.8
 skipjack_kle_1ghz,core_area_um2,43520.7
 skipjack_kle_1ghz,die_area_um2,45349.6
