@@ -118,3 +118,9 @@ equiv: $(EQUIV_NETLIST)
 	    -e "/^#/d" \
 	    tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+
+# ==============================================================================
+# Mutant proof
+# ==============================================================================
+
+include tools/mutant_proof.mk
