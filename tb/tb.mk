@@ -18,7 +18,7 @@ BENCH_SIM     ?= $(SIM) sim
 
 VERILATOR     ?= verilator
 
-.PHONY: bench bench-four-state
+.PHONY: bench bench-four-state bench-design
 
 # ------------------------------------------------------------------------------
 # Run check
@@ -78,3 +78,31 @@ bench-four-state: $(BENCH_FILES) $(BENCH_RTL)
 	  printf "%-14s %-5s %6.2f s  %s\n" $$run $$verdict $$seconds "$$figure"; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "bench-four-state: $$failed run(s) failed, logs in $(BENCH_DIR)/four_state"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Runs of a design file
+# ------------------------------------------------------------------------------
+# The plusargs of each run of BENCH_DESIGN, with the period of its first clock
+# added last, as sign-off runs them. Logs are numbered by run.
+BENCH_DESIGN ?= design.json
+DESIGN_DIR   := $(BENCH_DIR)/$(basename $(notdir $(BENCH_DESIGN)))
+
+bench-design: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@mkdir -p $(DESIGN_DIR)
+	@period=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BENCH_DESIGN)) \
+	  || { echo "bench-design: no clock in $(BENCH_DESIGN)"; exit 1; }; \
+	python3 -c 'import json,sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; print("\n".join(runs)); sys.exit(not runs)' \
+	  $(BENCH_DESIGN) > $(DESIGN_DIR)/plusargs.txt || { echo "bench-design: no runs in $(BENCH_DESIGN)"; exit 1; }; \
+	failed=0; number=0; total_start=$$(date +%s.%N); \
+	while read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  log=$(DESIGN_DIR)/run_$$number.log; \
+	  start=$$(date +%s.%N); \
+	  $< $$plusargs +period_ns=$$period < /dev/null > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(bench_check); \
+	  if [ $$pass -eq 1 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-3s %-5s %6.2f s  %s\n" $$number $$verdict $$seconds "$$plusargs"; \
+	done < $(DESIGN_DIR)/plusargs.txt; \
+	printf "%-3s %-5s %6.2f s  %s\n" all "" $$(echo "$$(date +%s.%N) - $$total_start" | bc) "+period_ns=$$period last"; \
+	[ $$failed -eq 0 ] || { echo "bench-design: $$failed run(s) failed, logs in $(DESIGN_DIR)"; exit 1; }
