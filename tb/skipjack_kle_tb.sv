@@ -3292,6 +3292,265 @@ module skipjack_kle_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Runs: cut_fab and cut_se
+  // ---------------------------------------------------------------------------
+  localparam int CUT_BACK_TO_BACK = 0;
+  localparam int CUT_STALLS       = 1;
+  localparam int CUT_NO_RESET     = -2;
+
+  bit     cut_presented    = 1'b0;
+  longint cut_present_edge = 0;
+  longint cut_first_edge   = 0;
+  longint cut_last_edge    = 0;
+  longint cut_pin_edge     = 0;
+  bit     cut_valid [$];
+  bit     cut_ready [$];
+  bit     cut_dry_valid [$];
+  bit     cut_dry_ready [$];
+  int     cut_resets       = 0;
+  int     cut_counted      = 0;
+  int     cut_silent       = 0;
+  int     cut_whole        = 0;
+  int     cut_in_gap       = 0;
+  int     cut_in_stall     = 0;
+  int     cut_in_handshake = 0;
+
+  // Packet X and packet Y behind it. With stalls, pkt_valid stays low after
+  // beat 0 until a write of CONTROL enable 0 has pulled pkt_ready low, and
+  // beat 1 then waits 4 cycles before the enable is written back. The port
+  // state of every cycle from beat 0 to beat 1 is recorded.
+  task automatic cut_source(int pattern, bit [255:0] beat0, bit [255:0] beat1, bit [255:0] next0,
+                            bit [255:0] next1);
+    int accepted;
+    int waited;
+    int stalled;
+    cut_presented = 1'b0;
+    cut_valid.delete();
+    cut_ready.delete();
+    queue_beat(beat0, 1'b0);
+    if (pattern == CUT_BACK_TO_BACK) begin
+      queue_beat(beat1, 1'b1);
+      queue_packet(next0, next1, -1);
+    end
+    while (!pkt_presenting) @(fab_tick);
+    cut_present_edge = fab_edge;
+    cut_presented = 1'b1;
+    if (pattern == CUT_STALLS) begin
+      pkt_pause = 1'b1;
+      queue_beat(beat1, 1'b1);
+      queue_packet(next0, next1, -1);
+    end
+    accepted = beats_accepted;
+    waited = 0;
+    while (beats_accepted == accepted) begin
+      @(fab_tick);
+      waited++;
+      if (waited > 400) give_up("cut packet: beat 0 was not taken");
+    end
+    cut_first_edge = pkt_accept_edge;
+
+    if (pattern == CUT_STALLS) ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0000);
+    accepted = beats_accepted;
+    waited = 0;
+    stalled = -1;
+    while (beats_accepted == accepted) begin
+      cut_valid.push_back(pkt_presenting);
+      @(fab_tick);
+      cut_ready.push_back(sampled_pkt_ready === 1'b1);
+      if (pattern == CUT_STALLS) begin
+        if (pkt_pause && sampled_pkt_ready === 1'b0) begin
+          pkt_pause = 1'b0;
+          stalled = 0;
+        end else if (stalled >= 0) begin
+          stalled++;
+          if (stalled == 4) ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0001);
+        end
+      end
+      waited++;
+      if (waited > 600) give_up("cut packet: beat 1 was not taken");
+    end
+    cut_last_edge = pkt_accept_edge;
+    pkt_pause = 1'b0;
+  endtask
+
+  // The pin falls in cycle cut_cycle of the transfer, counted from the edge
+  // that takes beat 0, at phase of a clk_fab period. Cycle -1 is the one in
+  // which beat 0 is offered.
+  task automatic cut_reset(bit fabric, int cut_cycle, real phase);
+    if (cut_cycle == CUT_NO_RESET) return;
+    wait (cut_presented);
+    while (fab_edge < cut_present_edge + 1 + cut_cycle) @(fab_tick);
+    cut_pin_edge = fab_edge + 1;
+    fork
+      pulse_reset(fabric, phase * fab_period_ns);
+      begin
+        repeat (2) @(fab_tick);
+        if (!fabric && sampled_pkt_ready !== 1'b0) begin
+          fail($sformatf("pkt_ready is still 1 after the first clk_fab edge after rst_se_n (edge %0d)", cut_pin_edge));
+        end
+      end
+    join
+  endtask
+
+  // Outcomes from the Interface Specification, section 9. A beat 0 taken
+  // before the pin is discarded, and so is a beat taken at the first clk_fab
+  // edge after rst_se_n, without a count. A beat 1 taken after the clear is a
+  // stray beat, counted once and logged as kind 1 at ring index 0. Packet Y
+  // must then be dispatched whole, after X when X was taken whole.
+  task automatic cut_case(bit fabric, int pattern, int cut_cycle, real phase, string what);
+    bit [255:0] beat0;
+    bit [255:0] beat1;
+    bit [255:0] next0;
+    bit [255:0] next1;
+    bit [31:0]  bad_before;
+    bit [31:0]  log_before;
+    bit [31:0]  launches_before;
+    bit [31:0]  bad_after;
+    bit [31:0]  log_after;
+    bit [31:0]  launches_after;
+    bit [31:0]  log_expected;
+    int         cut_id;
+    int         next_id;
+    int         base_dispatch;
+    int         base_reads;
+    int         launches;
+    bit         first_dropped;
+    bit         last_silent;
+    bit         whole;
+    bit         stray;
+    string      where;
+    string      seen;
+
+    wait_quiet($sformatf("%s setup", what));
+    reg_write(REG_CONTROL, 32'h0000_0001);
+    reg_read(REG_BAD_PACKETS, bad_before);
+    reg_read(REG_ERROR_LOG, log_before);
+    reg_read(REG_LAUNCHES, launches_before);
+    cut_id = factory.make(plain_options(), plan_of(10), beat0, beat1);
+    next_id = factory.make(plain_options(), plan_of(10), next0, next1);
+    base_dispatch = dispatch_count;
+    base_reads = reads_issued;
+    fork
+      cut_source(pattern, beat0, beat1, next0, next1);
+      cut_reset(fabric, cut_cycle, phase);
+    join
+    wait_quiet(what);
+    if (cut_cycle == CUT_NO_RESET) begin
+      check_registers(what);
+      return;
+    end
+
+    // Port state in the cycle of the pin, as the transfer ran without it
+    where = $sformatf("%s, pin %0.3f ns after edge %0d", what, phase * fab_period_ns, cut_pin_edge - 1);
+    if (cut_cycle >= 0 && cut_cycle < cut_dry_valid.size()) begin
+      if (!cut_dry_valid[cut_cycle]) cut_in_gap++;
+      else if (!cut_dry_ready[cut_cycle]) cut_in_stall++;
+      else cut_in_handshake++;
+    end
+    seen = $sformatf("beat 0 taken at edge %0d, beat 1 at edge %0d, first edge after the pin %0d",
+                     cut_first_edge, cut_last_edge, cut_pin_edge);
+    if (cut_cycle >= 0 && cut_first_edge >= cut_pin_edge) fail($sformatf("%s: beat 0 was not taken before the pin (%s)", where, seen));
+    if (cut_last_edge < cut_pin_edge) fail($sformatf("%s: beat 1 was taken before the pin (%s)", where, seen));
+    if (fabric && cut_last_edge == cut_pin_edge) fail($sformatf("%s: beat 1 was taken with rst_fab_n low (%s)", where, seen));
+
+    first_dropped = cut_first_edge < cut_pin_edge || (!fabric && cut_first_edge == cut_pin_edge);
+    last_silent = !fabric && cut_last_edge == cut_pin_edge;
+    whole = !first_dropped;
+    stray = first_dropped && !last_silent;
+    cut_resets++;
+    if (whole) cut_whole++;
+    else if (stray) cut_counted++;
+    else cut_silent++;
+
+    reg_read(REG_BAD_PACKETS, bad_after);
+    reg_read(REG_ERROR_LOG, log_after);
+    reg_read(REG_LAUNCHES, launches_after);
+    if (fabric) begin
+      bad_before = 0;
+      log_before = 0;
+      launches_before = 0;
+    end
+    launches = whole ? 2 : 1;
+    log_expected = stray ? model.log_value(KIND_BAD_PACKET, 4'd0, 8'd0) : log_before;
+    if (bad_after != bad_before + 32'(stray)) begin
+      fail($sformatf("%s: BAD_PACKETS %0d to %0d, expected %0s (%s)", where, bad_before, bad_after,
+                     stray ? "one stray beat 1" : "no count", seen));
+    end
+    if (log_after != log_expected) begin
+      fail($sformatf("%s: ERROR_LOG reads %08h, expected %08h (%s)", where, log_after, log_expected, seen));
+    end
+    if (launches_after != launches_before + 32'(launches)) begin
+      fail($sformatf("%s: LAUNCHES %0d to %0d, expected %0d more (%s)", where, launches_before, launches_after,
+                     launches, seen));
+    end
+    if (reads_issued - base_reads != 2 * launches) begin
+      fail($sformatf("%s: %0d reads issued, expected %0d for %0d launches (%s)", where, reads_issued - base_reads,
+                     2 * launches, launches, seen));
+    end
+    if (dispatch_count - base_dispatch != launches) begin
+      fail($sformatf("%s: %0d dispatches, expected %0d (%s)", where, dispatch_count - base_dispatch, launches, seen));
+    end else if (dispatch_ids[dispatch_count - 1] != next_id || (whole && dispatch_ids[base_dispatch] != cut_id)) begin
+      fail($sformatf("%s: launch %0d dispatched, expected launch %0d%s (%s)", where, dispatch_ids[dispatch_count - 1],
+                     next_id, whole ? $sformatf(" after launch %0d", cut_id) : "", seen));
+    end
+    model.resync_counter(COUNT_BAD_PACKETS, longint'(bad_after));
+    model.resync_log(log_after);
+    check_registers(where);
+  endtask
+
+  task automatic cut_sweep(bit fabric);
+    real   phases [2];
+    int    cycles;
+    int    gaps;
+    int    stalls;
+    string pin;
+    pin = fabric ? "rst_fab_n" : "rst_se_n";
+    phases = '{0.3, 0.8};
+    cut_resets = 0;
+    cut_counted = 0;
+    cut_silent = 0;
+    cut_whole = 0;
+    cut_in_gap = 0;
+    cut_in_stall = 0;
+    cut_in_handshake = 0;
+    short_reads(1'b1);
+    for (int pattern = CUT_BACK_TO_BACK; pattern <= CUT_STALLS; pattern++) begin
+      cut_case(fabric, pattern, CUT_NO_RESET, 0.0, $sformatf("packet without %s, pattern %0d", pin, pattern));
+      cut_dry_valid = cut_valid;
+      cut_dry_ready = cut_ready;
+      cycles = cut_valid.size();
+      gaps = 0;
+      stalls = 0;
+      foreach (cut_valid[k]) begin
+        if (!cut_valid[k]) gaps++;
+        else if (!cut_ready[k]) stalls++;
+      end
+      if (pattern == CUT_STALLS && (gaps == 0 || stalls == 0)) begin
+        fail($sformatf("stalled packet took %0d cycles with %0d of pkt_valid low and %0d of pkt_ready low", cycles,
+                       gaps, stalls));
+      end
+      foreach (phases[p]) begin
+        for (int cycle = -1; cycle < cycles; cycle++) begin
+          cut_case(fabric, pattern, cycle, phases[p], $sformatf("%s in cycle %0d of pattern %0d", pin, cycle, pattern));
+        end
+      end
+    end
+    $display("NOTE %s between the beats: %0d resets, %0d in a pkt_valid gap, %0d in a pkt_ready stall, %0d in the cycle of beat 1; stray beat counted %0d, beat 1 dropped without a count %0d, packet taken whole %0d",
+             pin, cut_resets, cut_in_gap, cut_in_stall, cut_in_handshake, cut_counted, cut_silent, cut_whole);
+    short_reads(1'b0);
+  endtask
+
+  task automatic run_cut_fab();
+    se_reset_kills_kernels = 1'b0;
+    cut_sweep(1'b1);
+  endtask
+
+  task automatic run_cut_se();
+    se_reset_kills_kernels = 1'b0;
+    cut_sweep(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: reset_both
   // ---------------------------------------------------------------------------
   task automatic run_reset_both();
@@ -3916,6 +4175,8 @@ module skipjack_kle_tb;
       "registers":    return 40000.0;
       "reset_fab":    return 150000.0;
       "reset_se":     return 150000.0;
+      "cut_fab":      return 60000.0;
+      "cut_se":       return 60000.0;
       "reset_both":   return 60000.0;
       "gen_wrap":     return 40000.0;
       "held_slots":   return 40000.0;
@@ -3995,6 +4256,8 @@ module skipjack_kle_tb;
         "registers":    run_registers();
         "reset_fab":    run_reset_fab();
         "reset_se":     run_reset_se();
+        "cut_fab":      run_cut_fab();
+        "cut_se":       run_cut_se();
         "reset_both":   run_reset_both();
         "gen_wrap":     run_gen_wrap();
         "held_slots":   run_held_slots();
