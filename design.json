@@ -66,10 +66,10 @@
       "+test=backpressure",
       "+test=registers,errors",
       "+test=reset_fab,held_slots,cut_fab",
-      "+test=reset_se,cut_se",
-      "+test=reset_both,gen_wrap",
-      "+period_ns=0.996 +test=completion,reset_se,cut_se,reset_both",
-      "+period_ns=1.004 +test=reset_fab,cut_fab"
+      "+test=reset_se,cut_se,parents_se",
+      "+test=reset_both,gen_wrap,parents_fab",
+      "+period_ns=0.996 +test=completion,reset_se,cut_se,parents_se,reset_both",
+      "+period_ns=1.004 +test=reset_fab,cut_fab,parents_fab"
     ]
   },
   "spec": "doc/specification.rst",

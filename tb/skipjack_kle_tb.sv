@@ -3551,6 +3551,442 @@ module skipjack_kle_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Runs: parents_fab and parents_se
+  // ---------------------------------------------------------------------------
+  // Across a reset of one domain: four launches held since a reset of the
+  // other domain, three parents that have completed, of whose three children
+  // two, one and none have completed, and two running roots. The parents'
+  // slots and those of the finished children come back free at the next
+  // generation, and every other slot stays held until its own completion or
+  // the release.
+  task automatic parents_across_reset(bit fabric);
+    kernel_plan_t plan;
+    bench_kernel  earlier [$];
+    bench_kernel  parents [$];
+    bench_kernel  siblings [$];
+    bench_kernel  finished [$];
+    bench_kernel  waiting [$];
+    bench_kernel  roots [$];
+    bench_kernel  fresh [$];
+    bench_kernel  reused;
+    bit [31:0]    value;
+    bit [31:0]    count_before;
+    bit [7:0]     free_slots [$];
+    bit [3:0]     free_gens [$];
+    int           ids [$];
+    int           expected_held;
+    int           matched;
+    string        pin;
+    string        problem;
+    pin = fabric ? "rst_fab_n" : "rst_se_n";
+    se_reset_kills_kernels = 1'b0;
+    short_reads(1'b1);
+    wait_quiet("waiting parents setup");
+    release_held_slots("waiting parents setup");
+
+    // Held by a reset of the other domain
+    start_held_kernels(140, 4);
+    wait_quiet("launches before the first reset");
+    pulse_reset(!fabric, 0.3);
+    wait_quiet("held by the other domain");
+    check_registers("held by the other domain");
+    foreach (running[k]) if (running[k].plan.group == 140) earlier.push_back(running[k]);
+    if (earlier.size() != 4) give_up($sformatf("%0d of 4 launches held by the first reset are running", earlier.size()));
+
+    // Parents complete once their children are taken, and two roots run on
+    plan = plan_of(4);
+    plan.children = 3;
+    plan.depth = 1;
+    plan.child_delay = 1;
+    plan.child_hold = 1'b1;
+    plan.group = 141;
+    for (int k = 0; k < 3; k++) ids.push_back(send_root(plain_options(), plan));
+    plan = plan_of(4);
+    plan.hold = 1'b1;
+    plan.group = 143;
+    for (int k = 0; k < 2; k++) ids.push_back(send_root(plain_options(), plan));
+    foreach (ids[k]) wait_running(ids[k], 4000);
+    wait_quiet("waiting parents");
+    for (int k = 0; k < 3; k++) parents.push_back(kernel_of[ids[k]]);
+    for (int k = 3; k < 5; k++) roots.push_back(kernel_of[ids[k]]);
+
+    // Two, one and none of each parent's children complete
+    foreach (parents[p]) begin
+      siblings.delete();
+      foreach (running[k]) if (running[k].parent_id == parents[p].id) siblings.push_back(running[k]);
+      if (siblings.size() != 3) give_up($sformatf("parent %0d has %0d running children", parents[p].id, siblings.size()));
+      foreach (siblings[c]) begin
+        if (c < 2 - p) finished.push_back(siblings[c]);
+        else waiting.push_back(siblings[c]);
+      end
+    end
+    foreach (finished[c]) release_kernel(finished[c]);
+    wait_quiet("children completed before the reset");
+    check_registers("children completed before the reset");
+    reg_read(REG_RELEASE, count_before);
+    problem = model.check_register(REG_RELEASE, count_before);
+    if (problem != "") fail($sformatf("clear count before %s: %s", pin, problem));
+    else model.resync_clear_count(count_before[7:0]);
+
+    // The reset, with HELD_SLOTS and STATUS read across it
+    expected_held = earlier.size() + waiting.size() + roots.size();
+    calm_before_reset(pin);
+    held_reads(40, fabric ? HELD_FAB : HELD_SE, 1'b1, $sformatf("%s with parents waiting", pin));
+    if (held_last != expected_held) begin
+      fail($sformatf("HELD_SLOTS reads %0d after %s, expected %0d: %0d held before it, %0d children and %0d roots running",
+                     held_last, pin, expected_held, earlier.size(), waiting.size(), roots.size()));
+    end
+    r_hold_from = 32'h7FFF_FFFF;
+    cmpl_pause = 1'b0;
+    wait_quiet($sformatf("after %s with parents waiting", pin));
+    check_registers($sformatf("after %s with parents waiting", pin));
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b1 || value[1] !== 1'b0) begin
+      fail($sformatf("STATUS reads %08h after %s with %0d slots held", value, pin, expected_held));
+    end
+    reg_read(REG_RELEASE, value);
+    if (value != {24'd0, count_before[7:0] + 8'd1}) begin
+      fail($sformatf("RELEASE reads %0d after %s, expected %0d", value, pin, count_before[7:0] + 8'd1));
+    end
+
+    // The parents' slots and the finished children's are free at the next
+    // generation, and they are the lowest free slots
+    foreach (parents[p]) begin
+      free_slots.push_back(parents[p].slot);
+      free_gens.push_back(parents[p].gen + 4'd1);
+    end
+    foreach (finished[c]) begin
+      free_slots.push_back(finished[c].slot);
+      free_gens.push_back(finished[c].gen + 4'd1);
+    end
+    start_held_kernels(145, free_slots.size());
+    wait_quiet("free slots taken after the reset");
+    foreach (running[k]) if (running[k].plan.group == 145) fresh.push_back(running[k]);
+    matched = 0;
+    foreach (fresh[k]) begin
+      foreach (free_slots[s]) begin
+        if (fresh[k].slot == free_slots[s] && fresh[k].gen == free_gens[s]) matched++;
+      end
+      if (fresh[k].slot == parents[0].slot) reused = fresh[k];
+    end
+    if (matched != free_slots.size() || fresh.size() != free_slots.size()) begin
+      fail($sformatf("%0d launches after %s took %0d of the %0d free parent and child slots at their next generation",
+                     fresh.size(), pin, matched, free_slots.size()));
+    end
+    if (reused == null) give_up($sformatf("no launch took the slot %0d of parent %0d", parents[0].slot, parents[0].id));
+    check_registers("free slots taken after the reset");
+
+    // A child's own completion releases its held slot
+    held_target = waiting[waiting.size() - 1];
+    held_reads(40, HELD_COMPLETION, 1'b1, $sformatf("child completion after %s", pin));
+    if (held_first != expected_held || held_last != expected_held - 1) begin
+      fail($sformatf("HELD_SLOTS %0d to %0d on the completion of child %0d in slot %0d, expected %0d to %0d",
+                     held_first, held_last, held_target.id, held_target.slot, expected_held, expected_held - 1));
+    end
+    void'(waiting.pop_back());
+    wait_quiet("child completion");
+    check_registers("child completion");
+
+    // A second completion of a parent is stale, and releases nothing
+    inject_completion(parents[0].slot, parents[0].gen, 4'd0);
+    wait_quiet("second completion of a waiting parent");
+    check_registers("second completion of a waiting parent");
+
+    // The launch in the parent's slot retires on its own completion
+    release_kernel(reused);
+    wait_quiet("launch in a parent's slot");
+    check_registers("launch in a parent's slot");
+
+    // Every other old completion, one at a time
+    foreach (waiting[c]) begin
+      release_kernel(waiting[c]);
+      wait_quiet("children completions");
+      check_registers($sformatf("completion of child %0d in slot %0d", waiting[c].id, waiting[c].slot));
+    end
+    for (int k = 0; k < 2; k++) begin
+      release_kernel(earlier[k]);
+      wait_quiet("earlier launches");
+      check_registers($sformatf("completion of launch %0d held since the first reset", earlier[k].id));
+    end
+    release_kernel(roots[0]);
+    wait_quiet("root completion");
+    check_registers("root completion");
+    drop_kernel(earlier[2]);
+    drop_kernel(earlier[3]);
+    drop_kernel(roots[1]);
+
+    // Neither the count from before the reset nor the present count written
+    // inside a later clear releases the three left
+    reg_write(REG_RELEASE, count_before);
+    wait_fab(8);
+    reg_read(REG_HELD_SLOTS, value);
+    if (value != 3) fail($sformatf("HELD_SLOTS reads %0d after a RELEASE write of the count from before %s, expected 3", value, pin));
+    check_registers("release with the count from before the reset");
+    void'(release_group(145, 1'b0));
+    release_during_clear(fabric);
+    release_held_slots($sformatf("release after %s", pin));
+    wait_fab(8);
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b0) fail($sformatf("STATUS slots_held still reads 1 after the release after %s", pin));
+    release_meets_completion(fabric);
+    wait_quiet("waiting parents end");
+    check_registers("waiting parents end");
+    short_reads(1'b0);
+  endtask
+
+  // A row of back-to-back STATUS reads across a reset of one domain, with a
+  // RELEASE write of data in place of read write_at (none when negative).
+  // The row of a fabric reset starts in its last cycle, as in the registers
+  // run, so its first data phase is the first after the reset.
+  task automatic clear_row(bit fabric, int write_at, bit [31:0] data, output bit [31:0] values [$]);
+    values.delete();
+    @(fab_tick);
+    if (fabric) begin
+      #(0.3);
+      rst_fab_n = 1'b0;
+      model.fabric_reset($realtime);
+      fabric_side_reset();
+      fab_window = 1'b1;
+      fab_window_quiet = 0;
+      fab_window_age = 0;
+      #(reset_length_ns - 0.5);
+      ahb_start_in_reset = 1'b1;
+    end
+    for (int k = 0; k < 48; k++) begin
+      if (k == write_at) ahb_queue(AHB_WRITE, REG_RELEASE, data);
+      else ahb_queue(AHB_READ, REG_STATUS, 32'h0);
+    end
+    if (fabric) begin
+      #(0.5);
+      rst_fab_n = 1'b1;
+      model.reset_released($realtime);
+    end else begin
+      pulse_se_reset(0.2);
+    end
+    ahb_wait();
+    ahb_start_in_reset = 1'b0;
+    for (int k = 0; k < 48; k++) begin
+      if (k == write_at) values.push_back(32'h0);
+      else values.push_back(ahb_read_data.pop_front());
+    end
+  endtask
+
+  // A write of the count that a clear sets, placed inside that clear, is
+  // ignored. A first row finds the reads that show STATUS clear_active, and
+  // the write of a second row takes the middle one. Further rows move the
+  // write across the end of the clear.
+  task automatic release_during_clear(bit fabric);
+    bit [31:0] values [$];
+    bit [31:0] held;
+    bit [31:0] after;
+    bit [31:0] count;
+    bit [31:0] value;
+    int        first;
+    int        last;
+    int        middle;
+    int        at_end;
+    int        place;
+    bit        in_clear;
+    string     pin;
+    string     problem;
+    pin = fabric ? "rst_fab_n" : "rst_se_n";
+    wait_quiet("release inside a clear setup");
+    reg_read(REG_HELD_SLOTS, held);
+    clear_row(fabric, -1, 32'h0, values);
+    first = -1;
+    last = -1;
+    foreach (values[k]) begin
+      if (values[k][1]) begin
+        if (first < 0) first = k;
+        last = k;
+      end
+    end
+    middle = (first + last) / 2;
+    if (first < 0 || middle - 1 < first || middle + 1 > last) begin
+      give_up($sformatf("STATUS clear_active read 1 in reads %0d to %0d of the row across %s, too few to place a write", first, last, pin));
+    end
+    wait_quiet("release inside a clear, first row");
+    reg_read(REG_RELEASE, count);
+    problem = model.check_register(REG_RELEASE, count);
+    if (problem != "") fail($sformatf("clear count before the release row: %s", problem));
+    else model.resync_clear_count(count[7:0]);
+
+    clear_row(fabric, middle, {24'd0, count[7:0] + 8'd1}, values);
+    if (!values[middle - 1][1] || !values[middle + 1][1]) begin
+      fail($sformatf("RELEASE write across %s was not inside the clear: STATUS reads %08h before it and %08h after it",
+                     pin, values[middle - 1], values[middle + 1]));
+    end
+    wait_quiet("release inside a clear");
+    reg_read(REG_HELD_SLOTS, after);
+    if (after != held) begin
+      fail($sformatf("HELD_SLOTS %0d to %0d after a RELEASE write of the count %0d inside the clear of %s", held, after,
+                     count[7:0] + 8'd1, pin));
+    end
+    reg_read(REG_RELEASE, value);
+    if (value != {24'd0, count[7:0] + 8'd1}) begin
+      fail($sformatf("RELEASE reads %0d after the clear of %s, expected %0d", value, pin, count[7:0] + 8'd1));
+    end
+    reg_read(REG_STATUS, value);
+    if (held != 0 && value[3] !== 1'b1) fail($sformatf("STATUS slots_held reads 0 after a RELEASE write inside the clear of %s", pin));
+    $display("NOTE RELEASE written inside the clear of %s at read %0d of %0d to %0d: HELD_SLOTS %0d to %0d", pin, middle,
+             first, last, held, after);
+
+    // Writes near the end of the clear, until one falls in its last cycle.
+    // The read right after a write samples the edge that ends the write's
+    // data phase, so the write is ignored exactly when that read still shows
+    // clear_active. The end moves by a cycle with the clock phase, so each
+    // row aims at the last read that showed the clear in the row before, and
+    // two slots are held again once a write has released them.
+    at_end = 0;
+    place = last - 1;
+    for (int row = 0; row < 12 && at_end == 0; row++) begin
+      if (place < 1 || place + 3 >= 48) give_up($sformatf("the clear of %s ends outside the row", pin));
+      wait_quiet("release at the end of a clear setup");
+      reg_read(REG_HELD_SLOTS, held);
+      if (held == 0) begin
+        start_held_kernels(147, 2);
+        wait_quiet("slots held again");
+        pulse_reset(fabric, 0.3);
+        drop_group(147);
+        wait_quiet("slots held again");
+        reg_read(REG_HELD_SLOTS, held);
+      end
+      reg_read(REG_RELEASE, count);
+      problem = model.check_register(REG_RELEASE, count);
+      if (problem != "") fail($sformatf("clear count before the release row: %s", problem));
+      else model.resync_clear_count(count[7:0]);
+      clear_row(fabric, place, {24'd0, count[7:0] + 8'd1}, values);
+      in_clear = values[place + 1][1];
+      if (in_clear && !values[place + 2][1]) at_end++;
+      wait_quiet("release at the end of a clear");
+      reg_read(REG_HELD_SLOTS, after);
+      if (in_clear && after != held) begin
+        fail($sformatf("HELD_SLOTS %0d to %0d after a RELEASE write of the count %0d whose next read shows the clear of %s",
+                       held, after, count[7:0] + 8'd1, pin));
+      end
+      if (!in_clear && after != 0) begin
+        fail($sformatf("HELD_SLOTS %0d to %0d after a RELEASE write of the count %0d whose next read shows the clear of %s ended",
+                       held, after, count[7:0] + 8'd1, pin));
+      end
+      last = -1;
+      foreach (values[k]) if (k != place && values[k][1]) last = k;
+      place = last - 1;
+    end
+    if (at_end == 0) fail($sformatf("no RELEASE write fell in the last cycle of a clear of %s", pin));
+    $display("NOTE RELEASE written at the end of the clears of %s: %0d write(s) in the last cycle, HELD_SLOTS %0d at the end",
+             pin, at_end, after);
+  endtask
+
+  // Widest gap from a spacing between -0.5 and 8.5 cycles to the next one up
+  function automatic real widest_gap(real spacings [$], output int lower, output int upper);
+    real widest;
+    int  above;
+    widest = 0.0;
+    lower = -1;
+    upper = -1;
+    foreach (spacings[k]) begin
+      if (spacings[k] < -0.5 || spacings[k] > 8.5) continue;
+      above = -1;
+      foreach (spacings[j]) begin
+        if (spacings[j] > spacings[k] && (above < 0 || spacings[j] < spacings[above])) above = j;
+      end
+      if (above >= 0 && spacings[above] - spacings[k] > widest) begin
+        widest = spacings[above] - spacings[k];
+        lower = k;
+        upper = above;
+      end
+    end
+    return widest;
+  endfunction
+
+  // A held slot's own completion against a RELEASE write of the present
+  // count, the write moved one clk_fab cycle at a time across the cycle in
+  // which the completion reaches the tracker. Two slots are held, so a
+  // release that the completion also counted would leave HELD_SLOTS at 1.
+  // The spacing at the ports runs from the completion handshake to the edge
+  // that ends the write's data phase. The two events meet in the tracker for
+  // spacings in a window one clk_fab cycle wide, which the ports do not show,
+  // so the sweep goes on until no gap between the spacings tried is wider
+  // than a cycle, trying again the offsets on either side of the widest gap.
+  // For one offset the spacing moves within a clk_se cycle with the clock
+  // phase, and each try starts 1 to 5 cycles after the RELEASE read, which
+  // moves the phase at 1.25 ns.
+  task automatic release_meets_completion(bit fabric);
+    bench_kernel pair [$];
+    bit [31:0]   count;
+    bit [31:0]   value;
+    real         taken_ns;
+    real         spacings [$];
+    int          offsets [$];
+    real         widest;
+    string       what;
+    string       problem;
+    int          sent;
+    int          offset;
+    int          lower;
+    int          upper;
+    widest = 1.0e9;
+    lower = -1;
+    upper = -1;
+    for (int round = 0; round < 40; round++) begin
+      if (round < 13) offset = round - 3;
+      else if (widest > 1.001) offset = (round % 2 == 0) ? offsets[lower] : offsets[upper];
+      else break;
+      what = $sformatf("RELEASE written %0d clk_fab cycles after an old completion", offset);
+      pair.delete();
+      start_held_kernels(146, 2);
+      wait_quiet($sformatf("%s, setup", what));
+      foreach (running[k]) if (running[k].plan.group == 146) pair.push_back(running[k]);
+      pulse_reset(fabric, 0.3);
+      wait_quiet($sformatf("%s, two slots held", what));
+      reg_read(REG_RELEASE, count);
+      problem = model.check_register(REG_RELEASE, count);
+      if (problem != "") fail($sformatf("%s: %s", what, problem));
+      else model.resync_clear_count(count[7:0]);
+      wait_fab(1 + round % 5);
+      sent = completions_sent;
+      taken_ns = 0.0;
+      fork
+        begin
+          wait (completions_sent != sent);
+          taken_ns = $realtime;
+        end
+        begin
+          if (offset < 0) begin
+            ahb_queue(AHB_WRITE, REG_RELEASE, count);
+            wait_fab(-offset);
+            release_kernel(pair[0]);
+          end else begin
+            release_kernel(pair[0]);
+            wait_fab(offset);
+            ahb_queue(AHB_WRITE, REG_RELEASE, count);
+          end
+          ahb_wait();
+        end
+      join
+      spacings.push_back((ahb_write_ns - taken_ns) / fab_period_ns);
+      offsets.push_back(offset);
+      widest = widest_gap(spacings, lower, upper);
+      drop_kernel(pair[1]);
+      wait_quiet(what);
+      reg_read(REG_HELD_SLOTS, value);
+      if (value != 0) fail($sformatf("%s: HELD_SLOTS reads %0d, expected 0", what, value));
+      check_registers(what);
+    end
+    if (widest > 1.001) fail($sformatf("RELEASE writes against old completions leave a gap of %0.1f clk_fab cycles", widest));
+    $display("NOTE RELEASE write against an old completion in %0d tries, widest gap %0.1f clk_fab cycles between -0.5 and 8.5",
+             spacings.size(), widest);
+  endtask
+
+  task automatic run_parents_fab();
+    parents_across_reset(1'b1);
+  endtask
+
+  task automatic run_parents_se();
+    parents_across_reset(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: reset_both
   // ---------------------------------------------------------------------------
   task automatic run_reset_both();
@@ -4177,6 +4613,8 @@ module skipjack_kle_tb;
       "reset_se":     return 150000.0;
       "cut_fab":      return 60000.0;
       "cut_se":       return 60000.0;
+      "parents_fab":  return 60000.0;
+      "parents_se":   return 60000.0;
       "reset_both":   return 60000.0;
       "gen_wrap":     return 40000.0;
       "held_slots":   return 40000.0;
@@ -4258,6 +4696,8 @@ module skipjack_kle_tb;
         "reset_se":     run_reset_se();
         "cut_fab":      run_cut_fab();
         "cut_se":       run_cut_se();
+        "parents_fab":  run_parents_fab();
+        "parents_se":   run_parents_se();
         "reset_both":   run_reset_both();
         "gen_wrap":     run_gen_wrap();
         "held_slots":   run_held_slots();
