@@ -64,7 +64,7 @@
       "+test=chase,flagged",
       "+test=nested",
       "+test=backpressure",
-      "+test=registers,errors",
+      "+test=registers,errors,read_errors",
       "+test=reset_fab,held_slots,cut_fab",
       "+test=reset_se,cut_se,parents_se",
       "+test=reset_both,gen_wrap,parents_fab",

@@ -3987,6 +3987,69 @@ module skipjack_kle_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: read_errors
+  // ---------------------------------------------------------------------------
+  // A read 1 error and then a read 2 error at every ring index, each read
+  // back from ERROR_LOG and ERROR_ADDR before the next, so that the launch
+  // context of every index logs a read error. A packet whose descriptor
+  // search gave up is not a read error in the model, and its index is taken
+  // again on the next pass over the ring.
+  task automatic run_read_errors();
+    packet_options_t options;
+    skj_launch       launch;
+    bit [63:0]       covered;
+    bit [31:0]       expected;
+    bit [31:0]       value;
+    int              id;
+    int              sent;
+    int              waited;
+    short_reads(1'b1);
+    wait_quiet("read error sweep setup");
+    reg_write(REG_ERROR_LOG, 32'h0);
+    for (int pass = 0; pass < 2; pass++) begin
+      covered = '0;
+      sent = 0;
+      while (covered != '1) begin
+        sent++;
+        if (sent > 4 * RING_ENTRIES) give_up($sformatf("read %0d errors reached %0d of the 64 ring indices", pass + 1,
+                                                       $countones(covered)));
+        options = plain_options();
+        options.fault = (pass == 0) ? FAULT_READ1 : FAULT_READ2;
+        options.error_response = (sent % 2 == 0) ? 2'b10 : 2'b11;
+        id = send_root(options, plan_of(10));
+        waited = 0;
+        while (!model.launches.exists(id)) begin
+          @(fab_tick);
+          waited++;
+          if (waited > 200) give_up($sformatf("read error sweep: launch %0d was not accepted", id));
+        end
+        launch = model.launches[id];
+        if (launch.fail_kind != KIND_READ_ERROR) continue;
+        expected = model.log_value(KIND_READ_ERROR, 4'd0, 8'(launch.ring_index));
+        waited = 0;
+        do begin
+          reg_read(REG_ERROR_LOG, value);
+          waited++;
+        end while (value != expected && waited < 60);
+        if (value != expected) begin
+          fail($sformatf("read %0d error at ring index %0d: ERROR_LOG reads %08h, expected %08h", pass + 1,
+                         launch.ring_index, value, expected));
+        end
+        reg_read(REG_ERROR_ADDR, value);
+        if (value != launch.fail_address) begin
+          fail($sformatf("read %0d error at ring index %0d: ERROR_ADDR reads %08h, expected %08h", pass + 1,
+                         launch.ring_index, value, launch.fail_address));
+        end
+        covered[launch.ring_index] = 1'b1;
+      end
+      $display("NOTE read %0d errors at every ring index with %0d launches", pass + 1, sent);
+    end
+    wait_quiet("read error sweep");
+    check_registers("read error sweep");
+    short_reads(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: reset_both
   // ---------------------------------------------------------------------------
   task automatic run_reset_both();
@@ -4615,6 +4678,7 @@ module skipjack_kle_tb;
       "cut_se":       return 60000.0;
       "parents_fab":  return 60000.0;
       "parents_se":   return 60000.0;
+      "read_errors":  return 30000.0;
       "reset_both":   return 60000.0;
       "gen_wrap":     return 40000.0;
       "held_slots":   return 40000.0;
@@ -4698,6 +4762,7 @@ module skipjack_kle_tb;
         "cut_se":       run_cut_se();
         "parents_fab":  run_parents_fab();
         "parents_se":   run_parents_se();
+        "read_errors":  run_read_errors();
         "reset_both":   run_reset_both();
         "gen_wrap":     run_gen_wrap();
         "held_slots":   run_held_slots();

@@ -10,7 +10,7 @@ BENCH_PERIOD  ?= 1.25
 BENCH_SEED    ?= 1
 BENCH_RUNS    := workload tag_fill completion chase flagged nested backpressure \
                  errors registers reset_fab reset_se reset_both gen_wrap held_slots \
-                 cut_fab cut_se parents_fab parents_se
+                 cut_fab cut_se parents_fab parents_se read_errors
 BENCH_FILES   := model/skj_reference_model.sv tb/skipjack_kle_tb.sv
 BENCH_RTL      = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v))
 
