@@ -3375,6 +3375,764 @@ module skipjack_kle_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Runs: cut_fab and cut_se
+  // ---------------------------------------------------------------------------
+  localparam int CUT_BACK_TO_BACK = 0;
+  localparam int CUT_STALLS       = 1;
+  localparam int CUT_NO_RESET     = -2;
+
+  bit     cut_presented    = 1'b0;
+  longint cut_present_edge = 0;
+  longint cut_first_edge   = 0;
+  longint cut_last_edge    = 0;
+  longint cut_pin_edge     = 0;
+  bit     cut_valid [$];
+  bit     cut_ready [$];
+  bit     cut_dry_valid [$];
+  bit     cut_dry_ready [$];
+  int     cut_resets       = 0;
+  int     cut_counted      = 0;
+  int     cut_silent       = 0;
+  int     cut_whole        = 0;
+  int     cut_in_gap       = 0;
+  int     cut_in_stall     = 0;
+  int     cut_in_handshake = 0;
+
+  // Packet X and packet Y behind it. With stalls, pkt_valid stays low after
+  // beat 0 until a write of CONTROL enable 0 has pulled pkt_ready low, and
+  // beat 1 then waits 4 cycles before the enable is written back. The port
+  // state of every cycle from beat 0 to beat 1 is recorded.
+  task automatic cut_source(int pattern, bit [255:0] beat0, bit [255:0] beat1, bit [255:0] next0,
+                            bit [255:0] next1);
+    int accepted;
+    int waited;
+    int stalled;
+    cut_presented = 1'b0;
+    cut_valid.delete();
+    cut_ready.delete();
+    queue_beat(beat0, 1'b0);
+    if (pattern == CUT_BACK_TO_BACK) begin
+      queue_beat(beat1, 1'b1);
+      queue_packet(next0, next1, -1);
+    end
+    while (!pkt_presenting) @(fab_tick);
+    cut_present_edge = fab_edge;
+    cut_presented = 1'b1;
+    if (pattern == CUT_STALLS) begin
+      pkt_pause = 1'b1;
+      queue_beat(beat1, 1'b1);
+      queue_packet(next0, next1, -1);
+    end
+    accepted = beats_accepted;
+    waited = 0;
+    while (beats_accepted == accepted) begin
+      @(fab_tick);
+      waited++;
+      if (waited > 400) give_up("cut packet: beat 0 was not taken");
+    end
+    cut_first_edge = pkt_accept_edge;
+
+    if (pattern == CUT_STALLS) ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0000);
+    accepted = beats_accepted;
+    waited = 0;
+    stalled = -1;
+    while (beats_accepted == accepted) begin
+      cut_valid.push_back(pkt_presenting);
+      @(fab_tick);
+      cut_ready.push_back(sampled_pkt_ready === 1'b1);
+      if (pattern == CUT_STALLS) begin
+        if (pkt_pause && sampled_pkt_ready === 1'b0) begin
+          pkt_pause = 1'b0;
+          stalled = 0;
+        end else if (stalled >= 0) begin
+          stalled++;
+          if (stalled == 4) ahb_queue(AHB_WRITE, REG_CONTROL, 32'h0000_0001);
+        end
+      end
+      waited++;
+      if (waited > 600) give_up("cut packet: beat 1 was not taken");
+    end
+    cut_last_edge = pkt_accept_edge;
+    pkt_pause = 1'b0;
+  endtask
+
+  // The pin falls in cycle cut_cycle of the transfer, counted from the edge
+  // that takes beat 0, at phase of a clk_fab period. Cycle -1 is the one in
+  // which beat 0 is offered.
+  task automatic cut_reset(bit fabric, int cut_cycle, real phase);
+    if (cut_cycle == CUT_NO_RESET) return;
+    wait (cut_presented);
+    while (fab_edge < cut_present_edge + 1 + cut_cycle) @(fab_tick);
+    cut_pin_edge = fab_edge + 1;
+    fork
+      pulse_reset(fabric, phase * fab_period_ns);
+      begin
+        repeat (2) @(fab_tick);
+        if (!fabric && sampled_pkt_ready !== 1'b0) begin
+          fail($sformatf("pkt_ready is still 1 after the first clk_fab edge after rst_se_n (edge %0d)", cut_pin_edge));
+        end
+      end
+    join
+  endtask
+
+  // Outcomes from the Interface Specification, section 9. A beat 0 taken
+  // before the pin is discarded, and so is a beat taken at the first clk_fab
+  // edge after rst_se_n, without a count. A beat 1 taken after the clear is a
+  // stray beat, counted once and logged as kind 1 at ring index 0. Packet Y
+  // must then be dispatched whole, after X when X was taken whole.
+  task automatic cut_case(bit fabric, int pattern, int cut_cycle, real phase, string what);
+    bit [255:0] beat0;
+    bit [255:0] beat1;
+    bit [255:0] next0;
+    bit [255:0] next1;
+    bit [31:0]  bad_before;
+    bit [31:0]  log_before;
+    bit [31:0]  launches_before;
+    bit [31:0]  bad_after;
+    bit [31:0]  log_after;
+    bit [31:0]  launches_after;
+    bit [31:0]  log_expected;
+    int         cut_id;
+    int         next_id;
+    int         base_dispatch;
+    int         base_reads;
+    int         launches;
+    bit         first_dropped;
+    bit         last_silent;
+    bit         whole;
+    bit         stray;
+    string      where;
+    string      seen;
+
+    wait_quiet($sformatf("%s setup", what));
+    reg_write(REG_CONTROL, 32'h0000_0001);
+    reg_read(REG_BAD_PACKETS, bad_before);
+    reg_read(REG_ERROR_LOG, log_before);
+    reg_read(REG_LAUNCHES, launches_before);
+    cut_id = factory.make(plain_options(), plan_of(10), beat0, beat1);
+    next_id = factory.make(plain_options(), plan_of(10), next0, next1);
+    base_dispatch = dispatch_count;
+    base_reads = reads_issued;
+    fork
+      cut_source(pattern, beat0, beat1, next0, next1);
+      cut_reset(fabric, cut_cycle, phase);
+    join
+    wait_quiet(what);
+    if (cut_cycle == CUT_NO_RESET) begin
+      check_registers(what);
+      return;
+    end
+
+    // Port state in the cycle of the pin, as the transfer ran without it
+    where = $sformatf("%s, pin %0.3f ns after edge %0d", what, phase * fab_period_ns, cut_pin_edge - 1);
+    if (cut_cycle >= 0 && cut_cycle < cut_dry_valid.size()) begin
+      if (!cut_dry_valid[cut_cycle]) cut_in_gap++;
+      else if (!cut_dry_ready[cut_cycle]) cut_in_stall++;
+      else cut_in_handshake++;
+    end
+    seen = $sformatf("beat 0 taken at edge %0d, beat 1 at edge %0d, first edge after the pin %0d",
+                     cut_first_edge, cut_last_edge, cut_pin_edge);
+    if (cut_cycle >= 0 && cut_first_edge >= cut_pin_edge) fail($sformatf("%s: beat 0 was not taken before the pin (%s)", where, seen));
+    if (cut_last_edge < cut_pin_edge) fail($sformatf("%s: beat 1 was taken before the pin (%s)", where, seen));
+    if (fabric && cut_last_edge == cut_pin_edge) fail($sformatf("%s: beat 1 was taken with rst_fab_n low (%s)", where, seen));
+
+    first_dropped = cut_first_edge < cut_pin_edge || (!fabric && cut_first_edge == cut_pin_edge);
+    last_silent = !fabric && cut_last_edge == cut_pin_edge;
+    whole = !first_dropped;
+    stray = first_dropped && !last_silent;
+    cut_resets++;
+    if (whole) cut_whole++;
+    else if (stray) cut_counted++;
+    else cut_silent++;
+
+    reg_read(REG_BAD_PACKETS, bad_after);
+    reg_read(REG_ERROR_LOG, log_after);
+    reg_read(REG_LAUNCHES, launches_after);
+    if (fabric) begin
+      bad_before = 0;
+      log_before = 0;
+      launches_before = 0;
+    end
+    launches = whole ? 2 : 1;
+    log_expected = stray ? model.log_value(KIND_BAD_PACKET, 4'd0, 8'd0) : log_before;
+    if (bad_after != bad_before + 32'(stray)) begin
+      fail($sformatf("%s: BAD_PACKETS %0d to %0d, expected %0s (%s)", where, bad_before, bad_after,
+                     stray ? "one stray beat 1" : "no count", seen));
+    end
+    if (log_after != log_expected) begin
+      fail($sformatf("%s: ERROR_LOG reads %08h, expected %08h (%s)", where, log_after, log_expected, seen));
+    end
+    if (launches_after != launches_before + 32'(launches)) begin
+      fail($sformatf("%s: LAUNCHES %0d to %0d, expected %0d more (%s)", where, launches_before, launches_after,
+                     launches, seen));
+    end
+    if (reads_issued - base_reads != 2 * launches) begin
+      fail($sformatf("%s: %0d reads issued, expected %0d for %0d launches (%s)", where, reads_issued - base_reads,
+                     2 * launches, launches, seen));
+    end
+    if (dispatch_count - base_dispatch != launches) begin
+      fail($sformatf("%s: %0d dispatches, expected %0d (%s)", where, dispatch_count - base_dispatch, launches, seen));
+    end else if (dispatch_ids[dispatch_count - 1] != next_id || (whole && dispatch_ids[base_dispatch] != cut_id)) begin
+      fail($sformatf("%s: launch %0d dispatched, expected launch %0d%s (%s)", where, dispatch_ids[dispatch_count - 1],
+                     next_id, whole ? $sformatf(" after launch %0d", cut_id) : "", seen));
+    end
+    model.resync_counter(COUNT_BAD_PACKETS, longint'(bad_after));
+    model.resync_log(log_after);
+    check_registers(where);
+  endtask
+
+  task automatic cut_sweep(bit fabric);
+    real   phases [2];
+    int    cycles;
+    int    gaps;
+    int    stalls;
+    string pin;
+    pin = fabric ? "rst_fab_n" : "rst_se_n";
+    phases = '{0.3, 0.8};
+    cut_resets = 0;
+    cut_counted = 0;
+    cut_silent = 0;
+    cut_whole = 0;
+    cut_in_gap = 0;
+    cut_in_stall = 0;
+    cut_in_handshake = 0;
+    short_reads(1'b1);
+    for (int pattern = CUT_BACK_TO_BACK; pattern <= CUT_STALLS; pattern++) begin
+      cut_case(fabric, pattern, CUT_NO_RESET, 0.0, $sformatf("packet without %s, pattern %0d", pin, pattern));
+      cut_dry_valid = cut_valid;
+      cut_dry_ready = cut_ready;
+      cycles = cut_valid.size();
+      gaps = 0;
+      stalls = 0;
+      foreach (cut_valid[k]) begin
+        if (!cut_valid[k]) gaps++;
+        else if (!cut_ready[k]) stalls++;
+      end
+      if (pattern == CUT_STALLS && (gaps == 0 || stalls == 0)) begin
+        fail($sformatf("stalled packet took %0d cycles with %0d of pkt_valid low and %0d of pkt_ready low", cycles,
+                       gaps, stalls));
+      end
+      foreach (phases[p]) begin
+        for (int cycle = -1; cycle < cycles; cycle++) begin
+          cut_case(fabric, pattern, cycle, phases[p], $sformatf("%s in cycle %0d of pattern %0d", pin, cycle, pattern));
+        end
+      end
+    end
+    $display("NOTE %s between the beats: %0d resets, %0d in a pkt_valid gap, %0d in a pkt_ready stall, %0d in the cycle of beat 1; stray beat counted %0d, beat 1 dropped without a count %0d, packet taken whole %0d",
+             pin, cut_resets, cut_in_gap, cut_in_stall, cut_in_handshake, cut_counted, cut_silent, cut_whole);
+    short_reads(1'b0);
+  endtask
+
+  task automatic run_cut_fab();
+    se_reset_kills_kernels = 1'b0;
+    cut_sweep(1'b1);
+  endtask
+
+  task automatic run_cut_se();
+    se_reset_kills_kernels = 1'b0;
+    cut_sweep(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs: parents_fab and parents_se
+  // ---------------------------------------------------------------------------
+  // Across a reset of one domain: four launches held since a reset of the
+  // other domain, three parents that have completed, of whose three children
+  // two, one and none have completed, and two running roots. The parents'
+  // slots and those of the finished children come back free at the next
+  // generation, and every other slot stays held until its own completion or
+  // the release.
+  task automatic parents_across_reset(bit fabric);
+    kernel_plan_t plan;
+    bench_kernel  earlier [$];
+    bench_kernel  parents [$];
+    bench_kernel  siblings [$];
+    bench_kernel  finished [$];
+    bench_kernel  waiting [$];
+    bench_kernel  roots [$];
+    bench_kernel  fresh [$];
+    bench_kernel  reused;
+    bit [31:0]    value;
+    bit [31:0]    count_before;
+    bit [7:0]     free_slots [$];
+    bit [3:0]     free_gens [$];
+    int           ids [$];
+    int           expected_held;
+    int           matched;
+    string        pin;
+    string        problem;
+    pin = fabric ? "rst_fab_n" : "rst_se_n";
+    se_reset_kills_kernels = 1'b0;
+    short_reads(1'b1);
+    wait_quiet("waiting parents setup");
+    release_held_slots("waiting parents setup");
+
+    // Held by a reset of the other domain
+    start_held_kernels(140, 4);
+    wait_quiet("launches before the first reset");
+    pulse_reset(!fabric, 0.3);
+    wait_quiet("held by the other domain");
+    check_registers("held by the other domain");
+    foreach (running[k]) if (running[k].plan.group == 140) earlier.push_back(running[k]);
+    if (earlier.size() != 4) give_up($sformatf("%0d of 4 launches held by the first reset are running", earlier.size()));
+
+    // Parents complete once their children are taken, and two roots run on
+    plan = plan_of(4);
+    plan.children = 3;
+    plan.depth = 1;
+    plan.child_delay = 1;
+    plan.child_hold = 1'b1;
+    plan.group = 141;
+    for (int k = 0; k < 3; k++) ids.push_back(send_root(plain_options(), plan));
+    plan = plan_of(4);
+    plan.hold = 1'b1;
+    plan.group = 143;
+    for (int k = 0; k < 2; k++) ids.push_back(send_root(plain_options(), plan));
+    foreach (ids[k]) wait_running(ids[k], 4000);
+    wait_quiet("waiting parents");
+    for (int k = 0; k < 3; k++) parents.push_back(kernel_of[ids[k]]);
+    for (int k = 3; k < 5; k++) roots.push_back(kernel_of[ids[k]]);
+
+    // Two, one and none of each parent's children complete
+    foreach (parents[p]) begin
+      siblings.delete();
+      foreach (running[k]) if (running[k].parent_id == parents[p].id) siblings.push_back(running[k]);
+      if (siblings.size() != 3) give_up($sformatf("parent %0d has %0d running children", parents[p].id, siblings.size()));
+      foreach (siblings[c]) begin
+        if (c < 2 - p) finished.push_back(siblings[c]);
+        else waiting.push_back(siblings[c]);
+      end
+    end
+    foreach (finished[c]) release_kernel(finished[c]);
+    wait_quiet("children completed before the reset");
+    check_registers("children completed before the reset");
+    reg_read(REG_RELEASE, count_before);
+    problem = model.check_register(REG_RELEASE, count_before);
+    if (problem != "") fail($sformatf("clear count before %s: %s", pin, problem));
+    else model.resync_clear_count(count_before[7:0]);
+
+    // The reset, with HELD_SLOTS and STATUS read across it
+    expected_held = earlier.size() + waiting.size() + roots.size();
+    calm_before_reset(pin);
+    held_reads(40, fabric ? HELD_FAB : HELD_SE, 1'b1, $sformatf("%s with parents waiting", pin));
+    if (held_last != expected_held) begin
+      fail($sformatf("HELD_SLOTS reads %0d after %s, expected %0d: %0d held before it, %0d children and %0d roots running",
+                     held_last, pin, expected_held, earlier.size(), waiting.size(), roots.size()));
+    end
+    r_hold_from = 32'h7FFF_FFFF;
+    cmpl_pause = 1'b0;
+    wait_quiet($sformatf("after %s with parents waiting", pin));
+    check_registers($sformatf("after %s with parents waiting", pin));
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b1 || value[1] !== 1'b0) begin
+      fail($sformatf("STATUS reads %08h after %s with %0d slots held", value, pin, expected_held));
+    end
+    reg_read(REG_RELEASE, value);
+    if (value != {24'd0, count_before[7:0] + 8'd1}) begin
+      fail($sformatf("RELEASE reads %0d after %s, expected %0d", value, pin, count_before[7:0] + 8'd1));
+    end
+
+    // The parents' slots and the finished children's are free at the next
+    // generation, and they are the lowest free slots
+    foreach (parents[p]) begin
+      free_slots.push_back(parents[p].slot);
+      free_gens.push_back(parents[p].gen + 4'd1);
+    end
+    foreach (finished[c]) begin
+      free_slots.push_back(finished[c].slot);
+      free_gens.push_back(finished[c].gen + 4'd1);
+    end
+    start_held_kernels(145, free_slots.size());
+    wait_quiet("free slots taken after the reset");
+    foreach (running[k]) if (running[k].plan.group == 145) fresh.push_back(running[k]);
+    matched = 0;
+    foreach (fresh[k]) begin
+      foreach (free_slots[s]) begin
+        if (fresh[k].slot == free_slots[s] && fresh[k].gen == free_gens[s]) matched++;
+      end
+      if (fresh[k].slot == parents[0].slot) reused = fresh[k];
+    end
+    if (matched != free_slots.size() || fresh.size() != free_slots.size()) begin
+      fail($sformatf("%0d launches after %s took %0d of the %0d free parent and child slots at their next generation",
+                     fresh.size(), pin, matched, free_slots.size()));
+    end
+    if (reused == null) give_up($sformatf("no launch took the slot %0d of parent %0d", parents[0].slot, parents[0].id));
+    check_registers("free slots taken after the reset");
+
+    // A child's own completion releases its held slot
+    held_target = waiting[waiting.size() - 1];
+    held_reads(40, HELD_COMPLETION, 1'b1, $sformatf("child completion after %s", pin));
+    if (held_first != expected_held || held_last != expected_held - 1) begin
+      fail($sformatf("HELD_SLOTS %0d to %0d on the completion of child %0d in slot %0d, expected %0d to %0d",
+                     held_first, held_last, held_target.id, held_target.slot, expected_held, expected_held - 1));
+    end
+    void'(waiting.pop_back());
+    wait_quiet("child completion");
+    check_registers("child completion");
+
+    // A second completion of a parent is stale, and releases nothing
+    inject_completion(parents[0].slot, parents[0].gen, 4'd0);
+    wait_quiet("second completion of a waiting parent");
+    check_registers("second completion of a waiting parent");
+
+    // The launch in the parent's slot retires on its own completion
+    release_kernel(reused);
+    wait_quiet("launch in a parent's slot");
+    check_registers("launch in a parent's slot");
+
+    // Every other old completion, one at a time
+    foreach (waiting[c]) begin
+      release_kernel(waiting[c]);
+      wait_quiet("children completions");
+      check_registers($sformatf("completion of child %0d in slot %0d", waiting[c].id, waiting[c].slot));
+    end
+    for (int k = 0; k < 2; k++) begin
+      release_kernel(earlier[k]);
+      wait_quiet("earlier launches");
+      check_registers($sformatf("completion of launch %0d held since the first reset", earlier[k].id));
+    end
+    release_kernel(roots[0]);
+    wait_quiet("root completion");
+    check_registers("root completion");
+    drop_kernel(earlier[2]);
+    drop_kernel(earlier[3]);
+    drop_kernel(roots[1]);
+
+    // Neither the count from before the reset nor the present count written
+    // inside a later clear releases the three left
+    reg_write(REG_RELEASE, count_before);
+    wait_fab(8);
+    reg_read(REG_HELD_SLOTS, value);
+    if (value != 3) fail($sformatf("HELD_SLOTS reads %0d after a RELEASE write of the count from before %s, expected 3", value, pin));
+    check_registers("release with the count from before the reset");
+    void'(release_group(145, 1'b0));
+    release_during_clear(fabric);
+    release_held_slots($sformatf("release after %s", pin));
+    wait_fab(8);
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b0) fail($sformatf("STATUS slots_held still reads 1 after the release after %s", pin));
+    release_meets_completion(fabric);
+    wait_quiet("waiting parents end");
+    check_registers("waiting parents end");
+    short_reads(1'b0);
+  endtask
+
+  // A row of back-to-back STATUS reads across a reset of one domain, with a
+  // RELEASE write of data in place of read write_at (none when negative).
+  // The row of a fabric reset starts in its last cycle, as in the registers
+  // run, so its first data phase is the first after the reset.
+  task automatic clear_row(bit fabric, int write_at, bit [31:0] data, output bit [31:0] values [$]);
+    values.delete();
+    @(fab_tick);
+    if (fabric) begin
+      #(0.3);
+      rst_fab_n = 1'b0;
+      model.fabric_reset($realtime);
+      fabric_side_reset();
+      fab_window = 1'b1;
+      fab_window_quiet = 0;
+      fab_window_age = 0;
+      #(reset_length_ns - 0.5);
+      ahb_start_in_reset = 1'b1;
+    end
+    for (int k = 0; k < 48; k++) begin
+      if (k == write_at) ahb_queue(AHB_WRITE, REG_RELEASE, data);
+      else ahb_queue(AHB_READ, REG_STATUS, 32'h0);
+    end
+    if (fabric) begin
+      #(0.5);
+      rst_fab_n = 1'b1;
+      model.reset_released($realtime);
+    end else begin
+      pulse_se_reset(0.2);
+    end
+    ahb_wait();
+    ahb_start_in_reset = 1'b0;
+    for (int k = 0; k < 48; k++) begin
+      if (k == write_at) values.push_back(32'h0);
+      else values.push_back(ahb_read_data.pop_front());
+    end
+  endtask
+
+  // A write of the count that a clear sets, placed inside that clear, is
+  // ignored. A first row finds the reads that show STATUS clear_active, and
+  // the write of a second row takes the middle one. Further rows move the
+  // write across the end of the clear.
+  task automatic release_during_clear(bit fabric);
+    bit [31:0] values [$];
+    bit [31:0] held;
+    bit [31:0] after;
+    bit [31:0] count;
+    bit [31:0] value;
+    int        first;
+    int        last;
+    int        middle;
+    int        at_end;
+    int        place;
+    bit        in_clear;
+    string     pin;
+    string     problem;
+    pin = fabric ? "rst_fab_n" : "rst_se_n";
+    wait_quiet("release inside a clear setup");
+    reg_read(REG_HELD_SLOTS, held);
+    clear_row(fabric, -1, 32'h0, values);
+    first = -1;
+    last = -1;
+    foreach (values[k]) begin
+      if (values[k][1]) begin
+        if (first < 0) first = k;
+        last = k;
+      end
+    end
+    middle = (first + last) / 2;
+    if (first < 0 || middle - 1 < first || middle + 1 > last) begin
+      give_up($sformatf("STATUS clear_active read 1 in reads %0d to %0d of the row across %s, too few to place a write", first, last, pin));
+    end
+    wait_quiet("release inside a clear, first row");
+    reg_read(REG_RELEASE, count);
+    problem = model.check_register(REG_RELEASE, count);
+    if (problem != "") fail($sformatf("clear count before the release row: %s", problem));
+    else model.resync_clear_count(count[7:0]);
+
+    clear_row(fabric, middle, {24'd0, count[7:0] + 8'd1}, values);
+    if (!values[middle - 1][1] || !values[middle + 1][1]) begin
+      fail($sformatf("RELEASE write across %s was not inside the clear: STATUS reads %08h before it and %08h after it",
+                     pin, values[middle - 1], values[middle + 1]));
+    end
+    wait_quiet("release inside a clear");
+    reg_read(REG_HELD_SLOTS, after);
+    if (after != held) begin
+      fail($sformatf("HELD_SLOTS %0d to %0d after a RELEASE write of the count %0d inside the clear of %s", held, after,
+                     count[7:0] + 8'd1, pin));
+    end
+    reg_read(REG_RELEASE, value);
+    if (value != {24'd0, count[7:0] + 8'd1}) begin
+      fail($sformatf("RELEASE reads %0d after the clear of %s, expected %0d", value, pin, count[7:0] + 8'd1));
+    end
+    reg_read(REG_STATUS, value);
+    if (held != 0 && value[3] !== 1'b1) fail($sformatf("STATUS slots_held reads 0 after a RELEASE write inside the clear of %s", pin));
+    $display("NOTE RELEASE written inside the clear of %s at read %0d of %0d to %0d: HELD_SLOTS %0d to %0d", pin, middle,
+             first, last, held, after);
+
+    // Writes near the end of the clear, until one falls in its last cycle.
+    // The read right after a write samples the edge that ends the write's
+    // data phase, so the write is ignored exactly when that read still shows
+    // clear_active. The end moves by a cycle with the clock phase, so each
+    // row aims at the last read that showed the clear in the row before, and
+    // two slots are held again once a write has released them.
+    at_end = 0;
+    place = last - 1;
+    for (int row = 0; row < 12 && at_end == 0; row++) begin
+      if (place < 1 || place + 3 >= 48) give_up($sformatf("the clear of %s ends outside the row", pin));
+      wait_quiet("release at the end of a clear setup");
+      reg_read(REG_HELD_SLOTS, held);
+      if (held == 0) begin
+        start_held_kernels(147, 2);
+        wait_quiet("slots held again");
+        pulse_reset(fabric, 0.3);
+        drop_group(147);
+        wait_quiet("slots held again");
+        reg_read(REG_HELD_SLOTS, held);
+      end
+      reg_read(REG_RELEASE, count);
+      problem = model.check_register(REG_RELEASE, count);
+      if (problem != "") fail($sformatf("clear count before the release row: %s", problem));
+      else model.resync_clear_count(count[7:0]);
+      clear_row(fabric, place, {24'd0, count[7:0] + 8'd1}, values);
+      in_clear = values[place + 1][1];
+      if (in_clear && !values[place + 2][1]) at_end++;
+      wait_quiet("release at the end of a clear");
+      reg_read(REG_HELD_SLOTS, after);
+      if (in_clear && after != held) begin
+        fail($sformatf("HELD_SLOTS %0d to %0d after a RELEASE write of the count %0d whose next read shows the clear of %s",
+                       held, after, count[7:0] + 8'd1, pin));
+      end
+      if (!in_clear && after != 0) begin
+        fail($sformatf("HELD_SLOTS %0d to %0d after a RELEASE write of the count %0d whose next read shows the clear of %s ended",
+                       held, after, count[7:0] + 8'd1, pin));
+      end
+      last = -1;
+      foreach (values[k]) if (k != place && values[k][1]) last = k;
+      place = last - 1;
+    end
+    if (at_end == 0) fail($sformatf("no RELEASE write fell in the last cycle of a clear of %s", pin));
+    $display("NOTE RELEASE written at the end of the clears of %s: %0d write(s) in the last cycle, HELD_SLOTS %0d at the end",
+             pin, at_end, after);
+  endtask
+
+  // Widest gap from a spacing between -0.5 and 8.5 cycles to the next one up
+  function automatic real widest_gap(real spacings [$], output int lower, output int upper);
+    real widest;
+    int  above;
+    widest = 0.0;
+    lower = -1;
+    upper = -1;
+    foreach (spacings[k]) begin
+      if (spacings[k] < -0.5 || spacings[k] > 8.5) continue;
+      above = -1;
+      foreach (spacings[j]) begin
+        if (spacings[j] > spacings[k] && (above < 0 || spacings[j] < spacings[above])) above = j;
+      end
+      if (above >= 0 && spacings[above] - spacings[k] > widest) begin
+        widest = spacings[above] - spacings[k];
+        lower = k;
+        upper = above;
+      end
+    end
+    return widest;
+  endfunction
+
+  // A held slot's own completion against a RELEASE write of the present
+  // count, the write moved one clk_fab cycle at a time across the cycle in
+  // which the completion reaches the tracker. Two slots are held, so a
+  // release that the completion also counted would leave HELD_SLOTS at 1.
+  // The spacing at the ports runs from the completion handshake to the edge
+  // that ends the write's data phase. The two events meet in the tracker for
+  // spacings in a window one clk_fab cycle wide, which the ports do not show,
+  // so the sweep goes on until no gap between the spacings tried is wider
+  // than a cycle, trying again the offsets on either side of the widest gap.
+  // For one offset the spacing moves within a clk_se cycle with the clock
+  // phase, and each try starts 1 to 5 cycles after the RELEASE read, which
+  // moves the phase at 1.25 ns.
+  task automatic release_meets_completion(bit fabric);
+    bench_kernel pair [$];
+    bit [31:0]   count;
+    bit [31:0]   value;
+    real         taken_ns;
+    real         spacings [$];
+    int          offsets [$];
+    real         widest;
+    string       what;
+    string       problem;
+    int          sent;
+    int          offset;
+    int          lower;
+    int          upper;
+    widest = 1.0e9;
+    lower = -1;
+    upper = -1;
+    for (int round = 0; round < 40; round++) begin
+      if (round < 13) offset = round - 3;
+      else if (widest > 1.001) offset = (round % 2 == 0) ? offsets[lower] : offsets[upper];
+      else break;
+      what = $sformatf("RELEASE written %0d clk_fab cycles after an old completion", offset);
+      pair.delete();
+      start_held_kernels(146, 2);
+      wait_quiet($sformatf("%s, setup", what));
+      foreach (running[k]) if (running[k].plan.group == 146) pair.push_back(running[k]);
+      pulse_reset(fabric, 0.3);
+      wait_quiet($sformatf("%s, two slots held", what));
+      reg_read(REG_RELEASE, count);
+      problem = model.check_register(REG_RELEASE, count);
+      if (problem != "") fail($sformatf("%s: %s", what, problem));
+      else model.resync_clear_count(count[7:0]);
+      wait_fab(1 + round % 5);
+      sent = completions_sent;
+      taken_ns = 0.0;
+      fork
+        begin
+          wait (completions_sent != sent);
+          taken_ns = $realtime;
+        end
+        begin
+          if (offset < 0) begin
+            ahb_queue(AHB_WRITE, REG_RELEASE, count);
+            wait_fab(-offset);
+            release_kernel(pair[0]);
+          end else begin
+            release_kernel(pair[0]);
+            wait_fab(offset);
+            ahb_queue(AHB_WRITE, REG_RELEASE, count);
+          end
+          ahb_wait();
+        end
+      join
+      spacings.push_back((ahb_write_ns - taken_ns) / fab_period_ns);
+      offsets.push_back(offset);
+      widest = widest_gap(spacings, lower, upper);
+      drop_kernel(pair[1]);
+      wait_quiet(what);
+      reg_read(REG_HELD_SLOTS, value);
+      if (value != 0) fail($sformatf("%s: HELD_SLOTS reads %0d, expected 0", what, value));
+      check_registers(what);
+    end
+    if (widest > 1.001) fail($sformatf("RELEASE writes against old completions leave a gap of %0.1f clk_fab cycles", widest));
+    $display("NOTE RELEASE write against an old completion in %0d tries, widest gap %0.1f clk_fab cycles between -0.5 and 8.5",
+             spacings.size(), widest);
+  endtask
+
+  task automatic run_parents_fab();
+    parents_across_reset(1'b1);
+  endtask
+
+  task automatic run_parents_se();
+    parents_across_reset(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: read_errors
+  // ---------------------------------------------------------------------------
+  // A read 1 error and then a read 2 error at every ring index, each read
+  // back from ERROR_LOG and ERROR_ADDR before the next, so that the launch
+  // context of every index logs a read error. A packet whose descriptor
+  // search gave up is not a read error in the model, and its index is taken
+  // again on the next pass over the ring.
+  task automatic run_read_errors();
+    packet_options_t options;
+    skj_launch       launch;
+    bit [63:0]       covered;
+    bit [31:0]       expected;
+    bit [31:0]       value;
+    int              id;
+    int              sent;
+    int              waited;
+    short_reads(1'b1);
+    wait_quiet("read error sweep setup");
+    reg_write(REG_ERROR_LOG, 32'h0);
+    for (int pass = 0; pass < 2; pass++) begin
+      covered = '0;
+      sent = 0;
+      while (covered != '1) begin
+        sent++;
+        if (sent > 4 * RING_ENTRIES) give_up($sformatf("read %0d errors reached %0d of the 64 ring indices", pass + 1,
+                                                       $countones(covered)));
+        options = plain_options();
+        options.fault = (pass == 0) ? FAULT_READ1 : FAULT_READ2;
+        options.error_response = (sent % 2 == 0) ? 2'b10 : 2'b11;
+        id = send_root(options, plan_of(10));
+        waited = 0;
+        while (!model.launches.exists(id)) begin
+          @(fab_tick);
+          waited++;
+          if (waited > 200) give_up($sformatf("read error sweep: launch %0d was not accepted", id));
+        end
+        launch = model.launches[id];
+        if (launch.fail_kind != KIND_READ_ERROR) continue;
+        expected = model.log_value(KIND_READ_ERROR, 4'd0, 8'(launch.ring_index));
+        waited = 0;
+        do begin
+          reg_read(REG_ERROR_LOG, value);
+          waited++;
+        end while (value != expected && waited < 60);
+        if (value != expected) begin
+          fail($sformatf("read %0d error at ring index %0d: ERROR_LOG reads %08h, expected %08h", pass + 1,
+                         launch.ring_index, value, expected));
+        end
+        reg_read(REG_ERROR_ADDR, value);
+        if (value != launch.fail_address) begin
+          fail($sformatf("read %0d error at ring index %0d: ERROR_ADDR reads %08h, expected %08h", pass + 1,
+                         launch.ring_index, value, launch.fail_address));
+        end
+        covered[launch.ring_index] = 1'b1;
+      end
+      $display("NOTE read %0d errors at every ring index with %0d launches", pass + 1, sent);
+    end
+    wait_quiet("read error sweep");
+    check_registers("read error sweep");
+    short_reads(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: reset_both
   // ---------------------------------------------------------------------------
   task automatic run_reset_both();
@@ -4000,6 +4758,11 @@ module skipjack_kle_tb;
       "registers":    return 40000.0;
       "reset_fab":    return 150000.0;
       "reset_se":     return 150000.0;
+      "cut_fab":      return 60000.0;
+      "cut_se":       return 60000.0;
+      "parents_fab":  return 60000.0;
+      "parents_se":   return 60000.0;
+      "read_errors":  return 30000.0;
       "reset_both":   return 60000.0;
       "gen_wrap":     return 40000.0;
       "held_slots":   return 40000.0;
@@ -4082,6 +4845,11 @@ module skipjack_kle_tb;
         "registers":    run_registers();
         "reset_fab":    run_reset_fab();
         "reset_se":     run_reset_se();
+        "cut_fab":      run_cut_fab();
+        "cut_se":       run_cut_se();
+        "parents_fab":  run_parents_fab();
+        "parents_se":   run_parents_se();
+        "read_errors":  run_read_errors();
         "reset_both":   run_reset_both();
         "gen_wrap":     run_gen_wrap();
         "held_slots":   run_held_slots();
