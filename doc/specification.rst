@@ -1330,9 +1330,18 @@ The testbench prints each of the following lines in exactly one run.
 |                                          |            | from the R handshake of read 1 to the edge   |                        |
 |                                          |            | that loads read 2 into the AR register       |                        |
 +------------------------------------------+------------+----------------------------------------------+------------------------+
+| ``FIGURE launch_interval_trip80_cycles   | workload   | Step workload_trip80 after the workload      | Open: X / max(4, 128 / |
+| X``                                      |            | step: the same packets with every read       | N) at most 1.0; the    |
+|                                          |            | answered in 80 ``clk_fab`` cycles            | bench fails above      |
+|                                          |            |                                              | max(4, 166 / N) + 5%   |
++------------------------------------------+------------+----------------------------------------------+------------------------+
+| ``FIGURE workload_end_ns T``             | workload   | End of the 64-cycle workload step, the end   | None                   |
+|                                          |            | of the power window                          |                        |
++------------------------------------------+------------+----------------------------------------------+------------------------+
 
 The last line of a passing run is ``BENCH PASS``, and of a failing run
-``BENCH FAIL``. The workload run also gives the switching activity for power.
+``BENCH FAIL``. The workload run also gives the switching activity for power,
+from time 0 to the end of its 64-cycle step.
 
 10.3 Project checks
 ===================
