@@ -64,7 +64,7 @@ run 1 of the 1.0 GHz grade, and 42 or more tags meet the 4-cycle goal. At
 3. Cells at 45 tags
 ===================
 
-Both synthesis runs took the RTL of this branch with ``make synth
+Both synthesis runs took the RTL of release 2.1 with ``make synth
 READ_TAGS=N SYNTH_THREADS=4``, each into a build folder of its own, under
 the 1.0 GHz constraints at SS. A run took about four minutes. The counts
 leave out the nine macros, as sign-off's size check does, and are given in
@@ -82,10 +82,10 @@ SLVT share      5.0%       5.5%
 
 The 36-tag count equals that of the release build of main and the
 ``synth_cells`` of the sign-off record. Each added tag costs 115 flip-flops
-and about 216 cells. The synthesis estimate of the layout missed the
-1,000 ps clock by 122 ps at 36 tags and by 108 ps at 45, on the path from the
-registers' read data to ``ahb_hrdata``. At 36 tags the routed layout of
-release 2.0 meets the period, so this estimate does not rank the two.
+and about 216 cells. The timing estimate of synthesis gave a worst slack of -112.8 ps at 36
+tags and -84.8 ps at 45 against the 1,000 ps clock, with ideal clocks. At
+36 tags the routed layout of release 2.0 meets the period, so this estimate
+does not rank the two.
 
 4. Notes
 ========
