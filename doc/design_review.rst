@@ -434,12 +434,12 @@ the text, so the sign-off drop analysis at that workload covers it.
 |      | 800 MHz for pointers launched on ``clk_se``. |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | G6   | The Interface Specification (section 8.9)    | Medium   | The interface text is corrected to the   | held_slots run, which      | Fixed in the text; |
-|      | raised the held count by the launches whose  |          | launches whose completion the tracker    | compares every HELD_SLOTS  | held_slots passes  |
-|      | completion the tracker had applied, and the  |          | had not applied, as the Specification,   | read with the reference    |                    |
-|      | Specification (section 4.8.1) by those it    |          | the RTL and the reference model have it. | model; a reset with        |                    |
-|      | had not applied. With 10 slots allocated, 4  |          |                                          | completed parents waiting  |                    |
-|      | of them completed, and ``rst_se_n`` alone,   |          |                                          | is not a separate case of  |                    |
-|      | the Specification gives 6 and the interface  |          |                                          | the bench                  |                    |
+|      | raised the held count by the launches whose  |          | launches whose completion the tracker    | compares every HELD_SLOTS  | held_slots,        |
+|      | completion the tracker had applied, and the  |          | had not applied, as the Specification,   | read with the reference    | parents_fab and    |
+|      | Specification (section 4.8.1) by those it    |          | the RTL and the reference model have it. | model; parents_fab and     | parents_se pass    |
+|      | had not applied. With 10 slots allocated, 4  |          |                                          | parents_se, a reset of one |                    |
+|      | of them completed, and ``rst_se_n`` alone,   |          |                                          | domain with completed      |                    |
+|      | the Specification gives 6 and the interface  |          |                                          | parents waiting            |                    |
 |      | text 4.                                      |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | G7   | The zero-wait AHB read loads the read data   | Medium   | No change to the protocol. Timing repair | sign-off setup at SS at    | Passed: +14.4 ps   |
