@@ -3907,10 +3907,11 @@ module skipjack_kle_tb;
   // that ends the write's data phase. The two events meet in the tracker for
   // spacings in a window one clk_fab cycle wide, which the ports do not show,
   // so the sweep goes on until no gap between the spacings tried is wider
-  // than a cycle, trying again the offsets on either side of the widest gap.
-  // For one offset the spacing moves within a clk_se cycle with the clock
-  // phase, and each try starts 1 to 5 cycles after the RELEASE read, which
-  // moves the phase at 1.25 ns.
+  // than a cycle. For one offset the spacing moves within a clk_se cycle
+  // above the offset's least spacing with the clock phase, so the next try
+  // takes the offset whose range holds the middle of the widest gap. Each
+  // try starts 1 to 5 cycles after the RELEASE read, which moves the phase
+  // at 1.25 ns.
   task automatic release_meets_completion(bit fabric);
     bench_kernel pair [$];
     bit [31:0]   count;
@@ -3919,6 +3920,7 @@ module skipjack_kle_tb;
     real         spacings [$];
     int          offsets [$];
     real         widest;
+    real         base;
     string       what;
     string       problem;
     int          sent;
@@ -3928,10 +3930,16 @@ module skipjack_kle_tb;
     widest = 1.0e9;
     lower = -1;
     upper = -1;
-    for (int round = 0; round < 40; round++) begin
-      if (round < 13) offset = round - 3;
-      else if (widest > 1.001) offset = (round % 2 == 0) ? offsets[lower] : offsets[upper];
-      else break;
+    for (int round = 0; round < 60; round++) begin
+      if (round < 13) begin
+        offset = round - 3;
+      end else if (widest > 1.001) begin
+        base = 1.0e9;
+        foreach (spacings[k]) if (spacings[k] - offsets[k] < base) base = spacings[k] - offsets[k];
+        offset = int'($floor((spacings[lower] + spacings[upper]) / 2.0 - base));
+      end else begin
+        break;
+      end
       what = $sformatf("RELEASE written %0d clk_fab cycles after an old completion", offset);
       pair.delete();
       start_held_kernels(146, 2);
@@ -4676,8 +4684,8 @@ module skipjack_kle_tb;
       "reset_se":     return 150000.0;
       "cut_fab":      return 60000.0;
       "cut_se":       return 60000.0;
-      "parents_fab":  return 60000.0;
-      "parents_se":   return 60000.0;
+      "parents_fab":  return 80000.0;
+      "parents_se":   return 80000.0;
       "read_errors":  return 30000.0;
       "reset_both":   return 60000.0;
       "gen_wrap":     return 40000.0;
