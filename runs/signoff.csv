@@ -4,7 +4,7 @@ skipjack_kle,bench_completion_interval_cycles,1.291
 skipjack_kle,bench_launch_interval_cycles,3.797
 skipjack_kle,bench_launch_interval_trip80_cycles,4.65
 skipjack_kle,bench_read_tags,36
-skipjack_kle,bench_workload_end_ns,2045.62
+skipjack_kle,bench_workload_end_ns,2041.88
 skipjack_kle,cell_area_um2,12838.8
 skipjack_kle,core_area_um2,43520.7
 skipjack_kle,die_area_um2,45349.6
@@ -14,7 +14,7 @@ skipjack_kle,hold_slack_ns,0.002231
 skipjack_kle,launch_rate_ratio,0.94925
 skipjack_kle,max_delays_ns,11.8
 skipjack_kle,period_ns,1.25
-skipjack_kle,power_mw,60.468
+skipjack_kle,power_mw,60.4859
 skipjack_kle,setup_slack_ns,0.136183
 skipjack_kle,synth_cells,66238
 skipjack_kle,timed_endpoints,83785
