@@ -412,3 +412,25 @@ Resets                 The valid and ready outputs now fall with the reset pins 
                        reset pins' maximum delay of 1,000 ps
 =====================  ============================================================================
 
+
+=================
+13. Release 2.1
+=================
+
+Release 2.1 keeps the RTL and the layout of release 2.0, so the GDS, abstract,
+netlist, parasitics, pin order and constraints equal those of release 2.0,
+and the chip needs no change to place it. ``make compare-abstracts`` finds all
+1,305 pins and the outline of the 2.0 views built from commit ``cbb640a``
+equal. The timing models change, as given in the following table.
+
+=====================  ============================================================================
+View                   Release 2.1 against release 2.0
+=====================  ============================================================================
+Timing models          Functional and shift models at SS, TT and FF, where release 2.0 had the
+                       shift model at SS only. Each is at most 0.6 ps optimistic against flat
+                       timing at a budget port and never at a reset row (section 6)
+Reset arcs             Arcs from each reset pin to the outputs that it gates and checks into the
+                       reset synchronizers are in the models. The maximum delay of 1,000 ps on
+                       the reset pins is still applied by the chip (section 6)
+Margin                 The 30 ps of input margin that release 2.0 asked for is no longer needed
+=====================  ============================================================================

@@ -44,6 +44,8 @@ Release 1.1   routed, ECO    51.4    0          3.6   --        0    12,716  73,
 2.0, 1.0 GHz  routed         14.4    0          2.2   7 edges   0    12,839  75,241  ``release_2_0.rst``
 2.1, 36 tags  synthesis      -112.8  -5,146.5   --    --        --   10,436  66,238  ``trip_and_tags.rst``
 2.1, 45 tags  synthesis      -84.8   -9,416.5   --    --        --   10,898  68,179  ``trip_and_tags.rst``
+2.1, 800 MHz  routed         136.2   0          2.2   7 edges   0    12,839  75,241  ``release_2_1.rst``
+2.1, 1.0 GHz  routed         14.4    0          2.2   7 edges   0    12,839  75,241  ``release_2_1.rst``
 ============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
@@ -56,5 +58,6 @@ The 1.0 GHz runs, and the synthesis runs of release 2.1 at 36 and 45 tags,
 are timed against the 1.0 GHz constraints. Runs g4 to g6
 were judged by sign-off's timing and electrical checks alone, and their
 overflow, DRC and area were not read. Release 2.0 is one layout, judged in
-both grades by the run of ``release_2_0.rst``.
+both grades by the run of ``release_2_0.rst``. Release 2.1 rebuilt the same
+layout, byte for byte, and its overflow was not read again.
 
