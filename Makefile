@@ -26,16 +26,24 @@ include flow/handoff.mk
 # ==============================================================================
 
 # Each step runs even when an earlier one failed, so that the log shows every
-# miss, and the summary line counts them.
-CI_DIR       := $(BUILD)/ci
-CI_STEPS     := ci-function ci-synth ci-place ci-equiv ci-early
-CI_NETLIST   := $(CI_DIR)/placed.v
+# miss, and the summary line counts them. The function checks need only the
+# RTL and the bench, so they run beside the layout steps, and their log is
+# printed once they end.
+CI_DIR          := $(BUILD)/ci
+CI_LAYOUT_STEPS := ci-synth ci-place ci-equiv ci-early
+CI_STEPS        := ci-function $(CI_LAYOUT_STEPS)
+CI_NETLIST      := $(CI_DIR)/placed.v
 
 .PHONY: ci $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/function.log $(CI_DIR)/function.status
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	( start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	  echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_DIR)/function.status ) & \
+	function_job=$$!; \
+	for step in $(CI_LAYOUT_STEPS); do \
 	    echo "=== $$step"; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -44,6 +52,14 @@ ci:
 	        failed=$$((failed + 1)); echo "=== $$step FAILED after $$(( $$(date +%s) - start )) s"; \
 	    fi; \
 	done; \
+	wait $$function_job; \
+	echo "=== ci-function, run beside the layout steps"; \
+	cat $(CI_DIR)/function.log; \
+	if read verdict seconds < $(CI_DIR)/function.status && [ "$$verdict" = passed ]; then \
+	    passed=$$((passed + 1)); echo "=== ci-function passed in $$seconds s"; \
+	else \
+	    failed=$$((failed + 1)); echo "=== ci-function FAILED"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
