@@ -97,6 +97,13 @@ figure = "launch_rate_ratio"
 value = "bench_launch_interval_cycles / max(4, 128 / bench_read_tags)"
 max = 1.0
 
+# The same rate at this grade's read round trip: an 80 ns memory trip is
+# 80 clk_fab cycles at 1.0 GHz (the bench's workload_trip80 step)
+[[goal]]
+figure = "launch_rate_ratio_trip80"
+value = "bench_launch_interval_trip80_cycles / max(4, 160 / bench_read_tags)"
+max = 1.0
+
 [[goal]]
 figure = "bench_completion_interval_cycles"
 max = 2.0
