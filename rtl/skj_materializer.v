@@ -120,33 +120,44 @@ module skj_materializer (
     // Launch decision
     // ==========================================================================
 
-    // Build progress
-    reg        build_busy;
-    reg        need_ring;
-    reg        need_low_line;
-    reg        need_high_line;
-    reg        need_grid;
-    reg        need_slot;
+    // Build progress, for two launches. A launch is in the read phase from its
+    // start until its staging reads are granted, and then lands while its
+    // macro data arrives. The next launch may start once the previous one has
+    // every read granted and its slot taken, and the slot queue has room:
+    // the previous launch's last data then lands no later than the edge
+    // before the new launch's first, and it is handed off in the cycle after,
+    // which is at or before the edge that captures the new launch's data.
+    // An entry is reused in the cycle of its handoff only when no other
+    // launch waits for a place in the slot queue.
+    reg  [1:0] build_busy;
+    reg  [1:0] need_ring;
+    reg  [1:0] need_low_line;
+    reg  [1:0] need_high_line;
+    reg  [1:0] need_grid;
+    reg  [1:0] need_slot;
+    reg        read_id;
+    reg        out_id;
     reg        low_line_open;
     reg        high_line_open;
     reg        low_grid_open;
 
     // The slot is taken in the first cycle in which the tracker offers one
-    // while alloc_take is held.
+    // while alloc_take is held, and it belongs to the launch last started.
     wire slot_taken = alloc_take & alloc_avail;
 
     // Start conditions
-    wire head_settled = status_fresh & status_ready & ~status_pending;
-    wire build_done   = build_busy & ~need_ring & ~need_low_line & ~need_high_line & ~need_grid & ~need_slot;
-    wire slot_handoff = build_done & slot_wr_ready;
-    wire build_free   = ~build_busy | slot_handoff;
-    wire staging_idle = ~low_line_open & ~high_line_open & ~low_grid_open;
+    wire       head_settled = status_fresh & status_ready & ~status_pending;
+    wire [1:0] build_done   = build_busy & ~need_ring & ~need_low_line & ~need_high_line & ~need_grid & ~need_slot;
+    wire       slot_handoff = build_done[out_id] & slot_wr_ready;
+    wire       staging_idle = ~low_line_open & ~high_line_open & ~low_grid_open;
+    wire       start_id     = ~read_id;
+    wire       entry_free   = ~build_busy[start_id] | (slot_handoff & (out_id == start_id) & ~build_busy[read_id]);
+    wire       read_landing = ~build_busy[read_id] | ~need_slot[read_id];
 
-    // The next good launch may start in the cycle that hands the previous
-    // one to the slot store, because its macro data lands three edges later.
     // Everything a start touches is reset by a launch clear in the same
     // cycle, so the clear is not part of the decision.
-    wire start_good = head_settled & ~status_failed & build_free & alloc_avail & ~alloc_take;
+    wire start_good = head_settled & ~status_failed & staging_idle & entry_free & read_landing
+                    & slot_wr_ready & alloc_avail & ~alloc_take;
     wire start_fail = head_settled & status_failed & staging_idle & ~(status_parent_valid & fail_valid);
 
     assign head_read   = start_good;
@@ -226,6 +237,12 @@ module skj_materializer (
     reg low_reading_grid;
     reg high_issued;
     reg high_reading;
+    reg ring_issued_id;
+    reg ring_reading_id;
+    reg low_issued_id;
+    reg low_reading_id;
+    reg high_issued_id;
+    reg high_reading_id;
 
     always @(posedge clk_fab) begin
         if (fab_clear) begin
@@ -245,9 +262,19 @@ module skj_materializer (
         end
     end
 
+    // Reads belong to the launch last started, since a start waits for the
+    // previous launch's reads to be granted.
+    wire grant_id = start_good ? start_id : read_id;
+
     always @(posedge clk_fab) begin
         low_issued_grid  <= ~low_line_request;
         low_reading_grid <= low_issued_grid;
+        ring_issued_id   <= grant_id;
+        ring_reading_id  <= ring_issued_id;
+        low_issued_id    <= grant_id;
+        low_reading_id   <= low_issued_id;
+        high_issued_id   <= grant_id;
+        high_reading_id  <= high_issued_id;
     end
 
     wire ring_capture      = ring_reading;
@@ -260,9 +287,9 @@ module skj_materializer (
     // ==========================================================================
 
     // Fields by source
-    reg          build_has_grid;
-    reg  [11:0]  build_slot;
-    reg          build_linked;
+    reg  [1:0]   build_has_grid;
+    reg  [11:0]  build_slot [0:1];
+    reg  [1:0]   build_linked;
     reg  [176:0] ring_fields;
     reg  [95:0]  grid_fields;
     reg  [159:0] line_fields;
@@ -274,37 +301,42 @@ module skj_materializer (
 
     always @(posedge clk_fab) begin
         if (fab_clear) begin
-            build_busy     <= 1'b0;
-            need_ring      <= 1'b0;
-            need_low_line  <= 1'b0;
-            need_high_line <= 1'b0;
-            need_grid      <= 1'b0;
-            need_slot      <= 1'b0;
-        end else if (start_good) begin
-            build_busy     <= 1'b1;
-            need_ring      <= 1'b1;
-            need_low_line  <= 1'b1;
-            need_high_line <= 1'b1;
-            need_grid      <= status_has_grid;
-            need_slot      <= 1'b1;
+            build_busy     <= 2'b00;
+            need_ring      <= 2'b00;
+            need_low_line  <= 2'b00;
+            need_high_line <= 2'b00;
+            need_grid      <= 2'b00;
+            need_slot      <= 2'b00;
+            read_id        <= 1'b0;
+            out_id         <= 1'b1;
         end else begin
             if (slot_handoff) begin
-                build_busy <= 1'b0;
+                build_busy[out_id] <= 1'b0;
+                out_id             <= ~out_id;
             end
             if (ring_capture) begin
-                need_ring <= 1'b0;
+                need_ring[ring_reading_id] <= 1'b0;
             end
             if (low_line_capture) begin
-                need_low_line <= 1'b0;
+                need_low_line[low_reading_id] <= 1'b0;
             end
             if (high_line_capture) begin
-                need_high_line <= 1'b0;
+                need_high_line[high_reading_id] <= 1'b0;
             end
             if (low_grid_capture) begin
-                need_grid <= 1'b0;
+                need_grid[low_reading_id] <= 1'b0;
             end
             if (slot_taken) begin
-                need_slot <= 1'b0;
+                need_slot[read_id] <= 1'b0;
+            end
+            if (start_good) begin
+                read_id                  <= start_id;
+                build_busy[start_id]     <= 1'b1;
+                need_ring[start_id]      <= 1'b1;
+                need_low_line[start_id]  <= 1'b1;
+                need_high_line[start_id] <= 1'b1;
+                need_grid[start_id]      <= status_has_grid;
+                need_slot[start_id]      <= 1'b1;
             end
         end
     end
@@ -312,11 +344,11 @@ module skj_materializer (
     // Header: slot, generation and parent link
     always @(posedge clk_fab) begin
         if (start_good) begin
-            build_has_grid <= status_has_grid;
-            build_linked   <= status_parent_valid;
+            build_has_grid[start_id] <= status_has_grid;
+            build_linked[start_id]   <= status_parent_valid;
         end
         if (slot_taken) begin
-            build_slot <= {alloc_gen, alloc_slot};
+            build_slot[read_id] <= {alloc_gen, alloc_slot};
         end
     end
 
@@ -337,7 +369,7 @@ module skj_materializer (
     // Grid size from the packet, or from the grid-size line when flagged.
     skj_clock_gate u_grid_gate (
         .clk         (clk_fab),
-        .enable      ((ring_capture & ~build_has_grid) | low_grid_capture),
+        .enable      ((ring_capture & ~build_has_grid[ring_reading_id]) | low_grid_capture),
         .test_enable (scan_en),
         .gated_clk   (grid_clk)
     );
@@ -371,8 +403,10 @@ module skj_materializer (
     end
 
     // Slot write
-    assign slot_wr_valid = build_done;
-    assign slot_wr_slot  = build_slot[7:0];
+    wire [11:0] out_slot = build_slot[out_id];
+
+    assign slot_wr_valid = build_done[out_id];
+    assign slot_wr_slot  = out_slot[7:0];
     assign slot_wr_data  = {descriptor_fields,
                             line_fields[159:32],
                             ring_fields[176:113],
@@ -381,9 +415,9 @@ module skj_materializer (
                             grid_fields,
                             ring_fields[48:1],
                             2'b00,
-                            build_linked,
+                            build_linked[out_id],
                             ring_fields[0],
-                            build_slot};
+                            out_slot};
 
     // ==========================================================================
     // Tracker requests
@@ -415,7 +449,7 @@ module skj_materializer (
     // Status and events
     // ==========================================================================
 
-    assign materializer_idle = ~build_busy & ~fail_valid & ~alloc_take & ~free_line_valid & ~free_grid_valid;
+    assign materializer_idle = ~(|build_busy) & ~fail_valid & ~alloc_take & ~free_line_valid & ~free_grid_valid;
 
     wire failed_clk;
 
