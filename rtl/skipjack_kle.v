@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------------------
 
 module skipjack_kle #(
-    parameter READ_TAGS = 36
+    parameter READ_TAGS = 45
 ) (
     // packet stream
     input  wire           pkt_valid,

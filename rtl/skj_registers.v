@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------------------
 
 module skj_registers #(
-    parameter READ_TAGS = 36
+    parameter READ_TAGS = 45
 ) (
     input  wire         clk_fab,
     input  wire         fab_rst,

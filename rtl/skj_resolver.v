@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------------------
 
 module skj_resolver #(
-    parameter READ_TAGS = 36
+    parameter READ_TAGS = 45
 ) (
     // Clock, resets and test
     input  wire           clk_fab,

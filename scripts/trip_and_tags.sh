@@ -18,7 +18,7 @@ rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"
 for tags in "${tag_counts[@]}"; do
     build_dir=$out_dir/tags_$tags
     mkdir -p "$build_dir/rtl"
-    sed "s/parameter READ_TAGS = 36/parameter READ_TAGS = $tags/" rtl/skipjack_kle.v > "$build_dir/rtl/skipjack_kle.v"
+    sed "s/parameter READ_TAGS = [0-9]*/parameter READ_TAGS = $tags/" rtl/skipjack_kle.v > "$build_dir/rtl/skipjack_kle.v"
     grep -q "parameter READ_TAGS = $tags\$" "$build_dir/rtl/skipjack_kle.v" \
         || { echo "trip_and_tags: READ_TAGS not set to $tags"; exit 1; }
     files=()
