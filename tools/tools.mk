@@ -23,7 +23,7 @@ FORCE:
 # Synthesis
 # ==============================================================================
 
-READ_TAGS     ?= 36
+READ_TAGS     ?= 45
 SYNTH_THREADS ?= 8
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_SDC     := constraints/$(TOP)_1ghz_func.sdc
