@@ -35,14 +35,14 @@ Item                            Value
 Fabric clock (``clk_fab``)      1.25 ns (800 MHz) or 1.000 ns (1.0 GHz) by grade, all logic but the dispatch side
 Dispatch clock (``clk_se``)     1.00 ns (1.0 GHz) in both grades, asynchronous to ``clk_fab``
 Scan shift clock                10 ns on both clock ports
-Outstanding read tags           ``READ_TAGS`` = 36, set from the trial synthesis (section 5.2)
+Outstanding read tags           ``READ_TAGS`` = 45, sized for the 80-cycle read trip at 1.0 GHz (section 5.2)
 Packet ring                     64 packets
 Line staging                    64 indices of 512 bits
 Launch slots                    256 slots of 512 bits
 Dispatch FIFO                   4 entries of 512 bits
 Completion FIFO                 8 entries of 32 bits
 SRAM macros                     9 (section 6)
-Cells                           64,781 synthesized at 36 tags (section 5.2)
+Cells                           68,652 synthesized at 45 tags (section 5.2)
 Scan chains                     16
 Launch interval                 max(4, 134 / ``READ_TAGS``) ``clk_fab`` cycles at a 64-cycle read round trip
 Completion rate                 one event every 2 ``clk_se`` cycles (2.0 ns)
@@ -375,9 +375,24 @@ pickup takes the lowest free index.
 The materializer serves the ring head only. For a good launch it takes the slot
 offered by the tracker (and waits when none is free), reads both ring macros,
 reads the staging macros at the launch's indices, builds the dispatch state of
-section 3.5 and writes it into the slot store. It then frees the staging
-indices and the ring entry and queues the slot for dispatch. A failed launch
-is retired as described in section 2.2.
+section 3.5 and writes it into the slot store. It frees the staging indices
+once their reads are granted and the ring entry at the start, and queues the
+slot for dispatch. A failed launch is retired as described in section 2.2.
+
+A macro read lands three edges after its grant, and a flagged launch reads
+the low staging macro twice, so one launch at a time would take at least
+four cycles a flagged launch, and about five with the R-path writes that win
+the low macro (section 5.3). Two launches therefore share the build. The
+next launch at the head starts once the previous one has every staging read
+granted, its slot taken and a place in the slot queue. The previous
+launch's last data then lands no later than the edge before the new
+launch's first, and it is handed to the slot store in the cycle after, at
+the latest at the edge that captures the new launch's data, so one set of
+capture registers serves both. The progress flags, the slot and the header
+bits are kept for each of the two launches, and each capture pipe carries
+the launch it belongs to. An entry whose launch is handed off is reused in
+the same cycle only when no other launch waits for a place in the slot
+queue.
 
 4.7 Slot store and dispatch reader
 ==================================
@@ -584,15 +599,15 @@ The launch goal counts the 64-cycle round trip in both grades. At 800 MHz
 these 64 cycles are 80 ns. If the memory system keeps a round trip of 80 ns
 on the parts of the 1.0 GHz grade, the round trip there is 80 cycles. A read
 then holds its tag for 83 cycles and an unflagged launch holds 166
-tag-cycles, so 36 tags give one launch every 4.61 cycles (4.61 ns). At
-800 MHz the same 80 ns give one launch every 4 cycles (5.0 ns). The 1.0 GHz
-grade then still launches faster in time, but its interval is 15% over the
-4-cycle goal. The testbench runs this case in the 1.0 GHz grade as the step
-``workload_trip80``, which answers every read in 80 cycles and measures one
-launch every 4.645 cycles with 36 tags, 0.8% above the derived 4.61 and 16%
-over the goal. The
-bench checks it against that tag-limited rate, not against the goal, so the
-interval at an 80-cycle trip stays an open item of the 1.0 GHz grade.
+tag-cycles. With 36 tags, the value up to release 2.1, that gave one launch
+every 4.61 cycles, 15% over the 4-cycle goal, and the bench measured 4.645.
+With 45 tags the budget is 180 tag-cycles per 4-cycle interval, so the goal
+holds at this trip too, with 7.8% of the budget left for arbitration. The
+1.0 GHz grade carries it as a second launch goal, the interval at the
+80-cycle trip over max(4, 160 / ``READ_TAGS``). The testbench runs the case
+in the 1.0 GHz grade as the step ``workload_trip80``, which answers every
+read in 80 cycles, and measures 3.688 cycles with 45 tags (1.000 ns, seed 1),
+7.8% under the goal. The figures of ten seeds are given in section 5.2.
 
 5.2 Choice of READ_TAGS
 =======================
@@ -608,13 +623,14 @@ read-2 priority. The lower bound is therefore 36. The accepted range of
 interval. The final value is the one in 36 to 48 whose synthesized
 cell count lies nearest to 50,000.
 
-Retuning ``READ_TAGS`` for an 80-cycle round trip at 1.0 GHz (section 5.1)
-is open. With the same 7% of the tag budget kept for arbitration as above,
-it needs 45 tags (180 tag-cycles per 4-cycle interval against 166), within
-the accepted range of 24 to 48. At 42 tags only 1.2% would be left (Design
-Review, finding G8). The measured intervals at trips of 64 to 88 cycles and
-36 to 48 tags are given in the following table, from the workload step at
-1.000 ns with seed 1 (``runs/trip_and_tags.rst``).
+Release 3.0 sets ``READ_TAGS`` to 45 in both grades for the 80-cycle round
+trip at 1.0 GHz (section 5.1). With the same 7% of the tag budget kept for
+arbitration as above, that trip needs 45 tags (180 tag-cycles per 4-cycle
+interval against 166), within the accepted range of 24 to 48. At 42 tags
+only 1.2% would be left (Design Review, finding G8). The intervals measured
+on the RTL of release 2.1 at trips of 64 to 88 cycles and 36 to 48 tags are
+given in the following table, from the workload step at 1.000 ns with
+seed 1 (run record of the trips and tags).
 
 =========  ========  ========  ========  ========  ========
 Trip       36 tags   40 tags   42 tags   45 tags   48 tags
@@ -627,14 +643,35 @@ Trip       36 tags   40 tags   42 tags   45 tags   48 tags
 
 Where the tags bind, the interval lies within 0.8% of the design rate. At an
 80-cycle trip 42 tags already meet the goal in this run, and 45 tags keep it
-up to an 88-cycle trip within 0.3%. One synthesis at 45 tags gave 68,179
-cells against 66,238 at 36 (+2.9%) and 20,832 flip-flops against 19,797.
-``READ_TAGS`` stays 36 in this release, and its retuning is left to the next
-one, which sizes the tags from this table.
+up to an 88-cycle trip within 0.3%.
+
+On the RTL of release 3.0 the first bench run, as sign-off runs it
+(``workload`` at the 64-cycle trip, then ``workload_trip80``), gives the
+intervals of the following table at 45 tags, seeds 1 to 10, in both grades,
+with the flagged interval of the fourth run (``chase,flagged``) against the
+bench's design rate (run record of the release 3.0 launch figures). Both
+launch goals hold at every seed: the 64-cycle interval lies 11.8 to 16.0%
+under 4 cycles in both grades, and the 80-cycle interval at 1.0 GHz 7.4 to
+8.0% under. The materializer of release 3.0 also launches faster than that of
+release 2.1 at the 64-cycle trip (3.449 cycles against 3.914 at 1.000 ns,
+seed 1), since a launch no longer waits at the ring head for the previous
+one's handoff (section 4.6).
+
+==========  ===============  ===============  ===============
+Grade       64-cycle trip    80-cycle trip    Flagged (4.467)
+==========  ===============  ===============  ===============
+800 MHz     3.359 to 3.528   3.681 to 3.719   4.542 to 4.611
+1.0 GHz     3.430 to 3.488   3.680 to 3.703   4.553 to 4.592
+==========  ===============  ===============  ===============
+
+Synthesis at 45 tags gives 68,652 cells (10,936 µm²) with 20,860
+flip-flops, against 66,238 cells and 19,797 flip-flops at 36 tags in
+release 2.1 (+3.6% and +5.4%).
 
 The trial synthesis gave 60,287 cells at 32 tags and 61,114, 62,195, 62,964
-and 63,886 cells at 36, 40, 44 and 48 tags, so ``READ_TAGS`` is 36. Each tag
-costs about 127 flip-flops of tag table and read-2 queue.
+and 63,886 cells at 36, 40, 44 and 48 tags, so ``READ_TAGS`` was 36 up to
+release 2.1. Each tag costs about 127 flip-flops of tag table and read-2
+queue.
 
 The planned size of about 50,000 cells is corrected to the synthesized count.
 At the RTL freeze the block synthesized to 60,834 cells, and the held slots of
@@ -670,12 +707,32 @@ as specified: read 1 could keep its tag for read 2, so that the read-2 queue
 would hold only tag numbers (about 1,900 flip-flops), and the dispatch FIFO
 could hold two entries in place of four (1,024 flip-flops).
 
-Flagged launches run at 5.58 cycles with 36 tags and 4.19 cycles with 48. The
-staging pool also bounds them. A flagged launch holds two indices for about
-140 cycles, so 64 indices allow one flagged launch every 4.4 cycles or more.
-Above about 45 tags the staging pool, not the tags, sets the flagged rate. The
-140-cycle figure is an estimate from the stage counts of section 4 and the
-64-cycle round trip.
+The staging pool also bounds flagged launches, which hold two indices
+each. From the stage counts of section 4, the line index is held from its
+take at the start of the ring A read to its free after the materializer's
+reads: 3 cycles of ring read, 66 from the read-1 address load to its
+stage 1 (the address handshake, the 64-cycle round trip and the input
+register), 2 to the read-2 address load, 66 for read 2, 4 from its stage 1
+to the materializer's start (stage 2, the launch context's count and the
+head status register), and 2 to the free, 143 cycles in all. The grid index
+is taken when the launch reaches the front of pickup, at least one cycle
+before read 1 issues, and freed one cycle after the line index, so it is
+held 142 cycles or less. Two indices of 64 held 143 cycles allow one flagged
+launch every 4.47 cycles, the same as the tag bound at 45 tags
+(201 / 45 = 4.467). In the flagged run at 45 tags (1.000 ns, seed 1) the
+indices were held 145.7 and 142.8 cycles on average, the excess being
+waits for the address register and the head, and the interval was 4.566
+cycles, 2.2% over the tag bound.
+
+The materializer of release 2.1 started a launch only once the previous one
+was handed to the slot store. Its flagged launches then took about five
+cycles each at the ring head (two serial reads of the low staging macro,
+three edges each, and the R-path writes that win that macro), the launches
+queued at the head held their indices 167.6 and 164.4 cycles, and the
+flagged interval at 45 tags was 5.171 cycles against 4.467 (Design Review,
+finding W6). The flagged rate is not a sign-off goal; the bench checks it
+within 5% of the larger of the tag bound and its own pool estimate of
+4.375 cycles.
 
 5.3 Port occupancy
 ==================
@@ -695,7 +752,7 @@ Slot macros (each of four)     Materializer write, dispatch reader read         
 Tracker macro                  Allocation write, retire read                           2 of 4 (50%)
 AR register                    Two loads                                               2 of 4 (50%)
 R intake                       Two beats                                               2 of 4 (50%)
-Tags, 36 of them               134 tag-cycles                                          134 of 144 (93%)
+Tags, 45 of them               134 tag-cycles                                          134 of 180 (74%)
 Tags, 48 of them               134 tag-cycles                                          134 of 192 (70%)
 Dispatch port (``clk_se``)     Two beats in 4 ``clk_fab`` cycles (5 ns or 4 ns)        2 of 5 (40%) at 800 MHz,
                                                                                        2 of 4 (50%) at 1.0 GHz
@@ -705,9 +762,10 @@ A child launch costs the tracker macro the same two accesses as a root,
 because registrations and decrements act on the flip-flop counts. Ring macro A
 bounds the interval at 3 cycles, below the tag bound for every allowed
 ``READ_TAGS``. A flagged launch adds a write and a read to the low staging
-macro, so a stream of flagged launches keeps it 4 of 5.58 cycles busy (72%)
-at 36 tags and 4 of about 4.4 cycles (91%) at 48. The flagged rate is not a
-sign-off goal, and this port is the first to limit it.
+macro, so a stream of flagged launches keeps it 4 of 4.57 cycles busy (88%)
+at 45 tags. The materializer serves it without gaps only because two
+launches share the build (section 4.6). The flagged rate is not a sign-off
+goal.
 
 5.4 Completion rate
 ===================
