@@ -31,10 +31,27 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
 puts $setup_report
+set warnings {}
 foreach line [split $setup_report "\n"] {
     if {[regexp {^Warning: (.*)} $line -> text]} {
-        lappend faults "check_setup: $text"
+        lappend warnings [list $text {}]
+    } elseif {[llength $warnings] && [regexp {^\s+(\S+)$} $line -> item]} {
+        lset warnings end 1 [concat [lindex $warnings end 1] [list $item]]
     }
+}
+# Spare flip-flops (flow/spare_cells.tcl) hold their clock pins on a tie, so
+# those pins, spare_*/CLK by name and nothing else, leave this warning.
+foreach warning $warnings {
+    lassign $warning text items
+    if {[regexp {unclocked register/latch pins} $text] && [llength $items]} {
+        set kept [lsearch -all -inline -not -regexp $items {^spare_[^/]*/CLK$}]
+        set spares [expr {[llength $items] - [llength $kept]}]
+        if {[llength $kept]} {
+            lappend faults "check_setup: [llength $kept] unclocked register/latch pins besides $spares of spare cells, first [lindex $kept 0]"
+        }
+        continue
+    }
+    lappend faults "check_setup: $text"
 }
 
 # ------------------------------------------------------------------------------

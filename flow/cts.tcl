@@ -119,9 +119,10 @@ proc tree_drivers {clock_net} {
 }
 
 set macro_master [[ord::get_db] findMaster $macro_clock_buffer]
+# Spare flip-flops, whose clock pins are tied, have no arrival.
 set registers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend registers $inst
     }
 }
@@ -272,5 +273,6 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_corners repair_timing
+check_spare_cells
 
 save_stage 7_cts

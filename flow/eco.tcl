@@ -146,4 +146,5 @@ foreach {corner side} {slow max fast min slow min} {
         -fields {slew capacitance fanout} -digits 1 >> $paths_file
 }
 
+check_spare_cells
 save_stage 9_eco

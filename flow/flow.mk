@@ -79,7 +79,7 @@ scan_stitch: seed_place
 
 place: scan_stitch
 	@test -f $(SDC_FUNC) || { echo "place: no constraints $(SDC_FUNC)"; exit 1; }
-	$(call run_stage,6_4_repair_timing,flow/place.tcl,$(FLOW_DIR)/5_2_scan_stitch.key,$(SDC_FUNC))
+	$(call run_stage,6_4_repair_timing,flow/place.tcl,$(FLOW_DIR)/5_2_scan_stitch.key,$(SDC_FUNC) flow/spare_cells.tcl)
 
 cts: place
 	$(call run_stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_4_repair_timing.key,$(SDC_FUNC) flow/scan_order.tcl)

@@ -48,6 +48,10 @@ proc report_stage {name} {
 # ------------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Spare cells join once the logic is placed, and detailed placement legalizes
+# them with it.
+source [file join [file dirname [info script]] spare_cells.tcl]
 estimate_parasitics -placement
 report_stage global_placement
 save_stage 6_1_global_place
@@ -90,4 +94,5 @@ foreach clock {clk_fab clk_se} {
 }
 
 global_route -allow_congestion -congestion_report_file [file join $flow_dir 6_4_congestion.rpt]
+check_spare_cells
 save_stage 6_4_repair_timing

@@ -105,4 +105,5 @@ detailed_route \
     -verbose              1
 
 check_antennas
+check_spare_cells
 save_stage 8_route

@@ -123,9 +123,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
 # Leaf order
 # ------------------------------------------------------------------------------
 
+# Spare flip-flops (spare_cells.tcl) stay off the chains, their pins on a tie.
 set domains {}
 foreach inst [$block getInsts] {
-    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [clock_port [[$inst findITerm CLK] getNet]]

@@ -171,6 +171,47 @@ set place_density     0.60
 set setup_margin      0.0
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spares for a metal-only fix, one share of the logic cells counted after
+# global placement, in clusters of the recipe below. Each master is the LVT
+# one of its kind that the placed netlist of commit 3d82694 uses most: INVx1
+# 10,290, BUFx4 1,177, AND2x2 2,100, NOR2x1 1,160, OR2x2 879, NAND2x1 413,
+# AND3x1 1,021, OR3x1 679, AO32x1 4,560, AO21x1 2,624, OAI21x1 703, AOI21x1
+# 483 and SDFHx1 19,771; 5% of the logic is SLVT. The kit has no multiplexer
+# cell: AO22x1 with a spare inverter makes one.
+set spare_share          0.01
+set spare_cluster {
+    INVx1_ASAP7_75t_L    3
+    BUFx4_ASAP7_75t_L    2
+    AND2x2_ASAP7_75t_L   2
+    NOR2x1_ASAP7_75t_L   2
+    OR2x2_ASAP7_75t_L    1
+    NAND2x1_ASAP7_75t_L  1
+    AND3x1_ASAP7_75t_L   1
+    OR3x1_ASAP7_75t_L    1
+    AO21x1_ASAP7_75t_L   1
+    AO32x1_ASAP7_75t_L   1
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1
+    AO22x1_ASAP7_75t_L   1
+    SDFHx1_ASAP7_75t_L   2
+}
+set spare_tie            TIELOx1_ASAP7_75t_L
+# Three quarters of the clusters spread evenly over the cell area: grid
+# points of spare_grid_pitch kept spare_clearance from macro halos and soft
+# blockages. The rest, shared by the units where fixes are likely, lie
+# nearest the centroid of each unit's cells, spare_unit_spacing apart. A
+# cluster's cells start in rows of spare_cluster_width.
+set spare_units          {u_resolver u_tracker u_registers}
+set spare_unit_share     0.25
+set spare_unit_spacing   8.0
+set spare_grid_pitch     4.0
+set spare_clearance      3.0
+set spare_cluster_width  3.0
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -341,4 +382,66 @@ proc report_corners {name} {
         }
     }
     puts [format "SLVT cells %d of %d (%.1f %%)" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}]]
+}
+
+# The spare cells stand as created after each stage that repairs: the recipe
+# in every cluster, the gates and ties kept from repair, every input on its
+# cluster's tie and every output open.
+proc check_spare_cells {} {
+    set faults {}
+    set found {}
+    set clusters 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {$master eq $::spare_tie} {
+            incr clusters
+        } else {
+            dict incr found $master
+        }
+        if {![regexp {^(SDF|DFF)} $master] && ![$inst isDoNotTouch]} {
+            lappend faults "$name is not dont_touch"
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            set pin [[$term getMTerm] getName]
+            if {[$term getSigType] in {POWER GROUND}} {
+                continue
+            } elseif {$master eq $::spare_tie} {
+                if {$net eq "NULL" || [$net getName] ne "${name}_net"} {
+                    lappend faults "$name/$pin does not drive ${name}_net"
+                }
+            } elseif {[$term getIoType] eq "OUTPUT"} {
+                if {$net ne "NULL"} {
+                    lappend faults "$name/$pin drives [$net getName]"
+                }
+            } elseif {$net eq "NULL" || ![string match spare_*_tie_net [$net getName]]} {
+                lappend faults "$name/$pin is not on a spare tie"
+            }
+        }
+    }
+    foreach {master count} $::spare_cluster {
+        set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+        if {$have != $count * $clusters} {
+            lappend faults "$have spares of $master, not [expr {$count * $clusters}]"
+        }
+        dict unset found $master
+    }
+    foreach master [dict keys $found] {
+        lappend faults "[dict get $found $master] spares of $master, which the recipe lacks"
+    }
+    if {$clusters == 0} {
+        lappend faults "no spare cluster"
+    }
+    if {[llength $faults]} {
+        error "spare cells: [join [lrange $faults 0 4] {; }]"
+    }
+    set total 0
+    foreach {master count} $::spare_cluster {
+        incr total [expr {$count * $clusters}]
+    }
+    puts "spare cells: $total in $clusters clusters stand as created"
 }

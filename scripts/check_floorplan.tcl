@@ -377,9 +377,11 @@ proc root_port {net} {
     return ""
 }
 
+# Spare flip-flops (flow/spare_cells.tcl) lie on no chain with SE on a tie
+# by design, so spare_* is left out by name.
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict set scan_flops [$inst getName] 0
         set enable [root_port [[$inst findITerm SE] getNet]]
         if {$enable ne "scan_en"} {
@@ -436,6 +438,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         set flop [lindex $next 0]
         set name [$flop getName]
+        if {![dict exists $scan_flops $name]} {
+            miss "chain $index passes $name, which is no counted scan flip-flop"
+            break
+        }
         if {[dict get $scan_flops $name]} {
             miss "chain $index passes $name a second time"
             break

@@ -289,9 +289,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
         [lindex $flops 0] [lindex $flops end]]
 }
 
+# Spare flip-flops (flow/spare_cells.tcl) lie on no chain by design, so
+# spare_* is left out by name.
 set unchained {}
 dict for {inst master} $master_of {
-    if {[regexp {^SDF[HL]x} $master] && ![dict exists $on_chain $inst]} {
+    if {[regexp {^SDF[HL]x} $master] && ![dict exists $on_chain $inst] && ![string match spare_* $inst]} {
         lappend unchained $inst
     }
 }
