@@ -113,7 +113,8 @@ power-sources: pdn
 # Checks and picture
 # ------------------------------------------------------------------------------
 
-.PHONY: ci-place check-floorplan check-floorplan-selftest check-outline-selftest stack-selftest picture
+.PHONY: ci-place check-floorplan check-floorplan-selftest check-outline-selftest check-unchained-selftest \
+        stack-selftest picture
 
 ci-place: place
 	CHECK_STAGE=6_1_global_place THREADS=$(FLOW_THREADS) $(PNR) -exit flow/ci_checks.tcl > $(FLOW_DIR)/ci_checks.log 2>&1 \
@@ -143,6 +144,22 @@ check-outline-selftest:
 	    grep -m1 '^MISS aspect' $(FLOW_DIR)/check_outline_selftest.log; echo "check_floorplan fails on the bad outline, as it must"; \
 	else \
 	    tail -3 $(FLOW_DIR)/check_outline_selftest.log; echo "check_floorplan failed on the bad outline for another reason"; exit 1; \
+	fi
+
+# The checker leaves out the spare flip-flops by name alone, so it must fail on
+# a functional scan flip-flop taken off its chain and wired as a spare, SI and
+# clock on a spare tie (tests/cases/flop_wired_as_spare.tcl).
+check-unchained-selftest:
+	@CASE_DB=$(FLOW_DIR)/6_4_repair_timing.odb CASE_DEF_OUT=$(FLOW_DIR)/selftest_unchained.def \
+	    $(PNR) -exit tests/cases/flop_wired_as_spare.tcl > $(FLOW_DIR)/check_unchained_case.log 2>&1 \
+	    || { tail -3 $(FLOW_DIR)/check_unchained_case.log; echo "check-unchained-selftest: no bad case written"; exit 1; }
+	@if PLACED_DEF=$(FLOW_DIR)/selftest_unchained.def THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/check_unchained_selftest.log 2>&1; then \
+	    echo "check_floorplan passed a functional flip-flop on no chain"; exit 1; \
+	elif grep -q '^MISS 1 scan flip-flops are on no chain' $(FLOW_DIR)/check_unchained_selftest.log; then \
+	    grep -m1 '^MISS 1 scan' $(FLOW_DIR)/check_unchained_selftest.log; echo "check_floorplan fails on the bad case, as it must"; \
+	else \
+	    tail -3 $(FLOW_DIR)/check_unchained_selftest.log; echo "check_floorplan failed on the bad case for another reason"; exit 1; \
 	fi
 
 # The stack check must fail on a derived RC file that keeps V7.

@@ -8,6 +8,10 @@ if {[info exists ::env(PIN_ORDER)]} {
     set pin_order_file $::env(PIN_ORDER)
 }
 set placed_def    [file join $flow_dir 6_4_repair_timing.def]
+# PLACED_DEF judges another placed DEF, for the bad case of the tests.
+if {[info exists ::env(PLACED_DEF)]} {
+    set placed_def $::env(PLACED_DEF)
+}
 set floorplan_def [file join $flow_dir 1_floorplan.def]
 foreach path [list $placed_def $floorplan_def $pin_order_file] {
     if {![file readable $path]} {
