@@ -114,7 +114,7 @@ power-sources: pdn
 # ------------------------------------------------------------------------------
 
 .PHONY: ci-place check-floorplan check-floorplan-selftest check-outline-selftest check-unchained-selftest \
-        stack-selftest picture
+        ci-unclocked-selftest stack-selftest picture
 
 ci-place: place
 	CHECK_STAGE=6_1_global_place THREADS=$(FLOW_THREADS) $(PNR) -exit flow/ci_checks.tcl > $(FLOW_DIR)/ci_checks.log 2>&1 \
@@ -160,6 +160,22 @@ check-unchained-selftest:
 	    grep -m1 '^MISS 1 scan' $(FLOW_DIR)/check_unchained_selftest.log; echo "check_floorplan fails on the bad case, as it must"; \
 	else \
 	    tail -3 $(FLOW_DIR)/check_unchained_selftest.log; echo "check_floorplan failed on the bad case for another reason"; exit 1; \
+	fi
+
+# The landing checks leave out the clock pins of spare flip-flops by name
+# alone, so they must fail on the same case made from the stage that ci-place
+# checks: one unclocked register besides the spares.
+ci-unclocked-selftest:
+	@CASE_DB=$(FLOW_DIR)/6_1_global_place.odb CASE_DB_OUT=$(FLOW_DIR)/selftest_unclocked.odb \
+	    $(PNR) -exit tests/cases/flop_wired_as_spare.tcl > $(FLOW_DIR)/ci_unclocked_case.log 2>&1 \
+	    || { tail -3 $(FLOW_DIR)/ci_unclocked_case.log; echo "ci-unclocked-selftest: no bad case written"; exit 1; }
+	@if CHECK_STAGE=selftest_unclocked THREADS=$(FLOW_THREADS) $(PNR) -exit flow/ci_checks.tcl \
+	    > $(FLOW_DIR)/ci_unclocked_selftest.log 2>&1; then \
+	    echo "ci_checks passed a functional flip-flop with a tied clock"; exit 1; \
+	elif grep -q '^FAULT check_setup: 1 unclocked register/latch pins besides' $(FLOW_DIR)/ci_unclocked_selftest.log; then \
+	    grep -m1 '^FAULT check_setup: 1 unclocked' $(FLOW_DIR)/ci_unclocked_selftest.log; echo "ci_checks fails on the bad case, as it must"; \
+	else \
+	    tail -3 $(FLOW_DIR)/ci_unclocked_selftest.log; echo "ci_checks failed on the bad case for another reason"; exit 1; \
 	fi
 
 # The stack check must fail on a derived RC file that keeps V7.
