@@ -10,7 +10,7 @@ CHAIN_REPORT  ?= $(BUILD)/flow/scan_chains.txt
 CHECK_THREADS := 4
 KIT_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_MODELS    := $(sort $(wildcard tb/macros/*.v))
-SCAN_CASES    := scan_enable_low scan_chain_cut
+SCAN_CASES    := scan_enable_low.sed scan_chain_cut.sed scan_flop_wired_as_spare.tcl
 
 # NETLIST on the command line is checked as given, since the flow's own
 # NETLIST is its synthesized input. Otherwise a netlist is written from the
@@ -97,14 +97,18 @@ scan-check: $(CHECK_NETLIST)
 scan-check-selftest: $(CHECK_NETLIST)
 	@failed=0; \
 	for case in $(SCAN_CASES); do \
-	    dir=$(CHECK_DIR)/selftest/$$case; \
+	    dir=$(CHECK_DIR)/selftest/$${case%.*}; \
 	    mkdir -p $$dir; \
-	    sed -f tests/cases/$$case.sed $(CHECK_NETLIST) > $$dir/netlist.v || exit 1; \
+	    if [ "$${case##*.}" = tcl ]; then \
+	        tclsh tests/cases/$$case $(CHECK_NETLIST) $$dir/netlist.v > /dev/null || exit 1; \
+	    else \
+	        sed -f tests/cases/$$case $(CHECK_NETLIST) > $$dir/netlist.v || exit 1; \
+	    fi; \
 	    if cmp -s $(CHECK_NETLIST) $$dir/netlist.v; then \
 	        echo "$$case: the case changes nothing in $(CHECK_NETLIST)"; exit 1; \
 	    fi; \
 	    $(call scan_run,$$dir/netlist.v,$$dir,); \
-	    $(call expect_failure,tests/cases/$$case.sed,$$dir); \
+	    $(call expect_failure,tests/cases/$$case,$$dir); \
 	done; \
 	[ $$failed -eq 0 ]
 
