@@ -187,8 +187,8 @@ stack-selftest:
 	    echo "derive_stack fails on the bad case, as it must"; \
 	fi
 
-# Cells coloured by unit, laid under the macros, straps and legend, and kept
-# to a small palette for the README
+# Cells coloured by unit, laid under the macros, straps, spare clusters and
+# legend, and kept to a small palette for the README
 picture:
 	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/final.def --lef $(GDS_LEFS) \
 	    --settings flow/settings.tcl --out $(FLOW_DIR)/layout.mvg

@@ -33,6 +33,8 @@ MACRO_FILL  = "#f2f2f2"
 OUTLINE     = "#404040"
 PIN_MARK    = "#202020"
 STRAP_TONES = {"VDD": "#f4a6a6", "VSS": "#a6c4f4"}
+SPARE_FILL  = "#ff00ff"
+SPARE_MARK  = 4
 
 WIDTH       = 600
 MARGIN      = 10
@@ -54,6 +56,10 @@ COVER_LIMIT = 0.2
 # stay grey, and the walk does not pass through them.
 SHARED_CELL   = re.compile(r"^(clkbuf|clone_\d+_clk|macro_clock_|hold\d|scan_en_buffer|scan_out_gate)")
 PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+# Spare cells (flow/spare_cells.tcl) are left out of the raster, and each of
+# their clusters is drawn as one marker over it.
+SPARE_CELL    = re.compile(r"^spare_(\d+)_")
 
 # Clock and scan pins join every unit, and the wide nets are resets and enables.
 SKIPPED_PINS  = {"CLK", "SE", "SI"}
@@ -153,7 +159,7 @@ def attribute(design, unit_index):
     owner = {}
     walked = set()
     for name, master, *_ in design["cells"]:
-        if PHYSICAL_CELL.match(master) or SHARED_CELL.match(name):
+        if PHYSICAL_CELL.match(master) or SHARED_CELL.match(name) or SPARE_CELL.match(name):
             continue
         walked.add(name)
         prefix = name.split(".", 1)[0]
@@ -187,6 +193,11 @@ def attribute(design, unit_index):
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
+
+def diamond(cx, cy):
+    return (f"polygon {cx:.1f},{cy - SPARE_MARK:.1f} {cx + SPARE_MARK:.1f},{cy:.1f} "
+            f"{cx:.1f},{cy + SPARE_MARK:.1f} {cx - SPARE_MARK:.1f},{cy:.1f}")
+
 
 def rgb(colour):
     return bytes(int(colour[i:i + 2], 16) for i in (1, 3, 5))
@@ -228,6 +239,7 @@ def main():
     # Cell area per pixel and class
     area = array("d", bytes(8 * die_columns * die_rows * classes))
     macros = []
+    spares = defaultdict(list)
     counts = Counter()
     for name, master, x, y, orient in design["cells"]:
         if PHYSICAL_CELL.match(master):
@@ -238,6 +250,10 @@ def main():
         x0, y0 = x / dbu, y / dbu
         if master.startswith("fakeram"):
             macros.append((name, x0, y0, x0 + w, y0 + h))
+            continue
+        spare = SPARE_CELL.match(name)
+        if spare:
+            spares[spare.group(1)].append((x0 + w / 2, y0 + h / 2))
             continue
         group = owner.get(name, grey)
         counts[group] += 1
@@ -299,6 +315,14 @@ def main():
                  "rotate -90" if turn else "rotate 0",
                  f"text 0,{FONT_SIZE * 0.35:.1f} '{label}'", "pop graphic-context"]
 
+    # Spare clusters, a diamond at the centre of each
+    draw += ["push graphic-context", f"fill {SPARE_FILL}", f"stroke {OUTLINE}", "stroke-width 1"]
+    for members in spares.values():
+        cx = px(sum(x for x, _ in members) / len(members))
+        cy = py(sum(y for _, y in members) / len(members))
+        draw.append(diamond(cx, cy))
+    draw.append("pop graphic-context")
+
     pins_x = [px(x) for x in design["pins"]]
     draw.append(f"text {(min(pins_x) + max(pins_x)) / 2:.0f},{height - 4} "
                 f"'all signal pins, south edge'")
@@ -308,11 +332,13 @@ def main():
     entries = [(colour, name) for name, colour in UNITS]
     entries += [(GREY, "no unit: clock tree,"), (None, "hold and scan cells"),
                 (STRAP_TONES["VDD"], "VDD strap, M7"), (STRAP_TONES["VSS"], "VSS strap, M7"),
-                (MACRO_FILL, "SRAM macro")]
+                (MACRO_FILL, "SRAM macro"), (SPARE_FILL, "spare cells")]
     draw += ["text-anchor start", f"stroke {OUTLINE}", "stroke-width 1"]
     for row, (colour, text) in enumerate(entries):
         y = MARGIN + row * ROW_PITCH
-        if colour:
+        if colour == SPARE_FILL:
+            draw += [f"fill {colour}", diamond(legend_x + 5.5, y + 5.5)]
+        elif colour:
             draw += [f"fill {colour}", f"rectangle {legend_x},{y} {legend_x + 11},{y + 11}"]
         draw += ["push graphic-context", "stroke none", "fill #000000",
                  f"text {legend_x + 17},{y + 10} '{text}'", "pop graphic-context"]
@@ -324,6 +350,7 @@ def main():
     for group, (name, _) in enumerate(UNITS):
         print(f"{name:20s} {counts[group]:7d} cells")
     print(f"{'no unit':20s} {counts[grey]:7d} cells ({100.0 * counts[grey] / max(total, 1):.1f} %)")
+    print(f"{'spare cells':20s} {sum(map(len, spares.values())):7d} cells, ties included, in {len(spares)} clusters")
     print(f"picture {WIDTH} x {height} px, drawing in {args.out}")
 
 
