@@ -434,3 +434,62 @@ Reset arcs             Arcs from each reset pin to the outputs that it gates and
                        the reset pins is still applied by the chip (section 6)
 Margin                 The 30 ps of input margin that release 2.0 asked for is no longer needed
 =====================  ============================================================================
+
+=================
+14. Spare cells
+=================
+
+From commit ``0423205`` on, not yet in a release, the layout carries spare
+cells for a later metal-only fix. The placement stage adds them after global
+placement, and detailed placement legalizes them with the logic
+(``flow/spare_cells.tcl``, settings in ``flow/settings.tcl``). Their number
+is 1% of the logic cells counted at that point, in clusters of 20: 720 spares
+in 36 clusters for the 71,611 logic cells of the run of
+``runs/spare_cells.rst``, with 36 tie cells besides. The masters are the LVT
+ones of each kind that the block's own logic uses most, as given in the
+following table.
+
+=======================  ===========  =====  ==================================
+Master                   Per cluster  Total  Kind
+=======================  ===========  =====  ==================================
+``INVx1_ASAP7_75t_L``    3            108    inverter
+``BUFx4_ASAP7_75t_L``    2            72     buffer
+``AND2x2_ASAP7_75t_L``   2            72     two-input gate
+``NOR2x1_ASAP7_75t_L``   2            72     two-input gate
+``OR2x2_ASAP7_75t_L``    1            36     two-input gate
+``NAND2x1_ASAP7_75t_L``  1            36     two-input gate
+``AND3x1_ASAP7_75t_L``   1            36     three-input gate
+``OR3x1_ASAP7_75t_L``    1            36     three-input gate
+``AO21x1_ASAP7_75t_L``   1            36     AND-OR gate
+``AO32x1_ASAP7_75t_L``   1            36     AND-OR gate
+``AOI21x1_ASAP7_75t_L``  1            36     AOI gate
+``OAI21x1_ASAP7_75t_L``  1            36     OAI gate
+``AO22x1_ASAP7_75t_L``   1            36     multiplexer, with a spare inverter
+``SDFHx1_ASAP7_75t_L``   2            72     scan flip-flop, on no chain
+``TIELOx1_ASAP7_75t_L``  1            36     tie of the cluster
+=======================  ===========  =====  ==================================
+
+The kit has no multiplexer cell, and the block's logic uses none: AO22x1
+with one of the cluster's inverters on the select makes a 2:1 multiplexer.
+
+Each cluster holds all the masters of the table within about 4 x 2 µm. 27
+clusters spread evenly over the standard-cell area, kept 3 µm clear of the
+macro halos and of the soft blockages of the two channels, and 3 more lie at
+the centroid of the cells of each unit where a fix is most likely, in die
+coordinates: ``u_resolver`` (x 157 µm, y 49 to 65 µm, in the channel between the staging
+macros, since the centroid falls on ``stage_hi``), ``u_tracker`` (x 45 to
+53 µm, y 117 to 125 µm) and ``u_registers`` (x 201 to 209 µm, y 69 to
+77 µm), 8 µm apart. The flow writes the centre of every cluster to
+``build/flow/spare_cells.txt``, and ``runs/spare_cells.rst`` lists them.
+
+Every input of a cluster, the flip-flops' clock, data, scan input and scan
+enable included, is tied low by the cluster's ``TIELOx1``, and every output is
+open. The gates, ties and tie nets are dont_touch, so repair neither resizes
+nor removes them nor buffers a tie net, and every stage that repairs checks
+that all 720 stand as created. The flip-flops are not dont_touch, since the clock tree builder
+stops on a dont_touch register. Their clocks hang on the tie, so no clock
+tree reaches them, and they lie on no scan chain: the chains of section 8
+hold the functional scan flip-flops alone (19,791 in that run). Every
+instance, tie and tie net is named ``spare_NN_*``, with NN the cluster, and
+the project's checks that count scan flip-flops leave out ``spare_*`` by
+name alone.

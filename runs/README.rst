@@ -46,6 +46,8 @@ Release 1.1   routed, ECO    51.4    0          3.6   --        0    12,716  73,
 2.1, 45 tags  synthesis      -84.8   -9,416.5   --    --        --   10,898  68,179  ``trip_and_tags.rst``
 2.1, 800 MHz  routed         136.2   0          2.2   7 edges   0    12,839  75,241  ``release_2_1.rst``
 2.1, 1.0 GHz  routed         14.4    0          2.2   7 edges   0    12,839  75,241  ``release_2_1.rst``
+No spares     routed, flow   9.9     0          8.1   --        --   --      --      ``spare_cells.rst``
+Spare cells   routed, flow   12.1    0          8.1   --        --   --      --      ``spare_cells.rst``
 ============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
@@ -61,3 +63,7 @@ overflow, DRC and area were not read. Release 2.0 is one layout, judged in
 both grades by the run of ``release_2_0.rst``. Release 2.1 rebuilt the same
 layout, byte for byte, and its overflow was not read again.
 
+The spare cell run and the run without spares beside it (the flow of commit
+``3d82694`` on the same netlist) give the flow's own timing after the ECO
+stage against the 1.0 GHz constraints. They were not signed off, and their
+overflow, DRC, area and cells were not read for this table.
