@@ -79,7 +79,7 @@ scan_stitch: seed_place
 
 place: scan_stitch
 	@test -f $(SDC_FUNC) || { echo "place: no constraints $(SDC_FUNC)"; exit 1; }
-	$(call run_stage,6_4_repair_timing,flow/place.tcl,$(FLOW_DIR)/5_2_scan_stitch.key,$(SDC_FUNC))
+	$(call run_stage,6_4_repair_timing,flow/place.tcl,$(FLOW_DIR)/5_2_scan_stitch.key,$(SDC_FUNC) flow/spare_cells.tcl)
 
 cts: place
 	$(call run_stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_4_repair_timing.key,$(SDC_FUNC) flow/scan_order.tcl)
@@ -113,7 +113,8 @@ power-sources: pdn
 # Checks and picture
 # ------------------------------------------------------------------------------
 
-.PHONY: ci-place check-floorplan check-floorplan-selftest check-outline-selftest stack-selftest picture
+.PHONY: ci-place check-floorplan check-floorplan-selftest check-outline-selftest check-unchained-selftest \
+        ci-unclocked-selftest stack-selftest picture
 
 ci-place: place
 	CHECK_STAGE=6_1_global_place THREADS=$(FLOW_THREADS) $(PNR) -exit flow/ci_checks.tcl > $(FLOW_DIR)/ci_checks.log 2>&1 \
@@ -145,6 +146,38 @@ check-outline-selftest:
 	    tail -3 $(FLOW_DIR)/check_outline_selftest.log; echo "check_floorplan failed on the bad outline for another reason"; exit 1; \
 	fi
 
+# The checker leaves out the spare flip-flops by name alone, so it must fail on
+# a functional scan flip-flop taken off its chain and wired as a spare, SI and
+# clock on a spare tie (tests/cases/flop_wired_as_spare.tcl).
+check-unchained-selftest:
+	@CASE_DB=$(FLOW_DIR)/6_4_repair_timing.odb CASE_DEF_OUT=$(FLOW_DIR)/selftest_unchained.def \
+	    $(PNR) -exit tests/cases/flop_wired_as_spare.tcl > $(FLOW_DIR)/check_unchained_case.log 2>&1 \
+	    || { tail -3 $(FLOW_DIR)/check_unchained_case.log; echo "check-unchained-selftest: no bad case written"; exit 1; }
+	@if PLACED_DEF=$(FLOW_DIR)/selftest_unchained.def THREADS=$(FLOW_THREADS) $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/check_unchained_selftest.log 2>&1; then \
+	    echo "check_floorplan passed a functional flip-flop on no chain"; exit 1; \
+	elif grep -q '^MISS 1 scan flip-flops are on no chain' $(FLOW_DIR)/check_unchained_selftest.log; then \
+	    grep -m1 '^MISS 1 scan' $(FLOW_DIR)/check_unchained_selftest.log; echo "check_floorplan fails on the bad case, as it must"; \
+	else \
+	    tail -3 $(FLOW_DIR)/check_unchained_selftest.log; echo "check_floorplan failed on the bad case for another reason"; exit 1; \
+	fi
+
+# The landing checks leave out the clock pins of spare flip-flops by name
+# alone, so they must fail on the same case made from the stage that ci-place
+# checks: one unclocked register besides the spares.
+ci-unclocked-selftest:
+	@CASE_DB=$(FLOW_DIR)/6_1_global_place.odb CASE_DB_OUT=$(FLOW_DIR)/selftest_unclocked.odb \
+	    $(PNR) -exit tests/cases/flop_wired_as_spare.tcl > $(FLOW_DIR)/ci_unclocked_case.log 2>&1 \
+	    || { tail -3 $(FLOW_DIR)/ci_unclocked_case.log; echo "ci-unclocked-selftest: no bad case written"; exit 1; }
+	@if CHECK_STAGE=selftest_unclocked THREADS=$(FLOW_THREADS) $(PNR) -exit flow/ci_checks.tcl \
+	    > $(FLOW_DIR)/ci_unclocked_selftest.log 2>&1; then \
+	    echo "ci_checks passed a functional flip-flop with a tied clock"; exit 1; \
+	elif grep -q '^FAULT check_setup: 1 unclocked register/latch pins besides' $(FLOW_DIR)/ci_unclocked_selftest.log; then \
+	    grep -m1 '^FAULT check_setup: 1 unclocked' $(FLOW_DIR)/ci_unclocked_selftest.log; echo "ci_checks fails on the bad case, as it must"; \
+	else \
+	    tail -3 $(FLOW_DIR)/ci_unclocked_selftest.log; echo "ci_checks failed on the bad case for another reason"; exit 1; \
+	fi
+
 # The stack check must fail on a derived RC file that keeps V7.
 stack-selftest:
 	@if tclsh flow/derive_stack.tcl -check $(FLOW_HOME)/platforms/asap7/setRC.tcl \
@@ -154,8 +187,8 @@ stack-selftest:
 	    echo "derive_stack fails on the bad case, as it must"; \
 	fi
 
-# Cells coloured by unit, laid under the macros, straps and legend, and kept
-# to a small palette for the README
+# Cells coloured by unit, laid under the macros, straps, spare clusters and
+# legend, and kept to a small palette for the README
 picture:
 	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/final.def --lef $(GDS_LEFS) \
 	    --settings flow/settings.tcl --out $(FLOW_DIR)/layout.mvg
