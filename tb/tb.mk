@@ -107,3 +107,20 @@ bench-design: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	done < $(DESIGN_DIR)/plusargs.txt; \
 	printf "%-3s %-5s %6.2f s  %s\n" all "" $$(echo "$$(date +%s.%N) - $$total_start" | bc) "+period_ns=$$period last"; \
 	[ $$failed -eq 0 ] || { echo "bench-design: $$failed run(s) failed, logs in $(DESIGN_DIR)"; exit 1; }
+
+# Staging index hold in the flagged run, from a trace of takes and frees
+# (Specification, section 5.2). Its own build, with monitors bound into the
+# RTL; sign-off and the landing checks never compile them.
+TRACE_DIR := $(BENCH_DIR)/trace
+.PHONY: staging-hold
+$(TRACE_DIR)/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_RTL) tb/trace/staging_monitor.sv
+	@mkdir -p $(@D)
+	@echo "staging-hold: building under Verilator"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(@D) $(BENCH_FILES) $(BENCH_RTL) tb/trace/staging_monitor.sv \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+staging-hold: $(TRACE_DIR)/V$(BENCH_TOP)
+	$< +test=flagged +seed=1 +period_ns=1.000 > $(TRACE_DIR)/flagged.log 2>&1
+	@grep -E '^NOTE flagged launch interval|^BENCH (PASS|FAIL)' $(TRACE_DIR)/flagged.log
+	python3 tb/trace/staging_hold.py $(TRACE_DIR)/flagged.log
