@@ -178,6 +178,19 @@ ci-unclocked-selftest:
 	    tail -3 $(FLOW_DIR)/ci_unclocked_selftest.log; echo "ci_checks failed on the bad case for another reason"; exit 1; \
 	fi
 
+# The flow's spare check must stop on a spare inverter whose output drives a net.
+.PHONY: spare-cells-selftest
+spare-cells-selftest:
+	@if CASE_DB=$(FLOW_DIR)/6_4_repair_timing.odb THREADS=$(FLOW_THREADS) $(PNR) -exit tests/cases/spare_output_used.tcl \
+	    > $(FLOW_DIR)/spare_cells_selftest.log 2>&1; then \
+	    echo "the spare check passed a spare whose output drives a net"; exit 1; \
+	elif grep -q 'spare cells: spare_00_INVx1_0/Y drives spare_00_tie_net' $(FLOW_DIR)/spare_cells_selftest.log; then \
+	    grep -m1 -o 'spare cells: spare_00_INVx1_0/Y drives spare_00_tie_net' $(FLOW_DIR)/spare_cells_selftest.log; \
+	    echo "the spare check fails on the bad case, as it must"; \
+	else \
+	    tail -3 $(FLOW_DIR)/spare_cells_selftest.log; echo "the spare check failed on the bad case for another reason"; exit 1; \
+	fi
+
 # The stack check must fail on a derived RC file that keeps V7.
 stack-selftest:
 	@if tclsh flow/derive_stack.tcl -check $(FLOW_HOME)/platforms/asap7/setRC.tcl \
