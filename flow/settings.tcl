@@ -215,7 +215,10 @@ set spare_cluster_width  3.0
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# BUFx4 stages took 35 to 45 ps each: three of them carried the port's run
+# to the root and two served a gate's registers, on the latest path of the
+# 3.0 layout (459.1 ps at SS against the target of 450).
+set clock_buffers         {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer     BUFx12f_ASAP7_75t_SL
 set macro_clock_buffer    BUFx12f_ASAP7_75t_SL
 set clock_wire_layers     {M4 M5}
