@@ -397,13 +397,13 @@ the text, so the sign-off drop analysis at that workload covers it.
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
 +======+==============================================+==========+==========================================+============================+====================+
-| G1   | If the read round trip stays 80 ns, it is 80 | High     | The goal keeps the 64-cycle round trip.  | workload run at 1.0 GHz,   | Passed: 3.812      |
-|      | cycles at 1.0 GHz. A read then holds its tag |          | The bench's read trip is a setting, and  | workload_trip80 in the     | cycles at 64;      |
-|      | for 83 cycles and a launch for 166           |          | the step ``workload_trip80`` measures    | same run                   | 4.645 cycles at    |
-|      | tag-cycles, and 36 tags give one launch      |          | the 80-cycle case against its            |                            | 80, over the goal, |
-|      | every 4.61 cycles, 15% over the 4-cycle      |          | tag-limited rate. The retuning of        |                            | open               |
-|      | goal. The bench answered every read in 64    |          | ``READ_TAGS`` stays open (Specification, |                            |                    |
-|      | cycles and could not show it.                |          | sections 5.1 and 5.2).                   |                            |                    |
+| G1   | If the read round trip stays 80 ns, it is 80 | High     | The bench's read trip is a setting, and  | workload_trip80 in run 1   | Closed: 3.680 to   |
+|      | cycles at 1.0 GHz. A read then holds its tag |          | the step ``workload_trip80`` measures    | at seeds 1 to 10; the      | 3.703 cycles at    |
+|      | for 83 cycles and a launch for 166           |          | the 80-cycle case. Release 3.0 sets      | 80-cycle launch goal of    | 80, ratio 0.920 to |
+|      | tag-cycles, and 36 tags give one launch      |          | ``READ_TAGS`` to 45 and the 1.0 GHz      | sign-off                   | 0.926 (launch      |
+|      | every 4.61 cycles, 15% over the 4-cycle      |          | grade's limits carry the interval at the |                            | figures of release |
+|      | goal. The bench answered every read in 64    |          | 80-cycle trip as a goal of its own       |                            | 3.0)               |
+|      | cycles and could not show it.                |          | (Specification, sections 5.1 and 5.2).   |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | G2   | A pass or fail rule on register spread at    | High     | Spread targets per corner, derived from  | clock report on the 2.0    | Passed: 48.0, 33.0 |
 |      | the tree builder's bound of 25 ps would fail |          | the setup and hold that they cost        | layout                     | and 28.2 ps at SS, |
@@ -451,11 +451,11 @@ the text, so the sign-off drop analysis at that workload covers it.
 |      | select and setup take about 362 ps in LVT    |          |                                          |                            |                    |
 |      | cells before wire.                           |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| G8   | Retuning ``READ_TAGS`` to 42 for an 80-cycle | Low      | The Specification states 45 tags for the | trips and tags table,      | Measured: 3.934    |
-|      | round trip leaves 1.2% of the tag budget     |          | retuning (180 tag-cycles against 166),   | Specification, section 5.2 | cycles at 42 tags, |
-|      | (168 tag-cycles against 166) for the         |          | and gives the measured intervals at      |                            | 3.738 at 45;       |
-|      | arbitration losses, for which section 5.2 of |          | trips of 64 to 88 cycles and 36 to 48    |                            | retuning open      |
-|      | the Specification keeps about 7%.            |          | tags. The retuning stays open.           |                            |                    |
+| G8   | Retuning ``READ_TAGS`` to 42 for an 80-cycle | Low      | 45 tags (180 tag-cycles against 166),    | trips and tags table;      | Closed: 45 tags,   |
+|      | round trip leaves 1.2% of the tag budget     |          | set in release 3.0 from the table of     | launch figures of release  | 7.4 to 8.0% under  |
+|      | (168 tag-cycles against 166) for the         |          | trips and tags of release 2.1 and the    | 3.0                        | 4 cycles at 80     |
+|      | arbitration losses, for which section 5.2 of |          | ten-seed table of release 3.0            |                            | over ten seeds     |
+|      | the Specification keeps about 7%.            |          | (Specification, section 5.2).            |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | G9   | The Integration Notes gave a mean clock      | Low      | The Integration Notes define it: the     | sign-off's port skew check | Fixed in the text; |
 |      | arrival (404.4 ps for ``clk_fab`` at SS)     |          | mean over the rising-edge registers of   | at every corner            | port skew passes   |
@@ -463,4 +463,82 @@ the text, so the sign-off drop analysis at that workload covers it.
 |      | table (409.8 to 449.4 ps), so the reference  |          | late, without the macros and clock       |                            |                    |
 |      | of the port budgets was not defined.         |          | gates, while the table gives late        |                            |                    |
 |      |                                              |          | arrivals with derates.                   |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+
+====================================
+6. Review of release 3.0
+====================================
+
+The plan of release 3.0 (``READ_TAGS`` raised from 36 to 45 in both grades
+for the 80-cycle read trip at 1.0 GHz, a new layout with spare cells on the
+outline and pins of release 2.1, the bench and reference model of release 2.1
+locked, and a goal on the 80-cycle launch interval) was reviewed once, by
+reading it against the requirements, the lock and the project at release
+2.1. The reader worked cases where the plan gives a wrong, infeasible or
+unverifiable result. The bench and reference model at 45 tags (6-bit read
+IDs, 64-entry tag arrays, the register check, the tag fill against the ring,
+the rate formulas from the ``READ_TAGS`` value read from the block), the RTL
+widths, the locked pending row against the goal's pending row, the landing
+checks, the utilization on the fixed die and the static drop were examined,
+and no fault was shown in them. Before the plan was filed, the locked bench
+was run once on the RTL of release 2.1 with ``READ_TAGS`` at 45 and at 48,
+which showed finding W6. The findings, with their fixes, are given in the
+following table.
+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| W1   | Spare flip-flops of the block's own kind are | High     | Spares are created after global          | scan shift check,          | STATUS_W1          |
+|      | scan flip-flops on no chain. The scan shift  |          | placement with inputs and clocks tied.   | floorplan check and        |                    |
+|      | check and the floorplan check of the placed  |          | The scan shift check, the floorplan      | landing checks on the 3.0  |                    |
+|      | database count them as unchained, and a tied |          | check and the landing checks leave out   | layout, with their failing |                    |
+|      | clock can raise check_setup warnings that    |          | spare_* by name, each with its reason,   | cases                      |                    |
+|      | the landing checks treat as faults, so make  |          | and each fails on a functional flip-flop |                            |                    |
+|      | ci and make signoff fail on a correct        |          | left off its chain or unclocked.         |                            |                    |
+|      | layout.                                      |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| W2   | make signoff records its figures, so a       | Medium   | The order of release 2.1: make signoff   | release 3.0 record         | STATUS_W2          |
+|      | release run on the same build compares the   |          | on the commit with the final RTL, flow   |                            |                    |
+|      | record with itself, and the release commit   |          | and bench; its record committed as the   |                            |                    |
+|      | cannot hold the record of its own run        |          | release commit; the release runs on that |                            |                    |
+|      | without a second build.                      |          | build at the release commit; both        |                            |                    |
+|      |                                              |          | commits named.                           |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| W3   | Falling back to the tree settings of release | Medium   | Up to three attempts, as in G2: the      | clock report of each       | Met at attempt 2:  |
+|      | 2.0 was safe in 2.1 because the netlist was  |          | first at the insertion delay while       | attempt                    | insertion 413.3,   |
+|      | rebuilt byte for byte. With about 1,000 more |          | holding the spread, the fallback judged  |                            | 320.7 and 274.0    |
+|      | flip-flops, the spares and a new placement,  |          | by the clock report on the 3.0 layout; a |                            | ps, spread 26.1,   |
+|      | those settings can break the 50 ps spread    |          | target still missed is a listed miss     |                            | 18.9 and 17.4 ps   |
+|      | target at SS (48.0 ps in 2.0), and the plan  |          | with its figure.                         |                            | at SS, TT and FF   |
+|      | had no next step.                            |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| W4   | A pending row for a fault of the locked      | Medium   | Such a row leaves 3.0 not signed off,    | bench run of both design   | No bench fault:    |
+|      | bench makes the verdict SIGNOFF OPEN and     |          | and the README says so. The locked bench | files at 45 tags           | every run passes   |
+|      | fails the release run, so the plan's         |          | was run at 45 and 48 tags before the     |                            | at 45 tags, 480 of |
+|      | done-when could not be met while the release |          | plan was filed (W6).                     |                            | 480 in the seed    |
+|      | went ahead.                                  |          |                                          |                            | campaign           |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| W5   | The plan gave the new goal at 36 tags as     | Medium   | The figure is corrected. The ten-seed    | launch table of the seed   | Passed: both goals |
+|      | 1.16, but its limit there is 160 / 36 = 4.44 |          | table is taken from run 1 as sign-off    | campaign (make             | hold at every seed |
+|      | cycles, so it reads 1.045. The plan's        |          | runs it, at 1.25 and 1.000 ns, and both  | launch-table)              | in both grades; 48 |
+|      | ten-seed runs set the workload step itself   |          | launch goals must hold at every seed     |                            | tags not needed    |
+|      | to 80 or 88 cycles, while sign-off judges    |          | before the layout, or 48 tags are tried  |                            |                    |
+|      | workload_trip80 after a 64-cycle workload in |          | the same way.                            |                            |                    |
+|      | run 1. The 64-cycle goal at 45 tags was      |          |                                          |                            |                    |
+|      | never run at 1.25 ns.                        |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| W6   | At 45 or 48 tags the bench's fourth run      | High     | A trace of the flagged step at 45 tags   | chase,flagged in both      | Fixed: 4.542 to    |
+|      | fails on the flagged launch rate: 5.086      |          | showed the indices held 167.6 and 164.4  | design files at seeds 1 to | 4.611 cycles       |
+|      | cycles against a design rate of 4.467 at 45  |          | cycles and a materializer start every    | 10, at 1.25 and 1.000 ns;  | against 4.690 at   |
+|      | tags (4.69 with its 5% allowance). The block |          | 5.23 cycles: it started a launch only at | make staging-hold          | every seed in both |
+|      | held a flagged launch's two staging indices  |          | the previous one's handoff, and a        |                            | grades             |
+|      | about 165 cycles where its specification     |          | flagged launch's two serial reads of the |                            |                    |
+|      | estimates 140, so the staging pool bound the |          | low staging macro, three edges each,     |                            |                    |
+|      | rate.                                        |          | with the R-path writes that win that     |                            |                    |
+|      |                                              |          | macro, took about five cycles. Two       |                            |                    |
+|      |                                              |          | launches now share the build             |                            |                    |
+|      |                                              |          | (Specification, section 4.6), and the    |                            |                    |
+|      |                                              |          | indices are held 145.7 and 142.8 cycles  |                            |                    |
+|      |                                              |          | against 143 and 142 from the stage       |                            |                    |
+|      |                                              |          | counts (section 5.2).                    |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
