@@ -488,20 +488,20 @@ following table.
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
 +======+==============================================+==========+==========================================+============================+====================+
-| W1   | Spare flip-flops of the block's own kind are | High     | Spares are created after global          | scan shift check,          | STATUS_W1          |
-|      | scan flip-flops on no chain. The scan shift  |          | placement with inputs and clocks tied.   | floorplan check and        |                    |
-|      | check and the floorplan check of the placed  |          | The scan shift check, the floorplan      | landing checks on the 3.0  |                    |
-|      | database count them as unchained, and a tied |          | check and the landing checks leave out   | layout, with their failing |                    |
-|      | clock can raise check_setup warnings that    |          | spare_* by name, each with its reason,   | cases                      |                    |
-|      | the landing checks treat as faults, so make  |          | and each fails on a functional flip-flop |                            |                    |
+| W1   | Spare flip-flops of the block's own kind are | High     | Spares are created after global          | scan shift check,          | Passed: the three  |
+|      | scan flip-flops on no chain. The scan shift  |          | placement with inputs and clocks tied.   | floorplan check and        | checks pass on the |
+|      | check and the floorplan check of the placed  |          | The scan shift check, the floorplan      | landing checks on the 3.0  | 3.0 layout with    |
+|      | database count them as unchained, and a tied |          | check and the landing checks leave out   | layout, with their failing | its 740 spares,    |
+|      | clock can raise check_setup warnings that    |          | spare_* by name, each with its reason,   | cases                      | and each fails on  |
+|      | the landing checks treat as faults, so make  |          | and each fails on a functional flip-flop |                            | its bad case       |
 |      | ci and make signoff fail on a correct        |          | left off its chain or unclocked.         |                            |                    |
 |      | layout.                                      |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| W2   | make signoff records its figures, so a       | Medium   | The order of release 2.1: make signoff   | release 3.0 record         | STATUS_W2          |
-|      | release run on the same build compares the   |          | on the commit with the final RTL, flow   |                            |                    |
-|      | record with itself, and the release commit   |          | and bench; its record committed as the   |                            |                    |
-|      | cannot hold the record of its own run        |          | release commit; the release runs on that |                            |                    |
-|      | without a second build.                      |          | build at the release commit; both        |                            |                    |
+| W2   | make signoff records its figures, so a       | Medium   | The order of release 2.1: make signoff   | release 3.0 record         | Followed: make     |
+|      | release run on the same build compares the   |          | on the commit with the final RTL, flow   |                            | signoff of         |
+|      | record with itself, and the release commit   |          | and bench; its record committed as the   |                            | 54dfdef, then the  |
+|      | cannot hold the record of its own run        |          | release commit; the release runs on that |                            | release commit     |
+|      | without a second build.                      |          | build at the release commit; both        |                            | with its record    |
 |      |                                              |          | commits named.                           |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | W3   | Falling back to the tree settings of release | Medium   | Up to three attempts, as in G2: the      | clock report of each       | Met at attempt 2:  |

@@ -148,25 +148,27 @@ delay of 1,000 ps in both grades. The port budgets of both grades are given
 in section 6.
 
 The clock tree of the layout is held to the spread and insertion targets of
-the Specification, section 7.1.3. The insertion delay of the release 1.0
+the Specification, section 7.1.3. The insertion delay of the release 3.0
 tree from the port to the clock pins of the registers, in functional mode,
 is given in the following table with the spread between the earliest and
 the latest register, the timer's mean arrival at the registers, to which the
-port budgets of section 6 refer, and the worst slew at a clock pin.
+port budgets of section 6 refer, and the worst slew at a clock pin. The
+figures come from the ``make signoff`` of release 3.0 (run record of
+release 3.0).
 
 =======  ======  ==================  ======  ============  ===============
 Clock    Corner  Registers           Spread  Mean arrival  Worst pin slew
 =======  ======  ==================  ======  ============  ===============
-clk_fab  SS      409.8 to 449.4 ps   39.5    404.4 ps      51.7 ps
-clk_fab  TT      312.7 to 343.1 ps   30.4    310.7 ps      46.5 ps
-clk_fab  FF      259.5 to 288.3 ps   28.9    259.8 ps      44.3 ps
-clk_se   SS      340.3 to 351.3 ps   11.1    323.9 ps      33.8 ps
-clk_se   TT      261.8 to 268.9 ps   7.1     248.4 ps      24.3 ps
-clk_se   FF      217.7 to 224.7 ps   7.0     207.2 ps      20.5 ps
+clk_fab  SS      387.2 to 413.3 ps   26.1    374.3 ps      47.6 ps
+clk_fab  TT      301.8 to 320.7 ps   18.9    291.6 ps      40.6 ps
+clk_fab  FF      256.6 to 274.0 ps   17.4    247.5 ps      38.3 ps
+clk_se   SS      268.0 to 277.3 ps   9.3     256.0 ps      31.1 ps
+clk_se   TT      209.4 to 215.4 ps   6.0     198.8 ps      23.5 ps
+clk_se   FF      176.0 to 183.4 ps   7.4     168.1 ps      20.0 ps
 =======  ======  ==================  ======  ============  ===============
 
 The nine SRAM macros are clocked ahead of the registers around them, at
-317.9 to 352.7 ps at SS, 248.3 to 271.0 ps at TT and 210.4 to 226.5 ps at
+302.2 to 319.5 ps at SS, 241.3 to 251.9 ps at TT and 207.3 to 217.9 ps at
 FF. The register and macro figures are late arrivals with the constraints'
 derates of 5% on cells and wires (10% on the macros), from the project's
 clock report on the sign-off parasitics. The mean arrival, from which the
@@ -439,57 +441,89 @@ Margin                 The 30 ps of input margin that release 2.0 asked for is n
 14. Spare cells
 =================
 
-From commit ``0423205`` on, not yet in a release, the layout carries spare
-cells for a later metal-only fix. The placement stage adds them after global
-placement, and detailed placement legalizes them with the logic
-(``flow/spare_cells.tcl``, settings in ``flow/settings.tcl``). Their number
-is 1% of the logic cells counted at that point, in clusters of 20: 720 spares
-in 36 clusters for the 71,611 logic cells of the run of
-``runs/spare_cells.rst``, with 36 tie cells besides. The masters are the LVT
+The layout of release 3.0 carries spare cells for a later metal-only fix.
+The placement stage adds them after global placement, and detailed placement
+legalizes them with the logic (``flow/spare_cells.tcl``, settings in
+``flow/settings.tcl``). Their number is 1% of the logic cells counted at that
+point, in clusters of 20: 740 spares in 37 clusters for the 74,064 logic
+cells of release 3.0, with 37 tie cells besides (720 in 36 clusters on the
+36-tag netlist where they were first placed, run record of the spare cells).
+The masters are the LVT
 ones of each kind that the block's own logic uses most, as given in the
 following table.
 
 =======================  ===========  =====  ==================================
 Master                   Per cluster  Total  Kind
 =======================  ===========  =====  ==================================
-``INVx1_ASAP7_75t_L``    3            108    inverter
-``BUFx4_ASAP7_75t_L``    2            72     buffer
-``AND2x2_ASAP7_75t_L``   2            72     two-input gate
-``NOR2x1_ASAP7_75t_L``   2            72     two-input gate
-``OR2x2_ASAP7_75t_L``    1            36     two-input gate
-``NAND2x1_ASAP7_75t_L``  1            36     two-input gate
-``AND3x1_ASAP7_75t_L``   1            36     three-input gate
-``OR3x1_ASAP7_75t_L``    1            36     three-input gate
-``AO21x1_ASAP7_75t_L``   1            36     AND-OR gate
-``AO32x1_ASAP7_75t_L``   1            36     AND-OR gate
-``AOI21x1_ASAP7_75t_L``  1            36     AOI gate
-``OAI21x1_ASAP7_75t_L``  1            36     OAI gate
-``AO22x1_ASAP7_75t_L``   1            36     multiplexer, with a spare inverter
-``SDFHx1_ASAP7_75t_L``   2            72     scan flip-flop, on no chain
-``TIELOx1_ASAP7_75t_L``  1            36     tie of the cluster
+``INVx1_ASAP7_75t_L``    3            111    inverter
+``BUFx4_ASAP7_75t_L``    2            74     buffer
+``AND2x2_ASAP7_75t_L``   2            74     two-input gate
+``NOR2x1_ASAP7_75t_L``   2            74     two-input gate
+``OR2x2_ASAP7_75t_L``    1            37     two-input gate
+``NAND2x1_ASAP7_75t_L``  1            37     two-input gate
+``AND3x1_ASAP7_75t_L``   1            37     three-input gate
+``OR3x1_ASAP7_75t_L``    1            37     three-input gate
+``AO21x1_ASAP7_75t_L``   1            37     AND-OR gate
+``AO32x1_ASAP7_75t_L``   1            37     AND-OR gate
+``AOI21x1_ASAP7_75t_L``  1            37     AOI gate
+``OAI21x1_ASAP7_75t_L``  1            37     OAI gate
+``AO22x1_ASAP7_75t_L``   1            37     multiplexer, with a spare inverter
+``SDFHx1_ASAP7_75t_L``   2            74     scan flip-flop, on no chain
+``TIELOx1_ASAP7_75t_L``  1            37     tie of the cluster
 =======================  ===========  =====  ==================================
 
 The kit has no multiplexer cell, and the block's logic uses none: AO22x1
 with one of the cluster's inverters on the select makes a 2:1 multiplexer.
 
-Each cluster holds all the masters of the table within about 4 x 2 µm. 27
+Each cluster holds all the masters of the table within about 4 x 2 µm. 28
 clusters spread evenly over the standard-cell area, kept 3 µm clear of the
 macro halos and of the soft blockages of the two channels, and 3 more lie at
 the centroid of the cells of each unit where a fix is most likely, in die
-coordinates: ``u_resolver`` (x 157 µm, y 49 to 65 µm, in the channel between the staging
-macros, since the centroid falls on ``stage_hi``), ``u_tracker`` (x 45 to
-53 µm, y 117 to 125 µm) and ``u_registers`` (x 201 to 209 µm, y 69 to
-77 µm), 8 µm apart. The flow writes the centre of every cluster to
-``build/flow/spare_cells.txt``, and ``runs/spare_cells.rst`` lists them.
+coordinates: ``u_resolver`` (x 157 µm, y 45 to 61 µm, in the channel between
+the staging macros, since the centroid at x 171, y 51 µm falls on
+``stage_hi``), ``u_tracker`` (x 45 to 53 µm, y 121 to 129 µm) and
+``u_registers`` (x 145 to 153 µm, y 53 to 69 µm), 8 µm apart. The flow
+writes the centre of every cluster to ``build/flow/spare_cells.txt``, and the
+run record of the release 3.0 layout lists them.
 
 Every input of a cluster, the flip-flops' clock, data, scan input and scan
 enable included, is tied low by the cluster's ``TIELOx1``, and every output is
 open. The gates, ties and tie nets are dont_touch, so repair neither resizes
 nor removes them nor buffers a tie net, and every stage that repairs checks
-that all 720 stand as created. The flip-flops are not dont_touch, since the clock tree builder
+that all 740 stand as created. The flip-flops are not dont_touch, since the clock tree builder
 stops on a dont_touch register. Their clocks hang on the tie, so no clock
 tree reaches them, and they lie on no scan chain: the chains of section 8
-hold the functional scan flip-flops alone (19,791 in that run). Every
+hold the functional scan flip-flops alone. Every
 instance, tie and tie net is named ``spare_NN_*``, with NN the cluster, and
 the project's checks that count scan flip-flops leave out ``spare_*`` by
 name alone.
+
+=================
+15. Release 3.0
+=================
+
+Release 3.0 is a new layout of both grades from new RTL, on the outline,
+pins and pin order of release 2.1. ``make compare-abstracts`` finds the
+pins and outline of its abstract equal to those of the 2.0 views, which
+release 2.1 kept byte for byte. The changes that the chip sees are given in
+the following table.
+
+=====================  ============================================================================
+Item                   Release 3.0 against release 2.1
+=====================  ============================================================================
+Read tags              ``READ_TAGS`` is 45, where it was 36: ``axi_arid`` takes the values 0 to
+                       44, up to 45 reads are outstanding, and the READ_TAGS register reads 45
+                       (Interface Specification, sections 4.1 and 8.2). The interconnect must
+                       accept 45 outstanding reads of this block. The tags are sized so that an
+                       80 ns memory, 80 cycles at 1.0 GHz, still allows one launch every 4
+                       cycles (Specification, sections 5.1 and 5.2)
+Launch rate            3.36 to 3.53 cycles at a 64-cycle trip and 3.68 to 3.72 cycles at an
+                       80-cycle trip over ten seeds, in both grades
+Size                   68,652 synthesized cells (66,238 in release 2.1), CELLS_PLACED placed
+                       cells with the spares
+Spare cells            740 in 37 clusters for metal-only fixes (section 14)
+Clock trees            New trees of BUFx8 and BUFx12f alone, with the insertion and register
+                       arrivals of section 5, within their targets at every corner
+Views                  New GDS, abstract, netlist, parasitics and timing models; the
+                       constraints are unchanged
+=====================  ============================================================================

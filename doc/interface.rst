@@ -163,7 +163,9 @@ Port               Value
 Once ``axi_arvalid`` is 1 it stays 1 with the same address and ID until
 ``axi_arready`` takes it. Only an asserted ``rst_fab_n`` drops it earlier. At
 most ``READ_TAGS`` reads are outstanding, and no ID is issued again before the
-R beat of its previous read has been accepted.
+R beat of its previous read has been accepted. ``READ_TAGS`` is 45 in release
+3.0 (36 up to release 2.1), so the IDs run from 0 to 44 and the interconnect
+must accept 45 outstanding reads of the block.
 
 A launch makes three kinds of read. Read 1 fetches the kernel-object line at
 the packet's kernel-object pointer. Read 2 fetches the descriptor line at the
@@ -404,7 +406,8 @@ cleared by any write to it, whatever the write data.
 +--------+---------------+----------+---------------+----------------------------------------------+
 | 0x2C   | LIVE_SLOTS    | RO       | 0             | Allocated slots, 0 to 256, in bits 8:0       |
 +--------+---------------+----------+---------------+----------------------------------------------+
-| 0x30   | READ_TAGS     | RO       | ``READ_TAGS`` | Number of read tags of the build             |
+| 0x30   | READ_TAGS     | RO       | ``READ_TAGS`` | Number of read tags of the build, 45 from    |
+|        |               |          |               | release 3.0                                  |
 +--------+---------------+----------+---------------+----------------------------------------------+
 | 0x34   | ERROR_ADDR    | RC       | 0             | Bits 31:0 of the address of the most recent  |
 |        |               |          |               | failed launch of kind 2 or 3                 |

@@ -48,6 +48,12 @@ Release 1.1   routed, ECO    51.4    0          3.6   --        0    12,716  73,
 2.1, 1.0 GHz  routed         14.4    0          2.2   7 edges   0    12,839  75,241  ``release_2_1.rst``
 No spares     routed, flow   9.9     0          8.1   --        --   --      --      ``spare_cells.rst``
 Spare cells   routed, flow   12.1    0          8.1   --        --   --      --      ``spare_cells.rst``
+3.0, 45 tags  synthesis      -250.9  -85,483.7  --    --        --   10,936  68,652  ``release_3_0.rst``
+3.0           placement      73.9    0          --    7 edges   --   12,905  79,881  ``layout_3_0.rst``
+3.0, tree 0   routed, flow   21.2    0          8.2   7 edges   --   13,523  --      ``layout_3_0.rst``
+3.0, tree 1   tree estimate  --      --         --    --        --   --      --      ``layout_3_0.rst``
+3.0, 800 MHz  routed         148.6   0          3.0   7 edges   0    13,710  78,960  ``release_3_0.rst``
+3.0, 1.0 GHz  routed         59.0    0          3.0   7 edges   0    13,710  78,960  ``release_3_0.rst``
 ============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
@@ -67,3 +73,12 @@ The spare cell run and the run without spares beside it (the flow of commit
 ``3d82694`` on the same netlist) give the flow's own timing after the ECO
 stage against the 1.0 GHz constraints. They were not signed off, and their
 overflow, DRC, area and cells were not read for this table.
+
+The rows of release 3.0 are timed against the 1.0 GHz constraints, but for
+the 800 MHz release row. Its synthesis row gives the synthesis tool's own
+estimate with ideal clocks. The placement row has no spare cells yet; tree 0
+is the layout with spares and the tree settings of release 2.0, whose slack
+and hold are the flow's own after its ECO stage and whose area leaves out
+the taps, as every area of this table does; tree 1 was judged by the flow's
+tree estimate alone. The release rows come from ``make signoff`` of commit
+``54dfdef``; their overflow is that of the placement stage's global route.

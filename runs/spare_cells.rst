@@ -144,3 +144,60 @@ Target                           Failing line
 run, with and without spares: it traces the netlist of the placed database
 against ``build/flow/scan_chains.txt``, which the scan reorder of that stage
 rewrites.
+
+5. Release 3.0
+==============
+
+The layout of release 3.0 (commit ``54dfdef``, ``make signoff`` from a clean
+checkout) counts 74,064 logic cells after global placement, so 1% makes 37
+clusters: 740 spares, 74 of them scan flip-flops, and 37 ties. 28 clusters
+are spread and 3 lie at the cell centroid of each of ``u_resolver`` (9,591
+cells about x 171.2, y 51.3 µm, on the ``stage_hi`` macro, so the clusters
+stand in the channel beside it), ``u_tracker`` (4,082 cells about x 45.4,
+y 127.8 µm) and ``u_registers`` (322 cells about x 153.3, y 64.0 µm). The
+centres that the flow chose are given in the following table, copied from
+``build/flow/spare_cells.txt`` of that build; detailed placement then
+legalizes each cluster about its centre. Every stage check after placement,
+clock trees, routing and ECO found all 740 as created.
+
+==========  ===========  ======  ======
+Cluster     Placed by    x µm    y µm
+==========  ===========  ======  ======
+spare_00    spread        117.2    89.2
+spare_01    spread        225.2   169.2
+spare_02    spread        213.2    21.2
+spare_03    spread         17.2   177.2
+spare_04    spread         21.2     9.2
+spare_05    spread        101.2   173.2
+spare_06    spread        205.2    93.2
+spare_07    spread         21.2    93.2
+spare_08    spread        149.2    17.2
+spare_09    spread        161.2   157.2
+spare_10    spread         69.2     9.2
+spare_11    spread         53.2   113.2
+spare_12    spread        149.2    61.2
+spare_13    spread         49.2    73.2
+spare_14    spread        101.2   129.2
+spare_15    spread        217.2    57.2
+spare_16    spread        217.2   125.2
+spare_17    spread         21.2   121.2
+spare_18    spread        181.2     9.2
+spare_19    spread        161.2    93.2
+spare_20    spread         53.2   177.2
+spare_21    spread         77.2    89.2
+spare_22    spread        193.2   169.2
+spare_23    spread        197.2   133.2
+spare_24    spread         45.2    25.2
+spare_25    spread        105.2    13.2
+spare_26    spread         25.2   149.2
+spare_27    spread         61.2   145.2
+spare_28    u_resolver    157.2    53.2
+spare_29    u_resolver    157.2    45.2
+spare_30    u_resolver    157.2    61.2
+spare_31    u_tracker      45.2   129.2
+spare_32    u_tracker      45.2   121.2
+spare_33    u_tracker      53.2   129.2
+spare_34    u_registers   153.2    69.2
+spare_35    u_registers   145.2    69.2
+spare_36    u_registers   149.2    53.2
+==========  ===========  ======  ======
