@@ -1,23 +1,30 @@
 # ------------------------------------------------------------------------------
-# tools/mutant_proof.mk -- equivalence proof of sign-off mutant 25
+# tools/mutant_proof.mk -- equivalence proofs of sign-off's surviving mutants
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
 # Settings
 # ==============================================================================
 
-# MUTANT_UNIT is tracker or top. The whole block found no answer within the
-# budget, so the tracker, which holds the mutant, is proved alone.
+# MUTANT_UNIT is tracker, alloc_pair or top. The whole block found no answer
+# within the budget, so the tracker, which holds the clock gate mutant, is
+# proved alone. The materializer's slot flag mutant depends on the tracker's
+# slot offer, so it is proved on the two units joined (tests/proof).
 MUTANT_UNIT    ?= tracker
-MUTANT_FILE    := rtl/skj_tracker.v
+MUTANT_FILE    ?= rtl/skj_tracker.v
 MUTANT_THREADS ?= 4
 MUTANT_WALL_S  ?= 1800
 MUTANT_UNSET   ?= coupled
 MUTANT_GATES   ?= as_enables
 
+MUTANT_EXTRA  :=
 ifeq ($(MUTANT_UNIT),top)
 MUTANT_TOP    := $(TOP)
 MUTANT_PARAMS := -G READ_TAGS=$(READ_TAGS)
+else ifeq ($(MUTANT_UNIT),alloc_pair)
+MUTANT_TOP    := skj_alloc_pair
+MUTANT_PARAMS :=
+MUTANT_EXTRA  := tests/proof/skj_alloc_pair.v
 else
 MUTANT_TOP    := skj_tracker
 MUTANT_PARAMS :=
@@ -30,14 +37,23 @@ mutant-proof:      MUTANT_EXPECT := 0
 mutant-proof-fail: MUTANT_CASE   := tests/cases/mutant_25_enable_dropped.sed
 mutant-proof-fail: MUTANT_EXPECT := 1
 
+# Sign-off's mutant 20 of release 3.0, with its failing case. Run as
+# make mutant-proof-20 MUTANT_UNIT=alloc_pair (the unit is read when the
+# include is, so it is given on the command line).
+mutant-proof-20 mutant-proof-20-fail: MUTANT_FILE := rtl/skj_materializer.v
+mutant-proof-20:      MUTANT_CASE   := tests/cases/mutant_20_need_slot_held.sed
+mutant-proof-20:      MUTANT_EXPECT := 0
+mutant-proof-20-fail: MUTANT_CASE   := tests/cases/mutant_20_slot_flag_misplaced.sed
+mutant-proof-20-fail: MUTANT_EXPECT := 1
+
 # ==============================================================================
 # Proof
 # ==============================================================================
 
 # mutant-proof passes on exit 0 alone and mutant-proof-fail on exit 1 alone,
 # so no answer (exit 2) or a refused input fails both.
-.PHONY: mutant-proof mutant-proof-fail
-mutant-proof mutant-proof-fail:
+.PHONY: mutant-proof mutant-proof-fail mutant-proof-20 mutant-proof-20-fail
+mutant-proof mutant-proof-fail mutant-proof-20 mutant-proof-20-fail:
 	@test -n "$(RTL_FILES)" || { echo "$@: no RTL files in design.json"; exit 1; }
 	@test -f tools/mutant_proof_$(MUTANT_UNIT).yaml || { echo "$@: no job for unit $(MUTANT_UNIT)"; exit 1; }
 	rm -rf $(MUTANT_DIR)
@@ -51,10 +67,10 @@ mutant-proof mutant-proof-fail:
 
 # references
 	$(SYNTH) ref --top $(MUTANT_TOP) $(MUTANT_PARAMS) $(addprefix --lib ,$(EQUIV_LIBS)) \
-		--findings $(MUTANT_DIR)/in/golden.findings -o $(MUTANT_DIR)/in/golden.v $(RTL_FILES)
+		--findings $(MUTANT_DIR)/in/golden.findings -o $(MUTANT_DIR)/in/golden.v $(RTL_FILES) $(MUTANT_EXTRA)
 	$(SYNTH) ref --top $(MUTANT_TOP) $(MUTANT_PARAMS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 		--findings $(MUTANT_DIR)/mutant.findings -o $(MUTANT_DIR)/mutant_words.v \
-		$(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(RTL_FILES))
+		$(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(RTL_FILES)) $(MUTANT_EXTRA)
 
 # The checker takes word cells in the golden alone, so the mutant is lowered
 # to gate cells. It also refuses an x in the candidate, and the mutant's x
