@@ -134,8 +134,10 @@ more proved equivalent by it. Two mutants survive:
   offer and nothing else takes one, and a build needs three cycles for its
   data to land, so the flag never binds in the block, and no run of the
   locked bench can catch it. The equivalence proof on the materializer and
-  the tracker joined at the slot allocation gave no answer within its
-  budget (INCONCLUSIVE, exit 2 after 1,434 s: no relation between the
+  the tracker joined at the slot allocation (``make mutant-proof-20
+  MUTANT_UNIT=alloc_pair``, added after the release commit by commits
+  ``b37facd`` and ``fb2f369``, run on the RTL of ``54dfdef``) gave no answer
+  within its budget (INCONCLUSIVE, exit 2 after 1,434 s: no relation between the
   registers was found), while its failing case, a taken slot clearing the
   other entry's flag, was found not equivalent in 7 s. Mutant 20 stays a
   survivor.
