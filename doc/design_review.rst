@@ -499,10 +499,10 @@ following table.
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | W2   | make signoff records its figures, so a       | Medium   | The order of release 2.1: make signoff   | release 3.0 record         | Followed: make     |
 |      | release run on the same build compares the   |          | on the commit with the final RTL, flow   |                            | signoff of         |
-|      | record with itself, and the release commit   |          | and bench; its record committed as the   |                            | 54dfdef, then the  |
-|      | cannot hold the record of its own run        |          | release commit; the release runs on that |                            | release commit     |
-|      | without a second build.                      |          | build at the release commit; both        |                            | with its record    |
-|      |                                              |          | commits named.                           |                            |                    |
+|      | record with itself, and the release commit   |          | and bench; its record committed as the   |                            | 54dfdef, release   |
+|      | cannot hold the record of its own run        |          | release commit; the release runs on that |                            | commit 381d72e,    |
+|      | without a second build.                      |          | build at the release commit; both        |                            | release runs PASS  |
+|      |                                              |          | commits named.                           |                            | on that build      |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | W3   | Falling back to the tree settings of release | Medium   | Up to three attempts, as in G2: the      | clock report of each       | Met at attempt 2:  |
 |      | 2.0 was safe in 2.1 because the netlist was  |          | first at the insertion delay while       | attempt                    | insertion 413.3,   |

@@ -227,20 +227,22 @@ apply to them, and the check arcs already hold the block's.
 
 The largest differences between a model and flat timing of the release
 layout, model slack less flat slack, are given in ps in the following table.
-They come from the run of the run record Timing Models against Flat Routed
-Timing, section 4, with the 800 MHz constraints. The 1.0 GHz constraints
-give the same figures. A positive difference is optimistic.
+They come from ``make compare-models`` on the views of release 3.0 (run
+record of release 3.0, section 5), with the 800 MHz constraints; the
+1.0 GHz constraints give the same figures. The reset column covers the
+reset pins' rows, to the outputs that they gate and to the registers that
+they reach. A positive difference is optimistic.
 
-=====  ======  ==================  ==================  ================  ==================
-Mode   Corner  Budget setup        Budget hold         Reset outputs     Reset synchronizers
-=====  ======  ==================  ==================  ================  ==================
-func   SS      +0.59 to -7.76      +0.43 to -6.34      +0.00 to -0.25    -9.00 to -12.62
-func   TT      +0.60 to -0.98      +0.30 to -1.80      -0.01 to -0.17    -5.58 to -9.09
-func   FF      +0.44 to -16.12     +0.10 to -7.65      +0.00 to -0.08    -5.49 to -9.18
-shift  SS      +0.60 to -7.76      +0.43 to -6.34      -0.01 to -0.26    -12.24 to -87.66
-shift  TT      +0.60 to -27.08     +0.30 to -24.25     -0.01 to -0.18    -8.70 to -67.72
-shift  FF      +0.44 to -16.12     +0.10 to -7.65      +0.00 to -0.16    -8.76 to -57.75
-=====  ======  ==================  ==================  ================  ==================
+=====  ======  ==================  ==================  ==================
+Mode   Corner  Budget setup        Budget hold         Reset pins
+=====  ======  ==================  ==================  ==================
+func   SS      +0.74 to -5.38      +0.41 to -1.14      -0.01 to -16.84
+func   TT      +0.28 to -16.43     +0.03 to -14.72     -0.01 to -10.51
+func   FF      +0.34 to -14.42     +0.04 to -13.02     -0.02 to -8.90
+shift  SS      +0.74 to -14.85     +0.41 to -13.15     -0.23 to -107.47
+shift  TT      +0.28 to -16.43     +0.03 to -14.72     -0.05 to -86.99
+shift  FF      +0.34 to -14.42     +0.04 to -13.02     -0.02 to -74.63
+=====  ======  ==================  ==================  ==================
 
 No model is more than 2 ps optimistic at a budget port, or more pessimistic
 than the register spread target of its corner (Specification, section
@@ -256,7 +258,8 @@ for the registers that it reaches. The models cannot state the maximum delay
 of the reset pins, which leaves the clock latency out, so the chip must apply
 it as the block's constraints do, 1,000 ps from each reset pin in both grades
 and 10,000 ps in shift. The check arcs hold the latest early clock arrival at
-any register of the block (395.9 ps for ``clk_fab`` at SS) and read right
+any register of the block (395.9 ps for ``clk_fab`` at SS in release 2.1,
+before the tree of release 3.0) and read right
 only under that maximum delay. Timed so, no reset row of a model is
 optimistic against flat timing.
 
@@ -519,7 +522,7 @@ Read tags              ``READ_TAGS`` is 45, where it was 36: ``axi_arid`` takes 
                        cycles (Specification, sections 5.1 and 5.2)
 Launch rate            3.36 to 3.53 cycles at a 64-cycle trip and 3.68 to 3.72 cycles at an
                        80-cycle trip over ten seeds, in both grades
-Size                   68,652 synthesized cells (66,238 in release 2.1), CELLS_PLACED placed
+Size                   68,652 synthesized cells (66,238 in release 2.1), 78,960 placed
                        cells with the spares
 Spare cells            740 in 37 clusters for metal-only fixes (section 14)
 Clock trees            New trees of BUFx8 and BUFx12f alone, with the insertion and register
@@ -527,3 +530,9 @@ Clock trees            New trees of BUFx8 and BUFx12f alone, with the insertion 
 Views                  New GDS, abstract, netlist, parasitics and timing models; the
                        constraints are unchanged
 =====================  ============================================================================
+
+On the views of release 3.0, ``make check-handoff`` and ``make check-stack``
+pass, ``make compare-abstracts`` finds the 1,305 pins and the outline equal
+to those of the 2.0 views, and ``make compare-models`` passes all nine runs
+with the bounds of release 2.1, at most 0.74 ps optimistic at a budget port
+(``disp_data[149]`` at SS) and never at a reset row (section 6).

@@ -59,10 +59,25 @@ layout, which is the same as the one above (the flow gives the same DEF
 from the same commit). The second run, with nothing beside it, is the one
 of this record.
 
-The release commit adds to ``54dfdef`` this record and documents alone.
-``signoff run --release`` of both configurations then runs on the same build
-with the checkout at the release commit; its result is added to this record
-after it.
+The release commit ``381d72e`` adds to ``54dfdef`` this record and
+documents alone. ``signoff run --release`` of both configurations then ran
+on the same build with the checkout at ``381d72e``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS skipjack_kle_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS skipjack_kle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both release runs compared the locked files and reproduced every recorded
+figure of the ``make signoff`` run. The two runs were started side by side,
+and the kernel's out-of-memory killer stopped the 800 MHz run after five
+minutes, with nothing else running; the 1.0 GHz run went on and took 47
+minutes. The 800 MHz run was then started again alone, and took 42 minutes. Two release runs side by side need more than the
+47 GB of the machine at this size; each should run alone.
 
 2. Against release 2.1
 ======================
@@ -93,8 +108,8 @@ M6 and M7 strap share                 20.4%, 4.6%               20.4%, 4.6%
 clk_fab insertion, SS, TT, FF         455.7, 348.5, 292.7 ps    413.3, 320.7, 274.0 ps
 clk_fab spread, SS, TT, FF            48.0, 33.0, 28.2 ps       26.1, 18.9, 17.4 ps
 Spare cells                           none                      740 in 37 clusters
-Timing models, worst optimism         0.60 ps                   section 5
-Pins and outline against 2.0          0 differences             section 5
+Timing models, worst optimism         0.60 ps                   0.74 ps
+Pins and outline against 2.0          0 differences             0 differences
 Coverage, lines and branches          99.0%, 98.7%              99.0%, 98.7%
 Mutants caught, all and control       30 of 30, 20 of 20        28 of 30, 20 of 20
 Landing checks                        969 s                     1,056 s
@@ -153,8 +168,32 @@ estimate.
 5. Hand-off
 ===========
 
-``make handoff`` and its read-backs run after the release runs, on the same
-build, and are added to this record then.
+``make handoff`` wrote the views of release 3.0 on the build of the release
+runs, with the checkout at ``381d72e``, and its read-backs passed:
+
+.. code-block:: text
+
+   check handoff: pass
+   check_stack: pass, the derived stack equals build/stack
+   compare abstracts: 1305 abstract pins, 1305 layout pins, 0 differences
+   compare-models: 0 of 9 runs failed
+
+``compare-abstracts`` compares with the 2.0 views of ``make
+release-2-0-views`` (commit ``cbb640a``), which release 2.1 kept byte for
+byte. ``compare-models`` used the bounds of release 2.1, +2 ps optimistic at
+a budget port and none at a reset row. The largest optimism is 0.74 ps at
+``disp_data[149]`` (func and shift at SS, 0.60 ps in release 2.1); the
+largest pessimism at a budget port is 16.43 ps at ``disp_data[251]`` at TT,
+and at a reset row 107.47 ps at ``rst_se_n`` in shift at SS. The table per
+mode and corner is in the Integration Notes, section 6.
+
+On the same build the self-tests of the checks that leave out the spare
+cells failed on their bad cases as they must: ``check-unchained-selftest``
+(``MISS 1 scan flip-flops are on no chain``), ``ci-unclocked-selftest``
+(``FAULT check_setup: 1 unclocked register/latch pins besides 74 of spare
+cells``), ``scan-check-selftest`` (all three cases) and
+``spare-cells-selftest`` (``spare cells: spare_00_INVx1_0/Y drives
+spare_00_tie_net``).
 
 6. Open items
 =============
