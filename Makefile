@@ -20,6 +20,7 @@ include tb/campaign.mk
 include model/model.mk
 include tb/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # ==============================================================================
 # Landing checks

@@ -1,0 +1,1 @@
+3dcb87ab3094a3988a586b6edfbd2f1a9ca61e5c45be54c0bc8a76ff0d3398a9

@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------------------
+# eco/eco.mk -- release 3.1, serial_build as a spare-cell metal ECO
+# ------------------------------------------------------------------------------
+
+ECO_DIR        := $(BUILD)/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_PATCH      := eco/serial_build.patch
+ECO_FLOW_DIR   := $(ECO_DIR)/flow
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_SYNTH      := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_NAMED      := $(ECO_SYNTH_DIR)/$(TOP).named.v
+ECO_CONFIGS    := signoff/$(TOP)_eco.toml signoff/$(TOP)_1ghz_eco.toml
+ECO_RTL_FILES  := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SOURCES    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/macros/*.v model/*.sv))
+
+.PHONY: eco-src eco-synth eco-route eco-gds eco-function eco-function-1ghz eco-signoff-run \
+        eco-signoff-run-1ghz eco-signoff-runs eco-layout-checks eco-scan eco-four-state eco-base-check \
+        signoff-base
+
+# ==============================================================================
+# Patched sources
+# ==============================================================================
+
+# rtl/, tb/ and model/ stay those of release 3.0. The patch is applied to a
+# copy of them, and fails if any hunk does not apply exactly.
+$(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
+	    || { cat $(ECO_DIR)/patch.log; rm -rf $(ECO_SRC); exit 1; }
+	@cat $(ECO_DIR)/patch.log
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# Registers that release 3.0 also has take its names, whose suffixes give the
+# flip-flop kind that synthesis inferred, so that the equivalence check pairs
+# them by name.
+eco-synth: synth eco-src
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	python3 eco/match_register_names.py $(NETLIST) $(ECO_SYNTH) $(ECO_NAMED)
+
+# ==============================================================================
+# Layout
+# ==============================================================================
+
+# The stage starts from the routed database of release 3.0, as the release
+# flow rebuilds it, and writes the 3.1 layout into a folder of its own.
+ECO_KEY_INPUTS := eco/serial_build.tcl flow/settings.tcl tools/layout_options.tcl $(FLOW_DIR)/10_finish.key \
+                  $(FLOW_DIR)/scan_chains.txt $(ECO_NAMED)
+
+eco-route: finish eco-synth
+	@mkdir -p $(ECO_FLOW_DIR)
+	@key=$$(cat $(ECO_KEY_INPUTS) | sha256sum | cut -c1-32); \
+	if [ -f $(ECO_FLOW_DIR)/final.odb ] && [ "$$key" = "$$(cat $(ECO_FLOW_DIR)/final.key 2>/dev/null)" ]; then \
+	    echo "eco: inputs unchanged"; \
+	else \
+	    rm -f $(ECO_FLOW_DIR)/final.key; \
+	    start=$$(date +%s); \
+	    if ! ECO_START_DIR=$(abspath $(FLOW_DIR)) ECO_OUT_DIR=$(abspath $(ECO_FLOW_DIR)) \
+	        ECO_REGISTER_NAMES=$(abspath $(ECO_NAMED)) THREADS=$(FLOW_THREADS) \
+	        $(PNR) -exit eco/serial_build.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1; then \
+	        tail -30 $(ECO_FLOW_DIR)/eco.log; echo "eco: failed, see $(ECO_FLOW_DIR)/eco.log"; exit 1; \
+	    fi; \
+	    grep -q "^saved eco$$" $(ECO_FLOW_DIR)/eco.log || { echo "eco: no database saved"; exit 1; }; \
+	    echo "eco: $$(( $$(date +%s) - start )) s"; \
+	    echo $$key > $(ECO_FLOW_DIR)/final.key; \
+	fi
+	@grep -E '^(spare|tap|chain|nets|route|hold|setup)' $(ECO_FLOW_DIR)/eco.log || true
+
+eco-gds: eco-route
+	$(PYTHON_EXE) flow/gds.py --tech $(STACK_DIR)/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --allow-empty 'fakeram*' --def $(ECO_FLOW_DIR)/final.def --out $(ECO_FLOW_DIR)/final.gds
+
+# The start of the ECO is the release 3.0 layout that make rebuilt, and its
+# DEF must equal the one of release 3.0 (eco/base_def.sha256).
+eco-base-check: finish
+	@sha256sum $(FLOW_DIR)/final.def | cut -d' ' -f1 > $(ECO_DIR)/base_def.sha256.now
+	@if cmp -s eco/base_def.sha256 $(ECO_DIR)/base_def.sha256.now; then \
+	    echo "eco-base-check: final.def of the rebuilt base equals release 3.0 ($$(cat eco/base_def.sha256))"; \
+	else \
+	    echo "eco-base-check: final.def $$(cat $(ECO_DIR)/base_def.sha256.now) differs from release 3.0 $$(cat eco/base_def.sha256)"; \
+	    exit 1; \
+	fi
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# Sign-off's function checks of the patched copy
+eco-function: eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/function
+
+eco-function-1ghz: eco-src
+	signoff run signoff/$(TOP)_1ghz_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/function_1ghz
+
+eco-signoff-run: eco-gds
+	signoff run signoff/$(TOP)_eco.toml --out $(ECO_DIR)/signoff $(SIGNOFF_ARGS)
+
+eco-signoff-run-1ghz: eco-gds
+	signoff run signoff/$(TOP)_1ghz_eco.toml --out $(ECO_DIR)/signoff_1ghz $(SIGNOFF_ARGS)
+
+# One at a time: two full runs side by side have run out of memory.
+eco-signoff-runs:
+	$(MAKE) --no-print-directory eco-signoff-run SIGNOFF_ARGS=--record
+	$(MAKE) --no-print-directory eco-signoff-run-1ghz SIGNOFF_ARGS=--record
+
+eco-layout-checks:
+	$(MAKE) --no-print-directory layout-checks FLOW_DIR=$(ECO_FLOW_DIR) SPEF_DIR=$(ECO_DIR)/signoff_1ghz/parasitics
+
+eco-scan:
+	$(MAKE) --no-print-directory scan-check NETLIST=$(ECO_FLOW_DIR)/final.v \
+	    CHAIN_REPORT=$(ECO_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(ECO_DIR)/checks
+
+eco-four-state:
+	$(MAKE) --no-print-directory four-state-check NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks
