@@ -424,13 +424,22 @@ cleared by any write to it, whatever the write data.
 
 The fields of CONTROL are given in the following table.
 
-=======  ==========  ======  =======  ==================================================================
-Bits     Field       Access  Reset    Meaning
-=======  ==========  ======  =======  ==================================================================
-0        enable      RW      1        1 accepts packets, 0 holds ``pkt_ready`` at 0 and keeps a started packet waiting
-7:4      arcache     RW      0        Driven on ``axi_arcache``
-10:8     arprot      RW      0        Driven on ``axi_arprot``
-=======  ==========  ======  =======  ==================================================================
+=======  ============  ======  =======  ==================================================================
+Bits     Field         Access  Reset    Meaning
+=======  ============  ======  =======  ==================================================================
+0        enable        RW      1        1 accepts packets, 0 holds ``pkt_ready`` at 0 and keeps a started packet waiting
+1        serial_build  RW      0        1 builds one launch at a time in the materializer, 0 lets two share the build
+7:4      arcache       RW      0        Driven on ``axi_arcache``
+10:8     arprot        RW      0        Driven on ``axi_arprot``
+=======  ============  ======  =======  ==================================================================
+
+Bits 3:2 and 31:11 read 0. The serial_build bit is a defeature added in
+release 3.1, so that software can fall back to the build of one launch at a
+time should a fault be found in the shared build (Specification, section
+4.6.1). A write to CONTROL acts on launch starts from the cycle after its
+data phase, and a launch that has already started is completed as it began.
+Either value may be written at any time, also under traffic. A fabric reset
+returns the bit to 0. Release 3.0 reads bit 1 as 0 and ignores a write to it.
 
 8.4 STATUS
 ==========

@@ -394,6 +394,40 @@ the launch it belongs to. An entry whose launch is handed off is reused in
 the same cycle only when no other launch waits for a place in the slot
 queue.
 
+4.6.1 Serial build
+------------------
+
+CONTROL bit 1, ``serial_build`` (Interface Specification, section 8.3),
+turns the shared build off. While it is 1, a good launch at the ring head
+starts only in a cycle in which neither build entry holds a launch, so at
+most one launch is in the build. The start decision of section 4.6 then
+reads the head as not ready:
+
+.. code-block:: text
+
+   serial_wait  = serial_build & (build_busy[0] | build_busy[1]) & ~status_failed
+   head_settled = status_fresh & status_ready & ~serial_wait & ~status_pending
+
+An entry is busy from the edge after its start to the edge after its
+handoff, so a launch cannot start in the cycle that hands off the one
+before it, as it could in release 2.1. A failed launch at the head is
+retired as in release 3.0, whatever the bit.
+
+The start decision reads the bit from the cycle after the data phase of the
+CONTROL write. The wait only delays a start, as a head status that settles
+late does, and never stops or changes a launch that has already started, so
+the bit may change in any cycle without losing, repeating, reordering or
+corrupting a launch. A fabric reset returns it to 0.
+
+With the bit at 1, one launch is built at a time. From the stage counts of
+this section, an unflagged launch that starts in cycle 0 has its ring and
+line data captured at edge 3 and is handed off in cycle 3, so its entry is
+empty from edge 4 and the next launch starts in cycle 4. A flagged launch
+reads the low staging macro twice, so its grid data is captured at edge 4,
+it is handed off in cycle 4, and the next launch starts in cycle 5. Each
+read-1 write of the R path that takes the low staging macro in a cycle
+in which the materializer asks for it adds a cycle (section 5.3).
+
 4.7 Slot store and dispatch reader
 ==================================
 
