@@ -398,20 +398,20 @@ queue.
 ------------------
 
 CONTROL bit 1, ``serial_build`` (Interface Specification, section 8.3),
-turns the shared build off. While it is 1, a good launch at the ring head
-starts only in a cycle in which neither build entry holds a launch, so at
+turns the shared build off. While it is 1, the launch at the ring head is
+taken only in a cycle in which neither build entry holds a launch, so at
 most one launch is in the build. The start decision of section 4.6 then
-reads the head as not ready:
+reads the head status as not yet settled:
 
 .. code-block:: text
 
-   serial_wait  = serial_build & (build_busy[0] | build_busy[1]) & ~status_failed
-   head_settled = status_fresh & status_ready & ~serial_wait & ~status_pending
+   serial_wait  = serial_build & (build_busy[0] | build_busy[1])
+   head_settled = status_fresh & ~serial_wait & status_ready & ~status_pending
 
 An entry is busy from the edge after its start to the edge after its
 handoff, so a launch cannot start in the cycle that hands off the one
-before it, as it could in release 2.1. A failed launch at the head is
-retired as in release 3.0, whatever the bit.
+before it, as it could in release 2.1. A failed launch at the head waits in
+the same way before it is retired.
 
 The start decision reads the bit from the cycle after the data phase of the
 CONTROL write. The wait only delays a start, as a head status that settles

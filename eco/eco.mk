@@ -115,3 +115,40 @@ eco-scan:
 
 eco-four-state:
 	$(MAKE) --no-print-directory four-state-check NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks
+
+# ==============================================================================
+# Masks
+# ==============================================================================
+
+# Every layer of the 3.1 GDS against release 3.0's, flattened. Only M1 to M7
+# and the vias between them may differ.
+ECO_METAL_LAYERS := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+
+eco-masks: eco-gds
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds \
+	    --names $(STACK_DIR)/asap7.lyp --metal-only $(ECO_METAL_LAYERS) --out $(ECO_DIR)/masks.txt
+
+# The comparison must fail on a copy of the 3.0 layout with one shape added
+# on the active layer.
+eco-masks-selftest:
+	@mkdir -p $(ECO_DIR)/masks_selftest
+	$(PYTHON_EXE) tests/cases/masks_active_shape.py $(FLOW_DIR)/final.gds $(ECO_DIR)/masks_selftest/active.gds
+	@if $(PYTHON_EXE) scripts/compare_gds_layers.py $(FLOW_DIR)/final.gds $(ECO_DIR)/masks_selftest/active.gds \
+	    --names $(STACK_DIR)/asap7.lyp --metal-only $(ECO_METAL_LAYERS) > $(ECO_DIR)/masks_selftest/compare.log 2>&1; then \
+	    cat $(ECO_DIR)/masks_selftest/compare.log; echo "compare_gds_layers passed a shape on the active layer"; exit 1; \
+	else \
+	    tail -2 $(ECO_DIR)/masks_selftest/compare.log; echo "compare_gds_layers fails on the active shape, as it must"; \
+	fi
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# make handoff writes the views of release 3.1, and HANDOFF_RELEASE=3.0 those
+# of release 3.0 from the same tree.
+HANDOFF_RELEASE ?= 3.1
+ifeq ($(HANDOFF_RELEASE),3.1)
+HANDOFF_FLOW_DIR := $(ECO_FLOW_DIR)
+else ifneq ($(HANDOFF_RELEASE),3.0)
+$(error HANDOFF_RELEASE is 3.0 or 3.1, not $(HANDOFF_RELEASE))
+endif
