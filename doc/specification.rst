@@ -426,7 +426,14 @@ empty from edge 4 and the next launch starts in cycle 4. A flagged launch
 reads the low staging macro twice, so its grid data is captured at edge 4,
 it is handed off in cycle 4, and the next launch starts in cycle 5. Each
 read-1 write of the R path that takes the low staging macro in a cycle
-in which the materializer asks for it adds a cycle (section 5.3).
+in which the materializer asks for it adds a cycle (section 5.3). In a
+stream of flagged launches the reads run at the materializer's pace, so
+the read-1 write of a later launch meets one of the two low-macro reads of
+nearly every build, and the serial flagged interval is 6 cycles. The bench
+checks it within 5% in both directions. The first runs of the patched RTL
+gave 5.958 cycles at 1.25 ns and 5.961 at 1.000 ns (seed 1), and an
+unflagged interval of 4.547 and 4.543 cycles, which is not judged. With
+the bit at 0 the launch goals of section 10.2 hold as in release 3.0.
 
 4.7 Slot store and dispatch reader
 ==================================
