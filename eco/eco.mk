@@ -124,7 +124,7 @@ eco-four-state:
 # and the vias between them may differ.
 ECO_METAL_LAYERS := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
 
-eco-masks: eco-gds
+eco-masks: gds eco-gds
 	$(PYTHON_EXE) scripts/compare_gds_layers.py $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds \
 	    --names $(STACK_DIR)/asap7.lyp --metal-only $(ECO_METAL_LAYERS) --out $(ECO_DIR)/masks.txt
 
@@ -152,3 +152,4 @@ HANDOFF_FLOW_DIR := $(ECO_FLOW_DIR)
 else ifneq ($(HANDOFF_RELEASE),3.0)
 $(error HANDOFF_RELEASE is 3.0 or 3.1, not $(HANDOFF_RELEASE))
 endif
+

@@ -540,29 +540,54 @@ if {$end_instances != $start_instances} {
 # Timing of the new paths
 # ------------------------------------------------------------------------------
 
-time_routed [file join $out_dir eco.spef]
-set ends [list $register_name/D $register_name/SI [plain [$successor getName]]/SI]
-foreach term $fresh_loads {
-    lappend ends [plain [[$term getInst] getName]]/[[$term getMTerm] getName]
-}
-foreach corner {slow fast} {
-    foreach side {max min} {
-        foreach end [concat $ends [list ahb_hrdata\[1\]]] {
-            if {[string match ahb_* $end]} {
-                set through [get_ports $end]
-            } else {
-                set through [get_pins $end]
-            }
-            set check [expr {$side eq "max" ? "setup" : "hold"}]
-            puts [format "%-5s %-5s %9s ps through %s" $check $corner [worst_slack $through $side $corner] $end]
-        }
+# Both grades, on the same extracted wires
+set grade_sdcs [list $sdc_func]
+foreach sdc [glob [file join $script_dir .. constraints skipjack_kle*_func.sdc]] {
+    if {[file normalize $sdc] ne [file normalize $sdc_func]} {
+        lappend grade_sdcs $sdc
     }
 }
-report_corners eco
+foreach sdc $grade_sdcs {
+    set ::sdc_func $sdc
+    time_routed [file join $out_dir eco.spef]
+    puts "--- new paths with [file tail $sdc]"
+    set ends [list $register_name/D $register_name/SI [plain [$successor getName]]/SI]
+    foreach term $fresh_loads {
+        lappend ends [plain [[$term getInst] getName]]/[[$term getMTerm] getName]
+    }
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            foreach end [concat $ends [list ahb_hrdata\[1\]]] {
+                if {[string match ahb_* $end]} {
+                    set through [get_ports $end]
+                } else {
+                    set through [get_pins $end]
+                }
+                set check [expr {$side eq "max" ? "setup" : "hold"}]
+                puts [format "%-5s %-5s %9s ps through %s" $check $corner [worst_slack $through $side $corner] $end]
+            }
+        }
+    }
+    report_corners "eco, [file tail $sdc]"
+}
 
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
+
+# The clk_fab chains must stay balanced within one flip-flop.
+set fab_lengths {}
+dict for {index chain} $chains {
+    lassign $chain clock length
+    if {$clock eq "clk_fab"} {
+        lappend fab_lengths [expr {$index == $chain_index ? $length + 1 : $length}]
+    }
+}
+set fab_lengths [lsort -integer $fab_lengths]
+if {[lindex $fab_lengths end] - [lindex $fab_lengths 0] > 1} {
+    error "clk_fab chains unbalanced after the ECO: $fab_lengths"
+}
+puts "chain lengths on clk_fab: [lindex $fab_lengths 0] to [lindex $fab_lengths end]"
 
 set chain_out [open [file join $out_dir scan_chains.txt] w]
 puts $chain_out $header
@@ -589,6 +614,45 @@ foreach inst $used_spares {
 }
 close $usage
 puts "spares used: [llength $used_spares], list in [file join $out_dir spare_usage.txt]"
+
+# Spares still on their ties, by cluster and kind, for the next change
+set left {}
+set kinds {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_\d+)_} $name -> cluster] || [[$inst getMaster] getName] eq $spare_tie} {
+        continue
+    }
+    set tied 1
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && ([$term getNet] eq "NULL" || ![string match spare_*_tie_net [[$term getNet] getName]])} {
+            set tied 0
+        }
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            set tied 0
+        }
+    }
+    if {$tied} {
+        regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} kind
+        dict incr left "$cluster $kind"
+        dict set kinds $kind 1
+    }
+}
+set kinds [lsort [dict keys $kinds]]
+set report [open [file join $out_dir spare_left.txt] w]
+puts $report [format "%-9s %s" cluster [join [lmap kind $kinds {format %8s $kind}] ""]]
+set total 0
+foreach cluster [lsort -unique [lmap key [dict keys $left] {lindex $key 0}]] {
+    set row [format "%-9s" $cluster]
+    foreach kind $kinds {
+        set count [expr {[dict exists $left "$cluster $kind"] ? [dict get $left "$cluster $kind"] : 0}]
+        append row [format %8d $count]
+        incr total $count
+    }
+    puts $report $row
+}
+close $report
+puts "spares left on their ties: $total, list in [file join $out_dir spare_left.txt]"
 
 write_db  [file join $out_dir final.odb]
 write_def [file join $out_dir final.def]
