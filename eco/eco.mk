@@ -101,10 +101,12 @@ eco-signoff-run: eco-gds
 eco-signoff-run-1ghz: eco-gds
 	signoff run signoff/$(TOP)_1ghz_eco.toml --out $(ECO_DIR)/signoff_1ghz $(SIGNOFF_ARGS)
 
-# One at a time: two full runs side by side have run out of memory.
-eco-signoff-runs:
-	$(MAKE) --no-print-directory eco-signoff-run SIGNOFF_ARGS=--record
-	$(MAKE) --no-print-directory eco-signoff-run-1ghz SIGNOFF_ARGS=--record
+# Both grades judge the same layout side by side, as release 3.0's do, and
+# each records its figures in runs/signoff.csv. Nothing else may run beside
+# them: one of two full runs has been lost to the out-of-memory killer when an
+# equivalence job ran too.
+eco-signoff-runs: eco-gds
+	$(MAKE) --no-print-directory -j2 eco-signoff-run eco-signoff-run-1ghz SIGNOFF_ARGS=--record
 
 eco-layout-checks:
 	$(MAKE) --no-print-directory layout-checks FLOW_DIR=$(ECO_FLOW_DIR) SPEF_DIR=$(ECO_DIR)/signoff_1ghz/parasitics
