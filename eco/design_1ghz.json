@@ -1,94 +1,94 @@
 {
-    "top": "skipjack_kle",
+  "top": "skipjack_kle",
+  "files": [
+    "build/eco/src/rtl/skj_sync.v",
+    "build/eco/src/rtl/skj_reset_sync.v",
+    "build/eco/src/rtl/skj_clock_gate.v",
+    "build/eco/src/rtl/skj_sram_64x256.v",
+    "build/eco/src/rtl/skj_sram_256x128.v",
+    "build/eco/src/rtl/skj_sram_256x32.v",
+    "build/eco/src/rtl/skj_reset_control.v",
+    "build/eco/src/rtl/skj_registers.v",
+    "build/eco/src/rtl/skj_ingress.v",
+    "build/eco/src/rtl/skj_packet_ring.v",
+    "build/eco/src/rtl/skj_resolver.v",
+    "build/eco/src/rtl/skj_line_staging.v",
+    "build/eco/src/rtl/skj_materializer.v",
+    "build/eco/src/rtl/skj_tracker.v",
+    "build/eco/src/rtl/skj_slot_store.v",
+    "build/eco/src/rtl/skj_dispatch_fifo.v",
+    "build/eco/src/rtl/skj_formatter.v",
+    "build/eco/src/rtl/skj_completion_fifo.v",
+    "build/eco/src/rtl/skipjack_kle.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_fab",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_se",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_fab_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_se_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "skipjack_kle_tb",
     "files": [
-        "build/eco/src/rtl/skj_sync.v",
-        "build/eco/src/rtl/skj_reset_sync.v",
-        "build/eco/src/rtl/skj_clock_gate.v",
-        "build/eco/src/rtl/skj_sram_64x256.v",
-        "build/eco/src/rtl/skj_sram_256x128.v",
-        "build/eco/src/rtl/skj_sram_256x32.v",
-        "build/eco/src/rtl/skj_reset_control.v",
-        "build/eco/src/rtl/skj_registers.v",
-        "build/eco/src/rtl/skj_ingress.v",
-        "build/eco/src/rtl/skj_packet_ring.v",
-        "build/eco/src/rtl/skj_resolver.v",
-        "build/eco/src/rtl/skj_line_staging.v",
-        "build/eco/src/rtl/skj_materializer.v",
-        "build/eco/src/rtl/skj_tracker.v",
-        "build/eco/src/rtl/skj_slot_store.v",
-        "build/eco/src/rtl/skj_dispatch_fifo.v",
-        "build/eco/src/rtl/skj_formatter.v",
-        "build/eco/src/rtl/skj_completion_fifo.v",
-        "build/eco/src/rtl/skipjack_kle.v"
+      "build/eco/src/model/skj_reference_model.sv",
+      "build/eco/src/tb/macros/icg_cell.v",
+      "build/eco/src/tb/macros/ao22_cell.v",
+      "build/eco/src/tb/skipjack_kle_tb.sv"
     ],
     "inc": [],
-    "clocks": [
-        {
-            "port": "clk_fab",
-            "period_ns": 1.0,
-            "target_ns": 1.0
-        },
-        {
-            "port": "clk_se",
-            "period_ns": 1.0,
-            "target_ns": 1.0
-        }
-    ],
-    "reset": {
-        "port": "rst_fab_n",
-        "active": "low",
-        "sync": false
-    },
-    "more_resets": [
-        {
-            "port": "rst_se_n",
-            "active": "low",
-            "sync": false
-        }
-    ],
-    "bench": {
-        "top": "skipjack_kle_tb",
-        "files": [
-            "build/eco/src/model/skj_reference_model.sv",
-            "build/eco/src/tb/macros/icg_cell.v",
-            "build/eco/src/tb/macros/ao22_cell.v",
-            "build/eco/src/tb/skipjack_kle_tb.sv"
-        ],
-        "inc": [],
-        "data": [],
-        "seconds": 40,
-        "plusargs": [
-            "+test=workload,workload_trip80",
-            "+test=tag_fill",
-            "+test=completion",
-            "+test=chase,flagged",
-            "+test=nested",
-            "+test=backpressure",
-            "+test=registers,errors,read_errors",
-            "+test=reset_fab,held_slots,cut_fab",
-            "+test=reset_se,cut_se,parents_se",
-            "+test=reset_both,gen_wrap,parents_fab",
-            "+period_ns=0.996 +test=completion,reset_se,cut_se,parents_se,reset_both",
-            "+period_ns=1.004 +test=reset_fab,cut_fab,parents_fab"
-        ]
-    },
-    "spec": "doc/specification.rst",
-    "model": "build/eco/src/model/skj_reference_model.sv",
-    "macros": [
-        "fakeram7_64x256",
-        "fakeram_256x128",
-        "fakeram7_256x32"
-    ],
-    "platform": "asap7",
-    "flow": {
-        "config": "flow/settings.tcl",
-        "sdc": [
-            "constraints/skipjack_kle_1ghz_func.sdc"
-        ]
-    },
-    "goal": null,
-    "lineage": {
-        "kind": "own",
-        "documents": []
-    }
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload,workload_trip80",
+      "+test=tag_fill",
+      "+test=completion",
+      "+test=chase,flagged,serial",
+      "+test=nested",
+      "+test=backpressure,serial_toggle",
+      "+test=registers,errors,read_errors",
+      "+test=reset_fab,held_slots,cut_fab",
+      "+test=reset_se,cut_se,parents_se",
+      "+test=reset_both,gen_wrap,parents_fab",
+      "+period_ns=0.996 +test=completion,reset_se,cut_se,parents_se,reset_both",
+      "+period_ns=1.004 +test=reset_fab,cut_fab,parents_fab"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/skj_reference_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/skipjack_kle_1ghz_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

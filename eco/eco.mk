@@ -155,3 +155,4 @@ else ifneq ($(HANDOFF_RELEASE),3.0)
 $(error HANDOFF_RELEASE is 3.0 or 3.1, not $(HANDOFF_RELEASE))
 endif
 
+include eco/faults.mk
