@@ -295,27 +295,29 @@ gate, and ``test_mode`` makes both internal resets follow their pins. In
 functional mode every ``scan_out`` is held at 0. Shift is timed at 10 ns on
 both clocks with 3.0 ns on every port.
 
-The chains hold 19,754 scan flip-flops. Their lengths and polarity, as the
-release run's scan shift check traced and flushed them in the routed
+The chains of release 3.1 hold 20,855 scan flip-flops. Their lengths and
+polarity, as the scan shift check traced and flushed them in the routed 3.1
 netlist, are given in the following table. A chain inverts when its
 flip-flops and inverters add up to an odd number, because the kit's scan
-flip-flop has only an inverting output.
+flip-flop has only an inverting output. Release 3.0 differs in chain 4
+alone, which held 1,438 flip-flops and did not invert before the ECO added
+the ``serial_build`` register (section 16).
 
 ===========  =======  ======  =========
 Chains       Clock    Length  Inverting
 ===========  =======  ======  =========
-0 to 3       clk_fab  1,360   no
-4            clk_fab  1,361   yes
-5 to 8       clk_fab  1,360   no
-9            clk_fab  1,361   yes
-10 to 12     clk_fab  1,360   no
-13           clk_fab  1,361   yes
+0            clk_fab  1,438   no
+1 to 8       clk_fab  1,439   yes
+9            clk_fab  1,438   no
+10 to 13     clk_fab  1,439   yes
 14           clk_se   355     yes
 15           clk_se   356     no
 ===========  =======  ======  =========
 
-``build/flow/scan_chains.txt`` lists every chain's flip-flops in order. A
-full flush of the longest chain takes 1,361 shift cycles, 13.6 µs at 10 ns.
+``build/eco/flow/scan_chains.txt`` gives the length, first and last
+flip-flop of every chain of release 3.1, and ``build/flow/scan_chains.txt``
+those of release 3.0. A full flush of the longest chain takes 1,439 shift
+cycles, 14.4 µs at 10 ns.
 The shift check holds both reset pins high and ``test_mode`` at 1 while it
 shifts, and no other setting was simulated. Capture is not simulated
 (Netlist Checks, section 6).
@@ -536,3 +538,100 @@ pass, ``make compare-abstracts`` finds the 1,305 pins and the outline equal
 to those of the 2.0 views, and ``make compare-models`` passes all nine runs
 with the bounds of release 2.1, at most 0.74 ps optimistic at a budget port
 (``disp_data[149]`` at SS) and never at a reset row (section 6).
+
+=================
+16. Release 3.1
+=================
+
+Release 3.1 adds CONTROL bit 1, ``serial_build`` (Interface Specification,
+section 8.3), as a metal-only ECO of the routed release 3.0 layout. Eleven
+of the 740 spare cells of section 14 make the register, its read data and
+the start wait in the materializer. Every cell of release 3.0 keeps its
+master and place, the fill is unchanged, and the outline, pins and pin order
+are those of release 3.0, so the chip floorplan needs no change and only
+metal and via masks are made again. The changes that the chip sees are given
+in the following table.
+
+=====================  ============================================================================
+Item                   Release 3.1 against release 3.0
+=====================  ============================================================================
+Function               CONTROL bit 1 reads and writes ``serial_build``, 0 after a fabric reset.
+                       At 0 the block is release 3.0 cycle for cycle, as proved by
+                       ``make serial-zero-proof``. At 1 one launch is built at a time
+                       (Specification, section 4.6.1)
+Launch rate at 1       About 6 cycles a flagged launch and 4.5 cycles an unflagged one, not
+                       judged against the launch goals, which hold with the bit at 0
+Cells and places       Unchanged. The spare flip-flop ``spare_12_SDFHx1_0`` takes the name
+                       ``u_registers.control_serial_build$_SDFFE_PP0P_``
+Scan                   Chain 4 is one flip-flop longer (1,439) and now inverts (section 8)
+Masks                  M2 to M7 and V1 to V6 change. M1 and every layer below it are unchanged
+Views                  New GDS, DEF, netlist, parasitics and timing models, with the same
+                       abstract pins and outline. The constraints are unchanged
+=====================  ============================================================================
+
+The masks to be made again, from ``make eco-masks`` (the GDS of both
+releases flattened and compared layer by layer), are given in the following
+table. Every other layer of the kit's layer map is equal in both releases,
+among them well, fin, gate, active, the local interconnects, V0 and M1.
+
+=========  ==========  ============================
+Layer      GDS         Area of the difference (µm²)
+=========  ==========  ============================
+M2         20/0        1.044
+V1         21/0        0.057
+V2         25/0        0.098
+M3         30/0        3.118
+V3         35/0        0.079
+M4         40/0        4.861
+V4         45/0        0.041
+M5         50/0        2.132
+V5         55/0        0.029
+M6         60/0        7.399
+V6         65/0        0.054
+M7         70/0        6.177
+=========  ==========  ============================
+
+The spare cells used are given in the following table, with their places in
+die coordinates. Each was taken as the free spare of its kind nearest the
+tap that it serves (``eco/serial_build.tcl``), and the ECO writes the list
+to ``build/eco/flow/spare_usage.txt``.
+
+======================  ==================================  ========  ================  ==========================================
+Spare                   Name in release 3.1                 Kind      Place (µm)        Function
+======================  ==================================  ========  ================  ==========================================
+``spare_12_SDFHx1_0``   ``u_registers.control_serial_``     SDFHx1    148.80, 61.42     the register, on the ``clk_fab`` leaf of
+                        ``build$_SDFFE_PP0P_``                                          ``control_enable``, scan chain 4
+``spare_12_INVx1_2``    unchanged                           INVx1     148.47, 60.88     the bit in true polarity
+``spare_12_BUFx4_1``    unchanged                           BUFx4     148.85, 60.34     the bit to the materializer
+``spare_12_BUFx4_0``    unchanged                           BUFx4     148.47, 60.34     the register's scan output
+``spare_36_AO32x1_0``   unchanged                           AO32x1    149.47, 53.05     next state, written as
+                                                                                        ``control_arcache[0]`` is
+``spare_34_NOR2x1_1``   unchanged                           NOR2x1    154.39, 68.72     word bit 0 and the bit
+``spare_34_AND3x1_0``   unchanged                           AND3x1    152.23, 69.25     word bits 3:1 at 0
+``spare_34_AND2x2_1``   unchanged                           AND2x2    153.58, 68.98     word 1 in the register map
+``spare_34_AO21x1_0``   unchanged                           AO21x1    153.20, 69.25     CONTROL bit 1 into the last OR of
+                                                                                        ``ahb_hrdata[1]``
+``spare_00_NAND2x1_0``  unchanged                           NAND2x1   115.99, 89.23     either build entry busy
+``spare_19_AO21x1_0``   unchanged                           AO21x1    161.14, 93.28     the wait, in place of ``status_fresh``
+                                                                                        at the head decision
+======================  ==================================  ========  ================  ==========================================
+
+729 spares are left on their ties: 110 INVx1, 72 BUFx4, 73 AND2x2, 73
+NOR2x1, 37 OR2x2, 36 NAND2x1, 36 AND3x1, 37 OR3x1, 35 AO21x1, 36 AO32x1,
+37 AOI21x1, 37 OAI21x1, 37 AO22x1 and 73 SDFHx1. Every cluster keeps its
+full recipe except the five of the following table, which gives what each
+has left. ``build/eco/flow/spare_left.txt`` lists every cluster.
+
+==========  =======================================  ===================================================
+Cluster     Place (µm)                               Left of its 20 cells
+==========  =======================================  ===================================================
+spare_12    spread, 149, 61                          15: no BUFx4, 2 INVx1, 1 SDFHx1
+spare_34    ``u_registers``, 153, 69                 16: no AND3x1 or AO21x1, 1 AND2x2, 1 NOR2x1
+spare_36    ``u_registers``, 149, 53                 19: no AO32x1
+spare_00    spread, 117, 89                          19: no NAND2x1
+spare_19    spread, 161, 93                          19: no AO21x1
+==========  =======================================  ===================================================
+
+The three clusters at ``u_registers`` keep both their flip-flops, and the
+third of them, ``spare_35``, its whole recipe, so a second register bit of
+this unit can be made in the same way.

@@ -76,6 +76,7 @@ eco-gds: eco-route
 # The start of the ECO is the release 3.0 layout that make rebuilt, and its
 # DEF must equal the one of release 3.0 (eco/base_def.sha256).
 eco-base-check: finish
+	@mkdir -p $(ECO_DIR)
 	@sha256sum $(FLOW_DIR)/final.def | cut -d' ' -f1 > $(ECO_DIR)/base_def.sha256.now
 	@if cmp -s eco/base_def.sha256 $(ECO_DIR)/base_def.sha256.now; then \
 	    echo "eco-base-check: final.def of the rebuilt base equals release 3.0 ($$(cat eco/base_def.sha256))"; \
