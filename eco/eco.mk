@@ -15,7 +15,7 @@ ECO_SOURCES    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/macros/*.v model/*.s
 
 .PHONY: eco-src eco-synth eco-route eco-gds eco-function eco-function-1ghz eco-signoff-run \
         eco-signoff-run-1ghz eco-signoff-runs eco-layout-checks eco-scan eco-four-state eco-base-check \
-        signoff-base
+        eco-base-compare eco-base-check-selftest eco-chain-selftest eco-masks eco-masks-selftest
 
 # ==============================================================================
 # Patched sources
@@ -75,14 +75,47 @@ eco-gds: eco-route
 
 # The start of the ECO is the release 3.0 layout that make rebuilt, and its
 # DEF must equal the one of release 3.0 (eco/base_def.sha256).
+ECO_BASE_DEF ?= $(FLOW_DIR)/final.def
+
 eco-base-check: finish
+	@$(MAKE) --no-print-directory eco-base-compare
+
+eco-base-compare:
 	@mkdir -p $(ECO_DIR)
-	@sha256sum $(FLOW_DIR)/final.def | cut -d' ' -f1 > $(ECO_DIR)/base_def.sha256.now
+	@sha256sum $(ECO_BASE_DEF) | cut -d' ' -f1 > $(ECO_DIR)/base_def.sha256.now
 	@if cmp -s eco/base_def.sha256 $(ECO_DIR)/base_def.sha256.now; then \
-	    echo "eco-base-check: final.def of the rebuilt base equals release 3.0 ($$(cat eco/base_def.sha256))"; \
+	    echo "eco-base-check: $(ECO_BASE_DEF) equals the final DEF of release 3.0 ($$(cat eco/base_def.sha256))"; \
 	else \
-	    echo "eco-base-check: final.def $$(cat $(ECO_DIR)/base_def.sha256.now) differs from release 3.0 $$(cat eco/base_def.sha256)"; \
+	    echo "eco-base-check: $(ECO_BASE_DEF) $$(cat $(ECO_DIR)/base_def.sha256.now) differs from release 3.0 $$(cat eco/base_def.sha256)"; \
 	    exit 1; \
+	fi
+
+# The comparison must fail on the base DEF with one cell moved.
+eco-base-check-selftest: finish
+	@mkdir -p $(ECO_DIR)/base_selftest
+	@awk '/^ *- u_registers.control_enable/ && !done {sub(/\( [0-9]+/, "( 0"); done=1} {print}' $(FLOW_DIR)/final.def \
+	    > $(ECO_DIR)/base_selftest/final.def
+	@if cmp -s $(FLOW_DIR)/final.def $(ECO_DIR)/base_selftest/final.def; then echo "the case changes nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory eco-base-compare ECO_BASE_DEF=$(ECO_DIR)/base_selftest/final.def \
+	    > $(ECO_DIR)/base_selftest/check.log 2>&1; then \
+	    cat $(ECO_DIR)/base_selftest/check.log; echo "eco-base-check passed a moved cell"; exit 1; \
+	else \
+	    grep -m1 differs $(ECO_DIR)/base_selftest/check.log; echo "eco-base-check fails on the moved cell, as it must"; \
+	fi
+
+# The ECO stage must stop where the register would join a chain that is
+# already of the longer length (chain 1), which unbalances the chains.
+eco-chain-selftest: finish eco-synth
+	@mkdir -p $(ECO_DIR)/chain_selftest
+	@if ECO_STITCH_CHAIN=1 ECO_START_DIR=$(abspath $(FLOW_DIR)) ECO_OUT_DIR=$(abspath $(ECO_DIR)/chain_selftest) \
+	    ECO_REGISTER_NAMES=$(abspath $(ECO_NAMED)) THREADS=$(FLOW_THREADS) \
+	    $(PNR) -exit eco/serial_build.tcl > $(ECO_DIR)/chain_selftest/eco.log 2>&1; then \
+	    echo "the ECO stage passed unbalanced chains"; exit 1; \
+	elif grep -q 'clk_fab chains unbalanced' $(ECO_DIR)/chain_selftest/eco.log; then \
+	    grep -m1 -o 'clk_fab chains unbalanced.*' $(ECO_DIR)/chain_selftest/eco.log; \
+	    echo "the ECO stage stops on the unbalanced chains, as it must"; \
+	else \
+	    tail -3 $(ECO_DIR)/chain_selftest/eco.log; echo "the ECO stage failed for another reason"; exit 1; \
 	fi
 
 # ==============================================================================

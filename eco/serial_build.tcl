@@ -467,6 +467,12 @@ dict for {index chain} $chains {
     }
 }
 
+# ECO_STITCH_CHAIN names the chain instead, for the self-test of the
+# balance check.
+if {[info exists ::env(ECO_STITCH_CHAIN)]} {
+    set candidates [list $::env(ECO_STITCH_CHAIN)]
+}
+
 set best ""
 foreach index $candidates {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
