@@ -424,16 +424,20 @@ this section, an unflagged launch that starts in cycle 0 has its ring and
 line data captured at edge 3 and is handed off in cycle 3, so its entry is
 empty from edge 4 and the next launch starts in cycle 4. A flagged launch
 reads the low staging macro twice, so its grid data is captured at edge 4,
-it is handed off in cycle 4, and the next launch starts in cycle 5. Each
-read-1 write of the R path that takes the low staging macro in a cycle
-in which the materializer asks for it adds a cycle (section 5.3). In a
-stream of flagged launches the reads run at the materializer's pace, so
-the read-1 write of a later launch meets one of the two low-macro reads of
-nearly every build, and the serial flagged interval is 6 cycles. The bench
-checks it within 5% in both directions. The first runs of the patched RTL
-gave 5.958 cycles at 1.25 ns and 5.961 at 1.000 ns (seed 1), and an
-unflagged interval of 4.547 and 4.543 cycles, which is not judged. With
-the bit at 0 the launch goals of section 10.2 hold as in release 3.0.
+it is handed off in cycle 4, and the next launch starts in cycle 5. The
+R path writes the low staging macro for read 1 of every launch and for
+read 3 of a flagged one, and a write wins the macro over the
+materializer's reads (section 5.3), so each write that falls on one of the
+two read cycles of a build delays it. Read 3 returns right behind read 1,
+so such writes come in pairs and cost two cycles. In one stream of
+flagged launches (1.000 ns, seed 1), traced with a monitor that the project
+does not keep, 114 of 208 builds took 5 cycles, 75 took 7 and 19 took 6, 8
+or 9, and the serial flagged interval is 6 cycles to within 1%. The bench
+checks it against 6.0 cycles within 5% in both directions, and measured
+5.958 to 5.967 cycles at 1.25 and 1.000 ns, seeds 1 to 3. The unflagged
+interval with the bit at 1 measured 4.41 to 4.58 cycles, which is not
+judged. With the bit at 0 the launch goals of section 10.2 hold as in
+release 3.0.
 
 4.7 Slot store and dispatch reader
 ==================================

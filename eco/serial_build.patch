@@ -148,18 +148,9 @@ index 2f26b9b..a529372 100644
              WORD_LAUNCHES:      read_data = counters[32*0 +: 32];
              WORD_FAILED:        read_data = counters[32*1 +: 32];
 diff --git a/tb/README.rst b/tb/README.rst
-index d422ffb..82da722 100644
+index d422ffb..1f046dd 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -53,7 +53,7 @@ unaligned properties word, or misaligned words for a bad descriptor).
- 2. Running
- ==============
- 
--Both targets run all twenty steps, one simulation each, and fail when any
-+Both targets run all twenty-two steps, one simulation each, and fail when any
- step fails. ``make bench-design`` runs the twelve runs of a design file as
- sign-off gives them, and ``make bench-campaign`` runs those of both design
- files with seeds 1 to 10 under both simulators.
 @@ -94,9 +94,9 @@ Run    Plusargs                                                    800 MHz   1.0
  1      ``+test=workload,workload_trip80``                          1.250 ns  1.000 ns
  2      ``+test=tag_fill``                                          1.250 ns  1.000 ns
@@ -223,76 +214,242 @@ index d422ffb..82da722 100644
  
  The launch goal ratio is 0.857 at 800 MHz and 0.862 at 1.0 GHz, and the
  80-cycle ratio 0.922 at 1.0 GHz. The four-state simulator measures 3.397 and
-@@ -1020,3 +1031,67 @@ read:
+@@ -1020,3 +1031,233 @@ read:
  
  The first three lines are from 1.25 ns and the last from 1.000 ns.
  
 +
-+==========================
-+10. Release 3.1 bench
-+==========================
++=====================
++10. Serial build
++=====================
 +
 +Release 3.1 adds CONTROL bit 1, ``serial_build`` (Interface Specification,
-+section 8.3), with which the materializer builds one launch at a time
-+(Specification, section 4.6.1). The bench of release 3.1 is this bench with
-+the two steps of the following table. Every other step runs with the bit at
-+its reset value of 0, and the steps that measure a launch goal or a design
-+rate fail if they find the bit at 1.
++section 8.3). At 1 the materializer builds one launch at a time, and a fabric
++reset returns the bit to 0 (Specification, section 4.6.1). The steps serial
++and serial_toggle check the bit. Every other step runs with the bit at its
++reset value, so the launch goals and the design rates of section 4 are judged
++with the shared build. The steps workload, workload_trip80 and flagged fail
++when they start with the bit at 1 in the model, which only a step that leaves
++the bit set could cause. Both serial steps end with the bit at 0.
 +
-+=============  ==============================================================================================
-+Step           Checks
-+=============  ==============================================================================================
-+serial         The bit reads 0 after power-on, after ``rst_fab_n``, after ``rst_se_n`` alone (which keeps it)
-+               and after both resets, reads back what is written with bits 3:2 at 0, and unflagged,
-+               flagged and failing launches with the bit at 1, every dispatch checked by the scoreboard.
-+               The unflagged interval must not fall below 4 cycles less 5%, and the flagged interval must
-+               lie within 5% of 6.0 cycles in both directions
-+serial_toggle  600 flagged or mixed launches while the bit is written at random cycles, every launch
-+               dispatched once, in order and correct, and the count checked after the drain
-+=============  ==============================================================================================
++The reference model reads bit 1 back and bits 3:2 as 0, and resets the bit
++with the other CONTROL fields. It needs no rule for the build order, because
++the bit changes only the timing of the launches.
 +
-+The checks, constants and allowances that release 3.1 changes are given in
-+the following table.
++10.1 Steps
++----------
 +
-+================================  ==============  ==============  ==================================================
-+Item                              Release 3.0     Release 3.1     Reason
-+================================  ==============  ==============  ==================================================
-+CONTROL read mask (model)         0x0000_07F1     0x0000_07F3     bit 1 is read and written
-+Launch goal and design-rate       none            fail at bit 1   the goals are judged with the shared build
-+steps                                                             
-+Serial flagged interval           none            6.0 +/- 5%      stage counts of section 4.6.1 of the
-+                                                                  Specification, 5.700 to 6.300 cycles
-+Serial unflagged interval         none            at least 3.800  4 cycles at best, less the bench's 5%
-+Runs 4 and 6 of the design files  two steps each  three each      ``serial`` and ``serial_toggle`` join them, so
-+                                                                  that sign-off still takes twelve runs
-+================================  ==============  ==============  ==================================================
++The step serial first reads CONTROL after the power-on reset and then writes
++it and reads it back with the values of the following table.
 +
-+Each new check was seen to fail on a copy of the patched RTL with one fault
-+(``make eco-bench-faults``, sed scripts in ``tests/cases/``, at 1.25 ns and
-+seed 1). The cases and the line that caught each are given in the following
-+table.
++===============  ===============  ==========================================
++Written          Read             Case
++===============  ===============  ==========================================
++None             ``0x0000_0001``  Reset value after both pins
++``0x0000_0003``  ``0x0000_0003``  Bit 1 set
++``0xFFFF_FFFF``  ``0x0000_07F3``  Every bit, bits 3:2 and 31:11 read 0
++``0x0000_000D``  ``0x0000_0001``  Bits 3:2 without bit 1
++``0x0000_000F``  ``0x0000_0003``  Bits 3:1
++``0x0000_0002``  ``0x0000_0002``  Bit 1 with enable at 0
++``0x0000_0003``  ``0x0000_0003``  Enable restored
++===============  ===============  ==========================================
 +
-+===================================  ==============  ====================================================================
-+Fault                                Step            Failure
-+===================================  ==============  ====================================================================
-+Bit ignored by the materializer      serial          unflagged launch interval 3.475 cycles with serial_build at 1 is
-+                                                     under 3.800
-+Bit inverted in the materializer     serial          the same line, since the bit is 1 in the measured stream
-+Start one cycle after the entry      serial          flagged launch interval 6.837 cycles with serial_build at 1 is
-+empties                                              outside the band
-+Handoff lost at a change of the bit  serial_toggle   launch 1 was skipped (dispatch of launch 2 came first)
-+Bit kept through a fabric reset      serial          serial_build after rst_fab_n: CONTROL reads 00000003
-+Bit set by the fabric reset          serial          serial_build after power-on: CONTROL reads 00000003
-+Bit cleared by rst_se_n alone        serial          CONTROL reads 00000001 after rst_se_n alone
-+Bit read back in bit 2               serial          CONTROL reads 00000005 after a write of 00000003
-+===================================  ==============  ====================================================================
++rst_se_n alone is then asserted, and CONTROL must still read
++``0x0000_0003``. With the bit at 1 the step runs 320 unflagged launches as
++the workload step does and 200 flagged launches as the flagged step does, at
++the fixed trip. The unflagged interval is taken over launches 48 to 304 and
++the flagged interval over launches 40 to 192, and both are printed as figures
++(section 4). The flagged interval must lie within the 5% of section 5 of
++the specification's 6.0 cycles in either direction (5.700 to 6.300), so a
++block that ignores the bit fails as well as one that waits too long. That
++value is the constant ``SERIAL_FLAGGED_INTERVAL`` of the bench. The unflagged interval must not be
++more than 5% under 4 cycles, the fastest start that section 4.6.1 allows.
 +
-+The faults were run when the band of the flagged interval was 5.662 to
-+6.258 cycles, the first figure measured, before it was set to the
-+specification's 6.0 cycles. The late start at 6.837 cycles lies outside
-+both.
++Next, 48 launches at random read latencies of 16 to 110 cycles, half of them
++flagged, carry a bad kernel-object pointer, a read-1 error and a bad
++grid-size pointer in every eight, so failed launches reach the ring head
++between good ones while the bit is 1. Last, rst_fab_n alone and then both
++resets are asserted with the bit at 1, and CONTROL must read
++``0x0000_0001`` after each.
++
++The step serial_toggle sends 400 flagged launches at the fixed trip and then
++200 launches, 60% of them flagged, at random latencies of 16 to 110 cycles.
++While any launch waits, CONTROL is written with bit 1 inverted after a random
++wait of 0 to 24 cycles. One write in five is followed in the next cycle by a
++second write that restores the bit, so the bit changes for a single cycle.
++With seeds 1 to 3 the bit was written 260 to 277 times and was 1 in 45% to
++54% of the cycles. The bit is then written to 0 and the block drained, and
++exactly 600 launches must have been accepted and dispatched. The scoreboard
++checks the order and all 512 bits of every dispatch as in every other step,
++so a launch that is lost, repeated or changed at a change of the bit fails
++the step.
++
++10.2 Launch intervals with the bit at 1
++---------------------------------------
++
++The intervals measured with the bit at 1 under Verilator, with the step run
++alone, are given in the following table in clk_fab cycles.
++
++==========  ====  =========  =======
++clk_fab     Seed  Unflagged  Flagged
++==========  ====  =========  =======
++1.25 ns     1     4.481      5.963
++1.25 ns     2     4.409      5.963
++1.25 ns     3     4.528      5.958
++1.000 ns    1     4.543      5.961
++1.000 ns    2     4.527      5.967
++1.000 ns    3     4.578      5.961
++==========  ====  =========  =======
++
++In run 4 of the design files, where the step follows chase and flagged, seed
++1 gives 4.581 and 5.958 cycles at 1.25 ns and 4.547 and 5.961 cycles at
++1.000 ns. The four-state simulator gives 4.547 and 5.958 cycles at 1.25 ns
++and 4.613 and 5.961 cycles at 1.000 ns. The flagged interval varies by less
++than 0.01 cycles, and the unflagged one by 0.17 cycles with the seed.
++
++Section 4.6.1 gives one flagged launch every 5 cycles at best, and two
++cycles more for a build whose reads meet the writes of read 1 and read 3 of
++a later launch on the low staging macro. The starts of the flagged stream were
++traced under the four-state simulator (1.000 ns, seed 1) with a monitor
++bound into the materializer and the resolver, kept outside the repository.
++The intervals between starts are given in the following table, with the R-path
++writes that took the low macro from the materializer in that interval.
++
++========  ========  =================================================
++Interval  Launches  R-path writes that won the low staging macro
++========  ========  =================================================
++5         114       None
++6         5         Read 1 (3), read 3 (2)
++7         75        Read 1 then read 3 (74), read 3 then read 1 (1)
++8         11        Read 3, read 1 and read 3
++9         3         None, cause not traced
++========  ========  =================================================
++
++Read 3 is issued right behind its read 1, so at the fixed trip it also
++returns right behind it, and its write takes the low macro in the next
++cycle. Most launches that are held back therefore lose two cycles, one to
++each read. The first version of section 4.6.1 counted the read-1 writes
++alone, and this trace led to its present rule. The share of builds that
++are held back, a little under half, is measured, not derived, so the
++specification's figure of 6 cycles rests on this run as well as on the
++stage counts.
++
++10.3 Changed checks and constants
++---------------------------------
++
++The checks, constants and runs that release 3.1 of the bench changes are given
++in the following table. No allowance of section 5 is changed.
++
++=================================  ==============================  ====================================  ===========================================
++Item                               Before                          After                                 Reason
++=================================  ==============================  ====================================  ===========================================
++CONTROL mask of the model          ``0x0000_07F1``                 ``0x0000_07F3``                       Bit 1 is RW, bits 3:2 read 0
++                                                                                                         (Interface Specification, section 8.3)
++CONTROL reset value of the model   ``0x0000_0001``                 ``0x0000_0001``, bit 1 at 0           A fabric reset clears the bit
++``SERIAL_FLAGGED_INTERVAL``        None                            6.0 cycles, within 5% both ways       Flagged interval with the bit at 1
++                                                                                                         (Specification, section 4.6.1)
++``SERIAL_LAUNCH_FLOOR``            None                            4 cycles, fails under 3.800           Fastest unflagged start with the bit at 1
++                                                                                                         (Specification, section 4.6.1)
++Design rate tolerance              5%, upper bound only            5%, also a lower bound for the two    A block that ignores the bit is faster,
++                                                                   serial intervals                      not slower
++Shared-build check                 None                            workload, workload_trip80 and         The launch goals assume the bit at 0
++                                                                   flagged fail with the bit at 1
++Launch count after the toggles     None                            600 accepted and 600 dispatched       The step ends with every launch
++                                                                                                         dispatched once
++Run 4 of the 3.1 design files      ``+test=chase,flagged``         ``+test=chase,flagged,serial``        Keeps twelve runs
++Run 6 of the 3.1 design files      ``+test=backpressure``          ``+test=backpressure,serial_toggle``  Keeps twelve runs
++Watchdog of the new steps          None                            60 µs (serial), 40 µs                 About ten and eight times the 6 µs and
++                                                                   (serial_toggle)                       5 µs that the steps take at 1.25 ns
++Steps of ``make bench``            20                              20                                    The new steps run from the 3.1 design
++                                                                                                         files alone
++=================================  ==============================  ====================================  ===========================================
++
++Under Verilator the serial step takes 0.20 s and serial_toggle 0.15 s at
++1.25 ns. Runs 4 and 6 simulate 14 µs each at 800 MHz (9 and 10 µs before) and
++11 µs each at 1.0 GHz (7 and 8 µs), and the twelve runs of each design file
++took 14.1 s (800 MHz) and 12.7 s (1.0 GHz) together, well within the 40 s
++of sign-off. Sign-off's design and bench checks alone (``--only
++design,bench``), with a configuration that names the design files of release
++3.1, passed in both grades with 14 of 14 and 16 of 16 items, and gave the
++same figures as these runs.
++
++10.4 Faults
++-----------
++
++Each new check was seen to fail on a copy of the patched RTL with one fault,
++as given in the following table. ``make eco-bench-faults`` applies each case
++of ``tests/cases/`` to a copy of ``build/eco/src``, builds the bench under
++Verilator, runs the step named in the case at 1.25 ns with seed 1 and fails
++unless the step fails with the line that the case names.
++
++=========================================  ===============================================  =============  ==================================================
++Case (``tests/cases/``)                    Fault in the patched RTL                         Step           First failure, 1.25 ns, seed 1
++=========================================  ===============================================  =============  ==================================================
++``serial_build_ignored.sed``               The materializer never waits                     serial         Unflagged interval 3.475 cycles, under 3.800, and
++                                                                                                           flagged 4.574 cycles, outside 5.662 to 6.258
++``serial_build_inverted.sed``              The materializer waits at 0 and not at 1         serial         The same as the case above
++``serial_build_late.sed``                  A start waits one cycle more after the entry     serial         Flagged interval 6.837 cycles, outside 5.662 to
++                                           empties                                                         6.258 (unflagged 5.803 cycles passes)
++``serial_toggle_drops_launch.sed``         The slot write is lost in the cycle after a      serial_toggle  Launch 1 skipped, and 600 launches accepted with
++                                           change of the bit                                               555 dispatched
++``serial_build_kept_in_reset.sed``         rst_fab_n leaves the bit as it was               serial         CONTROL reads ``0x0000_0003`` after rst_fab_n and
++                                                                                                           after both resets
++``serial_build_reset_to_1.sed``            rst_fab_n sets the bit to 1                      serial         CONTROL reads ``0x0000_0003`` after power-on
++``serial_build_cleared_by_se_reset.sed``   rst_se_n alone clears the bit                    serial         CONTROL reads ``0x0000_0001`` after rst_se_n alone
++``serial_build_read_at_bit2.sed``          CONTROL returns the bit in bit 2                 serial         CONTROL reads ``0x0000_0005`` after a write of
++                                                                                                           ``0x0000_0003``
++=========================================  ===============================================  =============  ==================================================
++
++The lines of these failures are given below, in the order of the table. The
++drop case prints more than 30 failures, so its count line was taken from a
++second run of the same build with ``+print_limit=5000``. These runs were
++made on the first RTL of the patch, whose wait gated the head's ready bit
++and let failed launches pass, and with the first band of the flagged
++interval, 5.96 cycles within 5% (5.662 to 6.258), before the RTL took the
++form of the ECO and the band the specification's 6.0 cycles. Each faulty
++interval lies outside both bands. The eight cases were applied to the final
++RTL and each still changes it, but they have not been run on it.
++
++.. code-block:: text
++
++   BENCH FAIL at 1829.375 ns (serial): unflagged launch interval 3.475 cycles with serial_build at 1 is under 3.800
++   BENCH FAIL at 3416.875 ns (serial): flagged launch interval 4.574 cycles with serial_build at 1 is outside 5.662 to 6.258
++   BENCH FAIL at 4919.375 ns (serial): flagged launch interval 6.837 cycles with serial_build at 1 is outside 5.662 to 6.258
++   BENCH FAIL at 286.800 ns (serial_toggle): launch 1 was skipped (dispatch of launch 2 came first); launch 2 got slot 1 although slot 0 was free since 69.6 ns
++   BENCH FAIL at 26829.375 ns (serial_toggle): serial_build toggled: 600 launches sent, 600 accepted, 555 dispatched
++   BENCH FAIL at 5159.375 ns (serial): serial_build after rst_fab_n: CONTROL reads 00000003, expected 00000001
++   BENCH FAIL at 85.625 ns (serial): serial_build after power-on: CONTROL reads 00000003, expected 00000001
++   BENCH FAIL at 231.875 ns (serial): CONTROL reads 00000001 after rst_se_n alone, expected 00000003
++   BENCH FAIL at 93.125 ns (serial): serial_build set: CONTROL reads 00000005 after a write of 00000003, expected 00000003
++
++The inverted case also fails the steps of release 3.0, which run with the bit
++at 0. Under the four-state simulator workload measured 4.513 cycles against
++its design rate of 4.000 and flagged 5.963 cycles against 4.467.
++
++10.5 Limits
++-----------
++
++The serial steps have the following limits.
++
++* A write of CONTROL acts on starts from the cycle after its data phase. The
++  bench sees only dispatches, so it checks this cycle only through the
++  intervals and the order of the launches.
++* The unflagged interval is checked against its floor alone. A block that
++  waits a cycle too long passes it (5.803 cycles on the late case of section
++  10.4) and fails only the flagged check.
++* The toggle step checks that every launch arrives once, in order and intact.
++  It does not check that each start obeyed the value of the bit in its
++  cycle.
++* ``SERIAL_FLAGGED_INTERVAL`` holds the interval of this RTL, whose R-path
++  writes win the low staging macro. A change of that arbitration would move
++  the interval within the rule of section 4.6.1 and fail the step.
++* The shared-build check of section 10.3 has never failed. No fault of the
++  RTL can make it fail, only a step that leaves the bit at 1.
++* The steps run only from the design files of release 3.1. The seed campaign
++  (``make bench-campaign``) and ``make launch-table`` read ``design.json``
++  and ``design_1ghz.json``, so they do not run them.
 diff --git a/tb/skipjack_kle_tb.sv b/tb/skipjack_kle_tb.sv
-index ff8fdca..9bb5a20 100644
+index ff8fdca..084a854 100644
 --- a/tb/skipjack_kle_tb.sv
 +++ b/tb/skipjack_kle_tb.sv
 @@ -1592,6 +1592,11 @@ module skipjack_kle_tb;
@@ -331,16 +488,17 @@ index ff8fdca..9bb5a20 100644
      fixed_reads(read_trip);
      plan = plan_of(20);
      base = dispatch_count;
-@@ -2056,6 +2064,213 @@ module skipjack_kle_tb;
+@@ -2056,6 +2064,214 @@ module skipjack_kle_tb;
      check_registers("mixed stream");
    endtask
  
 +  // ---------------------------------------------------------------------------
 +  // Run: serial
 +  // ---------------------------------------------------------------------------
-+  // Flagged launch interval with CONTROL serial_build at 1, in clk_fab cycles.
-+  // A launch starts every 5 cycles at best, and in a stream a read-1 write
-+  // takes the low staging macro from nearly every build for one cycle.
++  // Flagged launch interval with CONTROL serial_build at 1, in clk_fab cycles,
++  // as the specification gives it. A launch starts every 5 cycles at best,
++  // and the R-path writes of read 1 and read 3 that take the low staging
++  // macro hold back about two in five by two cycles.
 +  localparam real SERIAL_FLAGGED_INTERVAL = 6.0;
 +
 +  // An unflagged launch starts every 4 cycles at best with the bit at 1
@@ -545,7 +703,7 @@ index ff8fdca..9bb5a20 100644
    // ---------------------------------------------------------------------------
    // Run: nested
    // ---------------------------------------------------------------------------
-@@ -4760,6 +4975,8 @@ module skipjack_kle_tb;
+@@ -4760,6 +4976,8 @@ module skipjack_kle_tb;
        "completion":   return 80000.0;
        "chase":        return 40000.0;
        "flagged":      return 40000.0;
@@ -554,7 +712,7 @@ index ff8fdca..9bb5a20 100644
        "nested":       return 80000.0;
        "backpressure": return 120000.0;
        "errors":       return 80000.0;
-@@ -4847,6 +5064,8 @@ module skipjack_kle_tb;
+@@ -4847,6 +5065,8 @@ module skipjack_kle_tb;
          "completion":   run_completion();
          "chase":        run_chase();
          "flagged":      run_flagged();
