@@ -69,9 +69,15 @@ eco-route: finish eco-synth
 	fi
 	@grep -E '^(spare|tap|chain|nets|route|hold|setup)' $(ECO_FLOW_DIR)/eco.log || true
 
+# The GDS is written again only when the DEF changes, so that a sign-off run
+# that reads it is never given a file being written.
 eco-gds: eco-route
-	$(PYTHON_EXE) flow/gds.py --tech $(STACK_DIR)/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --allow-empty 'fakeram*' --def $(ECO_FLOW_DIR)/final.def --out $(ECO_FLOW_DIR)/final.gds
+	@if [ ! -f $(ECO_FLOW_DIR)/final.gds ] || [ $(ECO_FLOW_DIR)/final.def -nt $(ECO_FLOW_DIR)/final.gds ]; then \
+	    $(PYTHON_EXE) flow/gds.py --tech $(STACK_DIR)/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	        --allow-empty 'fakeram*' --def $(ECO_FLOW_DIR)/final.def --out $(ECO_FLOW_DIR)/final.gds; \
+	else \
+	    echo "eco-gds: $(ECO_FLOW_DIR)/final.gds is newer than its DEF"; \
+	fi
 
 # The start of the ECO is the release 3.0 layout that make rebuilt, and its
 # DEF must equal the one of release 3.0 (eco/base_def.sha256).
@@ -135,12 +141,14 @@ eco-signoff-run: eco-gds
 eco-signoff-run-1ghz: eco-gds
 	signoff run signoff/$(TOP)_1ghz_eco.toml --out $(ECO_DIR)/signoff_1ghz $(SIGNOFF_ARGS)
 
-# Both grades judge the same layout side by side, as release 3.0's do, and
-# each records its figures in runs/signoff.csv. Nothing else may run beside
-# them: one of two full runs has been lost to the out-of-memory killer when an
-# equivalence job ran too.
+# Each grade records its figures in runs/signoff.csv. The two runs go one
+# after the other: side by side, the out-of-memory killer stopped the 800 MHz
+# run of the first make signoff of release 3.1 during its equivalence check.
 eco-signoff-runs: eco-gds
-	$(MAKE) --no-print-directory -j2 eco-signoff-run eco-signoff-run-1ghz SIGNOFF_ARGS=--record
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff-run-1ghz SIGNOFF_ARGS=--record || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-run SIGNOFF_ARGS=--record || status=1; \
+	exit $$status
 
 eco-layout-checks:
 	$(MAKE) --no-print-directory layout-checks FLOW_DIR=$(ECO_FLOW_DIR) SPEF_DIR=$(ECO_DIR)/signoff_1ghz/parasitics
