@@ -542,3 +542,71 @@ following table.
 |      |                                              |          | against 143 and 142 from the stage       |                            |                    |
 |      |                                              |          | counts (section 5.2).                    |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+
+====================================
+7. Review of release 3.1
+====================================
+
+The plan of release 3.1 (CONTROL bit 1, ``serial_build``, which turns the
+two-launch build off, made as a metal-only ECO of spare cells on the routed
+release 3.0 database, with the limits of both grades unchanged) was reviewed
+once, by reading it against the requirements, the lock and the project at
+release 3.0. The reader worked cases where the plan as written gives a
+wrong, infeasible or unverifiable result. The spare kinds of one cluster
+against the register, its read data and the start gating, the ``[frozen]``
+keep list against the new clock sink, the chain place and the tie nets, the
+bench's ability to tell the serial flagged interval from the two-launch
+one within its 5%, and the locked goals, which are judged with the bit at
+0, were examined, and no fault was shown in them. The read-data term lies on
+the AHB-Lite read path, which lost 84 ps at 800 MHz to a similar term in
+release 1.1, and was named as the path to read first. The findings, with
+their fixes, are given in the following table.
+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| X1   | The plan wrote the change into rtl/, tb/ and | High     | As in release 1.1: the tree stays at     | signoff lock; make signoff | Passed: lock 2 of  |
+|      | model/, made the ECO a flow stage and put    |          | 3.0, the RTL, bench and model change is  | from a clean checkout,     | 2 in both ECO      |
+|      | [frozen] into the grades' own                |          | the patch eco/serial_build.patch applied | which builds base and ECO  | configurations,    |
+|      | configurations. The requirements keep the    |          | to a copy, the ECO is the script         |                            | and make signoff   |
+|      | frozen design's RTL and scripts as they are, |          | eco/serial_build.tcl on the routed 3.0   |                            | built base and ECO |
+|      | so a clean checkout of 3.1 could no longer   |          | database, and each grade has its own ECO |                            | from a clean clone |
+|      | build the 3.0 base that the ECO starts from. |          | configuration with the same limits,      |                            | of c0736c2         |
+|      |                                              |          | [frozen] and goals of its own. The lock  |                            |                    |
+|      |                                              |          | is unchanged.                            |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| X2   | Sign-off's equiv and rtl checks pair         | High     | The used spare takes the synthesized     | equiv and rtl of both ECO  | Passed: equiv and  |
+|      | registers by name. A fresh synthesis renamed |          | name of its register, which changes no   | configurations             | rtl 6 of 6 in both |
+|      | 194 registers in release 1.1, and a used     |          | mask. files.synth is the patched RTL     |                            | ECO configurations |
+|      | spare flip-flop keeps its spare_* name, so   |          | synthesized with the register names of   |                            |                    |
+|      | both checks fail on a correct ECO.           |          | release 3.0 restored (242 renamed back). |                            |                    |
+|      |                                              |          | The register is held in true polarity.   |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| X3   | "Identical to 3.0 by DEF and GDS checksum"   | Medium   | The rebuilt base DEF is compared with a  | make eco-base-check, make  | Passed: equal DEF, |
+|      | cannot be judged: the GDS writer stores the  |          | build at the 3.0 release commit 381d72e, | eco-masks, release 3.1     | SHA-256 kept; 12   |
+|      | write time, and no checksum of the 3.0 build |          | and its SHA-256 is kept in               | record                     | masks differ, none |
+|      | was recorded.                                |          | eco/base_def.sha256, which make          |                            | below M1           |
+|      |                                              |          | eco-base-check compares. GDS files are   |                            |                    |
+|      |                                              |          | compared layer by layer (make            |                            |                    |
+|      |                                              |          | eco-masks).                              |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| X4   | Stitching the new flip-flop into "the        | Medium   | The register joins the clk_fab chain of  | scan shift check of the    | Passed: chain 4 at |
+|      | nearest chain" can make one clk_fab chain    |          | the shorter length whose member lies     | 3.1 netlist; chain check   | 1,439, clk_fab     |
+|      | two longer than another, and the project's   |          | nearest, the ECO stage stops if the      | of the ECO stage           | chains 1,438 to    |
+|      | floorplan check fails chains unbalanced by   |          | chains differ by more than one, and the  |                            | 1,439, 16 chains   |
+|      | more than one. The added QN flips that       |          | chain report, the chain table and the    |                            | flushed            |
+|      | chain's polarity.                            |          | polarity are updated. The floorplan      |                            |                    |
+|      |                                              |          | check reads only the placed DEF, whose   |                            |                    |
+|      |                                              |          | chains end before the scan output gates, |                            |                    |
+|      |                                              |          | so the chains of the routed 3.1 DEF are  |                            |                    |
+|      |                                              |          | traced by the scan shift check.          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| X5   | "At 0 the block behaves as 3.0, cycle for    | Medium   | An equivalence proof of the patched RTL, | make serial-zero-proof,    | Passed: proved in  |
+|      | cycle" rested only on the 3.0 bench passing, |          | with both readers of the bit held at 0,  | make                       | 7 s; failing case  |
+|      | which allows 5% on rates and never writes    |          | against the 3.0 RTL on every output in   | serial-zero-proof-fail     | not equivalent in  |
+|      | bit 1 as 1, so a start delayed by a cycle at |          | every cycle from reset (make             |                            | 26 s               |
+|      | 0 would pass.                                |          | serial-zero-proof), with a failing case  |                            |                    |
+|      |                                              |          | at 1 (make serial-zero-proof-fail). That |                            |                    |
+|      |                                              |          | the register stays 0 until a write of 1  |                            |                    |
+|      |                                              |          | rests on reading the patch.              |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+

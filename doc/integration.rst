@@ -338,9 +338,10 @@ dispatcher with both block resets, and keep ``ahb_hready`` high during reset.
 ==============
 
 ``make handoff`` builds the views of the following table into
-``build/handoff`` from the routed database of release 2.0, after ``make
-signoff``. The views of releases 1.0 and 1.1 are built from commit
-``774dc6b`` (README, section Releases).
+``build/handoff`` from the routed database of release 3.1, the ECO layout,
+after ``make signoff``. ``make handoff HANDOFF_RELEASE=3.0`` builds those of
+release 3.0 from the same tree, and the views of releases 1.0 and 1.1 are
+built from commit ``774dc6b`` (README, section Releases).
 
 ================  ==============================================================
 View              Contents

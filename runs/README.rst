@@ -54,6 +54,10 @@ Spare cells   routed, flow   12.1    0          8.1   --        --   --      -- 
 3.0, tree 1   tree estimate  --      --         --    --        --   --      --      ``layout_3_0.rst``
 3.0, 800 MHz  routed         148.6   0          3.0   7 edges   0    13,710  78,960  ``release_3_0.rst``
 3.0, 1.0 GHz  routed         59.0    0          3.0   7 edges   0    13,710  78,960  ``release_3_0.rst``
+3.1, first    ECO, flow      -63.4   -415.2     7.4   --        --   13,710  78,960  ``release_3_1.rst``
+3.1, ECO      ECO, flow      34.5    0          8.2   --        --   13,710  78,960  ``release_3_1.rst``
+3.1, 800 MHz  routed, ECO    148.6   0          3.1   --        0    13,710  78,960  ``release_3_1.rst``
+3.1, 1.0 GHz  routed, ECO    57.8    0          3.1   --        0    13,710  78,960  ``release_3_1.rst``
 ============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
@@ -82,3 +86,9 @@ and hold are the flow's own after its ECO stage and whose area leaves out
 the taps, as every area of this table does; tree 1 was judged by the flow's
 tree estimate alone. The release rows come from ``make signoff`` of commit
 ``54dfdef``; their overflow is that of the placement stage's global route.
+
+The rows of release 3.1 are the ECO on the routed release 3.0 database,
+whose cells and places do not change. The two flow rows give the ECO
+stage's own timing against the 1.0 GHz constraints, at its first and final
+form (``release_3_1.rst``, section 3), and the release rows sign-off's. The
+ECO routes 32 nets again, and global-route overflow was not read for it.
