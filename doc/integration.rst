@@ -227,8 +227,8 @@ apply to them, and the check arcs already hold the block's.
 
 The largest differences between a model and flat timing of the release
 layout, model slack less flat slack, are given in ps in the following table.
-They come from ``make compare-models`` on the views of release 3.0 (run
-record of release 3.0, section 5), with the 800 MHz constraints; the
+They come from ``make compare-models`` on the views of release 3.1 (run
+record of release 3.1, section 7), with the 800 MHz constraints; the
 1.0 GHz constraints give the same figures. The reset column covers the
 reset pins' rows, to the outputs that they gate and to the registers that
 they reach. A positive difference is optimistic.
@@ -236,12 +236,12 @@ they reach. A positive difference is optimistic.
 =====  ======  ==================  ==================  ==================
 Mode   Corner  Budget setup        Budget hold         Reset pins
 =====  ======  ==================  ==================  ==================
-func   SS      +0.74 to -5.38      +0.41 to -1.14      -0.01 to -16.84
-func   TT      +0.28 to -16.43     +0.03 to -14.72     -0.01 to -10.51
-func   FF      +0.34 to -14.42     +0.04 to -13.02     -0.02 to -8.90
-shift  SS      +0.74 to -14.85     +0.41 to -13.15     -0.23 to -107.47
-shift  TT      +0.28 to -16.43     +0.03 to -14.72     -0.05 to -86.99
-shift  FF      +0.34 to -14.42     +0.04 to -13.02     -0.02 to -74.63
+func   SS      +0.75 to -6.29      +0.42 to -2.25      -0.01 to -16.84
+func   TT      +0.72 to -3.98      +0.16 to -1.03      -0.02 to -10.50
+func   FF      +0.53 to -3.34      +0.05 to -3.45      -0.02 to -8.91
+shift  SS      +0.75 to -20.86     +0.42 to -18.57     -0.23 to -107.48
+shift  TT      +0.72 to -16.83     +0.16 to -15.15     -0.05 to -86.98
+shift  FF      +0.53 to -5.17      +0.05 to -4.91      -0.03 to -74.63
 =====  ======  ==================  ==================  ==================
 
 No model is more than 2 ps optimistic at a budget port, or more pessimistic

@@ -270,8 +270,24 @@ Flagged interval, bit at 0          4.574 cycles         4.566 cycles
 7. Hand-off
 ===========
 
-The views of release 3.1 are written by ``make handoff`` on the build of
-section 1, once the release runs have ended.
+``make handoff`` wrote the views of release 3.1 on the build of section 1,
+with the checkout at the release commit ``0c5416d``, and ``make handoff
+HANDOFF_RELEASE=3.0`` those of release 3.0 from the same build, beside the
+1.0 GHz release run. The read-backs passed:
+
+.. code-block:: text
+
+   check handoff: pass
+   compare-models: 0 of 9 runs failed
+   check_stack: pass, the derived stack equals build/stack
+   compare abstracts: 1305 abstract pins, 1305 layout pins, 0 differences
+
+``compare-abstracts`` compares the 3.1 abstract with the 3.0 views of the
+same build. ``compare-models`` used the bounds of release 2.1, +2 ps
+optimistic at a budget port and none at a reset row. The largest optimism
+is 0.75 ps at ``disp_data[149]`` (func and shift at SS, 0.74 ps in release
+3.0), and no reset row is optimistic. The table per mode and corner is in
+the Integration Notes, section 6.
 
 8. Open items
 =============
