@@ -63,6 +63,21 @@ the mask step had rewritten it, with equal content, while the 800 MHz run
 was reading the layout. A ``make signoff`` with the sequential runs was not
 repeated in this release.
 
+The release commit ``0c5416d`` adds to ``c0736c2`` the records and
+documents, and the change of ``eco/eco.mk`` above. ``signoff run --release``
+of both ECO configurations then ran on the same build with the checkout at
+``0c5416d``, one at a time:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 316 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS skipjack_kle_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 1.0 GHz release run took 46 minutes. The 800 MHz release run was started
+after it, alone.
+
 The worst paths of each grade are given in the following table.
 
 ============  ===================================================================================
