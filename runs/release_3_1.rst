@@ -29,8 +29,9 @@ synthesized the patched RTL with the register names of release 3.0, ran the
 ECO, ran the sign-off command of both ECO configurations side by side with
 ``--record``, and then the project's own checks on the 3.1 layout. Six of
 its seven steps passed. The kernel's out-of-memory killer stopped the
-800 MHz sign-off run after about four minutes, in its equivalence check,
-with nothing but the two sign-off runs on the machine::
+800 MHz sign-off run about seven minutes in, after its design check and
+while the equivalence checks of both runs were running, with nothing but
+the two sign-off runs on the machine::
 
    make[2]: *** [eco/eco.mk:133: eco-signoff-run] Killed
    SIGNOFF PASS skipjack_kle_1ghz_eco: 29 passed; not applicable: antenna,
@@ -75,8 +76,14 @@ of both ECO configurations then ran on the same build with the checkout at
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS skipjack_kle_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The 1.0 GHz release run took 46 minutes. The 800 MHz release run was started
-after it, alone.
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS skipjack_kle_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs compared the locked files and reproduced every recorded
+figure. The 1.0 GHz run took 46 minutes and the 800 MHz run, started after
+it, 52 minutes. The hand-off of section 7 ran beside the first, and
+nothing beside the second.
 
 The worst paths of each grade are given in the following table.
 
