@@ -328,7 +328,8 @@ package skj_reference_model;
     // model accepts either of two outcomes, and never excuse a wrong value.
     int  event_latency_cycles = 80;
     int  free_latency_cycles  = 40;
-    real held_dispatch_ns     = 10.0;
+    real held_dispatch_ns     = 9.0;
+    int  held_dispatch_limit  = 4;
     real fabric_reset_ns      = -1.0e9;
 
     // Cycles from a change of the held slots at the ports to the first
@@ -356,6 +357,7 @@ package skj_reference_model;
     skj_launch  launches [int];
     int         pending [$];
     int         late [$];
+    int         late_started;
 
     // tracker
     bit        allocated [NUM_SLOTS];
@@ -1073,6 +1075,11 @@ package skj_reference_model;
           return $sformatf("launch %0d, abandoned by a reset at %0.3f ns, started its dispatch at %0.3f ns",
                            id, fabric_reset_ns, start_ns);
         end
+        if (start_ns > fabric_reset_ns) late_started++;
+        if (late_started > held_dispatch_limit) begin
+          return $sformatf("launch %0d is dispatch %0d started after the reset at %0.3f ns, at most %0d may start",
+                           id, late_started, fabric_reset_ns, held_dispatch_limit);
+        end
         void'(late.pop_front());
         launch.dispatched = 1;
         expected = expected_state(launch, slot, gen);
@@ -1277,6 +1284,7 @@ package skj_reference_model;
         free_by_ns[s] = 1.0e30;
       end
       late.delete();
+      late_started = 0;
       foreach (pending[k]) begin
         skj_launch launch;
         launch = launches[pending[k]];
