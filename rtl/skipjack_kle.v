@@ -111,6 +111,7 @@ module skipjack_kle #(
     // ==========================================================================
 
     wire         cfg_enable;
+    wire         cfg_serial_build;
     wire [3:0]   cfg_arcache;
     wire [2:0]   cfg_arprot;
 
@@ -181,6 +182,7 @@ module skipjack_kle #(
         .release_write           (release_write),
         .release_count           (release_count),
         .cfg_enable              (cfg_enable),
+        .cfg_serial_build        (cfg_serial_build),
         .cfg_arcache             (cfg_arcache),
         .cfg_arprot              (cfg_arprot)
     );
@@ -423,6 +425,7 @@ module skipjack_kle #(
         .clk_fab                   (clk_fab),
         .fab_clear                 (fab_clear),
         .scan_en                   (scan_en),
+        .serial_build              (cfg_serial_build),
         .head_index                (head_index),
         .head_registration_pending (head_registration_pending),
         .head_parent_valid         (head_parent_valid),

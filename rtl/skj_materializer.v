@@ -7,6 +7,7 @@ module skj_materializer (
     input  wire           clk_fab,
     input  wire           fab_clear,
     input  wire           scan_en,
+    input  wire           serial_build,
 
     // Packet ring head
     input  wire [5:0]     head_index,
@@ -145,8 +146,14 @@ module skj_materializer (
     // while alloc_take is held, and it belongs to the launch last started.
     wire slot_taken = alloc_take & alloc_avail;
 
+    // With serial_build set, the launch at the head waits while either entry
+    // holds a launch, so that one launch at a time is built. The wait acts as
+    // a head status that has not settled yet.
+    wire serial_wait = serial_build & (build_busy[0] | build_busy[1]);
+    wire head_fresh  = status_fresh & ~serial_wait;
+
     // Start conditions
-    wire       head_settled = status_fresh & status_ready & ~status_pending;
+    wire       head_settled = head_fresh & status_ready & ~status_pending;
     wire [1:0] build_done   = build_busy & ~need_ring & ~need_low_line & ~need_high_line & ~need_grid & ~need_slot;
     wire       slot_handoff = build_done[out_id] & slot_wr_ready;
     wire       staging_idle = ~low_line_open & ~high_line_open & ~low_grid_open;

@@ -47,6 +47,7 @@ module skj_registers #(
     output wire [7:0]   release_count,
 
     output wire         cfg_enable,
+    output wire         cfg_serial_build,
     output wire [3:0]   cfg_arcache,
     output wire [2:0]   cfg_arprot
 );
@@ -112,19 +113,22 @@ module skj_registers #(
     // ==========================================================================
 
     reg       control_enable;
+    reg       control_serial_build;
     reg [3:0] control_arcache;
     reg [2:0] control_arprot;
     reg       status_se_reset;
 
     always @(posedge clk_fab) begin
         if (fab_rst) begin
-            control_enable  <= 1'b1;
-            control_arcache <= 4'd0;
-            control_arprot  <= 3'd0;
+            control_enable       <= 1'b1;
+            control_serial_build <= 1'b0;
+            control_arcache      <= 4'd0;
+            control_arprot       <= 3'd0;
         end else if (write_select[WORD_CONTROL]) begin
-            control_enable  <= ahb_hwdata[0];
-            control_arcache <= ahb_hwdata[7:4];
-            control_arprot  <= ahb_hwdata[10:8];
+            control_enable       <= ahb_hwdata[0];
+            control_serial_build <= ahb_hwdata[1];
+            control_arcache      <= ahb_hwdata[7:4];
+            control_arprot       <= ahb_hwdata[10:8];
         end
     end
 
@@ -157,9 +161,10 @@ module skj_registers #(
     assign release_write = write_select[WORD_RELEASE];
     assign release_count = ahb_hwdata[7:0];
 
-    assign cfg_enable  = control_enable;
-    assign cfg_arcache = control_arcache;
-    assign cfg_arprot  = control_arprot;
+    assign cfg_enable       = control_enable;
+    assign cfg_serial_build = control_serial_build;
+    assign cfg_arcache      = control_arcache;
+    assign cfg_arprot       = control_arprot;
 
     // ==========================================================================
     // Counters
@@ -304,7 +309,7 @@ module skj_registers #(
     always @(*) begin
         case (data_word[3:0])
             WORD_ID:            read_data = BLOCK_ID;
-            WORD_CONTROL:       read_data = {21'd0, control_arprot, control_arcache, 3'd0, control_enable};
+            WORD_CONTROL:       read_data = {21'd0, control_arprot, control_arcache, 2'd0, control_serial_build, control_enable};
             WORD_STATUS:        read_data = {28'd0, slots_held_q, launch_idle_q, clear_active_q, status_se_reset};
             WORD_LAUNCHES:      read_data = counters[32*0 +: 32];
             WORD_FAILED:        read_data = counters[32*1 +: 32];
