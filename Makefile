@@ -20,7 +20,6 @@ include tb/campaign.mk
 include model/model.mk
 include tb/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # ==============================================================================
 # Landing checks
@@ -28,11 +27,11 @@ include eco/eco.mk
 
 # Each step runs even when an earlier one failed, so that the log shows every
 # miss, and the summary line counts them. The function checks need only the
-# RTL and the bench, so those of release 3.0 and of the patched 3.1 copy run
-# beside the layout steps, and their logs are printed once they end.
+# RTL and the bench, so they run beside the layout steps, and their log is
+# printed once they end.
 CI_DIR            := $(BUILD)/ci
 CI_LAYOUT_STEPS   := ci-synth ci-place ci-equiv ci-early
-CI_FUNCTION_STEPS := ci-function ci-eco-function
+CI_FUNCTION_STEPS := ci-function
 CI_STEPS          := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 CI_NETLIST        := $(CI_DIR)/placed.v
 
@@ -70,7 +69,7 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off's own checks of the RTL and the bench
-ci-function:
+ci-function: bench-src
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-synth: synth
@@ -89,35 +88,29 @@ ci-equiv:
 ci-early:
 	signoff run signoff/$(TOP)_1ghz.toml --early $(FLOW_DIR)/6_4_repair_timing.def --out $(CI_DIR)/early
 
-# The 3.1 patch must apply to the tree's rtl/, tb/ and model/ exactly, and its
-# function checks run through the 1.0 GHz ECO configuration. The layout of
-# release 3.1 is built and judged by make signoff only.
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/$(TOP)_1ghz_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function
-
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
-# From a clean checkout: synthesis and the flow of release 3.0 to its routed
-# database, which must equal the release's, the 3.1 ECO on it, the sign-off
-# command of both ECO configurations in both modes at every corner, and the
+# From a clean checkout: synthesis, the flow to the routed and merged layout,
+# the sign-off command of both grades in both modes at every corner, and the
 # project's own checks of what the command does not measure. Every step runs,
-# and any miss fails. signoff-3-0 signs off release 3.0 from the same tree.
-SIGNOFF_STEPS     := synth eco-base-check eco-signoff-runs eco-layout-checks eco-masks eco-scan eco-four-state
-SIGNOFF_3_0_STEPS := synth signoff-runs layout-checks signoff-scan signoff-four-state
+# and any miss fails.
+SIGNOFF_STEPS := synth signoff-runs layout-checks signoff-scan signoff-four-state
 
-# Both grades judge the same layout side by side, and each records its
-# figures in runs/signoff.csv.
+# Both grades judge the same layout, one after the other, because two runs side
+# by side have run out of memory. Each records its figures in runs/signoff.csv.
 .PHONY: signoff-runs
 signoff-runs:
-	$(MAKE) --no-print-directory -j2 signoff-run signoff-run-1ghz SIGNOFF_ARGS=--record
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-run-1ghz SIGNOFF_ARGS=--record || failed=1; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_ARGS=--record || failed=1; \
+	test $$failed -eq 0
 
-.PHONY: signoff signoff-3-0 signoff-scan signoff-four-state
-signoff signoff-3-0:
+.PHONY: signoff signoff-scan signoff-four-state
+signoff:
 	@passed=0; failed=0; \
-	for step in $(if $(filter signoff-3-0,$@),$(SIGNOFF_3_0_STEPS),$(SIGNOFF_STEPS)); do \
+	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \

@@ -49,10 +49,10 @@
   "bench": {
     "top": "skipjack_kle_tb",
     "files": [
-      "model/skj_reference_model.sv",
+      "build/bench_src/model/skj_reference_model.sv",
       "tb/macros/icg_cell.v",
       "tb/macros/ao22_cell.v",
-      "tb/skipjack_kle_tb.sv"
+      "build/bench_src/tb/skipjack_kle_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -61,9 +61,9 @@
       "+test=workload,workload_trip80",
       "+test=tag_fill",
       "+test=completion",
-      "+test=chase,flagged",
+      "+test=chase,flagged,serial",
       "+test=nested",
-      "+test=backpressure",
+      "+test=backpressure,serial_toggle",
       "+test=registers,errors,read_errors",
       "+test=reset_fab,held_slots,cut_fab",
       "+test=reset_se,cut_se,parents_se",
@@ -73,7 +73,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/skj_reference_model.sv",
+  "model": "build/bench_src/model/skj_reference_model.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128",

@@ -220,10 +220,10 @@ SIGNOFF_OUT      ?= $(BUILD)/signoff_full
 SIGNOFF_OUT_1GHZ ?= $(BUILD)/signoff_1ghz
 SIGNOFF_ARGS     ?=
 
-signoff-run: gds
+signoff-run: gds bench-src
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-signoff-run-1ghz: gds
+signoff-run-1ghz: gds bench-src
 	signoff run signoff/$(TOP)_1ghz.toml --out $(SIGNOFF_OUT_1GHZ) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------------------

@@ -11,7 +11,11 @@ BENCH_SEED    ?= 1
 BENCH_RUNS    := workload workload_trip80 tag_fill completion chase flagged nested backpressure \
                  errors registers reset_fab reset_se reset_both gen_wrap held_slots \
                  cut_fab cut_se parents_fab parents_se read_errors
-BENCH_FILES   := model/skj_reference_model.sv tb/skipjack_kle_tb.sv
+# The bench and model are the locked copies with the project's added steps,
+# which tb/added_steps.patch applies to copies in the build folder.
+BENCH_SRC     := $(BUILD)/bench_src
+BENCH_PATCH   := tb/added_steps.patch
+BENCH_FILES   := $(BENCH_SRC)/model/skj_reference_model.sv $(BENCH_SRC)/tb/skipjack_kle_tb.sv
 BENCH_RTL      = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v))
 
 # The simulator behind bench-four-state is named in tools/tools.mk
@@ -20,6 +24,24 @@ BENCH_SIM     ?= $(SIM) sim
 VERILATOR     ?= verilator
 
 .PHONY: bench bench-four-state bench-design
+
+# ------------------------------------------------------------------------------
+# Bench sources
+# ------------------------------------------------------------------------------
+# Any hunk that does not apply exactly fails the copy.
+$(BENCH_SRC)/applied: $(BENCH_PATCH) tb/skipjack_kle_tb.sv model/skj_reference_model.sv
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)/tb $(BENCH_SRC)/model
+	cp tb/skipjack_kle_tb.sv $(BENCH_SRC)/tb/
+	cp model/skj_reference_model.sv $(BENCH_SRC)/model/
+	patch -p1 -d $(BENCH_SRC) --batch --fuzz=0 --no-backup-if-mismatch < $(BENCH_PATCH) > $(BUILD)/bench_src.log 2>&1 \
+	    || { cat $(BUILD)/bench_src.log; rm -rf $(BENCH_SRC); exit 1; }
+	touch $@
+
+$(BENCH_FILES): $(BENCH_SRC)/applied
+
+.PHONY: bench-src
+bench-src: $(BENCH_SRC)/applied
 
 # ------------------------------------------------------------------------------
 # Run check
