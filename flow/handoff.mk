@@ -154,13 +154,15 @@ RELEASE_1_1_COMMIT := 774dc6b
 RELEASE_1_1_DIR    := $(BUILD)/release_1_1
 RELEASE_2_0_COMMIT := cbb640a
 RELEASE_2_0_DIR    := $(BUILD)/release_2_0
-ABSTRACT_OLD       ?= $(RELEASE_2_0_DIR)/build/handoff
+RELEASE_3_0_COMMIT := 381d72e
+RELEASE_3_0_DIR    := $(BUILD)/release_3_0
+ABSTRACT_OLD       ?= $(RELEASE_3_0_DIR)/build/handoff
 ABSTRACT_NEW       ?= $(HANDOFF_DIR)
 
 RELEASE_MAKE       := env -u FLOW_DIR -u STACK_DIR -u NETLIST -u SDC_FUNC -u HANDOFF_DIR \
                       $(MAKE) --no-print-directory
 
-.PHONY: release-1-1-views release-2-0-views
+.PHONY: release-1-1-views release-2-0-views release-3-0-views
 release-1-1-views:
 	rm -rf $(RELEASE_1_1_DIR)
 	git clone --quiet --no-checkout . $(RELEASE_1_1_DIR)
@@ -176,6 +178,16 @@ release-2-0-views:
 	$(RELEASE_MAKE) -C $(RELEASE_2_0_DIR) synth
 	$(RELEASE_MAKE) -C $(RELEASE_2_0_DIR) gds
 	$(RELEASE_MAKE) -C $(RELEASE_2_0_DIR) handoff
+
+# Release 3.1 changed only metal of the 3.0 layout and kept its abstract, so
+# the views of release 3.0 stand for both.
+release-3-0-views:
+	rm -rf $(RELEASE_3_0_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_3_0_DIR)
+	git -C $(RELEASE_3_0_DIR) checkout --quiet $(RELEASE_3_0_COMMIT)
+	$(RELEASE_MAKE) -C $(RELEASE_3_0_DIR) synth
+	$(RELEASE_MAKE) -C $(RELEASE_3_0_DIR) gds
+	$(RELEASE_MAKE) -C $(RELEASE_3_0_DIR) handoff
 
 compare-abstracts:
 	python3 scripts/compare_abstracts.py $(ABSTRACT_OLD)/$(TOP).lef $(ABSTRACT_NEW)/$(TOP).lef \
