@@ -446,7 +446,9 @@ module skj_materializer (
             alloc_parent_slot  <= status_parent_slot;
             alloc_parent_gen   <= status_parent_gen;
         end
-        if (start_fail) begin
+        // A failed launch without a link can start while a linked one still
+        // waits for fail_ready, so only a linked failure loads the link.
+        if (start_fail & status_parent_valid) begin
             fail_parent_slot <= status_parent_slot;
             fail_parent_gen  <= status_parent_gen;
         end
