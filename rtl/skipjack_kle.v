@@ -134,6 +134,7 @@ module skipjack_kle #(
     wire [3:0]   evt_reg_drop_generation;
     wire         launch_idle;
     wire [8:0]   live_slots;
+    wire         release_read;
     wire         release_write;
     wire [7:0]   release_count;
     wire [7:0]   clear_count;
@@ -179,6 +180,7 @@ module skipjack_kle #(
         .clear_count             (clear_count),
         .slots_held              (slots_held),
         .held_slots              (held_slots),
+        .release_read            (release_read),
         .release_write           (release_write),
         .release_count           (release_count),
         .cfg_enable              (cfg_enable),
@@ -520,6 +522,7 @@ module skipjack_kle #(
         .evt_reg_drop_slot       (evt_reg_drop_slot),
         .evt_reg_drop_generation (evt_reg_drop_generation),
         .live_slots              (live_slots),
+        .release_read            (release_read),
         .release_write           (release_write),
         .release_count           (release_count),
         .clear_count             (clear_count),

@@ -43,6 +43,7 @@ module skj_registers #(
     input  wire [7:0]   clear_count,
     input  wire         slots_held,
     input  wire [8:0]   held_slots,
+    output wire         release_read,
     output wire         release_write,
     output wire [7:0]   release_count,
 
@@ -160,6 +161,15 @@ module skj_registers #(
 
     assign release_write = write_select[WORD_RELEASE];
     assign release_count = ahb_hwdata[7:0];
+
+    // RELEASE read data comes from clear_count_q, which takes the clear count
+    // at every edge. The value returned is the one taken at the last edge
+    // before the data phase ends, so the strobe is high into every edge that
+    // starts a data phase cycle of a RELEASE read, including a held one.
+    wire release_read_address = ahb_hsel && ahb_htrans[1] && !ahb_hwrite && (ahb_haddr == WORD_RELEASE);
+    wire release_read_held    = data_phase && !data_write && (data_word == WORD_RELEASE);
+
+    assign release_read = ahb_hready ? release_read_address : release_read_held;
 
     assign cfg_enable       = control_enable;
     assign cfg_serial_build = control_serial_build;

@@ -43,6 +43,7 @@ module skj_tracker (
     output wire [3:0]  evt_reg_drop_generation,
     output wire [8:0]  live_slots,
 
+    input  wire        release_read,
     input  wire        release_write,
     input  wire [7:0]  release_count,
     output wire [7:0]  clear_count,
@@ -127,22 +128,40 @@ module skj_tracker (
 
     reg        clear_seen;
     reg [7:0]  clear_number;
+    reg [8:0]  clears_since_read;
     reg        release_all;
     reg        held_any;
+
+    wire clear_start = fab_clear && !clear_seen;
 
     always @(posedge clk_fab) begin
         clear_seen <= fab_clear;
         if (gen_clear) begin
             clear_number <= 8'd0;
-        end else if (fab_clear && !clear_seen) begin
+        end else if (clear_start) begin
             clear_number <= clear_number + 8'd1;
         end
     end
 
-    // A release decided before a later clear carries an old count and is
-    // dropped, so it never frees the slots of that clear.
+    // Clears begun since the last RELEASE read, saturating at 256. The read
+    // returns the count sampled at the edge where release_read restarts this
+    // one, so a clear started at that same edge already counts after it.
+    // Both resets together saturate it, so a write acts only after a read.
     always @(posedge clk_fab) begin
-        release_all <= release_write && release_count == clear_number && !fab_clear;
+        if (gen_clear) begin
+            clears_since_read <= 9'd256;
+        end else if (release_read) begin
+            clears_since_read <= {8'd0, clear_start};
+        end else if (clear_start && !clears_since_read[8]) begin
+            clears_since_read <= clears_since_read + 9'd1;
+        end
+    end
+
+    // A release decided before a later clear carries an old count and is
+    // dropped, so it never frees the slots of that clear. The 8-bit count
+    // repeats after 256 clears, and the read-relative count covers that.
+    always @(posedge clk_fab) begin
+        release_all <= release_write && release_count == clear_number && !fab_clear && !clears_since_read[8];
         held_any    <= |held;
     end
 
