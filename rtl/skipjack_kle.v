@@ -71,40 +71,38 @@ module skipjack_kle #(
     // Resets
     // ==========================================================================
 
-    wire fab_rst;
+    wire fab_reset;
+    wire fab_rst_n_async;
     wire fab_clear;
     wire fab_xclear;
     wire gen_clear;
     wire evt_se_reset;
-    wire se_rst_fab;
-    wire se_rst;
+    wire se_cut;
+    wire se_rst_n_async;
     wire se_clear;
     wire se_freeze;
     wire se_xclear;
 
+    // fab_rst_n_async and se_rst_n_async gate the valid and ready outputs
+    // only, and no flip-flop uses them.
     skj_reset_control u_reset_control (
-        .clk_fab      (clk_fab),
-        .clk_se       (clk_se),
-        .rst_fab_n    (rst_fab_n),
-        .rst_se_n     (rst_se_n),
-        .test_mode    (test_mode),
-        .fab_rst      (fab_rst),
-        .fab_clear    (fab_clear),
-        .fab_xclear   (fab_xclear),
-        .gen_clear    (gen_clear),
-        .evt_se_reset (evt_se_reset),
-        .se_rst_fab   (se_rst_fab),
-        .se_rst       (se_rst),
-        .se_clear     (se_clear),
-        .se_freeze    (se_freeze),
-        .se_xclear    (se_xclear)
+        .clk_fab         (clk_fab),
+        .clk_se          (clk_se),
+        .rst_fab_n       (rst_fab_n),
+        .rst_se_n        (rst_se_n),
+        .test_mode       (test_mode),
+        .fab_reset       (fab_reset),
+        .fab_rst_n_async (fab_rst_n_async),
+        .fab_clear       (fab_clear),
+        .fab_xclear      (fab_xclear),
+        .gen_clear       (gen_clear),
+        .evt_se_reset    (evt_se_reset),
+        .se_cut          (se_cut),
+        .se_rst_n_async  (se_rst_n_async),
+        .se_clear        (se_clear),
+        .se_freeze       (se_freeze),
+        .se_xclear       (se_xclear)
     );
-
-    // The valid and ready outputs take the pin as well as the synchronizer
-    // output. The synchronizer asserts only after its flip-flop, and an edge
-    // that comes with the pin must already see the outputs low.
-    wire fab_rst_n_async = rst_fab_n & ~fab_rst;
-    wire se_rst_n_async  = rst_se_n & ~se_rst;
 
     // ==========================================================================
     // Registers
@@ -145,7 +143,8 @@ module skipjack_kle #(
         .READ_TAGS (READ_TAGS)
     ) u_registers (
         .clk_fab                 (clk_fab),
-        .fab_rst                 (fab_rst),
+        .fab_reset               (fab_reset),
+        .fab_rst_n_async         (fab_rst_n_async),
         .scan_en                 (scan_en),
         .ahb_hsel                (ahb_hsel),
         .ahb_haddr               (ahb_haddr[11:2]),
@@ -214,7 +213,7 @@ module skipjack_kle #(
     skj_ingress u_ingress (
         .clk_fab                (clk_fab),
         .fab_clear              (fab_clear),
-        .se_rst_fab             (se_rst_fab),
+        .se_cut                 (se_cut),
         .fab_rst_n_async        (fab_rst_n_async),
         .scan_en                (scan_en),
         .cfg_enable             (cfg_enable),
@@ -313,7 +312,7 @@ module skipjack_kle #(
         .READ_TAGS (READ_TAGS)
     ) u_resolver (
         .clk_fab               (clk_fab),
-        .fab_rst               (fab_rst),
+        .fab_reset             (fab_reset),
         .fab_clear             (fab_clear),
         .fab_rst_n_async       (fab_rst_n_async),
         .scan_en               (scan_en),

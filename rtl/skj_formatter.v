@@ -100,13 +100,15 @@ module skj_formatter (
     reg        ready_seen;
 
     // The port is sampled every cycle, and an event counts only where the
-    // sampled cycle had cmpl_ready high.
+    // sampled cycle had cmpl_ready high. At the first edge after rst_se_n
+    // falls the port already shows cmpl_ready low while ready_seen does not,
+    // so an event sampled there is dropped by the clear.
     always @(posedge clk_se) begin
         event_seen <= cmpl_valid;
         event_data <= cmpl_data;
     end
 
-    wire event_valid = event_seen && ready_seen;
+    wire event_valid = event_seen && ready_seen && !se_clear;
 
     // cmpl_ready is a registered credit. The level counts entries until their
     // read is seen here, so an accepted event always finds room two edges

@@ -6,7 +6,7 @@ module skj_ingress (
     // Clock, reset and test
     input  wire           clk_fab,
     input  wire           fab_clear,
-    input  wire           se_rst_fab,
+    input  wire           se_cut,
     input  wire           fab_rst_n_async,
     input  wire           scan_en,
 
@@ -55,10 +55,13 @@ module skj_ingress (
     reg  [255:0] in_data;
     reg          in_last;
 
-    // A low rst_se_n drops the beats held here at once. The launch clear
-    // comes only after the handshake, and by then a beat 0 from before the
-    // pin and a beat 1 from after it could have been written as one packet.
-    wire frame_clear = fab_clear | se_rst_fab;
+    // A low rst_se_n drops the beats held here at the first clk_fab edge
+    // after se_cut rises. The launch clear comes only after the handshake, and
+    // by then a beat 0 from before the pin and a beat 1 from after it could
+    // have been written as one packet. The beat taken at the first edge after
+    // the pin is still framed in that cycle, so the ring write, the child
+    // registration and the bad-packet event are held back by the clear too.
+    wire frame_clear = fab_clear | se_cut;
 
     always @(posedge clk_fab) begin
         if (frame_clear) begin
@@ -76,7 +79,9 @@ module skj_ingress (
         in_last <= pkt_last;
     end
 
-    assign pkt_ready = in_ready & fab_rst_n_async;
+    // se_cut drops pkt_ready at the first edge after rst_se_n, an edge
+    // before the clear reaches in_ready.
+    assign pkt_ready = in_ready & fab_rst_n_async & ~se_cut;
 
     wire in_beat = in_valid & in_ready_seen;
 
@@ -170,7 +175,7 @@ module skj_ingress (
     wire drop_ends  = head_valid & dropping;
 
     // Ring write of a whole packet
-    assign ring_write_valid       = pair;
+    assign ring_write_valid       = pair & ~frame_clear;
     assign ring_write_first       = head_data;
     assign ring_write_second      = next_data;
     assign ring_write_has_parent  = head_data[9];
@@ -240,7 +245,7 @@ module skj_ingress (
     // ==========================================================================
 
     always @(posedge clk_fab) begin
-        if (fab_clear) begin
+        if (frame_clear) begin
             reg_valid      <= 1'b0;
             evt_bad_packet <= 1'b0;
         end else begin

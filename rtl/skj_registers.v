@@ -6,7 +6,8 @@ module skj_registers #(
     parameter READ_TAGS = 45
 ) (
     input  wire         clk_fab,
-    input  wire         fab_rst,
+    input  wire         fab_reset,
+    input  wire         fab_rst_n_async,
     input  wire         scan_en,
 
     input  wire         ahb_hsel,
@@ -96,7 +97,7 @@ module skj_registers #(
 
     wire data_phase = data_select && data_transfer;
 
-    wire        write_strobe = data_phase && data_write && !fab_rst;
+    wire        write_strobe = data_phase && data_write && !fab_reset;
     wire [14:0] write_select;
 
     genvar word;
@@ -106,7 +107,7 @@ module skj_registers #(
         end
     endgenerate
 
-    assign ahb_hreadyout = !(data_phase && fab_rst);
+    assign ahb_hreadyout = !(data_phase && !fab_rst_n_async);
     assign ahb_hresp     = 1'b0;
 
     // ==========================================================================
@@ -120,7 +121,7 @@ module skj_registers #(
     reg       status_se_reset;
 
     always @(posedge clk_fab) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             control_enable       <= 1'b1;
             control_serial_build <= 1'b0;
             control_arcache      <= 4'd0;
@@ -134,7 +135,7 @@ module skj_registers #(
     end
 
     always @(posedge clk_fab) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             status_se_reset <= 1'b0;
         end else if (evt_se_reset) begin
             status_se_reset <= 1'b1;
@@ -205,13 +206,13 @@ module skj_registers #(
 
             skj_clock_gate u_gate (
                 .clk         (clk_fab),
-                .enable      (fab_rst || clear || events != 2'd0),
+                .enable      (fab_reset || clear || events != 2'd0),
                 .test_enable (scan_en),
                 .gated_clk   (count_clk)
             );
 
             always @(posedge count_clk) begin
-                if (fab_rst) begin
+                if (fab_reset) begin
                     value <= 32'd0;
                 end else if (clear) begin
                     value <= {30'd0, events};
@@ -272,7 +273,7 @@ module skj_registers #(
     wire address_clear = write_select[WORD_ERROR_ADDR];
 
     always @(posedge clk_fab) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             log_valid      <= 1'b0;
             log_kind       <= 3'd0;
             log_generation <= 4'd0;
@@ -292,13 +293,13 @@ module skj_registers #(
 
     skj_clock_gate u_address_gate (
         .clk         (clk_fab),
-        .enable      (fab_rst || address_load || address_clear),
+        .enable      (fab_reset || address_load || address_clear),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
     );
 
     always @(posedge address_clk) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             error_address <= 32'd0;
         end else if (address_load) begin
             error_address <= evt_failed_address;

@@ -9,14 +9,15 @@ module skj_reset_control (
     input  wire rst_se_n,
     input  wire test_mode,
 
-    output wire fab_rst,
+    output wire fab_reset,
+    output wire fab_rst_n_async,
     output wire fab_clear,
     output wire fab_xclear,
     output wire gen_clear,
     output wire evt_se_reset,
-    output wire se_rst_fab,
+    output wire se_cut,
 
-    output wire se_rst,
+    output wire se_rst_n_async,
     output wire se_clear,
     output wire se_freeze,
     output wire se_xclear
@@ -25,6 +26,10 @@ module skj_reset_control (
     // ==========================================================================
     // Reset synchronizers
     // ==========================================================================
+
+    wire fab_rst;
+    wire se_rst;
+    wire se_rst_fab;
 
     skj_reset_sync u_fab_reset_sync (
         .clk       (clk_fab),
@@ -50,10 +55,42 @@ module skj_reset_control (
         .rst_out   (se_rst_fab)
     );
 
-    // The state machines see each reset through two more flops. The reset
-    // outputs assert asynchronously, but the clear outputs must change on
-    // clock edges only, because the tracker advances every generation on the
-    // first cycle of fab_clear.
+    // ==========================================================================
+    // Registered reset copies
+    // ==========================================================================
+
+    // The synchronizer outputs assert at the pin, not at an edge. Each passes
+    // one flip-flop of its own clock before it reaches any synchronous reset,
+    // clear, enable or strobe, so that every flip-flop takes it at the same
+    // edge. These three sample an asynchronous edge and have the rest of the
+    // cycle to settle.
+    reg fab_reset_q;
+    reg se_cut_q;
+    reg se_reset_q;
+
+    always @(posedge clk_fab) begin
+        fab_reset_q <= fab_rst;
+        se_cut_q    <= se_rst_fab;
+    end
+
+    always @(posedge clk_se) begin
+        se_reset_q <= se_rst;
+    end
+
+    assign fab_reset = fab_reset_q;
+    assign se_cut    = se_cut_q;
+
+    // Port gates
+    // The valid and ready outputs fall with the pin, since the synchronizer
+    // asserts only after its flip-flop, and stay low until the registered
+    // copy has also released.
+    assign fab_rst_n_async = rst_fab_n & ~fab_rst & ~fab_reset_q;
+    assign se_rst_n_async  = rst_se_n & ~se_rst & ~se_reset_q;
+
+    // The state machines see each reset through two more flops, fed from the
+    // synchronizer outputs directly to keep the clear latency. The clear
+    // outputs change on clock edges only, because the tracker advances every
+    // generation on the first cycle of fab_clear.
     wire fab_rst_seen;
     wire se_pin_seen;
     wire se_rst_seen;
@@ -88,14 +125,14 @@ module skj_reset_control (
 
     skj_sync #(.WIDTH(2)) u_to_fab (
         .clk   (clk_fab),
-        .reset (fab_rst),
+        .reset (fab_reset_q),
         .in    ({se_request, se_acknowledge}),
         .out   ({se_request_fab, se_acknowledge_fab})
     );
 
     skj_sync #(.WIDTH(2)) u_to_se (
         .clk   (clk_se),
-        .reset (se_rst),
+        .reset (se_reset_q),
         .in    ({fab_request, fab_acknowledge}),
         .out   ({fab_request_se, fab_acknowledge_se})
     );
@@ -310,8 +347,9 @@ module skj_reset_control (
         se_xclear_q    <= (se_init_next == INIT_XCLEAR_1) || (se_init_next == INIT_XCLEAR_2) || (se_init_next == INIT_RELEASE) || (se_resp_next == FREEZE_CLEAR_1) || (se_resp_next == FREEZE_CLEAR_2) || (se_resp_next == FREEZE_ACK);
     end
 
-    // se_clear follows the pin at once, ahead of the handshake flops.
-    assign se_clear  = se_rst || se_busy_q;
+    // se_clear starts at the first clk_se edge after the pin, ahead of the
+    // handshake flops.
+    assign se_clear  = se_reset_q || se_busy_q;
     assign se_freeze = se_freeze_q;
     assign se_xclear = se_xclear_q;
 

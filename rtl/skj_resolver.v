@@ -7,7 +7,7 @@ module skj_resolver #(
 ) (
     // Clock, resets and test
     input  wire           clk_fab,
-    input  wire           fab_rst,
+    input  wire           fab_reset,
     input  wire           fab_clear,
     input  wire           fab_rst_n_async,
     input  wire           scan_en,
@@ -110,9 +110,11 @@ module skj_resolver #(
     reg  [511:0]  r_data;
 
     // r_ready_seen is the rready of the cycle that R0 sampled, so the first
-    // beat after reset is taken only if rready was already high for it.
+    // beat after reset is taken only if rready was already high for it. The
+    // port drops rready at the pin, a cycle before the registered reset
+    // reaches r_ready_seen, so the beat sampled at that first edge is dropped.
     always @(posedge clk_fab) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             r_ready      <= 1'b0;
             r_ready_seen <= 1'b0;
             r_valid      <= 1'b0;
@@ -131,7 +133,7 @@ module skj_resolver #(
 
     assign axi_rready = r_ready & fab_rst_n_async;
 
-    wire r_beat = r_valid & r_ready_seen;
+    wire r_beat = r_valid & r_ready_seen & ~fab_reset;
 
     // ==========================================================================
     // Tag table
@@ -201,7 +203,7 @@ module skj_resolver #(
     // A launch clear leaves the busy tags busy and marks them orphan, because
     // their beats still come back and must not reach a new launch.
     always @(posedge clk_fab) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             tag_busy   <= {READ_TAGS{1'b0}};
             tag_orphan <= {READ_TAGS{1'b0}};
         end else begin
@@ -245,7 +247,7 @@ module skj_resolver #(
 
     // Unexpected read ID
     always @(posedge clk_fab) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             evt_bad_rid <= 1'b0;
         end else begin
             evt_bad_rid <= beat_unexpected;
@@ -696,7 +698,7 @@ module skj_resolver #(
     assign ar_load = (~ar_valid | axi_arready) & (read2_request | pickup_request) & tag_available & ~fab_clear;
 
     always @(posedge clk_fab) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             ar_valid <= 1'b0;
         end else begin
             ar_valid <= ar_load | (ar_valid & ~axi_arready);
@@ -732,7 +734,7 @@ module skj_resolver #(
     // ==========================================================================
 
     always @(posedge clk_fab) begin
-        if (fab_rst) begin
+        if (fab_reset) begin
             launch_idle <= 1'b1;
         end else begin
             launch_idle <= ring_empty & materializer_idle & ~(|tag_busy);
