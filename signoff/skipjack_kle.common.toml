@@ -34,7 +34,7 @@ lef = [
 scheme = "reset"
 from   = ["rst_fab_n", "rst_se_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through a reset synchronizer in each clock"
+reason = "asynchronous reset pins, asserted at once and released through a reset synchronizer in each clock. Each asynchronously asserted reset output passes one flip-flop of its own clock before any synchronous reset, clear, enable or strobe, so every flip-flop takes it at the same edge"
 
 [[crossing]]
 scheme = "other"
