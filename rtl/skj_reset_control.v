@@ -77,15 +77,43 @@ module skj_reset_control (
         se_reset_q <= se_rst;
     end
 
-    assign fab_reset = fab_reset_q;
-    assign se_cut    = se_cut_q;
+    // Test mode bypass
+    // In test mode the internal resets follow their pins, as the synchronizer
+    // outputs do. The select is a kit AND-OR cell for the same reason as in
+    // skj_reset_sync.
+    wire normal_mode = ~test_mode;
+    wire se_reset;
+
+    AO22x1_ASAP7_75t_L u_fab_reset_bypass (
+        .A1 (test_mode),
+        .A2 (fab_rst),
+        .B1 (normal_mode),
+        .B2 (fab_reset_q),
+        .Y  (fab_reset)
+    );
+
+    AO22x1_ASAP7_75t_L u_se_cut_bypass (
+        .A1 (test_mode),
+        .A2 (se_rst_fab),
+        .B1 (normal_mode),
+        .B2 (se_cut_q),
+        .Y  (se_cut)
+    );
+
+    AO22x1_ASAP7_75t_L u_se_reset_bypass (
+        .A1 (test_mode),
+        .A2 (se_rst),
+        .B1 (normal_mode),
+        .B2 (se_reset_q),
+        .Y  (se_reset)
+    );
 
     // Port gates
     // The valid and ready outputs fall with the pin, since the synchronizer
     // asserts only after its flip-flop, and stay low until the registered
     // copy has also released.
-    assign fab_rst_n_async = rst_fab_n & ~fab_rst & ~fab_reset_q;
-    assign se_rst_n_async  = rst_se_n & ~se_rst & ~se_reset_q;
+    assign fab_rst_n_async = rst_fab_n & ~fab_rst & ~fab_reset;
+    assign se_rst_n_async  = rst_se_n & ~se_rst & ~se_reset;
 
     // The state machines see each reset through two more flops, fed from the
     // synchronizer outputs directly to keep the clear latency. The clear
@@ -125,14 +153,14 @@ module skj_reset_control (
 
     skj_sync #(.WIDTH(2)) u_to_fab (
         .clk   (clk_fab),
-        .reset (fab_reset_q),
+        .reset (fab_reset),
         .in    ({se_request, se_acknowledge}),
         .out   ({se_request_fab, se_acknowledge_fab})
     );
 
     skj_sync #(.WIDTH(2)) u_to_se (
         .clk   (clk_se),
-        .reset (se_reset_q),
+        .reset (se_reset),
         .in    ({fab_request, fab_acknowledge}),
         .out   ({fab_request_se, fab_acknowledge_se})
     );
@@ -349,7 +377,7 @@ module skj_reset_control (
 
     // se_clear starts at the first clk_se edge after the pin, ahead of the
     // handshake flops.
-    assign se_clear  = se_reset_q || se_busy_q;
+    assign se_clear  = se_reset || se_busy_q;
     assign se_freeze = se_freeze_q;
     assign se_xclear = se_xclear_q;
 
