@@ -517,12 +517,18 @@ The address phase of every transfer is captured in flip-flops without reset,
 so a transfer can start in any cycle. While the internal fabric reset is
 asserted, ``ahb_hreadyout`` is 0 in a data phase. A transfer whose address
 phase falls in the first cycles after ``rst_fab_n`` rises is therefore held
-until the reset synchronizer releases the internal reset, at most three
-``clk_fab`` edges after the pin rises, and it is then completed normally. It
-is never lost and never completed against registers in reset.
-``ahb_hreadyout`` is 1 outside a data phase. The capture relies on
-``ahb_hready`` being 1 while ``rst_fab_n`` is low, as the AHB interconnect
-drives it in reset.
+until the internal reset is released, at most four ``clk_fab`` edges after
+the pin rises, and it is then completed normally. It is never lost and never
+completed against registers in reset. ``ahb_hreadyout`` is 1 outside a data
+phase. The capture relies on ``ahb_hready`` being 1 while ``rst_fab_n`` is
+low, as the AHB interconnect drives it in reset.
+
+The registers take the reset one ``clk_fab`` edge after the pin, while
+``ahb_hreadyout`` falls with the pin. A write whose data phase is open when
+``rst_fab_n`` falls therefore also takes effect at the first edge after the
+pin, and it is held on the port and completed again after the reset. Only a
+RELEASE write keeps an effect from that first edge, because the registers
+are reset at the next one.
 
 ``rst_se_n`` has no effect on the AHB port or on the register contents. It
 sets the se_reset_seen bit of STATUS.
@@ -537,13 +543,28 @@ table.
 =======  ===========  ======  ==========  ==================================================================
 Bits     Field        Access  Reset       Meaning
 =======  ===========  ======  ==========  ==================================================================
-7:0      clear_count  RW      live        Reads the clear count. A write of the present count, outside a clear, releases every held slot, and any other write is ignored
+7:0      clear_count  RW      live        Reads the clear count. A write that meets the release rule below releases every held slot, and any other write is ignored
 =======  ===========  ======  ==========  ==================================================================
 
 The count is kept through ``rst_fab_n`` alone, since it lives in the tracker
 and not in the registers, and it is read like the live bits of STATUS. It
-advances by one at every clear of the launch state, so a value read before a
-later clear no longer matches.
+advances by one at every clear of the launch state.
+
+A write to RELEASE acts only when all of the following hold:
+
+* its data is the present clear count,
+* no clear is active in its data phase,
+* fewer than 256 clears have begun since the last read of RELEASE.
+
+The tracker counts the clears begun since the last read of RELEASE, up to
+256. A read restarts this count at the edge that ends its address phase, or
+at the last edge before its data phase ends when that phase is held. This is
+the edge at which the value that the read returns is sampled. A clear
+that begins at that same edge counts as a clear after the read, and the read
+returns the count from before it. Both resets together set the count to 256,
+so a write after them acts only after a read. A count read before a later
+clear therefore never matches, also when 256 or more later clears bring the
+8-bit count back to the value read.
 
 8.9 HELD_SLOTS
 ==============

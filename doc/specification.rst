@@ -552,6 +552,11 @@ and is kept through a reset of one domain. It is read in the RELEASE register
 (Interface Specification, section 8.8), and its value after both resets
 together is 0 or 1.
 
+A 9-bit count beside it holds the number of clears begun since the last read
+of RELEASE and stops at 256. Every start of ``fab_clear`` raises it, a read of
+RELEASE restarts it, and ``gen_clear`` sets it to 256 (Interface
+Specification, section 8.8).
+
 A held slot returns to the free slots in one of two ways.
 
 * The completion event of the abandoned launch arrives. It carries the slot's
@@ -559,9 +564,11 @@ A held slot returns to the free slots in one of two ways.
   generation, modulo 16. The event is dropped as stale and counted in STALE,
   and the slot becomes free with its present generation.
 * Software writes the present clear count to RELEASE while ``fab_clear`` is
-  deasserted. Every held slot then becomes free. A write of any other value
-  is ignored, so a release decided before a later clear cannot free the slots
-  that the later clear holds.
+  deasserted and fewer than 256 clears have begun since the last read of
+  RELEASE. Every held slot then becomes free. Any other write is ignored, so
+  a release decided before a later clear cannot free the slots that the
+  later clear holds, also when 256 later clears bring the 8-bit count back to
+  the value read. After both resets together a write acts only after a read.
 
 A release is not a retire. It makes no macro read, no parent decrement, no
 generation change and no count in COMPLETIONS or KERNEL_ERRORS, and the status
@@ -615,8 +622,9 @@ Only the following signals cross between ``clk_fab`` and ``clk_se``.
 * The two clear handshakes of section 7 carry one request and one acknowledge
   in each direction.
 * ``rst_se_n`` is sampled in ``clk_fab`` to detect that both resets are
-  asserted together, and the synchronizer output (``se_rst_fab``) clears the
-  ingress from the pin on.
+  asserted together, and the registered copy of the synchronizer output
+  (``se_cut_q``) clears the ingress from the first ``clk_fab`` edge after the
+  pin.
 
 Both FIFOs use Gray-coded pointers, and every pointer and handshake bit
 passes a 2-flop ``skj_sync``. The paths into the synchronizers are bounded as
@@ -1049,18 +1057,33 @@ after three attempts is listed as a miss with its figure.
 interfaces. ``rst_se_n`` is the dispatch-side reset of the dispatch and
 completion interfaces. Each is asserted asynchronously and released through a
 2-stage ``skj_reset_sync`` in its own domain. Every other flip-flop has a
-synchronous reset or none. The internal resets of ``skj_reset_control`` are
-given in the following table.
+synchronous reset or none.
+
+A synchronizer output asserts at the pin and not at a clock edge. Each one
+therefore passes one flip-flop of its own clock, with no reset, before it
+reaches any synchronous reset, clear, clock-gate enable or write strobe.
+These registered copies are ``fab_reset_q`` and ``se_cut_q`` on ``clk_fab``
+and ``se_reset_q`` on ``clk_se``, all in ``skj_reset_control``. Only they
+sample an asynchronous edge, and they have the rest of a cycle to settle, so
+every other flip-flop takes a reset at the same edge. They are ordinary scan
+flip-flops, and in ``test_mode`` a kit AND-OR cell bypasses each of them as
+the synchronizers are bypassed. The clear handshakes and ``gen_clear`` take
+the synchronizer outputs through their own 2-flop ``skj_sync``, so the
+registered copies do not delay them. The internal resets of
+``skj_reset_control`` are given in the following table.
 
 ================  ========  ================================================================
 Signal            Clock     Asserted while
 ================  ========  ================================================================
 ``fab_rst``       clk_fab   ``rst_fab_n`` is low, and for the synchronizer release after it
+``fab_reset_q``   clk_fab   ``fab_rst`` at the previous edge
 ``fab_clear``     clk_fab   ``fab_rst``, or a fabric-initiated handshake is open, or a dispatch-initiated clear is served
 ``fab_xclear``    clk_fab   The fabric side clears its FIFO pointers, after the ``clk_se`` side has acknowledged
 ``se_rst``        clk_se    ``rst_se_n`` is low, and for the synchronizer release after it
+``se_reset_q``    clk_se    ``se_rst`` at the previous edge
 ``se_rst_fab``    clk_fab   ``rst_se_n`` is low, and for the synchronizer release after it
-``se_clear``      clk_se    ``se_rst``, or a dispatch-initiated handshake is open
+``se_cut_q``      clk_fab   ``se_rst_fab`` at the previous edge
+``se_clear``      clk_se    ``se_reset_q``, or a dispatch-initiated handshake is open
 ``se_freeze``     clk_se    A fabric-initiated clear is served
 ``se_xclear``     clk_se    The ``clk_se`` side clears its FIFO pointers, after the fabric side has stopped or acknowledged
 ``gen_clear``     clk_fab   ``fab_rst`` while ``rst_se_n`` is seen low through a synchronizer
@@ -1068,8 +1091,9 @@ Signal            Clock     Asserted while
 
 The resets act on the units as follows.
 
-* ``fab_rst`` resets the registers, the AHB logic, the AR register, the tag
-  table and the R input stage.
+* ``fab_reset_q`` resets the registers, the AHB logic, the AR register, the
+  tag table and the R input stage. An R beat sampled at the first ``clk_fab``
+  edge after the pin, which the port did not accept, is dropped.
 * ``fab_clear`` resets the ingress, the ring pointers, the resolver contexts
   and read-2 queue, the staging pool, the materializer, the dispatch queue and
   the tracker, with the generation and held-slot rules of section 4.8.1.
@@ -1077,12 +1101,20 @@ The resets act on the units as follows.
   read pointer. It is not driven by ``fab_rst`` directly, so that the FIFO is
   never cleared while the ``clk_se`` side may still read it (Design Review,
   case S3).
-* ``se_rst_fab`` clears the ingress input register, skid buffer and framing,
+* ``se_cut_q`` clears the ingress input register, skid buffer and framing,
   so that a packet cut by ``rst_se_n`` is dropped before the launch clear
   reaches ``clk_fab``. At 1.0 GHz the clear comes about 5.7 ns after the pin,
-  while a joined packet can reach the AR register in 5 cycles.
+  while a joined packet can reach the AR register in 5 cycles. Every ingress
+  flip-flop takes this clear at the second ``clk_fab`` edge after the pin.
+  The beat taken at the first edge is framed in the cycle before that edge,
+  in which the clear already holds back the ring write, the child
+  registration and the bad-packet event. That beat is therefore discarded
+  without a count, and no ring entry is made of beats from both sides of the
+  pin. ``se_cut_q`` also holds ``pkt_ready`` low from the first edge after
+  the pin.
 * ``se_clear`` resets the formatter with its hold register and the completion
-  intake.
+  intake. A completion event sampled at the first ``clk_se`` edge after the
+  pin, which the port did not accept, is dropped.
 * ``se_xclear`` resets the dispatch FIFO read pointer and the completion FIFO
   write pointer.
 * ``se_freeze`` stops the formatter from taking new entries and holds
@@ -1090,9 +1122,10 @@ The resets act on the units as follows.
   presented.
 * ``gen_clear`` clears every slot generation to 0.
 
-The valid and ready outputs of each interface are gated by the reset pin as
-well as by the synchronizer output, so they fall in the same instant as the
-pin and rise only after the synchronizer releases.
+The valid and ready outputs of each interface are gated by the reset pin, by
+the synchronizer output and by its registered copy, so they fall in the same
+instant as the pin and rise only after the registered copy releases. No
+flip-flop uses these gated signals.
 
 7.3 Fabric-initiated clear
 ==========================
@@ -1199,8 +1232,9 @@ Interface Specification, section 9.
 The block is full scan. Every flip-flop is a scan flip-flop except the two
 stages of each reset synchronizer. The kit's scan flip-flops have no
 asynchronous reset, which is why the design uses synchronous resets
-throughout. In ``test_mode`` each synchronizer output follows its reset pin,
-so both internal resets are controlled from the pins. Every ICG cell has its
+throughout. In ``test_mode`` each synchronizer output and each registered
+reset copy follows its reset pin, so both internal resets are controlled from
+the pins. Every ICG cell has its
 test enable tied to ``scan_en``, so the gated clocks run during shift.
 
 There are 16 chains, and no chain mixes clocks. Chains 0 to 13 are clocked by
