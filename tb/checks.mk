@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# tb/checks.mk -- scan shift and four-state checks of a netlist
+# tb/checks.mk -- scan shift, four-state and reset fanout checks
 # ------------------------------------------------------------------------------
 
 include tools/sim_checks.mk
@@ -134,3 +134,36 @@ four-state-check-selftest: $(CHECK_NETLIST)
 	$(call four_state_run,$$dir/netlist.v,$$dir); \
 	$(call expect_failure,tests/cases/hold_valid_without_reset.tcl,$$dir); \
 	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Reset fanout
+# ------------------------------------------------------------------------------
+
+# NETLIST is the flow's synthesized input unless given on the command line.
+# The check reads the slow corner's Liberty files of the layout, which hold
+# every logic cell and macro of that netlist.
+RESET_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RESET_LIBS    := $(foreach tag,LVT SLVT, \
+                     $(RESET_LIB_DIR)/asap7sc7p5t_AO_$(tag)_SS_nldm_211120.lib.gz \
+                     $(RESET_LIB_DIR)/asap7sc7p5t_INVBUF_$(tag)_SS_nldm_220122.lib.gz \
+                     $(RESET_LIB_DIR)/asap7sc7p5t_OA_$(tag)_SS_nldm_211120.lib.gz \
+                     $(RESET_LIB_DIR)/asap7sc7p5t_SIMPLE_$(tag)_SS_nldm_211120.lib.gz \
+                     $(RESET_LIB_DIR)/asap7sc7p5t_SEQ_$(tag)_SS_nldm_220123.lib) \
+                 $(foreach ram,fakeram7_64x256 fakeram_256x128 fakeram7_256x32,$(RESET_LIB_DIR)/$(ram).lib)
+RESET_TABLE   := scripts/reset_fanout.toml
+
+.PHONY: reset-fanout
+
+reset-fanout: $(NETLIST) scripts/check_reset_fanout.py $(RESET_TABLE)
+	@mkdir -p $(CHECK_DIR)
+	@echo "reset-fanout: $(NETLIST)"
+	@start=$$(date +%s.%N); \
+	python3 scripts/check_reset_fanout.py --allowed $(RESET_TABLE) $(NETLIST) $(RESET_LIBS) \
+	    > $(CHECK_DIR)/reset_fanout.log 2>&1; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	cat $(CHECK_DIR)/reset_fanout.log; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(CHECK_DIR)/reset_fanout.log)" = "RESET FANOUT PASS" ]; then \
+	    printf "reset-fanout: pass in %.1f s\n" $$seconds; \
+	else \
+	    printf "reset-fanout: FAIL in %.1f s, log in %s\n" $$seconds $(CHECK_DIR)/reset_fanout.log; exit 1; \
+	fi
