@@ -30,7 +30,7 @@ include flow/handoff.mk
 # RTL and the bench, so they run beside the layout steps, and their log is
 # printed once they end.
 CI_DIR            := $(BUILD)/ci
-CI_LAYOUT_STEPS   := ci-synth ci-place ci-equiv ci-early
+CI_LAYOUT_STEPS   := ci-synth ci-reset-fanout ci-place ci-equiv ci-early
 CI_FUNCTION_STEPS := ci-function
 CI_STEPS          := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 CI_NETLIST        := $(CI_DIR)/placed.v
@@ -74,6 +74,9 @@ ci-function: bench-src
 
 ci-synth: synth
 
+ci-reset-fanout: synth
+	$(MAKE) --no-print-directory reset-fanout
+
 # ci-place, in flow/flow.mk, runs the flow through placement with the
 # constraint, macro, supply and floorplan checks.
 
@@ -96,7 +99,7 @@ ci-early:
 # the sign-off command of both grades in both modes at every corner, and the
 # project's own checks of what the command does not measure. Every step runs,
 # and any miss fails.
-SIGNOFF_STEPS := synth signoff-runs layout-checks signoff-scan signoff-four-state
+SIGNOFF_STEPS := synth reset-fanout signoff-runs layout-checks signoff-scan signoff-four-state
 
 # Both grades judge the same layout, one after the other, because two runs side
 # by side have run out of memory. Each records its figures in runs/signoff.csv.
