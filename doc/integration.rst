@@ -273,8 +273,10 @@ for at least 10 ns with both clocks running, which is 8 ``clk_fab`` cycles at
 800 MHz. At power-up
 both must be low together for at least 10 ns. Any overlap of the two counts as
 both together, and the dispatcher and every running kernel must then be reset
-too. After ``rst_fab_n`` alone ``pkt_ready`` may rise within 24 ``clk_fab``
-cycles, and after ``rst_se_n`` alone traffic resumes within 24 ``clk_se``
+too. A reset of one domain that falls less than 4 ``clk_fab`` cycles after the
+other pin rises counts as overlapping it, and the dispatcher and every running
+kernel must then be reset as well. After ``rst_fab_n`` alone ``pkt_ready``
+rises within 24 ``clk_fab`` cycles, and after ``rst_se_n`` alone traffic resumes within 24 ``clk_se``
 cycles. The behaviour of each port under each reset is given in the Interface
 Specification, section 9, and the state that each reset clears in the
 Specification, section 7.6.

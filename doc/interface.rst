@@ -104,6 +104,11 @@ then keeps its beat until it is taken.
 * The ingress holds a packet that waits for a ring macro port (section 10),
   which lasts one cycle at most.
 
+``pkt_ready`` is also 0 in the cycle after every beat 1, and one cycle more
+when the write waits for a ring macro port. It follows the free entries one
+cycle late, so beat 0 of a further packet can be taken while the ring holds
+62 packets, and its beat 1 waits.
+
 Good packets are written into the ring, and their launches are dispatched in
 the order in which the packets were accepted.
 
@@ -126,8 +131,9 @@ and it never registers a child. The cases are given in the following table.
 | ``pkt_last`` = 0                   |                              | beat 0                         |
 +------------------------------------+------------------------------+--------------------------------+
 
-A packet cut by a reset of either domain therefore costs at most one count,
-and the packets after it are framed correctly.
+A cut adds at most one count to those of the table, so a packet of a bad
+type cut by ``rst_se_n`` after its beat 0 is counted twice, and the packets
+after it are framed correctly.
 
 3.3 Child registration
 ======================
@@ -207,8 +213,14 @@ hold the same ID and would take the old data.
 
 With ``axi_arready`` high and a free tag, read 2 is loaded into the AR
 register at the third ``clk_fab`` edge after the R handshake of its read 1.
-When the AR register is busy or no tag is free, read 2 waits in the read-2
-queue, and R beats are still accepted in every cycle.
+When the AR register is busy or no tag is free, read 2 joins the read-2
+queue at that third edge, and R beats are still accepted in every cycle. The
+read 2 at the head of the queue is loaded at the first ``clk_fab`` edge at
+which the AR register is empty or ``axi_arready`` takes its read, a tag is
+free, and no launch clear is active, so at the fourth edge after the R
+handshake at the earliest. The read 2s behind it follow one per such edge in
+queue order, and no read 1 or read 3 is loaded while a read 2 waits. A tag
+freed by an R beat is free from the second edge after its handshake.
 
 4.4 Failed launches
 ===================
@@ -237,7 +249,8 @@ accepted, its parent is decremented as if the child had retired.
 
 A launch with more than one fault is counted once and logged with the lowest
 kind, and ERROR_ADDR then holds the address of a fault of that kind. Whether
-read 2 is still issued after a failed read 3 is free.
+read 2 is still issued after a failed read 3 is free. Whether read 3 is
+still issued after a failed read 1 is free.
 
 ================
 5. Dispatch port
@@ -248,7 +261,9 @@ dispatch state with ``disp_last`` = 0, and beat 1 carries bits 511:256 with
 ``disp_last`` = 1. Dispatches follow the order of the good packets. Once
 ``disp_valid`` is 1 it stays 1 with the same ``disp_data`` and ``disp_last``
 until ``disp_ready`` takes the beat. Only an asserted ``rst_se_n`` drops it
-earlier, even between the two beats. A fabric reset never cuts a dispatch
+earlier, even between the two beats. The dispatcher discards a beat 0 that
+is followed by another beat 0, so a dispatch cut by ``rst_se_n`` between
+its beats is never started. A fabric reset never cuts a dispatch
 (section 9). Beat 1 can follow beat 0, and the next dispatch can follow
 beat 1, without an idle cycle.
 
@@ -320,8 +335,8 @@ dispatcher must keep.
       RELEASE.
    b. It takes from the dispatcher the set of kernels that the dispatcher has
       started, together with the dispatch presented on the dispatch port at
-      that time, if any. A dispatch that the formatter finishes after
-      ``rst_fab_n`` (section 9) is in that set either way.
+      that time, if any. The dispatches that the formatter finishes after
+      ``rst_fab_n`` (section 9) are in that set either way.
    c. Once the completion event of every kernel in the set has been taken at
       the completion port or will never be presented, and every packet that
       those kernels wrote has been accepted or will never be presented,
@@ -340,8 +355,11 @@ dispatcher must keep.
 7. When both resets are low at any common instant, the dispatcher and every
    running kernel are reset as well, because an overlap may clear the
    generations (Specification, section 7.5). A completion from before the
-   generations were cleared would match a new launch of generation 0. At
-   power-up both resets are low together for at least 10 ns.
+   generations were cleared would match a new launch of generation 0. A
+   reset of one domain that falls less than 4 ``clk_fab`` cycles after the
+   other pin rises counts as overlapping it, and the dispatcher and every
+   running kernel must then be reset as well. At power-up both resets are
+   low together for at least 10 ns.
 8. ``ahb_hready`` is high while ``rst_fab_n`` is low, as every AHB-Lite
    interconnect drives it during reset. The address-phase flip-flops have no
    reset, so that a transfer started in the first cycles after the reset is
@@ -438,6 +456,8 @@ release 3.1, so that software can fall back to the build of one launch at a
 time should a fault be found in the shared build (Specification, section
 4.6.1). A write to CONTROL acts on launch starts from the cycle after its
 data phase, and a launch that has already started is completed as it began.
+``pkt_ready`` is registered from the enable bit, so it follows a write of
+the bit from the second cycle after the write's data phase (section 10).
 Either value may be written at any time, also under traffic. A fabric reset
 returns the bit to 0. Release 3.0 reads bit 1 as 0 and ignores a write to it.
 
@@ -446,14 +466,16 @@ returns the bit to 0. Release 3.0 reads bit 1 as 0 and ignores a write to it.
 
 The fields of STATUS are given in the following table.
 
-=======  ================  ======  ============  ==================================================================
-Bits     Field             Access  Reset         Meaning
-=======  ================  ======  ============  ==================================================================
-0        se_reset_seen     RW1C    0             Set when a dispatch-side reset clears the launch state, cleared by writing 1
-1        clear_active      RO      live          1 while the fabric launch state is being cleared by either reset
-2        launch_idle       RO      live          1 when the ring is empty and no read is outstanding, orphan reads included
-3        slots_held        RO      live          1 while any slot is held after a reset of one domain (rule 6)
-=======  ================  ======  ============  ==================================================================
+=======  ================  ======  ======================  ==================================================================
+Bits     Field             Access  Reset                   Meaning
+=======  ================  ======  ======================  ==================================================================
+0        se_reset_seen     RW1C    0 after ``rst_fab_n``   Set when a dispatch-side reset clears the launch state, cleared by writing 1
+                                   alone, 1 after both
+                                   resets together
+1        clear_active      RO      live                    1 while the fabric launch state is being cleared by either reset
+2        launch_idle       RO      live                    1 when the ring is empty and no read is outstanding, orphan reads included
+3        slots_held        RO      live                    1 while any slot is held after a reset of one domain (rule 6)
+=======  ================  ======  ======================  ==================================================================
 
 The bits marked live, bit 3, LIVE_SLOTS and HELD_SLOTS return the state
 sampled at the edge that ends the address phase, one cycle before the data
@@ -469,6 +491,17 @@ of the clearing write's data phase is counted after the clear, so the counter
 then reads 1. FAILED can count two events in one cycle (a failed
 launch and an R beat with an unexpected ID), and every other counter at most
 one. LIVE_SLOTS is not a counter of events and cannot be cleared.
+
+A completion event is counted in COMPLETIONS or STALE at most 7 ``clk_fab``
+edges after its handshake when no earlier event waits in the completion FIFO
+and the tracker holds at most two retires that wait. Each earlier event in
+the FIFO adds at most one edge, and the tracker takes no event while three
+retires wait, so under rule 1 an event is counted at most 276 ``clk_fab``
+edges after its handshake. The slot that it retires leaves LIVE_SLOTS at
+most 2 edges after the edge that counts the event, and each level of a
+cascade adds at most 7 edges. A stale event that frees a held slot lowers
+HELD_SLOTS at the edge at which STALE counts it. An event that a launch
+clear drops is not counted.
 
 8.6 Error log
 =============
@@ -553,7 +586,9 @@ advances by one at every clear of the launch state.
 A write to RELEASE acts only when all of the following hold:
 
 * its data is the present clear count,
-* no clear is active in its data phase,
+* no clear is active in its data phase, which holds when a STATUS read
+  whose address phase ends at the edge that ends the write's data phase
+  would return clear_active 0,
 * fewer than 256 clears have begun since the last read of RELEASE.
 
 The tracker counts the clears begun since the last read of RELEASE, up to
@@ -634,15 +669,15 @@ times are given in the Specification, section 7.5.
 +--------------------+--------------------------------------+--------------------------------------+
 | ``disp_valid``     | A dispatch in the formatter stays    | Falls with the pin, also between     |
 |                    | presented until both beats are       | beats. The dispatch in the formatter |
-|                    | taken. The formatter can still load  | is dropped                           |
-|                    | one more dispatch until the request  |                                      |
-|                    | reaches ``clk_se``, within 6         |                                      |
-|                    | ``clk_se`` edges of the pin falling, |                                      |
-|                    | and finishes it too. Its completion  |                                      |
-|                    | is stale and releases its held slot  |                                      |
-|                    | (rule 6). Other dispatches are       |                                      |
-|                    | dropped, and no new dispatch starts  |                                      |
-|                    | until the clear ends                 |                                      |
+|                    | taken. The formatter keeps loading   | is dropped                           |
+|                    | dispatches until the request reaches |                                      |
+|                    | ``clk_se``, within 8 ``clk_se``      |                                      |
+|                    | edges of the pin falling, so up to   |                                      |
+|                    | four more, and finishes each. Their  |                                      |
+|                    | completions are stale and release    |                                      |
+|                    | their held slots (rule 6). Other     |                                      |
+|                    | dispatches are dropped, and no new   |                                      |
+|                    | dispatch starts until the clear ends |                                      |
 +--------------------+--------------------------------------+--------------------------------------+
 | ``cmpl_ready``     | Falls during the clear. Events       | Falls with the pin and stays 0 until |
 |                    | accepted before it and not yet       | the clear ends. Events accepted      |
@@ -737,9 +772,10 @@ loses waits for a later cycle and is never dropped.
 | ERROR_LOG            | Several errors in one cycle    | The lowest kind is logged, and all are   |
 |                      |                                | counted                                  |
 +----------------------+--------------------------------+------------------------------------------+
-| CONTROL              | Write, packet beat in the same | The beat is taken under the old value,   |
-|                      | cycle                          | and the new value acts from the next     |
-|                      |                                | cycle                                    |
+| CONTROL              | Write, packet beat in the same | Both beats are taken under the old       |
+|                      | or the next cycle              | value, and ``pkt_ready`` follows the new |
+|                      |                                | value from the second cycle after the    |
+|                      |                                | write's data phase                       |
 +----------------------+--------------------------------+------------------------------------------+
 
 ========================

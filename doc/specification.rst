@@ -1182,7 +1182,9 @@ generations are either cleared or advanced and the held bits either cleared
 or set as for one reset (the outcome is free), so any
 overlap of the two resets must be treated as both together: the dispatcher
 and every running kernel are then reset as well (Interface Specification,
-section 7, rule 7). At power-up both pins must be low together for at least
+section 7, rule 7). A reset of one domain that falls less than 4
+``clk_fab`` cycles after the other pin rises counts as overlapping it, and
+the dispatcher and every running kernel must then be reset as well. At power-up both pins must be low together for at least
 10 ns, which gives every generation a defined value. The 10 ns cover the
 synchronous resets of both domains (at least 8 ``clk_fab`` and 10 ``clk_se``
 edges) and the 2-flop sampling of ``rst_se_n`` that ``gen_clear`` needs, with
@@ -1190,7 +1192,7 @@ margin. The handshakes continue after the pin
 rises and need no longer pulse.
 
 After ``rst_fab_n`` alone rises, the fabric side leaves its clear and
-``pkt_ready`` may rise within 24 ``clk_fab`` cycles. After ``rst_se_n`` alone
+``pkt_ready`` rises within 24 ``clk_fab`` cycles. After ``rst_se_n`` alone
 rises, dispatch and completion traffic resumes within 24 ``clk_se`` cycles.
 When both resets were asserted, both handshakes close before traffic resumes.
 
