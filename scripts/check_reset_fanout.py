@@ -6,6 +6,7 @@
 import argparse
 import fnmatch
 import gzip
+import itertools
 import re
 import sys
 import tomllib
@@ -34,6 +35,8 @@ class Cell:
         self.asynchronous = set()
         self.storage = []
         self.memory = False
+        self.functions = {}
+        self.next_state = None
 
     def kind(self):
         if self.memory:
@@ -129,8 +132,13 @@ def read_liberty(path, cells):
                         cell.clocks.update(pin_names)
                     elif key == "bus_type":
                         cell.widths[pin_names[0]] = value
+                    elif key == "function" and group == "pin":
+                        for pin in pin_names:
+                            cell.functions[pin] = value
                 elif group in ("ff", "latch") and stack[-2] == "cell":
-                    if key in ("clear", "preset"):
+                    if key in ("next_state", "data_in"):
+                        cell.next_state = value
+                    elif key in ("clear", "preset"):
                         cell.asynchronous.update(NAME.findall(value))
                     elif key in ("clocked_on", "enable"):
                         cell.clocks.update(NAME.findall(value))
@@ -165,6 +173,141 @@ def read_libraries(paths):
             step = -1 if first > last else 1
             cell.widths[bus] = list(range(first, last + step, step))
     return cells
+
+
+# ==============================================================================
+# Boolean functions
+# ==============================================================================
+
+# Liberty order of binding: inversion, then XOR, then AND (*, & or a space),
+# then OR (+ or |).
+EXPRESSION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][\w\[\]]*)|([01])|([!'()*&|+^]))")
+
+
+class Expression:
+    def __init__(self, text):
+        self.text = text
+        self.items = []
+        position = 0
+        text = text.rstrip()
+        while position < len(text):
+            match = EXPRESSION_TOKEN.match(text, position)
+            if not match:
+                raise CheckError(f"function \"{self.text}\" not understood at '{text[position:]}'")
+            if match.group(1):
+                self.items.append(("name", match.group(1)))
+            elif match.group(2):
+                self.items.append(("constant", int(match.group(2))))
+            else:
+                self.items.append(("symbol", match.group(3)))
+            position = match.end()
+        self.index = 0
+        self.tree = self.either()
+        if self.index != len(self.items):
+            raise CheckError(f"function \"{self.text}\" not understood after term {self.index}")
+        del self.items
+        self.names = sorted(self.collect(self.tree, set()))
+
+    def peek(self):
+        return self.items[self.index] if self.index < len(self.items) else (None, None)
+
+    def either(self):
+        node = self.both()
+        while self.peek() in (("symbol", "+"), ("symbol", "|")):
+            self.index += 1
+            node = ("or", node, self.both())
+        return node
+
+    def both(self):
+        node = self.differ()
+        while True:
+            kind, value = self.peek()
+            if value in ("*", "&"):
+                self.index += 1
+            elif not (kind in ("name", "constant") or value in ("(", "!")):
+                return node
+            node = ("and", node, self.differ())
+
+    def differ(self):
+        node = self.factor()
+        while self.peek() == ("symbol", "^"):
+            self.index += 1
+            node = ("xor", node, self.factor())
+        return node
+
+    def factor(self):
+        kind, value = self.peek()
+        self.index += 1
+        if value == "!":
+            node = ("not", self.factor())
+        elif value == "(":
+            node = self.either()
+            if self.peek() != ("symbol", ")"):
+                raise CheckError(f"function \"{self.text}\" has an unclosed parenthesis")
+            self.index += 1
+        elif kind == "name":
+            node = ("name", value)
+        elif kind == "constant":
+            node = ("constant", value)
+        elif kind is None:
+            raise CheckError(f"function \"{self.text}\" ends early")
+        else:
+            raise CheckError(f"function \"{self.text}\" not understood at '{value}'")
+        while self.peek() == ("symbol", "'"):
+            self.index += 1
+            node = ("not", node)
+        return node
+
+    def collect(self, node, names):
+        if node[0] == "name":
+            names.add(node[1])
+        elif node[0] != "constant":
+            for child in node[1:]:
+                self.collect(child, names)
+        return names
+
+    def value(self, values, node=None):
+        node = node or self.tree
+        kind = node[0]
+        if kind == "name":
+            return values[node[1]]
+        if kind == "constant":
+            return node[1]
+        if kind == "not":
+            return 1 - self.value(values, node[1])
+        left = self.value(values, node[1])
+        right = self.value(values, node[2])
+        if kind == "and":
+            return left & right
+        if kind == "or":
+            return left | right
+        return left ^ right
+
+    def assignments(self, constants, free):
+        for bits in itertools.product((0, 1), repeat=len(free)):
+            values = dict(constants)
+            values.update(zip(free, bits))
+            yield values
+
+    def fixed(self, constants):
+        """The value given the constant inputs, or None if it still varies."""
+        free = [name for name in self.names if name not in constants]
+        seen = set()
+        for values in self.assignments(constants, free):
+            seen.add(self.value(values))
+            if len(seen) > 1:
+                return None
+        return seen.pop()
+
+    def sensitive(self, pin, constants):
+        free = [name for name in self.names if name != pin and name not in constants]
+        for values in self.assignments(constants, free):
+            values[pin] = 0
+            low = self.value(values)
+            values[pin] = 1
+            if self.value(values) != low:
+                return True
+        return False
 
 
 # ==============================================================================
@@ -364,10 +507,6 @@ class Parser:
 # Connectivity
 # ==============================================================================
 
-def is_constant(bit):
-    return bit.startswith("1'b")
-
-
 class Graph:
     def __init__(self, netlist, cells):
         self.netlist = netlist
@@ -375,7 +514,13 @@ class Graph:
         self.loads = defaultdict(list)
         self.drivers = {}
         self.outputs = {}
+        self.input_pins = defaultdict(dict)
+        self.output_pins = defaultdict(dict)
         self.output_ports = set()
+        self.parsed = {}
+        self.constants = {}
+        self.blocked = set()
+        self.blocked_data = set()
 
         for name, direction in netlist.ports.items():
             for bit in self.port_bits(name):
@@ -406,8 +551,10 @@ class Graph:
                 for pin_bit, bit in zip(names, bits):
                     if direction == "input":
                         self.loads[bit].append((instance, pin_bit))
+                        self.input_pins[instance][pin_bit] = bit
                     else:
                         self.drivers[bit] = (instance, pin_bit)
+                        self.output_pins[instance][pin_bit] = bit
                         driven.append(bit)
             self.outputs[instance] = driven
 
@@ -418,21 +565,119 @@ class Graph:
             return [f"{name}[{bit}]" for bit in range(first, last + step, step)]
         return [name]
 
-    def tied(self, bit):
-        if is_constant(bit):
-            return True
-        driver = self.drivers.get(bit)
-        if driver is None or driver[0] == "port":
-            return False
-        if driver[0] == "assign":
-            return self.tied(driver[1])
-
-        # Tie cells are the only cells without inputs
-        master = self.netlist.instances[driver[0]][0]
-        return not self.cells[master].inputs()
-
     def cell_of(self, instance):
         return self.cells[self.netlist.instances[instance][0]]
+
+    def parse(self, text, where):
+        if text not in self.parsed:
+            try:
+                self.parsed[text] = Expression(text)
+            except CheckError as error:
+                self.parsed[text] = error
+        expression = self.parsed[text]
+        if isinstance(expression, CheckError):
+            raise CheckError(f"{where}: {expression}")
+        return expression
+
+    def function(self, instance, output):
+        cell = self.cell_of(instance)
+        where = f"{instance} ({cell.name}) output {output}"
+        text = cell.functions.get(output)
+        if text is None:
+            raise CheckError(f"{where}: no function in the Liberty files, the cell cannot be evaluated")
+        expression = self.parse(text, where)
+        unknown = [name for name in expression.names if cell.pins.get(name) != "input"]
+        if unknown:
+            raise CheckError(f"{where}: function \"{text}\" names {', '.join(unknown)}, not an input")
+        return expression
+
+    def known(self, instance):
+        return {pin: self.constants[bit] for pin, bit in self.input_pins[instance].items()
+                if bit in self.constants}
+
+    # ------------------------------------------------------------------------------
+    # Constants
+    # ------------------------------------------------------------------------------
+
+    def propagate(self, case):
+        queue = deque()
+
+        def settle(bit, value):
+            if bit not in self.constants:
+                self.constants[bit] = value
+                queue.append(bit)
+
+        for bit in list(self.loads):
+            if bit in ("1'b0", "1'b1"):
+                settle(bit, int(bit[-1]))
+        for port, value in case.items():
+            for bit in self.port_bits(port):
+                settle(bit, value)
+
+        # Tie cells
+        ties = 0
+        for instance, outputs in self.output_pins.items():
+            cell = self.cell_of(instance)
+            if cell.kind() != "logic" or cell.inputs():
+                continue
+            for output, bit in outputs.items():
+                text = cell.functions.get(output)
+                if text is None:
+                    continue
+                value = self.parse(text, f"{instance} ({cell.name}) output {output}").fixed({})
+                if value is not None:
+                    settle(bit, value)
+                    ties += 1
+
+        # Forward through logic
+        # A cell whose function cannot be read is left unevaluated here, so its
+        # outputs stay free. The trace stops on it with an error if it gets there.
+        while queue:
+            bit = queue.popleft()
+            for instance, pin_bit in self.loads.get(bit, ()):
+                if instance == "assign":
+                    settle(pin_bit, self.constants[bit])
+                    continue
+                if self.cell_of(instance).kind() != "logic":
+                    continue
+                known = self.known(instance)
+                for output, output_bit in self.output_pins[instance].items():
+                    if output_bit in self.constants:
+                        continue
+                    try:
+                        expression = self.function(instance, output)
+                    except CheckError:
+                        continue
+                    value = expression.fixed(known)
+                    if value is not None:
+                        settle(output_bit, value)
+        return ties
+
+    # ------------------------------------------------------------------------------
+    # Trace
+    # ------------------------------------------------------------------------------
+
+    def sensitive_outputs(self, instance, pin_bit):
+        known = self.known(instance)
+        following = []
+        for output, output_bit in self.output_pins[instance].items():
+            expression = self.function(instance, output)
+            if pin_bit in expression.names and expression.sensitive(pin_bit, known):
+                following.append(output_bit)
+        return following
+
+    def samples(self, instance, pin):
+        """False where the constants keep a data pin from reaching the state."""
+        cell = self.cell_of(instance)
+        if cell.kind() not in ("flop", "latch") or pin in cell.clocks:
+            return True
+        where = f"{instance} ({cell.name})"
+        if cell.next_state is None:
+            raise CheckError(f"{where}: no next_state or data_in in the Liberty files")
+        expression = self.parse(cell.next_state, where)
+        if pin not in expression.names:
+            return True
+        return expression.sensitive(pin, self.known(instance))
 
     def trace(self, start_bits):
         endpoints = set()
@@ -451,8 +696,13 @@ class Graph:
                     kind = cell.kind()
                     pin = pin_bit.split("[", 1)[0]
                     if kind == "logic":
-                        following = self.outputs[instance]
+                        following = self.sensitive_outputs(instance, pin_bit)
+                        if not following:
+                            self.blocked.add((instance, pin_bit))
                     elif pin in cell.asynchronous:
+                        continue
+                    elif not self.samples(instance, pin):
+                        self.blocked_data.add((instance, pin_bit))
                         continue
                     else:
                         endpoints.add((instance, pin_bit))
@@ -480,7 +730,7 @@ def find_sources(graph, reset_ports):
             continue
         connections = graph.netlist.instances[instance][1]
         live = [pin for pin in sorted(cell.asynchronous)
-                if any(not graph.tied(bit) for bit in connections.get(pin, []))]
+                if any(bit not in graph.constants for bit in connections.get(pin, []))]
         if live:
             sources.append((cell.kind(), instance, graph.outputs[instance]))
     if len(sources) == len(reset_ports):
@@ -488,8 +738,26 @@ def find_sources(graph, reset_ports):
     return sources
 
 
+def read_case(entries, reset_ports, path):
+    ports = set()
+    for entry in entries:
+        port = entry.get("port")
+        value = entry.get("value")
+        if not port or isinstance(value, bool) or value not in (0, 1) or not entry.get("reason"):
+            raise CheckError(f"{path}: every [[case]] entry needs port, value 0 or 1 and reason")
+        if port in reset_ports:
+            raise CheckError(f"{path}: reset port {port} cannot be held constant")
+        if port in ports:
+            raise CheckError(f"{path}: port {port} is held twice")
+        ports.add(port)
+    return entries
+
+
 def unit_of(instance):
     return instance.split(".", 1)[0] if "." in instance else "(top)"
+
+
+BLOCKED_LISTED = 40
 
 
 def natural(text):
@@ -506,23 +774,46 @@ def run(arguments):
     for entry in allowed:
         if not entry.get("instance") or not entry.get("reason"):
             raise CheckError(f"{arguments.allowed}: every [[allowed]] entry needs instance and reason")
+    case = read_case(table.get("case", []), reset_ports, arguments.allowed)
 
     cells = read_libraries(arguments.liberty)
     with open(arguments.netlist) as handle:
         netlist = Parser(handle.read()).parse()
     graph = Graph(netlist, cells)
+    for entry in case:
+        if netlist.ports.get(entry["port"]) != "input":
+            raise CheckError(f"case port {entry['port']} is not an input of {netlist.module}")
+
+    # Constants
+    ties = graph.propagate({entry["port"]: entry["value"] for entry in case})
+    print(f"reset fanout of {netlist.module}: {len(netlist.instances)} cells")
+    print()
+    print(f"{'constant':<16} {'value':>5}  reason")
+    for entry in case:
+        print(f"{entry['port']:<16} {entry['value']:>5}  {entry['reason']}")
+    print(f"{ties} tie cell outputs, {len(graph.constants)} constant nets in all")
 
     # Sources
     sources = find_sources(graph, reset_ports)
     reached = defaultdict(set)
-    print(f"reset fanout of {netlist.module}: {len(netlist.instances)} cells, {len(sources)} sources")
     print()
+    print(f"{len(sources)} sources")
     print(f"{'source':<4} {'kind':<10} {'name':<56} {'endpoints':>9} {'ports':>6}")
     for number, (kind, name, bits) in enumerate(sources, 1):
         endpoints, ports = graph.trace(bits)
         for endpoint in endpoints:
             reached[endpoint].add(number)
         print(f"S{number:<3} {kind:<10} {name:<56} {len(endpoints):>9} {len(ports):>6}")
+
+    # Inputs blocked by the constants
+    print()
+    print(f"{len(graph.blocked)} cell inputs blocked, {len(graph.blocked_data)} storage data pins not sampled")
+    blocked = sorted(graph.blocked | graph.blocked_data, key=lambda item: (natural(item[0]), item[1]))
+    for instance, pin_bit in blocked[:BLOCKED_LISTED]:
+        master = netlist.instances[instance][0]
+        print(f"  {instance + '/' + pin_bit:<70} {master}")
+    if len(blocked) > BLOCKED_LISTED:
+        print(f"  and {len(blocked) - BLOCKED_LISTED} more")
 
     # Allowed endpoints
     matches = [0] * len(allowed)
