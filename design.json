@@ -62,14 +62,14 @@
       "+test=tag_fill",
       "+test=completion",
       "+test=chase,flagged,serial",
-      "+test=nested",
+      "+test=nested,fail_parent",
       "+test=backpressure,serial_toggle",
       "+test=registers,errors,read_errors",
       "+test=reset_fab,held_slots,cut_fab",
       "+test=reset_se,cut_se,parents_se",
-      "+test=reset_both,gen_wrap,parents_fab",
+      "+test=reset_both,gen_wrap,parents_fab,clear_wrap",
       "+period_ns=0.996 +test=completion,reset_se,cut_se,parents_se,reset_both",
-      "+period_ns=1.004 +test=reset_fab,cut_fab,parents_fab"
+      "+period_ns=1.004 +test=reset_fab,cut_fab,parents_fab,fail_parent"
     ]
   },
   "spec": "doc/specification.rst",
