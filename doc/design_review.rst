@@ -610,3 +610,39 @@ their fixes, are given in the following table.
 |      |                                              |          | the register stays 0 until a write of 1  |                            |                    |
 |      |                                              |          | rests on reading the patch.              |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+
+====================================
+8. Review of release 3.2
+====================================
+
+The changes of release 3.2 (the failed-launch parent link loaded only at a
+linked failure, the release rule with the count of clears since the last
+read of RELEASE, and the registered copies of the reset synchronizer
+outputs with their test-mode bypass) were reviewed once, by reading the
+requirements, the Specification, the Interface Specification, the RTL and
+the constraints. The reader worked the fault-1 pattern in every request
+register, reads of RELEASE held by wait states, inside a clear and at the
+edge at which a clear begins, 255 against 256 clears, both resets together,
+a write open when ``rst_fab_n`` falls, the recovery bounds with the extra
+edge (``pkt_ready`` about 17 ``clk_fab`` cycles after ``rst_fab_n`` rises,
+traffic about 19 ``clk_se`` cycles after ``rst_se_n`` rises, the AHB hold
+and the dispatch freeze), the ports at the first edge after each pin, the
+timing of the new paths and test mode, and showed no fault in them. The
+findings are given in the following table.
+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| Y1   | Software reads RELEASE (count 5) in step a   | Medium   | The rule is stated: no agent other than  | Interface Specification,   | Documented; not    |
+|      | of rule 6, 256 clears follow, and a second   |          | the one that releases reads RELEASE      | section 7, rule 6, and     | tested, and the    |
+|      | agent reads RELEASE. The read restarts the   |          | between steps a and c. A wider count     | section 8.8                | count is not       |
+|      | count of clears, so the first agent's write  |          | would make the rule needless and was not |                            | widened            |
+|      | of 5 frees the slots of the later clears.    |          | made in this release.                    |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| Y2   | A write of the present count whose data      | Low      | The rule is stated as the design acts:   | Interface Specification,   | Documented; not    |
+|      | phase ends at the edge at which a clear      |          | no clear may be active in the write's    | sections 8.8 and 10        | tested             |
+|      | begins passes every condition of the written |          | data phase or in the cycle after it.     |                            |                    |
+|      | rule, but the release lands in the first     |          | Software then sees HELD_SLOTS not 0 and  |                            |                    |
+|      | cycle of the clear, which keeps the held     |          | starts again from step a, as rule 6      |                            |                    |
+|      | bits, so the write has no effect.            |          | says.                                    |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+

@@ -340,10 +340,9 @@ dispatcher with both block resets, and keep ``ahb_hready`` high during reset.
 ==============
 
 ``make handoff`` builds the views of the following table into
-``build/handoff`` from the routed database of release 3.1, the ECO layout,
-after ``make signoff``. ``make handoff HANDOFF_RELEASE=3.0`` builds those of
-release 3.0 from the same tree, and the views of releases 1.0 and 1.1 are
-built from commit ``774dc6b`` (README, section Releases).
+``build/handoff`` from the routed database of release 3.2, after ``make
+signoff``. The views of earlier releases are built from their commits
+(README, section Releases).
 
 ================  ==============================================================
 View              Contents
@@ -449,13 +448,14 @@ Margin                 The 30 ps of input margin that release 2.0 asked for is n
 14. Spare cells
 =================
 
-The layout of release 3.0 carries spare cells for a later metal-only fix.
+The layout carries spare cells for a later metal-only fix.
 The placement stage adds them after global placement, and detailed placement
 legalizes them with the logic (``flow/spare_cells.tcl``, settings in
 ``flow/settings.tcl``). Their number is 1% of the logic cells counted at that
-point, in clusters of 20: 740 spares in 37 clusters for the 74,064 logic
-cells of release 3.0, with 37 tie cells besides (720 in 36 clusters on the
-36-tag netlist where they were first placed, run record of the spare cells).
+point, in clusters of 20: 760 spares in 38 clusters for the 75,325 logic
+cells of release 3.2, with 38 tie cells besides (740 in 37 clusters in
+release 3.0, and 720 in 36 clusters on the 36-tag netlist where they were
+first placed, run record of the spare cells).
 The masters are the LVT
 ones of each kind that the block's own logic uses most, as given in the
 following table.
@@ -463,21 +463,21 @@ following table.
 =======================  ===========  =====  ==================================
 Master                   Per cluster  Total  Kind
 =======================  ===========  =====  ==================================
-``INVx1_ASAP7_75t_L``    3            111    inverter
-``BUFx4_ASAP7_75t_L``    2            74     buffer
-``AND2x2_ASAP7_75t_L``   2            74     two-input gate
-``NOR2x1_ASAP7_75t_L``   2            74     two-input gate
-``OR2x2_ASAP7_75t_L``    1            37     two-input gate
-``NAND2x1_ASAP7_75t_L``  1            37     two-input gate
-``AND3x1_ASAP7_75t_L``   1            37     three-input gate
-``OR3x1_ASAP7_75t_L``    1            37     three-input gate
-``AO21x1_ASAP7_75t_L``   1            37     AND-OR gate
-``AO32x1_ASAP7_75t_L``   1            37     AND-OR gate
-``AOI21x1_ASAP7_75t_L``  1            37     AOI gate
-``OAI21x1_ASAP7_75t_L``  1            37     OAI gate
-``AO22x1_ASAP7_75t_L``   1            37     multiplexer, with a spare inverter
-``SDFHx1_ASAP7_75t_L``   2            74     scan flip-flop, on no chain
-``TIELOx1_ASAP7_75t_L``  1            37     tie of the cluster
+``INVx1_ASAP7_75t_L``    3            114    inverter
+``BUFx4_ASAP7_75t_L``    2            76     buffer
+``AND2x2_ASAP7_75t_L``   2            76     two-input gate
+``NOR2x1_ASAP7_75t_L``   2            76     two-input gate
+``OR2x2_ASAP7_75t_L``    1            38     two-input gate
+``NAND2x1_ASAP7_75t_L``  1            38     two-input gate
+``AND3x1_ASAP7_75t_L``   1            38     three-input gate
+``OR3x1_ASAP7_75t_L``    1            38     three-input gate
+``AO21x1_ASAP7_75t_L``   1            38     AND-OR gate
+``AO32x1_ASAP7_75t_L``   1            38     AND-OR gate
+``AOI21x1_ASAP7_75t_L``  1            38     AOI gate
+``OAI21x1_ASAP7_75t_L``  1            38     OAI gate
+``AO22x1_ASAP7_75t_L``   1            38     multiplexer, with a spare inverter
+``SDFHx1_ASAP7_75t_L``   2            76     scan flip-flop, on no chain
+``TIELOx1_ASAP7_75t_L``  1            38     tie of the cluster
 =======================  ===========  =====  ==================================
 
 The kit has no multiplexer cell, and the block's logic uses none: AO22x1
@@ -485,20 +485,20 @@ with one of the cluster's inverters on the select makes a 2:1 multiplexer.
 
 Each cluster holds all the masters of the table within about 4 x 2 µm. 28
 clusters spread evenly over the standard-cell area, kept 3 µm clear of the
-macro halos and of the soft blockages of the two channels, and 3 more lie at
-the centroid of the cells of each unit where a fix is most likely, in die
-coordinates: ``u_resolver`` (x 157 µm, y 45 to 61 µm, in the channel between
-the staging macros, since the centroid at x 171, y 51 µm falls on
-``stage_hi``), ``u_tracker`` (x 45 to 53 µm, y 121 to 129 µm) and
-``u_registers`` (x 145 to 153 µm, y 53 to 69 µm), 8 µm apart. The flow
-writes the centre of every cluster to ``build/flow/spare_cells.txt``, and the
-run record of the release 3.0 layout lists them.
+macro halos and of the soft blockages of the two channels, and 10 more lie
+near the centroid of the cells of each unit where a fix is most likely, a
+quarter of the clusters shared evenly by the units in the order below, 8 µm
+apart, in die coordinates: four at ``u_resolver`` (x 157 µm, y 37 to 61 µm, in the channel
+between the staging macros, since the centroid at x 166, y 51 µm falls on
+``stage_hi``), three at ``u_tracker`` (x 45 to 53 µm, y 121 to 129 µm) and
+three at ``u_registers`` (x 217 to 225 µm, y 69 to 77 µm). The flow
+writes the centre of every cluster to ``build/flow/spare_cells.txt``.
 
 Every input of a cluster, the flip-flops' clock, data, scan input and scan
 enable included, is tied low by the cluster's ``TIELOx1``, and every output is
 open. The gates, ties and tie nets are dont_touch, so repair neither resizes
 nor removes them nor buffers a tie net, and every stage that repairs checks
-that all 740 stand as created. The flip-flops are not dont_touch, since the clock tree builder
+that all 760 stand as created. The flip-flops are not dont_touch, since the clock tree builder
 stops on a dont_touch register. Their clocks hang on the tie, so no clock
 tree reaches them, and they lie on no scan chain: the chains of section 8
 hold the functional scan flip-flops alone. Every
@@ -638,3 +638,43 @@ spare_19    spread, 161, 93                          19: no AO21x1
 The three clusters at ``u_registers`` keep both their flip-flops, and the
 third of them, ``spare_35``, its whole recipe, so a second register bit of
 this unit can be made in the same way.
+
+=================
+17. Release 3.2
+=================
+
+Release 3.2 mends three faults of release 3.1 and is a new layout of both
+grades on the outline, pins and pin order of release 3.0. ``make
+compare-abstracts`` finds the pins and outline of its abstract equal to
+those of the 3.0 views, which release 3.1 kept. Every mask is made again. The changes that the chip and its software see
+are given in the following table.
+
+=====================  ============================================================================
+Item                   Release 3.2 against release 3.1
+=====================  ============================================================================
+Failed launches        A failed child with an accepted link always decrements its own parent,
+                       also when a failed launch without a link follows it (Specification,
+                       section 4.8)
+RELEASE                A write acts only while fewer than 256 clears have begun since the last
+                       read of RELEASE, and after both resets together only after a read
+                       (Interface Specification, section 8.8). Software that follows rule 6
+                       reads the count first and needs no change
+Resets                 Each internal reset reaches the logic one edge after its synchronizer,
+                       through a registered copy. The ports still fall with the pins, and a
+                       transfer held on the AHB port after ``rst_fab_n`` rises is completed at
+                       most four ``clk_fab`` edges after the pin, where it was three
+                       (Interface Specification, section 8.7)
+Size                   69,490 synthesized cells (68,652 in release 3.1), 80,000 placed cells
+                       with the spares (78,960)
+Spare cells            760 in 38 clusters, none used (section 14)
+Scan                   16 chains of 20,867 flip-flops (section 8)
+Clock trees            New trees, with the insertion and register arrivals of section 5
+Views                  New GDS, DEF, abstract, netlist, parasitics and timing models. The
+                       constraints are unchanged
+=====================  ============================================================================
+
+On the views of release 3.2, ``make check-handoff`` and ``make
+check-stack`` pass, ``make compare-abstracts`` finds the 1,305 pins and the
+outline equal to those of the 3.0 views, and ``make compare-models`` passes
+all nine runs, at most 0.41 ps optimistic at a budget port
+(``disp_data[39]`` at TT) and never at a reset row (section 6).

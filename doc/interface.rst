@@ -340,7 +340,8 @@ dispatcher must keep.
    c. Once the completion event of every kernel in the set has been taken at
       the completion port or will never be presented, and every packet that
       those kernels wrote has been accepted or will never be presented,
-      software writes the count read in step a to RELEASE.
+      software writes the count read in step a to RELEASE. No other agent
+      reads RELEASE between steps a and c (section 8.8).
 
    A later clear changes the count, and the block then ignores the write.
    Software reads HELD_SLOTS afterwards, in a transfer whose address phase
@@ -586,9 +587,10 @@ advances by one at every clear of the launch state.
 A write to RELEASE acts only when all of the following hold:
 
 * its data is the present clear count,
-* no clear is active in its data phase, which holds when a STATUS read
-  whose address phase ends at the edge that ends the write's data phase
-  would return clear_active 0,
+* no clear is active in its data phase or in the cycle after it, which
+  holds when STATUS reads whose address phases end at the edge that ends
+  the write's data phase and at the next edge would both return
+  clear_active 0,
 * fewer than 256 clears have begun since the last read of RELEASE.
 
 The tracker counts the clears begun since the last read of RELEASE, up to
@@ -597,9 +599,11 @@ at the last edge before its data phase ends when that phase is held. This is
 the edge at which the value that the read returns is sampled. A clear
 that begins at that same edge counts as a clear after the read, and the read
 returns the count from before it. Both resets together set the count to 256,
-so a write after them acts only after a read. A count read before a later
-clear therefore never matches, also when 256 or more later clears bring the
-8-bit count back to the value read.
+so a write after them acts only after a read. The count does not tell one
+reader from another, so no agent other than the one that releases may read
+RELEASE between steps a and c of rule 6 (section 7). A count read before a
+later clear then never matches, also when 256 or more later clears bring
+the 8-bit count back to the value read.
 
 8.9 HELD_SLOTS
 ==============
@@ -760,8 +764,10 @@ loses waits for a later cycle and is never dropped.
 +----------------------+--------------------------------+------------------------------------------+
 | STATUS se_reset_seen | Write of 1, setting event      | The bit is set                           |
 +----------------------+--------------------------------+------------------------------------------+
-| RELEASE              | Write of the clear count, a    | The write is ignored during the clear,   |
-|                      | clear                          | and the count has changed after it       |
+| RELEASE              | Write of the clear count, a    | The write is ignored during the clear    |
+|                      | clear                          | and when the clear begins at the edge    |
+|                      |                                | that ends its data phase, and the count  |
+|                      |                                | has changed after it                     |
 +----------------------+--------------------------------+------------------------------------------+
 | Held slot            | Releasing completion, release  | The slot is released once                |
 |                      | write in the same cycle        |                                          |

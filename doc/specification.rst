@@ -564,11 +564,12 @@ A held slot returns to the free slots in one of two ways.
   generation, modulo 16. The event is dropped as stale and counted in STALE,
   and the slot becomes free with its present generation.
 * Software writes the present clear count to RELEASE while ``fab_clear`` is
-  deasserted and fewer than 256 clears have begun since the last read of
-  RELEASE. Every held slot then becomes free. Any other write is ignored, so
+  deasserted in the write's data phase and in the cycle after it, and fewer
+  than 256 clears have begun since the last read of RELEASE. Every held slot then becomes free. Any other write is ignored, so
   a release decided before a later clear cannot free the slots that the
   later clear holds, also when 256 later clears bring the 8-bit count back to
-  the value read. After both resets together a write acts only after a read.
+  the value read, as long as no other agent reads RELEASE in between. After
+  both resets together a write acts only after a read.
 
 A release is not a retire. It makes no macro read, no parent decrement, no
 generation change and no count in COMPLETIONS or KERNEL_ERRORS, and the status
