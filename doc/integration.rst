@@ -147,28 +147,28 @@ the register spread of both clocks (Specification, section 7.1.2). Releases
 delay of 1,000 ps in both grades. The port budgets of both grades are given
 in section 6.
 
-The clock tree of the layout is held to the spread and insertion targets of
-the Specification, section 7.1.3. The insertion delay of the release 3.0
+The clock tree of the layout meets the spread targets of the Specification,
+section 7.1.3, and its ``clk_fab`` insertion lies 22.0 to 22.7 ps over the
+insertion targets at every corner. The insertion delay of the release 3.2
 tree from the port to the clock pins of the registers, in functional mode,
 is given in the following table with the spread between the earliest and
-the latest register, the timer's mean arrival at the registers, to which the
-port budgets of section 6 refer, and the worst slew at a clock pin. The
-figures come from the ``make signoff`` of release 3.0 (run record of
-release 3.0).
+the latest register, the mean arrival at the port registers that sign-off's
+port skew check gives, and the worst slew at a clock pin. The figures come
+from the ``make signoff`` of release 3.2 (run record of release 3.2).
 
 =======  ======  ==================  ======  ============  ===============
-Clock    Corner  Registers           Spread  Mean arrival  Worst pin slew
+Clock    Corner  Registers           Spread  Port mean     Worst pin slew
 =======  ======  ==================  ======  ============  ===============
-clk_fab  SS      387.2 to 413.3 ps   26.1    374.3 ps      47.6 ps
-clk_fab  TT      301.8 to 320.7 ps   18.9    291.6 ps      40.6 ps
-clk_fab  FF      256.6 to 274.0 ps   17.4    247.5 ps      38.3 ps
-clk_se   SS      268.0 to 277.3 ps   9.3     256.0 ps      31.1 ps
-clk_se   TT      209.4 to 215.4 ps   6.0     198.8 ps      23.5 ps
-clk_se   FF      176.0 to 183.4 ps   7.4     168.1 ps      20.0 ps
+clk_fab  SS      437.9 to 472.7 ps   34.9    427.1 ps      47.8 ps
+clk_fab  TT      338.5 to 367.0 ps   28.5    330.5 ps      36.1 ps
+clk_fab  FF      284.9 to 312.5 ps   27.6    278.2 ps      31.3 ps
+clk_se   SS      299.0 to 307.9 ps   9.0     284.0 ps      26.2 ps
+clk_se   TT      231.5 to 236.7 ps   5.2     219.2 ps      19.4 ps
+clk_se   FF      194.0 to 198.9 ps   4.9     184.1 ps      16.4 ps
 =======  ======  ==================  ======  ============  ===============
 
 The nine SRAM macros are clocked ahead of the registers around them, at
-302.2 to 319.5 ps at SS, 241.3 to 251.9 ps at TT and 207.3 to 217.9 ps at
+350.4 to 391.2 ps at SS, 275.0 to 304.4 ps at TT and 233.4 to 257.6 ps at
 FF. The register and macro figures are late arrivals with the constraints'
 derates of 5% on cells and wires (10% on the macros), from the project's
 clock report on the sign-off parasitics. The mean arrival, from which the
@@ -297,28 +297,23 @@ gate, and ``test_mode`` makes both internal resets follow their pins. In
 functional mode every ``scan_out`` is held at 0. Shift is timed at 10 ns on
 both clocks with 3.0 ns on every port.
 
-The chains of release 3.1 hold 20,855 scan flip-flops. Their lengths and
-polarity, as the scan shift check traced and flushed them in the routed 3.1
+The chains of release 3.2 hold 20,867 scan flip-flops. Their lengths and
+polarity, as the scan shift check traced and flushed them in the routed 3.2
 netlist, are given in the following table. A chain inverts when its
 flip-flops and inverters add up to an odd number, because the kit's scan
-flip-flop has only an inverting output. Release 3.0 differs in chain 4
-alone, which held 1,438 flip-flops and did not invert before the ECO added
-the ``serial_build`` register (section 16).
+flip-flop has only an inverting output.
 
-===========  =======  ======  =========
-Chains       Clock    Length  Inverting
-===========  =======  ======  =========
-0            clk_fab  1,438   no
-1 to 8       clk_fab  1,439   yes
-9            clk_fab  1,438   no
-10 to 13     clk_fab  1,439   yes
-14           clk_se   355     yes
-15           clk_se   356     no
-===========  =======  ======  =========
+===================  =======  ======  =========
+Chains               Clock    Length  Inverting
+===================  =======  ======  =========
+0, 2, 5, 8, 11       clk_fab  1,439   yes
+1, 3, 4, 6, 7, 9,    clk_fab  1,440   no
+10, 12, 13
+14, 15               clk_se   356     no
+===================  =======  ======  =========
 
-``build/eco/flow/scan_chains.txt`` gives the length, first and last
-flip-flop of every chain of release 3.1, and ``build/flow/scan_chains.txt``
-those of release 3.0. A full flush of the longest chain takes 1,439 shift
+``build/flow/scan_chains.txt`` gives the length, first and last flip-flop of
+every chain. A full flush of the longest chain takes 1,440 shift
 cycles, 14.4 µs at 10 ns.
 The shift check holds both reset pins high and ``test_mode`` at 1 while it
 shifts, and no other setting was simulated. Capture is not simulated

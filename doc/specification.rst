@@ -1030,20 +1030,21 @@ clk_se     TT      261.8 to 268.9 ps     7.1 ps
 clk_se     FF      217.7 to 224.7 ps     7.0 ps
 =========  ======  ====================  =======
 
-The trees of release 3.0, built of BUFx8 and BUFx12f alone, meet them with
-more room, as given in the following table (func mode, on the sign-off
-parasitics of the 3.0 layout). Their ``clk_fab`` insertion lies 36.7, 24.3
-and 16.0 ps under the targets at SS, TT and FF.
+The trees of release 3.2, built of BUFx8 and BUFx12f alone, meet the spread
+targets, and their ``clk_fab`` insertion lies 22.7, 22.0 and 22.5 ps over
+the insertion targets at SS, TT and FF, as given in the following table
+(func mode, on the sign-off parasitics of the 3.2 layout). The setup cost of
+that insertion is within the slack that sign-off reports in both grades.
 
 =========  ======  ====================  =======
 Clock      Corner  Registers             Spread
 =========  ======  ====================  =======
-clk_fab    SS      387.2 to 413.3 ps     26.1 ps
-clk_fab    TT      301.8 to 320.7 ps     18.9 ps
-clk_fab    FF      256.6 to 274.0 ps     17.4 ps
-clk_se     SS      268.0 to 277.3 ps     9.3 ps
-clk_se     TT      209.4 to 215.4 ps     6.0 ps
-clk_se     FF      176.0 to 183.4 ps     7.4 ps
+clk_fab    SS      437.9 to 472.7 ps     34.9 ps
+clk_fab    TT      338.5 to 367.0 ps     28.5 ps
+clk_fab    FF      284.9 to 312.5 ps     27.6 ps
+clk_se     SS      299.0 to 307.9 ps     9.0 ps
+clk_se     TT      231.5 to 236.7 ps     5.2 ps
+clk_se     FF      194.0 to 198.9 ps     4.9 ps
 =========  ======  ====================  =======
 
 The tree builder's own skew bound of 25 ps is a setting of the builder and

@@ -58,6 +58,9 @@ Spare cells   routed, flow   12.1    0          8.1   --        --   --      -- 
 3.1, ECO      ECO, flow      34.5    0          8.2   --        --   13,710  78,960  ``release_3_1.rst``
 3.1, 800 MHz  routed, ECO    148.6   0          3.1   --        0    13,710  78,960  ``release_3_1.rst``
 3.1, 1.0 GHz  routed, ECO    57.8    0          3.1   --        0    13,710  78,960  ``release_3_1.rst``
+3.2, trial    routed         10.2    0          4.2   --        --   --      --      ``release_3_2.rst``
+3.2, 800 MHz  routed         76.5    0          6.4   7 edges   0    13,698  80,000  ``release_3_2.rst``
+3.2, 1.0 GHz  routed         46.6    0          6.4   7 edges   0    13,698  80,000  ``release_3_2.rst``
 ============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
@@ -92,3 +95,11 @@ whose cells and places do not change. The two flow rows give the ECO
 stage's own timing against the 1.0 GHz constraints, at its first and final
 form (``release_3_1.rst``, section 3), and the release rows sign-off's. The
 ECO routes 32 nets again, and global-route overflow was not read for it.
+
+The trial row of release 3.2 is a layout of the release 3.1 RTL before the
+three mends, built by the release flow and judged by sign-off's timing and
+electrical checks alone against the 1.0 GHz constraints. Its overflow, DRC,
+area and cells were not read. The release rows of 3.2 come from ``make
+signoff`` of commit ``6745a0d``; their overflow is that of the placement
+stage's global route. The bench runs of ``held_dispatch_limit.rst`` made no
+layout and have no row.
