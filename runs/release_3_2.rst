@@ -224,7 +224,24 @@ the outline equal (0 differences). Release 3.1 kept the abstract of release
 6 in 22 minutes 47 seconds, with the first sign-off run of section 2 beside
 it. The function run took 1,367 s of it, and the reset fan-out check 8 s.
 
-6. Not run or open
+7. Release runs
+===============
+
+``signoff run --release`` of both configurations ran one at a time on the
+``make signoff`` build, in a checkout of the release commit ``be52f0d``,
+which adds ``runs/signoff.csv`` and documents to ``6745a0d``::
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS skipjack_kle_1ghz: 29 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+   SIGNOFF PASS skipjack_kle: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults (lock 3 of 3, record 24 of 24)
+
+The 1.0 GHz run took 58 minutes, and the 800 MHz run 65 minutes.
+
+
+8. Not run or open
 ==================
 
 * The test-mode path through the new bypass cells is checked only by the
