@@ -340,8 +340,7 @@ dispatcher must keep.
    c. Once the completion event of every kernel in the set has been taken at
       the completion port or will never be presented, and every packet that
       those kernels wrote has been accepted or will never be presented,
-      software writes the count read in step a to RELEASE. No other agent
-      reads RELEASE between steps a and c (section 8.8).
+      software writes the count read in step a to RELEASE.
 
    A later clear changes the count, and the block then ignores the write.
    Software reads HELD_SLOTS afterwards, in a transfer whose address phase
@@ -551,7 +550,7 @@ The address phase of every transfer is captured in flip-flops without reset,
 so a transfer can start in any cycle. While the internal fabric reset is
 asserted, ``ahb_hreadyout`` is 0 in a data phase. A transfer whose address
 phase falls in the first cycles after ``rst_fab_n`` rises is therefore held
-until the internal reset is released, at most four ``clk_fab`` edges after
+until the internal reset is released, at most three ``clk_fab`` edges after
 the pin rises, and it is then completed normally. It is never lost and never
 completed against registers in reset. ``ahb_hreadyout`` is 1 outside a data
 phase. The capture relies on ``ahb_hready`` being 1 while ``rst_fab_n`` is
@@ -591,19 +590,35 @@ A write to RELEASE acts only when all of the following hold:
   holds when STATUS reads whose address phases end at the edge that ends
   the write's data phase and at the next edge would both return
   clear_active 0,
-* fewer than 256 clears have begun since the last read of RELEASE.
+* a read of RELEASE has opened the release window, and fewer than 256
+  clears have begun since it did.
 
-The tracker counts the clears begun since the last read of RELEASE, up to
-256. A read restarts this count at the edge that ends its address phase, or
-at the last edge before its data phase ends when that phase is held. This is
-the edge at which the value that the read returns is sampled. A clear
-that begins at that same edge counts as a clear after the read, and the read
-returns the count from before it. Both resets together set the count to 256,
-so a write after them acts only after a read. The count does not tell one
-reader from another, so no agent other than the one that releases may read
-RELEASE between steps a and c of rule 6 (section 7). A count read before a
-later clear then never matches, also when 256 or more later clears bring
-the 8-bit count back to the value read.
+A read of RELEASE opens the release window when none is open, at the edge
+that ends its address phase. Every write to RELEASE closes the window,
+whether it acts or not. A read while the window is open leaves the window and
+its count of clears unchanged, so reads between steps a and c of rule 6
+(section 7), by any agent, never make an old count valid again. A write by
+another agent between steps a and c closes the window of step a, and a later
+read then opens a new one, so the write of step c is protected only when the
+software that releases is the one agent that writes RELEASE. A write and a
+read whose phases end at the same edge close the window for the write and
+open a new one for the read.
+
+The tracker counts the clears begun since the window opened, up to 256. A
+clear that begins at the edge that opens the window counts as a later clear,
+and the read returns the count from before it. When the read's data phase is
+held, the value returned is sampled at the last edge before the phase ends,
+and a clear that begins between the two edges counts in the window too. A
+count read before a later clear therefore never matches, also when 256 or
+more later clears bring the 8-bit count back to the value read.
+
+Both resets together close the window while ``gen_clear`` lasts, at most
+until the fifth ``clk_fab`` edge after ``rst_fab_n`` rises, or the sixth when
+its synchronizer resolves late. A read whose address phase ends by then opens
+no window, so a write after both resets acts only after a later read. A window that a read opened and no write closed may have counted
+256 clears before step a. The write of step c is then ignored, HELD_SLOTS
+keeps its value, and the steps of rule 6 started again from step a release
+the slots.
 
 8.9 HELD_SLOTS
 ==============

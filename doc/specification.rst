@@ -552,10 +552,11 @@ and is kept through a reset of one domain. It is read in the RELEASE register
 (Interface Specification, section 8.8), and its value after both resets
 together is 0 or 1.
 
-A 9-bit count beside it holds the number of clears begun since the last read
-of RELEASE and stops at 256. Every start of ``fab_clear`` raises it, a read of
-RELEASE restarts it, and ``gen_clear`` sets it to 256 (Interface
-Specification, section 8.8).
+A release window beside it is opened by a read of RELEASE when none is open
+and closed by every write of RELEASE and by ``gen_clear``. A 9-bit count holds
+the number of clears begun since the window opened and stops at 256. The read
+that opens the window restarts it, and every start of ``fab_clear`` raises it
+(Interface Specification, section 8.8).
 
 A held slot returns to the free slots in one of two ways.
 
@@ -564,12 +565,13 @@ A held slot returns to the free slots in one of two ways.
   generation, modulo 16. The event is dropped as stale and counted in STALE,
   and the slot becomes free with its present generation.
 * Software writes the present clear count to RELEASE while ``fab_clear`` is
-  deasserted in the write's data phase and in the cycle after it, and fewer
-  than 256 clears have begun since the last read of RELEASE. Every held slot then becomes free. Any other write is ignored, so
-  a release decided before a later clear cannot free the slots that the
-  later clear holds, also when 256 later clears bring the 8-bit count back to
-  the value read, as long as no other agent reads RELEASE in between. After
-  both resets together a write acts only after a read.
+  deasserted in the write's data phase and in the cycle after it, the
+  release window is open, and fewer than 256 clears have begun since it
+  opened. Every held slot then becomes free. Any other write is ignored, so a
+  release decided before a later clear cannot free the slots that the later
+  clear holds, also when 256 later clears bring the 8-bit count back to the
+  value read and whatever reads of RELEASE come between. After both resets
+  together a write acts only after a read.
 
 A release is not a retire. It makes no macro read, no parent decrement, no
 generation change and no count in COMPLETIONS or KERNEL_ERRORS, and the status
@@ -1061,30 +1063,40 @@ completion interfaces. Each is asserted asynchronously and released through a
 2-stage ``skj_reset_sync`` in its own domain. Every other flip-flop has a
 synchronous reset or none.
 
-A synchronizer output asserts at the pin and not at a clock edge. Each one
-therefore passes one flip-flop of its own clock, with no reset, before it
-reaches any synchronous reset, clear, clock-gate enable or write strobe.
-These registered copies are ``fab_reset_q`` and ``se_cut_q`` on ``clk_fab``
-and ``se_reset_q`` on ``clk_se``, all in ``skj_reset_control``. Only they
-sample an asynchronous edge, and they have the rest of a cycle to settle, so
-every other flip-flop takes a reset at the same edge. They are ordinary scan
-flip-flops, and in ``test_mode`` a kit AND-OR cell bypasses each of them as
-the synchronizers are bypassed. The clear handshakes and ``gen_clear`` take
-the synchronizer outputs through their own 2-flop ``skj_sync``, so the
-registered copies do not delay them. The internal resets of
+A synchronizer output asserts at the pin and not at a clock edge, so no
+synchronous reset, clear, clock-gate enable or write strobe takes it. Each
+takes a registered copy instead. The copy is a flip-flop of the same clock
+with no reset, the second stage of a chain whose first stage is preset by the
+pin beside the synchronizer's two, because a first stage may feed one
+flip-flop only. The copy asserts at the first edge after the pin and releases
+at the same edge as the synchronizer, so every other flip-flop takes a reset
+at the same edge. This holds also when the pin falls again in the cycle after
+a release, since the copy is then already 0 and takes the pin at the next
+edge like every other assertion.
+When the pin rises close to an edge, the two first stages can resolve one
+edge apart. The ports then open at the later of the two releases, and a
+register write held on the AHB port can take effect one edge early and again
+when it completes. These registered copies
+are ``fab_reset_q`` and ``se_cut_q`` on ``clk_fab`` and ``se_reset_q`` on
+``clk_se``, all in ``skj_reset_control``. Only they sample the asynchronous
+assertion, and they have the rest of a cycle to settle, as the second stage
+has at the release. They are ordinary scan flip-flops, and
+in ``test_mode`` a kit AND-OR cell bypasses each of them as the synchronizers
+are bypassed. The clear handshakes and ``gen_clear`` take the synchronizer
+outputs through their own 2-flop ``skj_sync``. The internal resets of
 ``skj_reset_control`` are given in the following table.
 
 ================  ========  ================================================================
 Signal            Clock     Asserted while
 ================  ========  ================================================================
 ``fab_rst``       clk_fab   ``rst_fab_n`` is low, and for the synchronizer release after it
-``fab_reset_q``   clk_fab   ``fab_rst`` at the previous edge
+``fab_reset_q``   clk_fab   ``fab_rst``, from the first edge after the pin
 ``fab_clear``     clk_fab   ``fab_rst``, or a fabric-initiated handshake is open, or a dispatch-initiated clear is served
 ``fab_xclear``    clk_fab   The fabric side clears its FIFO pointers, after the ``clk_se`` side has acknowledged
 ``se_rst``        clk_se    ``rst_se_n`` is low, and for the synchronizer release after it
-``se_reset_q``    clk_se    ``se_rst`` at the previous edge
+``se_reset_q``    clk_se    ``se_rst``, from the first edge after the pin
 ``se_rst_fab``    clk_fab   ``rst_se_n`` is low, and for the synchronizer release after it
-``se_cut_q``      clk_fab   ``se_rst_fab`` at the previous edge
+``se_cut_q``      clk_fab   ``se_rst_fab``, from the first edge after the pin
 ``se_clear``      clk_se    ``se_reset_q``, or a dispatch-initiated handshake is open
 ``se_freeze``     clk_se    A fabric-initiated clear is served
 ``se_xclear``     clk_se    The ``clk_se`` side clears its FIFO pointers, after the fabric side has stopped or acknowledged
@@ -1126,8 +1138,8 @@ The resets act on the units as follows.
 
 The valid and ready outputs of each interface are gated by the reset pin, by
 the synchronizer output and by its registered copy, so they fall in the same
-instant as the pin and rise only after the registered copy releases. No
-flip-flop uses these gated signals.
+instant as the pin and rise at the edge at which both release. No flip-flop
+uses these gated signals.
 
 7.3 Fabric-initiated clear
 ==========================

@@ -30,51 +30,58 @@ module skj_reset_control (
     wire fab_rst;
     wire se_rst;
     wire se_rst_fab;
+    wire fab_rst_copy;
+    wire se_rst_copy;
+    wire se_rst_fab_copy;
 
     skj_reset_sync u_fab_reset_sync (
-        .clk       (clk_fab),
-        .rst_n     (rst_fab_n),
-        .test_mode (test_mode),
-        .rst_out   (fab_rst)
+        .clk         (clk_fab),
+        .rst_n       (rst_fab_n),
+        .test_mode   (test_mode),
+        .rst_out     (fab_rst),
+        .copy_first  (fab_rst_copy)
     );
 
     skj_reset_sync u_se_reset_sync (
-        .clk       (clk_se),
-        .rst_n     (rst_se_n),
-        .test_mode (test_mode),
-        .rst_out   (se_rst)
+        .clk         (clk_se),
+        .rst_n       (rst_se_n),
+        .test_mode   (test_mode),
+        .rst_out     (se_rst),
+        .copy_first  (se_rst_copy)
     );
 
     // rst_se_n is also seen in clk_fab, to tell a reset of both domains
     // together, which alone clears the generations, and to drop a packet
     // that the pin cuts.
     skj_reset_sync u_se_reset_sync_fab (
-        .clk       (clk_fab),
-        .rst_n     (rst_se_n),
-        .test_mode (test_mode),
-        .rst_out   (se_rst_fab)
+        .clk         (clk_fab),
+        .rst_n       (rst_se_n),
+        .test_mode   (test_mode),
+        .rst_out     (se_rst_fab),
+        .copy_first  (se_rst_fab_copy)
     );
 
     // ==========================================================================
     // Registered reset copies
     // ==========================================================================
 
-    // The synchronizer outputs assert at the pin, not at an edge. Each passes
-    // one flip-flop of its own clock before it reaches any synchronous reset,
-    // clear, enable or strobe, so that every flip-flop takes it at the same
-    // edge. These three sample an asynchronous edge and have the rest of the
-    // cycle to settle.
+    // The synchronizer outputs assert at the pin, not at an edge. Each
+    // synchronous reset, clear, enable or strobe takes instead a copy that is
+    // the second stage of its own chain, so that every flip-flop takes the
+    // reset at the first edge after the pin, and the copy releases at the
+    // same edge as the synchronizer. The copies sample the pin's asynchronous
+    // assertion and have the rest of the cycle to settle.
     reg fab_reset_q;
     reg se_cut_q;
     reg se_reset_q;
 
     always @(posedge clk_fab) begin
-        fab_reset_q <= fab_rst;
-        se_cut_q    <= se_rst_fab;
+        fab_reset_q <= fab_rst_copy;
+        se_cut_q    <= se_rst_fab_copy;
     end
 
     always @(posedge clk_se) begin
-        se_reset_q <= se_rst;
+        se_reset_q <= se_rst_copy;
     end
 
     // Test mode bypass
@@ -110,8 +117,8 @@ module skj_reset_control (
 
     // Port gates
     // The valid and ready outputs fall with the pin, since the synchronizer
-    // asserts only after its flip-flop, and stay low until the registered
-    // copy has also released.
+    // asserts only after its flip-flop, and stay low until both the
+    // synchronizer and the registered copy have released.
     assign fab_rst_n_async = rst_fab_n & ~fab_rst & ~fab_reset;
     assign se_rst_n_async  = rst_se_n & ~se_rst & ~se_reset;
 

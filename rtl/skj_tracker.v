@@ -128,6 +128,7 @@ module skj_tracker (
 
     reg        clear_seen;
     reg [7:0]  clear_number;
+    reg        release_window;
     reg [8:0]  clears_since_read;
     reg        release_all;
     reg        held_any;
@@ -143,14 +144,26 @@ module skj_tracker (
         end
     end
 
-    // Clears begun since the last RELEASE read, saturating at 256. The read
-    // returns the count sampled at the edge where release_read restarts this
-    // one, so a clear started at that same edge already counts after it.
-    // Both resets together saturate it, so a write acts only after a read.
+    // Release window
+    // A RELEASE read opens the window when none is open, and every RELEASE
+    // write closes it, acted on or not, so a read between the first read and
+    // the write never restarts the count of clears behind it. A read and a
+    // write at the same edge close the old window and open a new one. Both
+    // resets together close it, so a write acts only after a read. The count
+    // restarts at every edge at which the window is closed or closing, so it
+    // starts from the edge that opens the window, where a clear started at
+    // that edge already counts, and it saturates at 256. The read returns
+    // the clear count sampled at the last edge of its strobe.
     always @(posedge clk_fab) begin
         if (gen_clear) begin
-            clears_since_read <= 9'd256;
+            release_window <= 1'b0;
         end else if (release_read) begin
+            release_window <= 1'b1;
+        end else if (release_write) begin
+            release_window <= 1'b0;
+        end
+
+        if (!release_window || release_write) begin
             clears_since_read <= {8'd0, clear_start};
         end else if (clear_start && !clears_since_read[8]) begin
             clears_since_read <= clears_since_read + 9'd1;
@@ -159,9 +172,10 @@ module skj_tracker (
 
     // A release decided before a later clear carries an old count and is
     // dropped, so it never frees the slots of that clear. The 8-bit count
-    // repeats after 256 clears, and the read-relative count covers that.
+    // repeats after 256 clears, and the window's count covers that.
     always @(posedge clk_fab) begin
-        release_all <= release_write && release_count == clear_number && !fab_clear && !clears_since_read[8];
+        release_all <= release_write && release_count == clear_number && !fab_clear
+                       && release_window && !clears_since_read[8];
         held_any    <= |held;
     end
 

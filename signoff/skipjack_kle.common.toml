@@ -34,7 +34,7 @@ lef = [
 scheme = "reset"
 from   = ["rst_fab_n", "rst_se_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through a reset synchronizer in each clock. Each asynchronously asserted reset output passes one flip-flop of its own clock before any synchronous reset, clear, enable or strobe, so every flip-flop takes it at the same edge"
+reason = "asynchronous reset pins, asserted at once and released through a reset synchronizer in each clock. Synchronous resets, clears, enables and strobes take a registered copy instead, the second stage of a chain of its own that releases with the synchronizer, so every flip-flop takes the reset at the same edge"
 
 [[crossing]]
 scheme = "other"
