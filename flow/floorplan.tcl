@@ -168,6 +168,15 @@ soft_blockage [um [$ring_b_box xMax]] [um [$ring_b_box yMin]] \
 soft_blockage [um [$slot_1_box xMax]] [um [$slot_1_box yMin]] \
               [um [$slot_2_box xMin]] $core_uy
 
+# The lower corner of the high staging macro's pin edge takes its pin wires
+# and the port band's wires to the R pins, and was the one place where global
+# routing ran over. A soft blockage there keeps the placer from packing it.
+set stage_hi_box [$macro(stage_hi) getBBox]
+soft_blockage [expr {[um [$stage_hi_box xMin]] - $corner_blockage}] \
+              [expr {[um [$stage_hi_box yMin]] - $corner_blockage}] \
+              [um [$stage_hi_box xMin]] \
+              [expr {[um [$stage_hi_box yMin]] + $corner_blockage}]
+
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------

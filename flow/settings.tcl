@@ -94,6 +94,7 @@ set port_band         21.6
 set pair_channel      24.0
 set slot_channel      12.0
 set back_channel      14.0
+set corner_blockage   6.0
 set tracker_gap       24.0
 # The tracker's macro draws the densest current of the block. Held 14 um off
 # the east core edge, it sits between the VSS feed line at a + 195 um and the
