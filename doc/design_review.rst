@@ -633,11 +633,11 @@ findings are given in the following table.
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
 +======+==============================================+==========+==========================================+============================+====================+
-| Y1   | Software reads RELEASE (count 5) in step a   | Medium   | The rule is stated: no agent other than  | Interface Specification,   | Documented; not    |
-|      | of rule 6, 256 clears follow, and a second   |          | the one that releases reads RELEASE      | section 7, rule 6, and     | tested, and the    |
-|      | agent reads RELEASE. The read restarts the   |          | between steps a and c. A wider count     | section 8.8                | count is not       |
-|      | count of clears, so the first agent's write  |          | would make the rule needless and was not |                            | widened            |
-|      | of 5 frees the slots of the later clears.    |          | made in this release.                    |                            |                    |
+| Y1   | Software reads RELEASE (count 5) in step a   | Medium   | Release 3.3: a read opens the release    | Bench step release_reread, | Fixed in release   |
+|      | of rule 6, 256 clears follow, and a second   |          | window only when none is open, and every | Interface Specification,   | 3.3. The step      |
+|      | agent reads RELEASE. The read restarts the   |          | write closes it, so no read between      | section 8.8                | fails on 3.2       |
+|      | count of clears, so the first agent's write  |          | steps a and c restarts the count. The    |                            |                    |
+|      | of 5 frees the slots of the later clears.    |          | rule on other readers is withdrawn.      |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
 | Y2   | A write of the present count whose data      | Low      | The rule is stated as the design acts:   | Interface Specification,   | Documented; not    |
 |      | phase ends at the edge at which a clear      |          | no clear may be active in the write's    | sections 8.8 and 10        | tested             |
@@ -645,4 +645,69 @@ findings are given in the following table.
 |      | rule, but the release lands in the first     |          | Software then sees HELD_SLOTS not 0 and  |                            |                    |
 |      | cycle of the clear, which keeps the held     |          | starts again from step a, as rule 6      |                            |                    |
 |      | bits, so the write has no effect.            |          | says.                                    |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+
+====================================
+9. Review of release 3.3
+====================================
+
+The changes of release 3.3 (the release window of RELEASE and the registered
+reset copies that release with their synchronizers) were reviewed once, by
+reading the Interface Specification, the Specification, the RTL, the locked
+bench and the crossing configuration, and by a four-state simulation of a
+testbench of the review's own against the new and the release 3.2 RTL. The
+locked bench, synthesis, the reset fan-out check and sign-off were not run
+for the review. The simulation showed the write of the count read plus one
+after one reset acting, a second write without a read ignored, a read and a
+write at the same edge, the stale write after 256 clears and another agent's
+read ignored (acting on 3.2), a window left open by an earlier read refused
+once and then released by the steps started again, a held AHB read after
+``rst_fab_n`` completed at the third edge (fourth on 3.2), and no X at the
+ports after reset. Every place of the locked bench and the project's steps
+that writes RELEASE has a read of RELEASE since the previous write wherever
+it expects the write to act.
+
+The review read the first form of both changes. The released form gives each
+copy a first stage of its own (finding Z1) and restarts the count of clears at
+every edge at which the window is closed or closing, which takes the AHB
+address decode off the count's path and changes no outcome of a read or a
+write. That form was not reviewed again. The findings are given in the
+following table.
+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| Z1   | The first form of the copies sampled each    | High     | Each copy has a first stage of its own,  | Sign-off crossings         | Fixed before       |
+|      | synchronizer's first stage beside its        |          | preset by the pin beside the             |                            | release            |
+|      | second, so a first stage fed two flip-flops, |          | synchronizer's (Specification, section   |                            |                    |
+|      | which the crossing scheme of a reset         |          | 7.2).                                    |                            |                    |
+|      | forbids.                                     |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| Z2   | When the pin rises close to an edge, the     | Low      | None. The ports open only when both have | Specification, section 7.2 | Documented; not    |
+|      | synchronizer and the copy's chain can        |          | released, and the repeated write has the |                            | simulated          |
+|      | resolve one edge apart. If the copy releases |          | same data, as for a write open when the  |                            |                    |
+|      | first, a register write held on the AHB port |          | pin falls (Interface Specification,      |                            |                    |
+|      | acts at that edge and again when it          |          | section 8.7).                            |                            |                    |
+|      | completes.                                   |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| Z3   | A reset pulse shorter than one clock cycle   | Low      | None. Every reset must stay low for at   | Integration Notes, section | Out of the         |
+|      | holds each copy for one edge where release   |          | least 10 ns (Integration Notes, section  | 7                          | specified use      |
+|      | 3.2 held it for two, so se_clear can drop    |          | 7).                                      |                            |                    |
+|      | for one clk_se cycle before the handshake    |          |                                          |                            |                    |
+|      | raises it.                                   |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| Z4   | Software reads N in step a, another agent    | Medium   | Every write closes the window, so the    | Interface Specification,   | Documented; not    |
+|      | writes RELEASE, 256 clears follow, any read  |          | rule holds only while the software that  | section 8.8                | tested             |
+|      | opens a new window, and the write of N frees |          | releases is the one agent that writes    |                            |                    |
+|      | the slots of the later clears.               |          | RELEASE. Section 8.8 states it.          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| Z5   | A read of RELEASE while gen_clear is still   | Low      | None in the RTL. Section 8.8 gives the   | Interface Specification,   | Documented; not    |
+|      | high after both resets opens no window, so   |          | edges. Release 3.2 acted the same for    | section 8.8                | tested             |
+|      | the next write is ignored and the steps must |          | data phases ending one edge later.       |                            |                    |
+|      | be started again.                            |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| Z6   | The text said a read returns the count from  | Low      | Section 8.8 gives the held read, whose   | Interface Specification,   | Documented         |
+|      | before a clear that begins at the edge that  |          | value is sampled at its last edge, with  | section 8.8                |                    |
+|      | opens the window, which is not so for a held |          | the clears between counted in the        |                            |                    |
+|      | read.                                        |          | window.                                  |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
