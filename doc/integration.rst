@@ -74,20 +74,20 @@ grid therefore needs the chip's VDD lines at 11.64 µm and its VSS lines at
 26.64 µm past a multiple of 30 µm.
 
 The power of the block at SS, in functional mode with the activity of the
-bench's workload run (2,045.6 ns of traffic at the full launch rate), is
-given in the following table. The supply is 0.63 V at SS, and one supply
+bench's workload run (1,885.6 ns of traffic at the full launch rate) in the
+800 MHz grade, is given in the following table. The supply is 0.63 V at SS, and one supply
 feeds every cell and macro, so both rails carry the same current.
 
 ================================  ============  ========================================
 Item                              Value         Note
 ================================  ============  ========================================
-Total                             60.6 mW       estimate, macros as below
-Supply current, VDD and VSS       96.2 mA       each rail
-Standard cells                    11.9 mW       clock tree 3.7, registers 5.1, logic 3.1
-Leakage, standard cells           2.8 mW        included above
-Nine SRAM macros                  48.6 mW       estimate
-Static drop in the block, VDD     1.92%         12.1 mV at the tracker macro
-Static drop in the block, VSS     2.13%         13.4 mV at the tracker macro
+Total                             62.6 mW       estimate, macros as below
+Supply current, VDD and VSS       99.3 mA       each rail
+Standard cells                    13.7 mW       clock tree 4.6, registers 5.6, logic 3.6
+Leakage, standard cells           2.0 mW        included above
+Nine SRAM macros                  48.9 mW       estimate
+Static drop in the block, VDD     1.94%         12.2 mV at the tracker macro
+Static drop in the block, VSS     2.16%         13.6 mV at the tracker macro
 ================================  ============  ========================================
 
 Sign-off counts each SRAM macro at its Liberty power plus the 3 mW per
@@ -97,23 +97,24 @@ typical figures only. The macros are given in the following table, in mW.
 =========================================  ==================  =======  ========
 Macro                                      Type                Liberty  Counted
 =========================================  ==================  =======  ========
-``u_packet_ring.u_ring_a.u_macro``         fakeram7_64x256     2.53     5.53
-``u_packet_ring.u_ring_b.u_macro``         fakeram7_64x256     2.41     5.41
-``u_line_staging.u_stage_lo.u_macro``      fakeram7_64x256     2.50     5.50
-``u_line_staging.u_stage_hi.u_macro``      fakeram7_64x256     2.39     5.39
-``u_slot_store.u_slot_0.u_macro``          fakeram_256x128     2.42     5.42
-``u_slot_store.u_slot_1.u_macro``          fakeram_256x128     2.44     5.44
+``u_packet_ring.u_ring_a.u_macro``         fakeram7_64x256     2.55     5.55
+``u_packet_ring.u_ring_b.u_macro``         fakeram7_64x256     2.44     5.44
+``u_line_staging.u_stage_lo.u_macro``      fakeram7_64x256     2.61     5.61
+``u_line_staging.u_stage_hi.u_macro``      fakeram7_64x256     2.40     5.40
+``u_slot_store.u_slot_0.u_macro``          fakeram_256x128     2.43     5.43
+``u_slot_store.u_slot_1.u_macro``          fakeram_256x128     2.46     5.46
 ``u_slot_store.u_slot_2.u_macro``          fakeram_256x128     2.33     5.33
-``u_slot_store.u_slot_3.u_macro``          fakeram_256x128     2.34     5.34
-``u_tracker.u_tracker_mem.u_macro``        fakeram7_256x32     2.30     5.30
+``u_slot_store.u_slot_3.u_macro``          fakeram_256x128     2.35     5.35
+``u_tracker.u_tracker_mem.u_macro``        fakeram7_256x32     2.29     5.29
 =========================================  ==================  =======  ========
 
 The static drop is computed from ideal sources at the 48 VDD and 42 VSS feed
-points of section 4 and is held to 3% per rail at SS. The block uses 2.13%
-of it at most, so 0.87% of the supply is left inside the block's own limit.
+points of section 4 and is held to 3% per rail at SS. The block uses at most
+2.16% of it at 800 MHz and 2.39% at 1.0 GHz, so 0.61% of the supply is left
+inside the block's own limit.
 The drop of the chip grid up to the feed points is not part of the block's
 figure and comes on top of it. A chip budget for the static drop from the
-bumps to the cells must therefore leave at least 2.13% of the supply for the
+bumps to the cells must therefore leave at least 2.39% of the supply for the
 block.
 
 ===========
@@ -147,28 +148,36 @@ the register spread of both clocks (Specification, section 7.1.2). Releases
 delay of 1,000 ps in both grades. The port budgets of both grades are given
 in section 6.
 
-The clock tree of the layout meets the spread targets of the Specification,
-section 7.1.3, and its ``clk_fab`` insertion lies 22.0 to 22.7 ps over the
-insertion targets at every corner. The insertion delay of the release 3.2
-tree from the port to the clock pins of the registers, in functional mode,
-is given in the following table with the spread between the earliest and
-the latest register, the mean arrival at the port registers that sign-off's
-port skew check gives, and the worst slew at a clock pin. The figures come
-from the ``make signoff`` of release 3.2 (run record of release 3.2).
+The ``clk_fab`` tree of the layout misses the spread targets of the
+Specification, section 7.1.3, at SS and TT, by 6.3 and 1.1 ps, and meets
+them at FF and in shift mode. Its insertion lies 49.5 to 72.8 ps over the
+insertion targets at every corner. The ``clk_se`` tree meets both kinds of
+target. The insertion delay of the release 3.3 tree from the port to the
+clock pins of the registers, in functional mode, is given in the following
+table with the spread between the earliest and the latest register, the mean
+arrival at the port registers that sign-off's port skew check gives, and the
+worst slew at a clock pin. The figures come from the ``make signoff`` of
+release 3.3 (run record of release 3.3).
 
 =======  ======  ==================  ======  ============  ===============
 Clock    Corner  Registers           Spread  Port mean     Worst pin slew
 =======  ======  ==================  ======  ============  ===============
-clk_fab  SS      437.9 to 472.7 ps   34.9    427.1 ps      47.8 ps
-clk_fab  TT      338.5 to 367.0 ps   28.5    330.5 ps      36.1 ps
-clk_fab  FF      284.9 to 312.5 ps   27.6    278.2 ps      31.3 ps
-clk_se   SS      299.0 to 307.9 ps   9.0     284.0 ps      26.2 ps
-clk_se   TT      231.5 to 236.7 ps   5.2     219.2 ps      19.4 ps
-clk_se   FF      194.0 to 198.9 ps   4.9     184.1 ps      16.4 ps
+clk_fab  SS      466.6 to 522.8 ps   56.3    468.4 ps      45.8 ps
+clk_fab  TT      364.7 to 403.8 ps   39.1    363.4 ps      36.4 ps
+clk_fab  FF      309.9 to 339.5 ps   29.6    306.9 ps      32.9 ps
+clk_se   SS      232.3 to 239.3 ps   7.0     221.0 ps      25.3 ps
+clk_se   TT      180.9 to 185.8 ps   5.0     170.7 ps      19.2 ps
+clk_se   FF      150.9 to 156.8 ps   5.9     143.5 ps      16.4 ps
 =======  ======  ==================  ======  ============  ===============
 
+The latest ``clk_fab`` registers are those behind the clock gates of three
+resolver queue entries (14, 24 and 35), and the earliest those of two
+slot-store queue entries (3 and 4). Without them the spread at SS is about
+27 ps. In shift mode, where the gates pass the clock unconditionally, the
+latest register lies at 502.5 ps and the spread at SS is 35.9 ps.
+
 The nine SRAM macros are clocked ahead of the registers around them, at
-350.4 to 391.2 ps at SS, 275.0 to 304.4 ps at TT and 233.4 to 257.6 ps at
+394.8 to 418.3 ps at SS, 308.9 to 326.8 ps at TT and 262.9 to 280.9 ps at
 FF. The register and macro figures are late arrivals with the constraints'
 derates of 5% on cells and wires (10% on the macros), from the project's
 clock report on the sign-off parasitics. The mean arrival, from which the
@@ -297,8 +306,8 @@ gate, and ``test_mode`` makes both internal resets follow their pins. In
 functional mode every ``scan_out`` is held at 0. Shift is timed at 10 ns on
 both clocks with 3.0 ns on every port.
 
-The chains of release 3.2 hold 20,867 scan flip-flops. Their lengths and
-polarity, as the scan shift check traced and flushed them in the routed 3.2
+The chains of release 3.3 hold 20,868 scan flip-flops. Their lengths and
+polarity, as the scan shift check traced and flushed them in the routed 3.3
 netlist, are given in the following table. A chain inverts when its
 flip-flops and inverters add up to an odd number, because the kit's scan
 flip-flop has only an inverting output.
@@ -306,9 +315,9 @@ flip-flop has only an inverting output.
 ===================  =======  ======  =========
 Chains               Clock    Length  Inverting
 ===================  =======  ======  =========
-0, 2, 5, 8, 11       clk_fab  1,439   yes
-1, 3, 4, 6, 7, 9,    clk_fab  1,440   no
-10, 12, 13
+0, 3, 7, 10          clk_fab  1,439   yes
+1, 2, 4, 5, 6, 8,    clk_fab  1,440   no
+9, 11, 12, 13
 14, 15               clk_se   356     no
 ===================  =======  ======  =========
 
@@ -335,7 +344,7 @@ dispatcher with both block resets, and keep ``ahb_hready`` high during reset.
 ==============
 
 ``make handoff`` builds the views of the following table into
-``build/handoff`` from the routed database of release 3.2, after ``make
+``build/handoff`` from the routed database of release 3.3, after ``make
 signoff``. The views of earlier releases are built from their commits
 (README, section Releases).
 
@@ -447,8 +456,8 @@ The layout carries spare cells for a later metal-only fix.
 The placement stage adds them after global placement, and detailed placement
 legalizes them with the logic (``flow/spare_cells.tcl``, settings in
 ``flow/settings.tcl``). Their number is 1% of the logic cells counted at that
-point, in clusters of 20: 760 spares in 38 clusters for the 75,325 logic
-cells of release 3.2, with 38 tie cells besides (740 in 37 clusters in
+point, in clusters of 20: 760 spares in 38 clusters for the 75,083 logic
+cells of release 3.3, with 38 tie cells besides (740 in 37 clusters in
 release 3.0, and 720 in 36 clusters on the 36-tag netlist where they were
 first placed, run record of the spare cells).
 The masters are the LVT
@@ -657,8 +666,8 @@ RELEASE                A write acts only while fewer than 256 clears have begun 
 Resets                 Each internal reset reaches the logic one edge after its synchronizer,
                        through a registered copy. The ports still fall with the pins, and a
                        transfer held on the AHB port after ``rst_fab_n`` rises is completed at
-                       most four ``clk_fab`` edges after the pin, where it was three
-                       (Interface Specification, section 8.7)
+                       most four ``clk_fab`` edges after the pin, where it was three.
+                       Release 3.3 gives three again (section 18)
 Size                   69,490 synthesized cells (68,652 in release 3.1), 80,000 placed cells
                        with the spares (78,960)
 Spare cells            760 in 38 clusters, none used (section 14)
@@ -673,3 +682,42 @@ check-stack`` pass, ``make compare-abstracts`` finds the 1,305 pins and the
 outline equal to those of the 3.0 views, and ``make compare-models`` passes
 all nine runs, at most 0.41 ps optimistic at a budget port
 (``disp_data[39]`` at TT) and never at a reset row (section 6).
+
+=================
+18. Release 3.3
+=================
+
+Release 3.3 mends two faults of release 3.2 and is a new layout of both
+grades on the outline, pins and pin order of release 3.0. Every mask is made
+again. The changes that the chip and its software see are given in the
+following table.
+
+=====================  ============================================================================
+Item                   Release 3.3 against release 3.2
+=====================  ============================================================================
+RELEASE                A read opens a release window only when none is open, and every write
+                       closes it, so reads of RELEASE between steps a and c of rule 6, by any
+                       agent, no longer let a count read before 256 later clears act. Only the
+                       software that releases may write RELEASE between those steps (Interface
+                       Specification, section 8.8). Software that follows rule 6 needs no change
+Resets                 Each internal reset ends at the same edge as its synchronizer again. A
+                       transfer held on the AHB port after ``rst_fab_n`` rises is completed at
+                       most three ``clk_fab`` edges after the pin, as in release 3.1, and
+                       ``axi_rready`` rises after the third edge (Interface Specification,
+                       section 8.7). ``cmpl_ready`` returns one ``clk_se`` edge earlier after
+                       ``rst_se_n`` than in release 3.2
+Size                   69,214 synthesized cells (69,490 in release 3.2), 81,407 placed cells
+                       with the spares and 3,400 hold cells (80,000 and 2,592)
+Spare cells            760 in 38 clusters, none used (section 14)
+Scan                   16 chains of 20,868 flip-flops (section 8)
+Clock trees            New trees, with the insertion and register arrivals of section 5. The
+                       ``clk_fab`` register spread misses its targets at SS and TT
+Views                  New GDS, DEF, abstract, netlist, parasitics and timing models. The
+                       constraints are unchanged
+=====================  ============================================================================
+
+On the views of release 3.3, ``make check-handoff`` and ``make
+check-stack`` pass, ``make compare-abstracts`` finds the 1,305 pins and the
+outline equal to those of the 3.0 views, and ``make compare-models`` passes
+all nine runs, at most 0.64 ps optimistic at a budget port
+(``disp_data[62]`` at SS) and never at a reset row (section 6).

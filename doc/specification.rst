@@ -1032,21 +1032,24 @@ clk_se     TT      261.8 to 268.9 ps     7.1 ps
 clk_se     FF      217.7 to 224.7 ps     7.0 ps
 =========  ======  ====================  =======
 
-The trees of release 3.2, built of BUFx8 and BUFx12f alone, meet the spread
-targets, and their ``clk_fab`` insertion lies 22.7, 22.0 and 22.5 ps over
-the insertion targets at SS, TT and FF, as given in the following table
-(func mode, on the sign-off parasitics of the 3.2 layout). The setup cost of
-that insertion is within the slack that sign-off reports in both grades.
+The trees of release 3.3, built of BUFx8 and BUFx12f alone, miss the
+``clk_fab`` spread targets at SS and TT by 6.3 and 1.1 ps and meet them at
+FF, and their ``clk_fab`` insertion lies 72.8, 58.8 and 49.5 ps over the
+insertion targets at SS, TT and FF, as given in the following table (func
+mode, on the sign-off parasitics of the 3.3 layout). The setup cost of that
+insertion is within the slack that sign-off reports in both grades. The
+spread is listed as a miss after three attempts on the tree, none of which
+changed it (run record of release 3.3).
 
 =========  ======  ====================  =======
 Clock      Corner  Registers             Spread
 =========  ======  ====================  =======
-clk_fab    SS      437.9 to 472.7 ps     34.9 ps
-clk_fab    TT      338.5 to 367.0 ps     28.5 ps
-clk_fab    FF      284.9 to 312.5 ps     27.6 ps
-clk_se     SS      299.0 to 307.9 ps     9.0 ps
-clk_se     TT      231.5 to 236.7 ps     5.2 ps
-clk_se     FF      194.0 to 198.9 ps     4.9 ps
+clk_fab    SS      466.6 to 522.8 ps     56.3 ps
+clk_fab    TT      364.7 to 403.8 ps     39.1 ps
+clk_fab    FF      309.9 to 339.5 ps     29.6 ps
+clk_se     SS      232.3 to 239.3 ps     7.0 ps
+clk_se     TT      180.9 to 185.8 ps     5.0 ps
+clk_se     FF      150.9 to 156.8 ps     5.9 ps
 =========  ======  ====================  =======
 
 The tree builder's own skew bound of 25 ps is a setting of the builder and

@@ -61,6 +61,14 @@ Spare cells   routed, flow   12.1    0          8.1   --        --   --      -- 
 3.2, trial    routed         10.2    0          4.2   --        --   --      --      ``release_3_2.rst``
 3.2, 800 MHz  routed         76.5    0          6.4   7 edges   0    13,698  80,000  ``release_3_2.rst``
 3.2, 1.0 GHz  routed         46.6    0          6.4   7 edges   0    13,698  80,000  ``release_3_2.rst``
+3.3, trial 1  routed         --      --         --    --        --   --      --      ``release_3_3.rst``
+3.3, trial 2  routed         13.9    0          3.8   --        --   --      --      ``release_3_3.rst``
+3.3, trial 3  global route   2.4     0          --    1 edge    --   --      --      ``release_3_3.rst``
+3.3, 800 MHz  routed         125.2   0          5.8   10 edges  0    13,915  81,407  ``release_3_3.rst``
+3.3, 1.0 GHz  routed         11.2    0          5.8   10 edges  0    13,915  81,407  ``release_3_3.rst``
+3.3, tree A   routed, flow   7.3     0          8.1   --        --   --      --      ``release_3_3.rst``
+3.3, tree B   routed, flow   7.3     0          8.1   --        --   --      --      ``release_3_3.rst``
+3.3, tree C   routed, flow   7.3     0          8.1   --        --   --      --      ``release_3_3.rst``
 ============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
@@ -103,3 +111,20 @@ area and cells were not read. The release rows of 3.2 come from ``make
 signoff`` of commit ``6745a0d``; their overflow is that of the placement
 stage's global route. The bench runs of ``held_dispatch_limit.rst`` made no
 layout and have no row.
+
+Trial 1 of release 3.3 is the layout of the first form of the reset
+mend, whose copies sampled the synchronizers' first stages, built by the
+release flow and judged by sign-off's structure and crossing checks alone.
+Crossings failed on it, and nothing else was read. Trial 2 has the copies'
+own first stages and the first form of the release window, judged by the
+structure, crossing and timing checks against the 1.0 GHz constraints, which
+passed, and its overflow, DRC, area and cells were not read. Trial 3 is the
+released RTL before the soft blockage of the floorplan, which stopped at
+global route with one gcell edge two tracks over the derated capacity. Its
+slack is the flow's own at global route. The release rows of 3.3 come from
+``make signoff`` of commit ``9c82e53``; their overflow is that of the
+placement stage's global route.The tree attempts A
+to C give the flow's own timing after its ECO stage against the 1.0 GHz
+constraints and were judged by the clock report on the flow's extraction.
+They were not signed off, and their overflow, DRC, area and cells were not
+read.
