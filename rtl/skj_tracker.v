@@ -149,21 +149,23 @@ module skj_tracker (
     // write closes it, acted on or not, so a read between the first read and
     // the write never restarts the count of clears behind it. A read and a
     // write at the same edge close the old window and open a new one. Both
-    // resets together close it, so a write acts only after a read. The count
-    // restarts at every edge at which the window is closed or closing, so it
-    // starts from the edge that opens the window, where a clear started at
-    // that edge already counts, and it saturates at 256. The read returns
+    // resets together leave the window open with its count at 256, since the
+    // clear count restarts from 0 there: a count read before them never acts
+    // after them, and the first write after them only closes the window. The
+    // count restarts at every edge at which the window is closed or closing,
+    // so it starts from the edge that opens the window, where a clear started
+    // at that edge already counts, and it saturates at 256. The read returns
     // the clear count sampled at the last edge of its strobe.
     always @(posedge clk_fab) begin
-        if (gen_clear) begin
-            release_window <= 1'b0;
-        end else if (release_read) begin
+        if (gen_clear || release_read) begin
             release_window <= 1'b1;
         end else if (release_write) begin
             release_window <= 1'b0;
         end
 
-        if (!release_window || release_write) begin
+        if (gen_clear) begin
+            clears_since_read <= 9'h100;
+        end else if (!release_window || release_write) begin
             clears_since_read <= {8'd0, clear_start};
         end else if (clear_start && !clears_since_read[8]) begin
             clears_since_read <= clears_since_read + 9'd1;
