@@ -157,16 +157,20 @@ foreach {inst old_net} $macro_clock_pins {
     # Tree nets that arrive early enough for the buffer and its wire are
     # tried in turn, nearest first, each timed with the buffer in place. A
     # deep tree can leave no net in the first window near a macro, so the
-    # reach and the window widen once.
+    # reach and the window widen once, and the wider pass also takes nets
+    # that the estimate puts up to macro_clock_shortfall late: the nets
+    # nearer the root lie farther off, and their long wire costs more slew
+    # than the few picoseconds of lead lost.
     set ranked {}
-    foreach {reach window} [list $macro_clock_reach $macro_clock_window \
-                                 [expr {1.5 * $macro_clock_reach}] [expr {2.0 * $macro_clock_window}]] {
+    foreach {reach window shortfall} [list $macro_clock_reach $macro_clock_window 0.0 \
+                                           [expr {1.5 * $macro_clock_reach}] [expr {2.0 * $macro_clock_window}] \
+                                           $macro_clock_shortfall] {
         foreach driver [tree_drivers $clock_net] {
             lassign [$driver getAvgXY] found x y
             set distance [expr {abs([um $x] - $pin_x) + abs([um $y] - $pin_y)}]
             set arrival [fast_arrival "[[$driver getInst] getName]/Y"]
             set lead [expr {$target - $arrival - $macro_buffer_delay - $clock_wire_delay * $distance}]
-            if {$distance > $reach || $lead < 0 || $lead > $window} {
+            if {$distance > $reach || $lead < -$shortfall || $lead > $window} {
                 continue
             }
             lappend ranked [list $distance $driver]

@@ -168,14 +168,19 @@ soft_blockage [um [$ring_b_box xMax]] [um [$ring_b_box yMin]] \
 soft_blockage [um [$slot_1_box xMax]] [um [$slot_1_box yMin]] \
               [um [$slot_2_box xMin]] $core_uy
 
-# The lower corner of the high staging macro's pin edge takes its pin wires
-# and the port band's wires to the R pins, and was the one place where global
-# routing ran over. A soft blockage there keeps the placer from packing it.
+# The lower corners of the two staging macros' pin edges, which face each
+# other across their channel, take the pin wires and the port band's wires to
+# the R pins, and global routing ran over at both. Soft blockages there keep
+# the placer from packing them.
 set stage_hi_box [$macro(stage_hi) getBBox]
 soft_blockage [expr {[um [$stage_hi_box xMin]] - $corner_blockage}] \
               [expr {[um [$stage_hi_box yMin]] - $corner_blockage}] \
               [um [$stage_hi_box xMin]] \
               [expr {[um [$stage_hi_box yMin]] + $corner_blockage}]
+soft_blockage [um [$stage_lo_box xMax]] \
+              [expr {[um [$stage_lo_box yMin]] - $corner_blockage}] \
+              [expr {[um [$stage_lo_box xMax]] + $corner_blockage}] \
+              [expr {[um [$stage_lo_box yMin]] + $corner_blockage}]
 
 # ------------------------------------------------------------------------------
 # Taps

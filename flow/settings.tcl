@@ -246,6 +246,7 @@ set macro_buffer_delay    12.0
 set clock_wire_delay      0.30
 set macro_clock_reach     80.0
 set macro_clock_window    40.0
+set macro_clock_shortfall 10.0
 set macro_clock_tries     16
 set macro_buffer_position 0.7
 
