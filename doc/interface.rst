@@ -612,13 +612,18 @@ and a clear that begins between the two edges counts in the window too. A
 count read before a later clear therefore never matches, also when 256 or
 more later clears bring the 8-bit count back to the value read.
 
-Both resets together close the window while ``gen_clear`` lasts, at most
-until the fifth ``clk_fab`` edge after ``rst_fab_n`` rises, or the sixth when
-its synchronizer resolves late. A read whose address phase ends by then opens
-no window, so a write after both resets acts only after a later read. A window that a read opened and no write closed may have counted
-256 clears before step a. The write of step c is then ignored, HELD_SLOTS
-keeps its value, and the steps of rule 6 started again from step a release
-the slots.
+Both resets together, power-up included, set the clear count to 0 and leave
+the window open with its count of clears at 256. They do so while
+``gen_clear`` lasts, at most until the fifth ``clk_fab`` edge after
+``rst_fab_n`` rises, or the sixth when its synchronizer resolves late. A read
+after both resets then finds the window open and changes nothing, so the first
+write after them is ignored, whatever its data, and only closes the window. A
+count read before both resets therefore never acts after them, whatever reads
+of RELEASE come between. A release after both resets, the first after power-up
+included, thus needs the steps of rule 6 twice: the write of step c is ignored,
+HELD_SLOTS keeps its value, and the steps started again from step a release the
+slots. The same holds when a window that a read opened and no write closed has
+counted 256 clears before step a.
 
 8.9 HELD_SLOTS
 ==============

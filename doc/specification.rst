@@ -553,10 +553,12 @@ and is kept through a reset of one domain. It is read in the RELEASE register
 together is 0 or 1.
 
 A release window beside it is opened by a read of RELEASE when none is open
-and closed by every write of RELEASE and by ``gen_clear``. A 9-bit count holds
-the number of clears begun since the window opened and stops at 256. The read
-that opens the window restarts it, and every start of ``fab_clear`` raises it
-(Interface Specification, section 8.8).
+and closed by every write of RELEASE. A 9-bit count holds the number of clears
+begun since the window opened and stops at 256. The read that opens the window
+restarts it, and every start of ``fab_clear`` raises it. ``gen_clear`` opens
+the window and sets this count to 256, since it also takes the clear count back
+to 0, so the first write after both resets, power-up included, is ignored and
+only closes the window (Interface Specification, section 8.8).
 
 A held slot returns to the free slots in one of two ways.
 
@@ -571,7 +573,7 @@ A held slot returns to the free slots in one of two ways.
   release decided before a later clear cannot free the slots that the later
   clear holds, also when 256 later clears bring the 8-bit count back to the
   value read and whatever reads of RELEASE come between. After both resets
-  together a write acts only after a read.
+  together a write acts only after an earlier write and a read after it.
 
 A release is not a retire. It makes no macro read, no parent decrement, no
 generation change and no count in COMPLETIONS or KERNEL_ERRORS, and the status
