@@ -93,20 +93,21 @@ type
 -- =============================================================================
 
 var
-  kernels         : array [kernel_t] of kernel_r;
-  tracker         : array [slot_t] of tracker_r;
-  stream          : queue_r;
-  ring            : queue_r;
-  dispatch_fifo   : queue_r;
-  hold_valid      : boolean;
-  hold            : kernel_t;
-  completion_fifo : event_queue_r;
-  launches_left   : 0 .. LAUNCHES;
-  resets_left     : 0 .. RESETS;
-  clear_count     : clear_t;
-  software        : software_t;
-  software_count  : clear_t;
-  watched         : array [kernel_t] of boolean;
+  kernels           : array [kernel_t] of kernel_r;
+  tracker           : array [slot_t] of tracker_r;
+  stream            : queue_r;
+  ring              : queue_r;
+  dispatch_fifo     : queue_r;
+  hold_valid        : boolean;
+  hold              : kernel_t;
+  completion_fifo   : event_queue_r;
+  launches_left     : 0 .. LAUNCHES;
+  resets_left       : 0 .. RESETS;
+  clear_count       : clear_t;
+  software          : software_t;
+  software_count    : clear_t;
+  write_only_closes : boolean;
+  watched           : array [kernel_t] of boolean;
 
 -- =============================================================================
 -- Queues
@@ -374,6 +375,7 @@ begin
   clear_count := 0;
   software := SOFTWARE_IDLE;
   undefine software_count;
+  write_only_closes := true;
   for k : kernel_t do
     watched[k] := false;
   end;
@@ -634,6 +636,9 @@ begin
 end;
 
 -- Both resets together also reset the dispatcher and every running kernel.
+-- They leave the release window open with its count of clears at 256, as
+-- power-up does, because the clear count restarts and a count read before
+-- them could match again.
 ruleset count_after : 0 .. 1 do
 rule "both resets together"
   resets_left > 0
@@ -642,6 +647,7 @@ begin
   resets_left := resets_left - 1;
   clear_launch_state(true);
   clear_count := count_after;
+  write_only_closes := true;
   if hold_valid then
     finish(hold, ABANDONED);
     hold_valid := false;
@@ -662,6 +668,9 @@ end;
 
 -- Each clear is atomic here, so the count is always read after it ends. A
 -- later reset may fire at any step, and the stale count is then ignored.
+-- Power-up and both resets leave the window open at 256 clears, and a read
+-- then changes nothing. The next write only closes the window, and the agent
+-- starts again from the read.
 rule "software reads the clear count"
   software = SOFTWARE_IDLE & exists s : slot_t do tracker[s].held end
 ==>
@@ -685,7 +694,9 @@ rule "software writes the count to RELEASE"
   & forall k : kernel_t do watched[k] -> !may_send(k) end
 ==>
 begin
-  if software_count = clear_count then
+  if write_only_closes then
+    cover "release write only closes the window" exists s : slot_t do tracker[s].held end;
+  elsif software_count = clear_count then
     for s : slot_t do
       if tracker[s].held then
         cover "held slot released by software" true;
@@ -695,6 +706,7 @@ begin
   else
     cover "release ignored after a later clear" exists s : slot_t do tracker[s].held end;
   end;
+  write_only_closes := false;
   software := SOFTWARE_IDLE;
   undefine software_count;
   for k : kernel_t do
