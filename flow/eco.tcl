@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage_corners 8_route
+set reset_budgets [file join [file dirname [info script]] reset_budgets.sdc]
 set ::clock_tree_built 1
 source [file join $stack_dir setRC.tcl]
 set_dont_use $dont_use
@@ -20,6 +21,7 @@ proc time_routed {spef} {
         read_spef -corner $corner $spef
     }
     read_sdc $::sdc_func
+    read_sdc $::reset_budgets
     set_propagated_clock [all_clocks]
     foreach corner {slow fast} {
         read_spef -corner $corner $spef

@@ -88,7 +88,7 @@ route: cts
 	$(call run_stage,8_route,flow/route.tcl,$(FLOW_DIR)/7_cts.key,)
 
 eco: route
-	$(call run_stage,9_eco,flow/eco.tcl,$(FLOW_DIR)/8_route.key,)
+	$(call run_stage,9_eco,flow/eco.tcl,$(FLOW_DIR)/8_route.key,flow/reset_budgets.sdc)
 
 finish: eco
 	$(call run_stage,10_finish,flow/finish.tcl,$(FLOW_DIR)/9_eco.key,)
