@@ -618,8 +618,12 @@ the window open with its count of clears at 256. They do so while
 ``rst_fab_n`` rises, or the sixth when its synchronizer resolves late. A read
 after both resets then finds the window open and changes nothing, so the first
 write after them is ignored, whatever its data, and only closes the window. A
-count read before both resets therefore never acts after them, whatever reads
-of RELEASE come between. A release after both resets, the first after power-up
+write whose data phase ends while ``gen_clear`` lasts, the repeat of a write
+held on the port across ``rst_fab_n`` included, is ignored and leaves the
+window open, so the next write is ignored too. While the software that
+releases is the one agent that writes RELEASE, a count read before both
+resets therefore never acts after them, whatever reads of RELEASE come
+between. A release after both resets, the first after power-up
 included, thus needs the steps of rule 6 twice: the write of step c is ignored,
 HELD_SLOTS keeps its value, and the steps started again from step a release the
 slots. The same holds when a window that a read opened and no write closed has

@@ -555,10 +555,11 @@ together is 0 or 1.
 A release window beside it is opened by a read of RELEASE when none is open
 and closed by every write of RELEASE. A 9-bit count holds the number of clears
 begun since the window opened and stops at 256. The read that opens the window
-restarts it, and every start of ``fab_clear`` raises it. ``gen_clear`` opens
-the window and sets this count to 256, since it also takes the clear count back
-to 0, so the first write after both resets, power-up included, is ignored and
-only closes the window (Interface Specification, section 8.8).
+restarts it, and every start of ``fab_clear`` raises it. At every edge with
+``gen_clear`` asserted the window is opened and this count set to 256, a write
+at that edge included, since ``gen_clear`` also takes the clear count back to
+0. The first write after both resets, power-up included, is therefore ignored
+and only closes the window (Interface Specification, section 8.8).
 
 A held slot returns to the free slots in one of two ways.
 
