@@ -67,7 +67,7 @@
       "+test=registers,errors,read_errors",
       "+test=reset_fab,held_slots,cut_fab,reset_exit",
       "+test=reset_se,cut_se,parents_se",
-      "+test=reset_both,gen_wrap,parents_fab,clear_wrap,release_reread",
+      "+test=release_reset_both,reset_both,gen_wrap,parents_fab,clear_wrap,release_reread",
       "+period_ns=0.996 +test=completion,reset_se,cut_se,parents_se,reset_both",
       "+period_ns=1.004 +test=reset_fab,cut_fab,parents_fab,fail_parent,reset_exit"
     ]

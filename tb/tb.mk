@@ -10,7 +10,8 @@ BENCH_PERIOD  ?= 1.25
 BENCH_SEED    ?= 1
 BENCH_RUNS    := workload workload_trip80 tag_fill completion chase flagged nested backpressure \
                  errors registers reset_fab reset_se reset_both gen_wrap held_slots \
-                 cut_fab cut_se parents_fab parents_se read_errors release_reread reset_exit
+                 cut_fab cut_se parents_fab parents_se read_errors release_reread reset_exit \
+                 release_reset_both
 # The bench and model are the locked copies with the project's added steps,
 # which tb/added_steps.patch applies to copies in the build folder.
 BENCH_SRC     := $(BUILD)/bench_src
