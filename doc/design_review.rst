@@ -701,8 +701,8 @@ following table.
 |      | opens a new window, and the write of N frees |          | releases is the one agent that writes    |                            |                    |
 |      | the slots of the later clears.               |          | RELEASE. Section 8.8 states it.          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
-| Z5   | A read of RELEASE while gen_clear is still   | Low      | None in the RTL. Section 8.8 gives the   | Interface Specification,   | Documented; not    |
-|      | high after both resets opens no window, so   |          | edges. Release 3.2 acted the same for    | section 8.8                | tested             |
+| Z5   | A read of RELEASE while gen_clear is still   | Low      | None in the RTL. Section 8.8 gives the   | Interface Specification,   | Superseded in      |
+|      | high after both resets opens no window, so   |          | edges. Release 3.2 acted the same for    | section 8.8                | release 3.4 (W4)   |
 |      | the next write is ignored and the steps must |          | data phases ending one edge later.       |                            |                    |
 |      | be started again.                            |          |                                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
@@ -710,4 +710,63 @@ following table.
 |      | before a clear that begins at the edge that  |          | value is sampled at its last edge, with  | section 8.8                |                    |
 |      | opens the window, which is not so for a held |          | the clears between counted in the        |                            |                    |
 |      | read.                                        |          | window.                                  |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+
+====================================
+10. Review of release 3.4
+====================================
+
+The change of release 3.4 (both resets leave the release window open with its
+count of clears at 256) was reviewed once, by reading the Interface
+Specification, sections 7 to 9, the Specification, sections 4.8.1 and 7.5 to
+7.6, the RTL of the tracker, the reset control, the synchronizers, the
+registers and the top level, and the reference model's and the bench's
+release and reset code. A testbench of the review's own drove the whole block
+over AHB with the new and the release 3.3 tracker, under the four-state
+simulator and under the simulator with random start values (three seeds), at
+a ``clk_fab`` period of 1.0 ns with one ``clk_se`` phase. Its cases were the
+first and second pass of rule 6 after power-up, a stale count followed by both
+resets and one or two reads, reads held in the reset and through the end of
+``gen_clear``, a write whose data phase ends at each edge from 0 to 8 after
+``rst_fab_n`` rises, a write and a read at the same edge, ``rst_se_n``
+released from 11 edges before to 6 edges after ``rst_fab_n``, a write held
+across both resets, and another agent's write and read. On the release 3.3
+tracker the stale write acted in every case with a stale count. On the new
+tracker it acted only in the other agent's case, and no unknown value reached
+the window, the counts or the held slots after the first edge of
+``gen_clear``. The review also built the bench with the project's steps on the
+new RTL and ran part of its steps at 1.0 ns. It did not run synthesis, timing,
+gate-level or scan simulation, the seed campaign or a late-resolving
+synchronizer. The findings are given in the following table.
+
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                 | Status             |
++======+==============================================+==========+==========================================+============================+====================+
+| W1   | The reference model and the bench steps      | High     | The model keeps the release window as    | Bench runs 8, 10 and 12    | Fixed before       |
+|      | expected the first matching RELEASE write    |          | the tracker does, and the bench starts   |                            | release            |
+|      | after power-up or after both resets to act.  |          | the steps of rule 6 again where no write |                            |                    |
+|      | On the new RTL, reset_fab failed ("launches  |          | has followed power-up or both resets     |                            |                    |
+|      | after the release: 4719 of 4847 dispatches   |          | (testbench README, section 13).          |                            |                    |
+|      | after 4000 cycles") and held_slots failed    |          |                                          |                            |                    |
+|      | ("HELD_SLOTS reads 6, expected 0").          |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| W2   | A write whose data phase ends while          | Low      | None in the RTL, since the outcome is a  | Interface Specification,   | Documented; not    |
+|      | gen_clear lasts, from the third to the fifth |          | release that comes later, never one that | section 8.8                | tested             |
+|      | clk_fab edge after rst_fab_n rises, the      |          | acts early. Section 8.8 and the          |                            |                    |
+|      | repeat of a held write included, is ignored  |          | Specification, section 4.8.1, state it.  |                            |                    |
+|      | and leaves the window open, so the next      |          |                                          |                            |                    |
+|      | write is ignored too and rule 6 can take     |          |                                          |                            |                    |
+|      | three passes.                                |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| W3   | Section 8.8 said that a count read before    | Low      | Section 8.8 gives the condition that the | Interface Specification,   | Documented; not    |
+|      | both resets never acts after them without    |          | software that releases is the one agent  | section 8.8                | tested             |
+|      | the condition of finding Z4. Another agent's |          | that writes RELEASE.                     |                            |                    |
+|      | write and read after both resets let the     |          |                                          |                            |                    |
+|      | stale write act, as in release 3.3.          |          |                                          |                            |                    |
++------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
+| W4   | The README and finding Z5 still described a  | Low      | Finding Z5 no longer applies, since no   | Integration Notes, section | Fixed              |
+|      | read while gen_clear lasts as the one read   |          | read opens a window after both resets    | 19                         |                    |
+|      | that opens no window, and no document said   |          | until a write has closed it. The README  |                            |                    |
+|      | that the first release after both resets     |          | and the Integration Notes, section 19,   |                            |                    |
+|      | needs the steps of rule 6 twice.             |          | state the rule.                          |                            |                    |
 +------+----------------------------------------------+----------+------------------------------------------+----------------------------+--------------------+
