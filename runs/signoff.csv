@@ -7,20 +7,20 @@ skipjack_kle,bench_read_tags,45
 skipjack_kle,bench_serial_flagged_interval_cycles,5.958
 skipjack_kle,bench_serial_launch_interval_cycles,4.581
 skipjack_kle,bench_workload_end_ns,1885.62
-skipjack_kle,cell_area_um2,13914.5
+skipjack_kle,cell_area_um2,13769.7
 skipjack_kle,core_area_um2,43520.7
 skipjack_kle,die_area_um2,45349.6
 skipjack_kle,excepted_endpoints,3894
 skipjack_kle,exceptions,16
-skipjack_kle,hold_slack_ns,0.005835
+skipjack_kle,hold_slack_ns,0.003114
 skipjack_kle,launch_rate_ratio,0.857
 skipjack_kle,max_delays_ns,11.8
 skipjack_kle,period_ns,1.25
-skipjack_kle,power_mw,62.5825
-skipjack_kle,setup_slack_ns,0.125208
-skipjack_kle,synth_cells,69214
+skipjack_kle,power_mw,62.3193
+skipjack_kle,setup_slack_ns,0.011602
+skipjack_kle,synth_cells,69054
 skipjack_kle,timed_endpoints,88135
-skipjack_kle,wire_length_um,844714
+skipjack_kle,wire_length_um,848011
 skipjack_kle_1ghz,bench_chase_latency_cycles,3
 skipjack_kle_1ghz,bench_completion_interval_cycles,1.039
 skipjack_kle_1ghz,bench_launch_interval_cycles,3.449
@@ -29,21 +29,21 @@ skipjack_kle_1ghz,bench_read_tags,45
 skipjack_kle_1ghz,bench_serial_flagged_interval_cycles,5.961
 skipjack_kle_1ghz,bench_serial_launch_interval_cycles,4.547
 skipjack_kle_1ghz,bench_workload_end_ns,1544.5
-skipjack_kle_1ghz,cell_area_um2,13914.5
+skipjack_kle_1ghz,cell_area_um2,13769.7
 skipjack_kle_1ghz,core_area_um2,43520.7
 skipjack_kle_1ghz,die_area_um2,45349.6
 skipjack_kle_1ghz,excepted_endpoints,3894
 skipjack_kle_1ghz,exceptions,16
-skipjack_kle_1ghz,hold_slack_ns,0.005835
+skipjack_kle_1ghz,hold_slack_ns,0.003114
 skipjack_kle_1ghz,launch_rate_ratio,0.86225
 skipjack_kle_1ghz,launch_rate_ratio_trip80,0.922
 skipjack_kle_1ghz,max_delays_ns,11.8
 skipjack_kle_1ghz,period_ns,1
-skipjack_kle_1ghz,power_mw,70.3057
-skipjack_kle_1ghz,setup_slack_ns,0.011207
-skipjack_kle_1ghz,synth_cells,69214
+skipjack_kle_1ghz,power_mw,69.9491
+skipjack_kle_1ghz,setup_slack_ns,0.026724
+skipjack_kle_1ghz,synth_cells,69054
 skipjack_kle_1ghz,timed_endpoints,88135
-skipjack_kle_1ghz,wire_length_um,844714
+skipjack_kle_1ghz,wire_length_um,848011
 skipjack_kle_1ghz_eco,bench_chase_latency_cycles,3
 skipjack_kle_1ghz_eco,bench_completion_interval_cycles,1.039
 skipjack_kle_1ghz_eco,bench_launch_interval_cycles,3.449
