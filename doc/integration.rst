@@ -81,13 +81,13 @@ feeds every cell and macro, so both rails carry the same current.
 ================================  ============  ========================================
 Item                              Value         Note
 ================================  ============  ========================================
-Total                             62.6 mW       estimate, macros as below
-Supply current, VDD and VSS       99.3 mA       each rail
-Standard cells                    13.7 mW       clock tree 4.6, registers 5.6, logic 3.6
-Leakage, standard cells           2.0 mW        included above
-Nine SRAM macros                  48.9 mW       estimate
-Static drop in the block, VDD     1.94%         12.2 mV at the tracker macro
-Static drop in the block, VSS     2.16%         13.6 mV at the tracker macro
+Total                             62.3 mW       estimate, macros as below
+Supply current, VDD and VSS       98.9 mA       each rail
+Standard cells                    13.5 mW       clock tree 4.2, registers 5.6, logic 3.8
+Leakage, standard cells           2.1 mW        included above
+Nine SRAM macros                  48.8 mW       estimate
+Static drop in the block, VDD     1.92%         12.1 mV at the tracker macro
+Static drop in the block, VSS     2.13%         13.4 mV at the tracker macro
 ================================  ============  ========================================
 
 Sign-off counts each SRAM macro at its Liberty power plus the 3 mW per
@@ -98,23 +98,23 @@ typical figures only. The macros are given in the following table, in mW.
 Macro                                      Type                Liberty  Counted
 =========================================  ==================  =======  ========
 ``u_packet_ring.u_ring_a.u_macro``         fakeram7_64x256     2.55     5.55
-``u_packet_ring.u_ring_b.u_macro``         fakeram7_64x256     2.44     5.44
-``u_line_staging.u_stage_lo.u_macro``      fakeram7_64x256     2.61     5.61
-``u_line_staging.u_stage_hi.u_macro``      fakeram7_64x256     2.40     5.40
-``u_slot_store.u_slot_0.u_macro``          fakeram_256x128     2.43     5.43
+``u_packet_ring.u_ring_b.u_macro``         fakeram7_64x256     2.42     5.42
+``u_line_staging.u_stage_lo.u_macro``      fakeram7_64x256     2.60     5.60
+``u_line_staging.u_stage_hi.u_macro``      fakeram7_64x256     2.39     5.39
+``u_slot_store.u_slot_0.u_macro``          fakeram_256x128     2.42     5.42
 ``u_slot_store.u_slot_1.u_macro``          fakeram_256x128     2.46     5.46
 ``u_slot_store.u_slot_2.u_macro``          fakeram_256x128     2.33     5.33
 ``u_slot_store.u_slot_3.u_macro``          fakeram_256x128     2.35     5.35
-``u_tracker.u_tracker_mem.u_macro``        fakeram7_256x32     2.29     5.29
+``u_tracker.u_tracker_mem.u_macro``        fakeram7_256x32     2.30     5.30
 =========================================  ==================  =======  ========
 
 The static drop is computed from ideal sources at the 48 VDD and 42 VSS feed
 points of section 4 and is held to 3% per rail at SS. The block uses at most
-2.16% of it at 800 MHz and 2.39% at 1.0 GHz, so 0.61% of the supply is left
+2.13% of it at 800 MHz and 2.35% at 1.0 GHz, so 0.65% of the supply is left
 inside the block's own limit.
 The drop of the chip grid up to the feed points is not part of the block's
 figure and comes on top of it. A chip budget for the static drop from the
-bumps to the cells must therefore leave at least 2.39% of the supply for the
+bumps to the cells must therefore leave at least 2.35% of the supply for the
 block.
 
 ===========
@@ -148,36 +148,36 @@ the register spread of both clocks (Specification, section 7.1.2). Releases
 delay of 1,000 ps in both grades. The port budgets of both grades are given
 in section 6.
 
-The ``clk_fab`` tree of the layout misses the spread targets of the
-Specification, section 7.1.3, at SS and TT, by 6.3 and 1.1 ps, and meets
-them at FF and in shift mode. Its insertion lies 49.5 to 72.8 ps over the
-insertion targets at every corner. The ``clk_se`` tree meets both kinds of
-target. The insertion delay of the release 3.3 tree from the port to the
-clock pins of the registers, in functional mode, is given in the following
-table with the spread between the earliest and the latest register, the mean
-arrival at the port registers that sign-off's port skew check gives, and the
-worst slew at a clock pin. The figures come from the ``make signoff`` of
-release 3.3 (run record of release 3.3).
+The ``clk_fab`` tree of the layout meets the spread targets of the
+Specification, section 7.1.3, at SS and TT and in shift mode, and misses the
+one at FF by 1.0 ps. Its insertion meets the targets at SS and TT and lies
+0.3 ps over the one at FF. The ``clk_se`` tree meets both kinds of target.
+The insertion delay of the release 3.4 tree from the port to the clock pins
+of the registers, in functional mode, is given in the following table with
+the spread between the earliest and the latest register, the mean arrival at
+the port registers that sign-off's port skew check gives, and the worst slew
+at a clock pin. The figures come from the ``make signoff`` of release 3.4
+(run record of release 3.4).
 
 =======  ======  ==================  ======  ============  ===============
 Clock    Corner  Registers           Spread  Port mean     Worst pin slew
 =======  ======  ==================  ======  ============  ===============
-clk_fab  SS      466.6 to 522.8 ps   56.3    468.4 ps      45.8 ps
-clk_fab  TT      364.7 to 403.8 ps   39.1    363.4 ps      36.4 ps
-clk_fab  FF      309.9 to 339.5 ps   29.6    306.9 ps      32.9 ps
-clk_se   SS      232.3 to 239.3 ps   7.0     221.0 ps      25.3 ps
-clk_se   TT      180.9 to 185.8 ps   5.0     170.7 ps      19.2 ps
-clk_se   FF      150.9 to 156.8 ps   5.9     143.5 ps      16.4 ps
+clk_fab  SS      394.3 to 436.8 ps   42.5    392.8 ps      51.5 ps
+clk_fab  TT      305.2 to 340.0 ps   34.8    305.2 ps      39.3 ps
+clk_fab  FF      257.2 to 290.3 ps   33.0    258.2 ps      36.9 ps
+clk_se   SS      322.3 to 331.1 ps   8.8     305.2 ps      36.9 ps
+clk_se   TT      250.5 to 259.2 ps   8.7     238.1 ps      28.2 ps
+clk_se   FF      212.4 to 221.1 ps   8.7     202.5 ps      26.6 ps
 =======  ======  ==================  ======  ============  ===============
 
-The latest ``clk_fab`` registers are those behind the clock gates of three
-resolver queue entries (14, 24 and 35), and the earliest those of two
-slot-store queue entries (3 and 4). Without them the spread at SS is about
-27 ps. In shift mode, where the gates pass the clock unconditionally, the
-latest register lies at 502.5 ps and the spread at SS is 35.9 ps.
+The earliest ``clk_fab`` registers are one gated group of the resolver's
+``pickup_buffer[1]`` fields, and the latest the materializer's
+``descriptor_fields``. Without them 98% of the registers lie within 22.8 ps
+at FF. In shift mode, where the gates pass the clock unconditionally, the
+spread at SS is 39.7 ps.
 
 The nine SRAM macros are clocked ahead of the registers around them, at
-394.8 to 418.3 ps at SS, 308.9 to 326.8 ps at TT and 262.9 to 280.9 ps at
+328.0 to 363.9 ps at SS, 257.9 to 287.1 ps at TT and 220.7 to 246.7 ps at
 FF. The register and macro figures are late arrivals with the constraints'
 derates of 5% on cells and wires (10% on the macros), from the project's
 clock report on the sign-off parasitics. The mean arrival, from which the
@@ -306,8 +306,8 @@ gate, and ``test_mode`` makes both internal resets follow their pins. In
 functional mode every ``scan_out`` is held at 0. Shift is timed at 10 ns on
 both clocks with 3.0 ns on every port.
 
-The chains of release 3.3 hold 20,868 scan flip-flops. Their lengths and
-polarity, as the scan shift check traced and flushed them in the routed 3.3
+The chains of release 3.4 hold 20,868 scan flip-flops. Their lengths and
+polarity, as the scan shift check traced and flushed them in the routed 3.4
 netlist, are given in the following table. A chain inverts when its
 flip-flops and inverters add up to an odd number, because the kit's scan
 flip-flop has only an inverting output.
@@ -344,7 +344,7 @@ dispatcher with both block resets, and keep ``ahb_hready`` high during reset.
 ==============
 
 ``make handoff`` builds the views of the following table into
-``build/handoff`` from the routed database of release 3.3, after ``make
+``build/handoff`` from the routed database of release 3.4, after ``make
 signoff``. The views of earlier releases are built from their commits
 (README, section Releases).
 
@@ -456,8 +456,8 @@ The layout carries spare cells for a later metal-only fix.
 The placement stage adds them after global placement, and detailed placement
 legalizes them with the logic (``flow/spare_cells.tcl``, settings in
 ``flow/settings.tcl``). Their number is 1% of the logic cells counted at that
-point, in clusters of 20: 760 spares in 38 clusters for the 75,083 logic
-cells of release 3.3, with 38 tie cells besides (740 in 37 clusters in
+point, in clusters of 20: 760 spares in 38 clusters for the 75,403 logic
+cells of release 3.4, with 38 tie cells besides (740 in 37 clusters in
 release 3.0, and 720 in 36 clusters on the 36-tag netlist where they were
 first placed, run record of the spare cells).
 The masters are the LVT
@@ -721,3 +721,41 @@ check-stack`` pass, ``make compare-abstracts`` finds the 1,305 pins and the
 outline equal to those of the 3.0 views, and ``make compare-models`` passes
 all nine runs, at most 0.64 ps optimistic at a budget port
 (``disp_data[62]`` at SS) and never at a reset row (section 6).
+
+=================
+19. Release 3.4
+=================
+
+Release 3.4 mends one fault of release 3.3 and is a new layout of both
+grades on the outline, pins and pin order of release 3.0. Every mask is made
+again. The changes that the chip and its software see are given in the
+following table.
+
+=====================  ============================================================================
+Item                   Release 3.4 against release 3.3
+=====================  ============================================================================
+RELEASE                Both resets together, power-up included, leave the release window open
+                       with its count of clears at 256, so a count read before them never acts
+                       after them, whatever reads of RELEASE follow. The first write after both
+                       resets is ignored and closes the window, so the first release after them
+                       takes the steps of rule 6 twice (Interface Specification, section 8.8).
+                       Software that follows rule 6 needs no change, since it reads HELD_SLOTS
+                       after each write and starts again while a slot is held
+Size                   69,054 synthesized cells (69,214 in release 3.3), 81,324 placed
+                       cells with the spares and 3,141 hold cells (81,407 and 3,400)
+Spare cells            760 in 38 clusters, none used (section 14)
+Scan                   16 chains of 20,868 flip-flops (section 8)
+Clock trees            New trees, with the insertion and register arrivals of section 5. The
+                       ``clk_fab`` register spread meets its targets at SS and TT and misses
+                       the one at FF by 1.0 ps, and its insertion is 86 ps shorter at SS. The
+                       ``clk_se`` insertion is 92 ps longer at SS (331.1 ps, within its target
+                       of 360 ps), for a cause that was not examined
+Views                  New GDS, DEF, abstract, netlist, parasitics and timing models. The
+                       constraints are unchanged
+=====================  ============================================================================
+
+On the views of release 3.4, ``make check-handoff`` and ``make
+check-stack`` pass, ``make compare-abstracts`` finds the 1,305 pins and the
+outline equal to those of the 3.0 views, and ``make compare-models`` passes
+all nine runs, at most 0.99 ps optimistic at a budget port
+(``disp_data[177]`` at SS) and never at a reset row (section 6).

@@ -1035,24 +1035,22 @@ clk_se     TT      261.8 to 268.9 ps     7.1 ps
 clk_se     FF      217.7 to 224.7 ps     7.0 ps
 =========  ======  ====================  =======
 
-The trees of release 3.3, built of BUFx8 and BUFx12f alone, miss the
-``clk_fab`` spread targets at SS and TT by 6.3 and 1.1 ps and meet them at
-FF, and their ``clk_fab`` insertion lies 72.8, 58.8 and 49.5 ps over the
-insertion targets at SS, TT and FF, as given in the following table (func
-mode, on the sign-off parasitics of the 3.3 layout). The setup cost of that
-insertion is within the slack that sign-off reports in both grades. The
-spread is listed as a miss after three attempts on the tree, none of which
-changed it (run record of release 3.3).
+The trees of release 3.4, built of BUFx8 and BUFx12f alone, meet the
+``clk_fab`` spread targets at SS and TT and miss the one at FF by 1.0 ps, and
+their ``clk_fab`` insertion meets its targets at SS and TT and lies 0.3 ps
+over the one at FF, as given in the following table (func mode, on the
+sign-off parasitics of the 3.4 layout). The spread at FF is listed as a miss
+(run record of release 3.4).
 
 =========  ======  ====================  =======
 Clock      Corner  Registers             Spread
 =========  ======  ====================  =======
-clk_fab    SS      466.6 to 522.8 ps     56.3 ps
-clk_fab    TT      364.7 to 403.8 ps     39.1 ps
-clk_fab    FF      309.9 to 339.5 ps     29.6 ps
-clk_se     SS      232.3 to 239.3 ps     7.0 ps
-clk_se     TT      180.9 to 185.8 ps     5.0 ps
-clk_se     FF      150.9 to 156.8 ps     5.9 ps
+clk_fab    SS      394.3 to 436.8 ps     42.5 ps
+clk_fab    TT      305.2 to 340.0 ps     34.8 ps
+clk_fab    FF      257.2 to 290.3 ps     33.0 ps
+clk_se     SS      322.3 to 331.1 ps     8.8 ps
+clk_se     TT      250.5 to 259.2 ps     8.7 ps
+clk_se     FF      212.4 to 221.1 ps     8.7 ps
 =========  ======  ====================  =======
 
 The tree builder's own skew bound of 25 ps is a setting of the builder and

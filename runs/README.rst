@@ -69,6 +69,11 @@ Spare cells   routed, flow   12.1    0          8.1   --        --   --      -- 
 3.3, tree A   routed, flow   7.3     0          8.1   --        --   --      --      ``release_3_3.rst``
 3.3, tree B   routed, flow   7.3     0          8.1   --        --   --      --      ``release_3_3.rst``
 3.3, tree C   routed, flow   7.3     0          8.1   --        --   --      --      ``release_3_3.rst``
+3.4, trial 1  global route   29.1    0          --    1 edge    --   --      --      ``release_3_4.rst``
+3.4, trial 2  clock tree     --      --         --    --        --   --      --      ``release_3_4.rst``
+3.4, trial 3  routed         -3.1    -3.1       3.1   --        --   --      --      ``release_3_4.rst``
+3.4, 800 MHz  routed         11.6    0          3.1   7 edges   0    13,770  81,324  ``release_3_4.rst``
+3.4, 1.0 GHz  routed         26.7    0          3.1   7 edges   0    13,770  81,324  ``release_3_4.rst``
 ============  =============  ======  =========  ====  ========  ===  ======  ======  =======================
 
 The closure flow runs a to e were judged by their hold cells and drop
@@ -123,8 +128,16 @@ released RTL before the soft blockage of the floorplan, which stopped at
 global route with one gcell edge two tracks over the derated capacity. Its
 slack is the flow's own at global route. The release rows of 3.3 come from
 ``make signoff`` of commit ``9c82e53``; their overflow is that of the
-placement stage's global route.The tree attempts A
+placement stage's global route. The tree attempts A
 to C give the flow's own timing after its ECO stage against the 1.0 GHz
 constraints and were judged by the clock report on the flow's extraction.
 They were not signed off, and their overflow, DRC, area and cells were not
 read.
+
+Trial 1 of release 3.4 stopped at global route with one gcell edge two
+tracks over the derated capacity, and its slack is the flow's own at global
+route. Trial 2 stopped in the clock tree stage before any slack was read.
+Trial 3 ran to the final layout, and its slack and hold are sign-off's at
+800 MHz from ``signoff run --only slack``. Its overflow, DRC, area and cells
+were not read. The release rows of 3.4 come from ``make signoff`` of commit
+``fca1fbf``; their overflow is that of the placement stage's global route.
